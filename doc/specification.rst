@@ -1,0 +1,400 @@
+Titicaca-MTI specification
+==========================
+
+Titicaca-MTI is the clutter canceller of a marine magnetron radar. It takes the
+receiver's complex echo at 100 MS/s, finds the transmit leakage burst at the
+start of each sweep, sets range zero at the burst's interpolated leading edge
+and removes the magnetron's random transmit phase (coherent on receive). Each
+aligned sweep is then cancelled against the two sweeps before it by a
+three-pulse canceller whose clutter phase is estimated for every range cell.
+The residual leaves as one range cell per cycle, a fixed 80 cycles after the
+sample that it is centred on entered.
+
+The block is one flat partition on IHP SG13G2 with five single-port SRAM
+macros, closed at 100 MHz at the slow corner (1.08 V, 125 C). Ports and
+registers are specified in the interface description; this document gives the
+function, the number formats, the timing of a sweep, resets, clocking and the
+floorplan.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Memory
+   * - echo input
+     - ``mti_echo_in``
+     - input registers, gap substitution
+     -
+   * - burst analyzer
+     - ``mti_burst``
+     - magnitude, candidate and validation, interpolated crossing, burst sum,
+       unit phasor
+     -
+   * - aligner
+     - ``mti_align``
+     - ring write and read, four-tap window, cubic Farrow interpolator,
+       derotation
+     - ``u_ring``
+   * - sweep store
+     - ``mti_sweep_store``
+     - three rotating sweep buffers, pair packing, read slots, bank
+       multiplexers
+     - ``u_sweep0`` to ``u_sweep2``
+   * - weight estimator
+     - ``mti_estimate``
+     - lag-one correlation, cross-sweep average, block floating-point
+       normalization, vectoring CORDIC
+     - ``u_average``
+   * - range recursion
+     - ``mti_range_smooth``
+     - the one-cycle smoothing loop
+     -
+   * - canceller
+     - ``mti_cancel``
+     - rotation CORDICs, gain correction, residual, rounding, saturation,
+       blanking
+     -
+   * - sweep control
+     - ``mti_sweep_ctrl``
+     - sweep acceptance, applied settings, history, buffer roles, clock-gate
+       enables, status counters
+     -
+   * - register file
+     - ``mti_regs``
+     - APB slave, master copy, commit snapshot, status registers
+     -
+   * - settings crossing
+     - ``mti_settings_cdc``
+     - settings and status handshakes between ``pclk`` and ``clk_core``
+     -
+
+Kit cells and macros are used only through the wrappers ``mti_sram_1024x64``,
+``mti_sram_256x64``, ``mti_clock_gate``, ``mti_sync`` and
+``mti_reset_sync``.
+
+Notation
+--------
+
+All arithmetic is on integers. ``x >> n`` is an arithmetic shift right (floor
+division by 2^n). RNE(v / 2^n) is v divided by 2^n and rounded to the nearest
+integer, ties to the even integer. Every narrowing in the datapath uses RNE,
+and only the video output saturates. Complex values are written (I, Q) and
+each component is processed alike.
+
+Timing of a sweep
+-----------------
+
+Cycles are counted from the cycle in which ``echo_sweep`` and ``echo_valid``
+are both high at an accepted sweep start (cycle 0). Sample j of the sweep is
+the value of ``echo_i`` and ``echo_q`` in cycle j. The input registers hold
+sample j during cycle j + 1.
+
+A sweep uses samples 0 to ncells + 17, its active samples. If ``echo_valid``
+is low in the cycle of an active sample, that sample is taken as (0, 0), the
+gap counter is incremented once for each such sample, and the sample index is
+not shifted. Samples outside an accepted sweep's active samples are ignored.
+
+Range zero of the sweep is the position e + mu/64 in samples, with the integer
+part e from 0 to 16 and the fraction mu from 0 to 63. Range cell r, for r from
+0 to ncells - 1, is the echo interpolated at position e + mu/64 + r. Cell r
+leaves on the video port in cycle e + r + 80, so every cell leaves exactly
+L = 80 cycles after the sample e + r entered. ``video_valid`` is high in cycles
+e + 80 to e + 79 + ncells with no gap, and ``video_sweep`` is high in cycle
+e + 80 only. ``video_i`` and ``video_q`` are zero whenever ``video_valid`` is
+low.
+
+The direct path of a sample is fixed at 80 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Cell r present in cycle
+   * - input register
+     - 1
+     - e + r + 1
+   * - ring write, delay and read
+     - 64
+     - e + r + 65
+   * - wait for sample e + r + 2
+     - 2
+     - e + r + 67
+   * - Farrow interpolator
+     - 4
+     - e + r + 71
+   * - derotation
+     - 3
+     - e + r + 74 (aligner output)
+   * - transport to the canceller
+     - 2
+     - e + r + 76
+   * - residual sum
+     - 2
+     - e + r + 78
+   * - rounding and saturation
+     - 1
+     - e + r + 79
+   * - output register
+     - 1
+     - e + r + 80
+
+The ring delays the raw echo by 64 cycles, so the burst estimates must settle
+before the ring's first read for cell 0, at about cycle e + 64. The burst
+decision (e and whether the burst was found) is made by cycle 36 in the worst
+case, which is no validated crossing with N = 16: the last candidate is
+validated or rejected with sample 31, which is registered in cycle 32 and
+decided within four more cycles. The burst phasor is ready by cycle 60.
+
+The weight estimator reads only the two stored sweeps, so it runs ahead of
+the canceller's direct path and starts for cell 0 at a fixed cycle after
+range zero. Its chain, from the first prior read to the residual adder, is
+given with the estimator below. It must start no earlier than the burst
+decision, so e + 80 minus the chain length must be at least 36 with e = 0.
+
+Sweep acceptance
+----------------
+
+A sweep start is a cycle with ``echo_sweep`` and ``echo_valid`` both high.
+It is accepted when both of the following hold, and otherwise ignored and
+counted:
+
+* a settings set has arrived in the core since the end of the last core reset
+  (otherwise the not-ready counter is incremented);
+* it comes at least ncells + 128 cycles after the last accepted sweep start,
+  where ncells is that accepted sweep's own value (otherwise the early counter
+  is incremented). The first sweep start after a core reset has no spacing
+  condition.
+
+The spacing rule lets every unit drain before the next sweep reaches it, since
+the last cell of a sweep leaves by cycle ncells + 95. An ignored sweep start
+inside an accepted sweep does not disturb it.
+
+ncells is even, from 2 to 2,048.
+
+Burst analyzer
+--------------
+
+For samples j from 0 to 31 the magnitude is m_j = |I_j| + |Q_j|, 17 bits
+unsigned, compared with the 17-bit threshold T. The burst edge is the smallest
+k from 1 to 16 for which
+
+* m_(k-1) < T and m_k >= T (a candidate), and
+* m_j >= T for every j from k to k + N - 1 (validation), with N from 1 to 16.
+
+Taking the smallest such k is the same as searching forward and resuming at
+k + 1 after a failed candidate, because no candidate can start inside a run
+that stays at or above the threshold. A short pulse from another radar
+therefore produces a candidate that fails validation and is not taken as
+range zero.
+
+**Interpolated crossing.** With a = m_(k-1) and b = m_k, the fraction is
+
+  q = RNE(64 (T - a) / (b - a)),
+
+rounded to nearest even on the exact quotient, so q lies from 0 to 64. If
+q = 64 the crossing carries into the next sample: e = k and mu = 0.
+Otherwise e = k - 1 and mu = q. Range zero is the interpolated crossing, not
+the sample at which validation completed.
+
+**Burst phasor.** The burst sum is S = sum of samples k to k + 15 (21 bits
+signed for each component). The unit phasor P = (P_I, P_Q), 12 bits signed
+for each component with 2,047 standing for 1, is computed by a CORDIC that
+drives S to the positive real axis and rotates a slave vector with it:
+
+#. If S = (0, 0), P = (2047, 0).
+#. Otherwise x = S_I, y = S_Q, c = 19889, s = 0.
+   If x < 0 then x, y, c and s are all negated.
+#. For i from 0 to 13: if y >= 0 then x, y = x + (y >> i), y - (x >> i) and
+   c, s = c - (s >> i), s + (c >> i); otherwise x, y = x - (y >> i),
+   y + (x >> i) and c, s = c + (s >> i), s - (c >> i). Both pairs are updated
+   from their old values.
+#. P_I = RNE(c / 16) and P_Q = RNE(s / 16), each limited to -2,047 to 2,047.
+
+The constant 19889 is RNE(2047 x 16 / K14), where K14 = 1.6467603 is the gain
+of 14 CORDIC iterations, so the slave ends near 2,047 times the unit vector of
+S with four guard bits. The burst phasor is computed once a sweep and may take
+as many cycles as the schedule allows.
+
+**No validated crossing.** If no k from 1 to 16 qualifies, e is the
+programmed fallback (0 to 16), mu = 0 and P = (2047, 0). The sweep's video is
+blanked, the sweep is not stored as a prior, the history restarts, the average
+is held, and the missed-burst counter is incremented.
+
+Aligner
+-------
+
+The ring (``u_ring``, 256 words of 64 bits) holds the raw echo, two samples a
+word (the even sample in bits 31:0, I in the low half of each sample). It is
+written on even cycles and read on odd cycles. Only the cycle counts of the
+direct path table are visible at the ports.
+
+**Four-tap window.** Cell r uses x_(-1) to x_2, the samples e + r - 1 to
+e + r + 2. A sample with a negative index reads as (0, 0), in the RTL and in
+the model, so cell 0 at e = 0 never uses a ring word that the sweep did not
+write.
+
+**Cubic Farrow interpolator.** The interpolator is the Catmull-Rom cubic in
+Farrow form, with t = mu/64:
+
+  B1 = x_1 - x_(-1)
+
+  B2 = 2 x_(-1) - 5 x_0 + 4 x_1 - x_2
+
+  B3 = -x_(-1) + 3 x_0 - 3 x_1 + x_2
+
+  Z = ((B3 mu + 64 B2) mu + 4096 B1) mu + 2^19 x_0
+
+  f = RNE(Z / 2^15)
+
+Z is exact (39 bits signed) and equals 2^19 times the interpolated value, so f
+has four fractional bits. The interpolator's taps sum in magnitude to at most
+1.25 (at mu = 32), so |f| <= 1.25 x 32,768 x 16 = 655,360 and f fits 21 bits
+signed.
+
+**Derotation.** The aligned sample removes the burst phase by multiplying by
+the conjugate of P:
+
+  d_I = f_I P_I + f_Q P_Q
+
+  d_Q = f_Q P_I - f_I P_Q
+
+  a = RNE(d / 2^16)
+
+The derotation can raise a component by the square root of 2, so the largest
+aligned component is 1.25 x 1.414 x 32,768 / 2 = 28,963 and a fits 16 bits
+signed with an LSB of two input counts. a is the value stored in the sweep
+buffer and the direct input of the canceller.
+
+Sweep store and history
+-----------------------
+
+Three 1024-word buffers (``u_sweep0`` to ``u_sweep2``) hold the aligned cells
+of the sweep being written and of the two stored sweeps before it, n - 1 and
+n - 2. Word w holds cells 2w (bits 31:0) and 2w + 1 (bits 63:32), with I in
+the low 16 bits of each cell. The sweep being written takes a write every
+other cycle, and each prior buffer takes one estimator read and one canceller
+read, on alternate cycles. Every macro read is captured in a register at the
+macro's pins, and the bank multiplexer follows in the next cycle.
+
+The history count h is 0, 1 or 2, the number of valid stored sweeps.
+
+* At an accepted sweep start, h is set to 0 if this is the first sweep after a
+  core reset, if the applied ncells differs from the last accepted sweep's, or
+  if the applied set carries a restart. The same events set the
+  take-unaveraged flag of the average.
+* A sweep runs with priors only if h = 2 at its start. With h < 2 the priors
+  read as zero and the sweep's video is blanked: zero cells, with
+  ``video_valid`` and ``video_sweep`` as usual.
+* A sweep with a validated burst is stored. The buffer roles then rotate at
+  the next accepted sweep start, and h becomes the smaller of h + 1 and 2.
+* A sweep without a validated burst is not stored, the roles stay, and h
+  becomes 0.
+
+Weight estimator
+----------------
+
+For a sweep that runs with priors, the estimator computes for each cell r,
+with p1 = a_(n-1)[r] and p2 = a_(n-2)[r]:
+
+**Lag-one correlation.** c = p1 conj(p2), so c_I = p1_I p2_I + p1_Q p2_Q and
+c_Q = p1_Q p2_I - p1_I p2_Q, kept exactly. The magnitude of c is at most
+28,963^2 < 2^30, so each component fits 32 bits signed.
+
+**Range recursion.** With the 8-bit smoothing coefficient k (0 to 255):
+
+  s_0 = c_0
+
+  s_r = RNE((k s_(r-1) + (256 - k) c_r) / 2^8) for r >= 1
+
+The term (256 - k) c_r is formed outside the loop, so the loop holds one 8-bit
+multiply, one carry-propagate add and the rounding. RNE is formed as adding
+128, shifting by 8 and clearing the LSB when the eight discarded bits of the
+sum are all zero. No register is added to the loop. Each component of s fits
+32 bits signed.
+
+**Cross-sweep average.** ``u_average`` holds one value v per cell, two cells a
+word, in block floating point: two 13-bit signed mantissas M_I and M_Q (-4,096
+to 4,095) and a 6-bit exponent E, with v = (M_I 2^E, M_Q 2^E). Cell 2w is in
+bits 31:0 of word w, laid out as M_I in bits 12:0, M_Q in bits 25:13 and E in
+bits 31:26. The memory is read and written back on alternate cycles.
+
+For a sweep that runs with priors, the new value is taken at full width from
+the decoded stored value v and the smoothed correlation s, with the average
+shift m (0 to 3):
+
+* if the take-unaveraged flag is set, or m = 0: v' = s;
+* otherwise v' = v + RNE((s - v) / 2^m).
+
+v' is then normalized: E' is the smallest exponent from 0 to 63 for which
+RNE(v'_I / 2^E') and RNE(v'_Q / 2^E') both lie from -4,096 to 4,095, and the
+mantissas are those rounded values. (M'_I, M'_Q, E') is written back. A sweep
+without priors, or without a validated burst, writes nothing, so the average
+is held. The take-unaveraged flag is cleared at the end of the first sweep
+that ran with priors after it was set, since that sweep wrote every cell from
+0 to ncells - 1. After a core reset the memory's contents are unknown, and the
+flag keeps them from ever being read.
+
+Normalizing before the CORDIC keeps the phase resolution independent of the
+clutter's strength: the larger mantissa of a nonzero value is at least 2,048
+unless E' = 0, so the phase step is below 1/2,048 rad.
+
+**Vectoring CORDIC.** The clutter phase phi is a 16-bit binary angle (2^16 is
+one turn), computed from (M'_I, M'_Q) with G = CORDIC_STAGES iterations:
+
+#. If M'_I = M'_Q = 0, phi = 0.
+#. Otherwise x = 8 M'_I, y = 8 M'_Q, z = 0. If x < 0 then x and y are negated
+   and z = 32,768.
+#. For i from 0 to G - 1: if y >= 0 then x, y = x + (y >> i), y - (x >> i)
+   and z = z + A_i; otherwise x, y = x - (y >> i), y + (x >> i) and
+   z = z - A_i.
+#. phi = z modulo 2^16.
+
+The angle table A_i = RNE(2^16 atan(2^-i) / 2 pi) is, for i from 0 to 13:
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+
+Canceller
+---------
+
+For a sweep that runs with priors and has a validated burst, the residual of
+cell r is
+
+  y = a_n - 2 e^(j phi) p1 + e^(j 2 phi) p2,
+
+which is zero for clutter whose phase advances by phi each sweep.
+
+**Rotation CORDICs.** p1 is rotated by phi and p2 by 2 phi (modulo 2^16),
+each with G = CORDIC_STAGES iterations, from a 16-bit angle z taken as signed
+(-32,768 to 32,767):
+
+#. x = 4 v_I, y = 4 v_Q.
+#. If z >= 16,384 or z < -16,384 then x and y are negated and z = z - 32,768,
+   taken modulo 2^16 as signed.
+#. For i from 0 to G - 1: if z >= 0 then x, y = x - (y >> i), y + (x >> i) and
+   z = z - A_i; otherwise x, y = x + (y >> i), y - (x >> i) and z = z + A_i.
+
+The results (x1, y1) for p1 and (x2, y2) for p2 carry the CORDIC gain K_G
+(1.64676 for 10 to 14 stages) and two guard bits.
+
+**Gain correction and residual.**
+
+  W = RNE((2 x1 - x2) 39797 / 2^16), and alike for the Q components
+
+  R = 4 a_n - W
+
+  y = RNE(R / 4), limited to -32,768 to 32,767
+
+39797 = RNE(2^16 / K_G) is the same for 10 to 14 stages. The output has the
+same LSB as the stored sweep, two input counts.
+
+**Blanking.** A sweep without a validated burst, or without priors, gives
+zero cells with ``video_valid`` and ``video_sweep`` as usual.
+
+Both the vectoring and the rotation CORDICs resolve two iterations a cycle,
+so the estimator and canceller chain takes about CORDIC_STAGES + 12 cycles.
+CORDIC_STAGES is a parameter of ``mti`` from 10 to 14.
