@@ -197,3 +197,211 @@ The fields of CONTROL bit 1 and of 0x008 to 0x014 form the master copy.
 Writing 1 to COMMIT copies the master copy into the commit snapshot in the
 same cycle; that snapshot is what the core applies. The counters wrap at
 2^16.
+
+APB transfers
+-------------
+
+The register file is an APB slave on ``pclk`` without wait states. Each
+transfer is decoded in its setup phase. PRDATA and PSLVERR are loaded into
+registers at the end of the setup phase, and PREADY is high in the first cycle
+of the access phase, so every transfer takes exactly two cycles. A write
+takes effect at the end of its setup phase, and a read returns the register
+contents at that time. PRDATA is zero for writes and for refused transfers.
+PSLVERR stays valid until the next transfer is decoded.
+
+PREADY is low while the ``pclk`` logic is in reset. This lasts from the fall
+of ``presetn`` until the second rising edge of ``pclk`` after ``presetn``
+rises. A transfer whose setup phase fell in reset is decoded in the first
+access-phase cycle after the reset ends, with PREADY low in that cycle. It
+then completes in the next cycle like any other transfer: the read data is
+loaded and a write takes effect. A transfer whose setup phase lies in the
+first cycle after the reset ends has no wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - PSLVERR
+     - Effect
+   * - read or write at 0x038 to 0xFFC
+     - 1
+     - none, PRDATA is zero
+   * - write to ID or to 0x01C to 0x034
+     - 1
+     - none
+   * - write to NCELLS with bits 11:0 zero, odd or above 2,048
+     - 1
+     - NCELLS is kept
+   * - write to BURST with N zero or above 16, or with FALLBACK above 16
+     - 1
+     - both fields are kept
+   * - any other read or write
+     - 0
+     - as described under Register behaviour
+
+Register behaviour
+------------------
+
+**Master copy and commit.** The master copy only holds what software writes,
+and the core never reads it. A write to CONTROL with COMMIT set copies the
+master copy, with the RESTART value of the same write, into the commit
+snapshot and marks the snapshot pending. The settings crossing takes a pending
+snapshot whenever it is idle and carries it to ``clk_core``. A commit made
+while the previous snapshot is still pending replaces it, so the last commit
+wins and an earlier one can be skipped. A RESTART of a skipped snapshot is
+ORed into the one that replaces it, so a restart is never lost. No write
+waits for the crossing. RESTART stays set in the master copy until software
+clears it, and every commit made while it is set restarts the history.
+
+A commit reaches the core at most 400 ns after its setup phase. The core
+applies the set at the first accepted sweep start after it has arrived, and a
+running sweep keeps the settings it started with.
+
+**STATUS.**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - CORE_RESET
+     - The core reset as seen through a ``pclk`` synchronizer. It rises at
+       most 4 ``pclk`` cycles after ``rst_core_n`` falls and falls at most 4
+       ``pclk`` cycles after the core leaves reset. It also reads 1 during the
+       first two ``pclk`` cycles after the ``pclk`` reset ends.
+   * - 1
+     - COMMIT_BUSY
+     - A snapshot is pending or in transfer. It reads 1 while CORE_RESET is
+       1, because the last snapshot is sent again after a core reset.
+   * - 2
+     - READY
+     - The core has received a set since its last reset. It is carried back
+       with the status and reads 0 while CORE_RESET is 1.
+   * - 8
+     - MISSED
+     - Sticky, set when MISSED_COUNT changes.
+   * - 9
+     - GAP
+     - Sticky, set when GAP_COUNT changes.
+   * - 10
+     - EARLY
+     - Sticky, set when EARLY_COUNT changes.
+   * - 11
+     - UNREADY
+     - Sticky, set when UNREADY_COUNT changes.
+
+A sticky bit is set whenever a status update brings a count that differs from
+the count held in the register file. Writing 1 to a sticky bit clears it, and
+a bit that is set and cleared in the same cycle stays set. Writes to the other
+STATUS bits are ignored.
+
+**Counters and last sweep.** The core counts in 16 bits with wrap-around and
+sends its counts, the last range zero, the last phasor and READY to ``pclk``
+in one status snapshot. The registers 0x01C to 0x034 show the core's state
+from at most 500 ns earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Updated in the core
+   * - SWEEPS
+     - at every accepted sweep start
+   * - MISSED_COUNT
+     - at the burst decision of every accepted sweep without a validated
+       crossing
+   * - EARLY_COUNT
+     - at every sweep start refused for spacing
+   * - UNREADY_COUNT
+     - at every sweep start refused because no set has arrived since the core
+       reset
+   * - GAP_COUNT
+     - at every active sample with ``echo_valid`` low
+   * - RANGE_ZERO
+     - at the burst decision of every accepted sweep (FALLBACK_USED is 1 when
+       no crossing was validated and e is the programmed fallback)
+   * - PHASOR
+     - when the burst phasor of every accepted sweep is ready
+
+The core reset clears the counts and the last sweep. While CORE_RESET is 1 the
+registers 0x01C to 0x034 read zero, so the restart of the core's counts sets
+no sticky bit. After a ``pclk`` reset alone they read zero until the first
+status update, which sets the sticky bit of every count that is not zero.
+
+Resets
+------
+
+Each reset is asserted asynchronously and must be held low for at least the
+minimum length given in the Resets section of the Titicaca-MTI
+specification. A core reset alone ignores the echo input and holds
+``video_valid`` low, while the APB port stays available. A ``pclk`` reset
+alone holds PREADY low and returns the register file to its reset values,
+while the core goes on with the settings it has applied.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - COMMIT and an accepted sweep start
+     - The order is free. The set applies at the first accepted sweep start
+       after it has reached the core.
+   * - a set reaches the core in the same cycle as an accepted sweep start
+     - The sweep runs with the previous set. The new set, with its RESTART,
+       applies at the next accepted sweep start.
+   * - two sets reach the core between two accepted sweep starts
+     - The later set applies. A RESTART in either of them restarts the
+       history.
+   * - commits in quick succession
+     - Every write completes without a wait. The last commit reaches the
+       core, an intermediate one may be skipped, and the RESTART of a skipped
+       commit is carried by the commit that replaced it.
+   * - a commit in the cycle in which the crossing takes the previous
+       snapshot
+     - The crossing carries the previous snapshot. The new one stays pending
+       and follows.
+   * - a write of NCELLS with 0, an odd value or a value above 2,048
+     - PSLVERR. NCELLS keeps its value, and a later commit carries the kept
+       value.
+   * - a write to BURST with one field in range and the other out of range
+     - PSLVERR. Neither field changes.
+   * - a write of 1 to a sticky STATUS bit in the cycle of a status update
+       that sets it
+     - The bit stays set.
+   * - a read in the cycle of a status update
+     - The read returns the value before the update.
+   * - an APB access during a core reset
+     - Served as usual. Writes and commits are kept, COMMIT_BUSY reads 1, and
+       the last commit snapshot is sent after the core leaves reset.
+   * - a core reset while a set is in transfer
+     - The transfer is abandoned and the last commit snapshot is sent again
+       after the core leaves reset. Its RESTART is not repeated, because the
+       core reset restarts the history itself.
+   * - a sweep start before a set has arrived after a core reset
+     - Refused and counted in UNREADY_COUNT.
+   * - a sweep start less than ncells + 128 cycles after the last accepted one
+     - Refused and counted in EARLY_COUNT. The running sweep is not
+       disturbed.
+   * - a transfer whose setup phase falls in the ``pclk`` reset
+     - PREADY stays low until one cycle after the reset ends, then the
+       transfer completes as usual.
+   * - a transfer in its access phase when ``presetn`` falls
+     - The reset undoes the transfer. If the master holds it, it is decoded
+       again after the reset ends and completes one cycle later, so a write
+       takes effect after the reset.
+   * - an APB access in the first cycle after the ``pclk`` reset ends
+     - Served without a wait state. A commit then replaces the reset values
+       before they are sent.
+   * - a ``pclk`` reset while a set is in transfer
+     - The set may still reach the core. The snapshot with the reset values
+       is then sent, and the core applies it at its next accepted sweep
+       start.
+   * - both resets at once, in either order and with any overlap
+     - Each side treats the other as in reset until it has seen it running.
+       The core accepts no sweep start until the set with the reset values
+       (or a later commit) has arrived.

@@ -94,7 +94,9 @@ are both high at an accepted sweep start (cycle 0). Sample j of the sweep is
 the value of ``echo_i`` and ``echo_q`` in cycle j. The input registers hold
 sample j during cycle j + 1.
 
-A sweep uses samples 0 to ncells + 17, its active samples. If ``echo_valid``
+A sweep uses samples 0 to the larger of 31 and ncells + 17, its active
+samples: the burst analyzer reads samples 0 to 31 and cell ncells - 1 reads up
+to sample ncells + 17. If ``echo_valid``
 is low in the cycle of an active sample, that sample is taken as (0, 0), the
 gap counter is incremented once for each such sample, and the sample index is
 not shifted. Samples outside an accepted sweep's active samples are ignored.
@@ -336,8 +338,8 @@ RNE(v'_I / 2^E') and RNE(v'_Q / 2^E') both lie from -4,096 to 4,095, and the
 mantissas are those rounded values. (M'_I, M'_Q, E') is written back. A sweep
 without priors, or without a validated burst, writes nothing, so the average
 is held. The take-unaveraged flag is cleared at the end of the first sweep
-that ran with priors after it was set, since that sweep wrote every cell from
-0 to ncells - 1. After a core reset the memory's contents are unknown, and the
+that ran with priors and a validated burst after it was set, since that sweep
+wrote every cell from 0 to ncells - 1. After a core reset the memory's contents are unknown, and the
 flag keeps them from ever being read.
 
 Normalizing before the CORDIC keeps the phase resolution independent of the
@@ -398,3 +400,228 @@ zero cells with ``video_valid`` and ``video_sweep`` as usual.
 Both the vectoring and the rotation CORDICs resolve two iterations a cycle,
 so the estimator and canceller chain takes about CORDIC_STAGES + 12 cycles.
 CORDIC_STAGES is a parameter of ``mti`` from 10 to 14.
+
+Settings and status
+-------------------
+
+A setting passes through five registers before the datapath uses it: the
+master copy and the commit snapshot in the register file (``mti_regs``), the
+transfer register of the settings crossing (``mti_settings_cdc``), and the
+arrived bank and the applied bank of sweep control (``mti_sweep_ctrl``).
+Software writes only the master copy. A commit copies it at once into the
+commit snapshot and marks the snapshot pending, and the crossing carries the
+pending snapshot to ``clk_core`` when it is idle. The set then waits in the
+arrived bank until an accepted sweep start applies it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field of a set
+     - Bits
+   * - ncells
+     - 12
+   * - threshold T
+     - 17
+   * - N
+     - 5
+   * - fallback e
+     - 5
+   * - smoothing coefficient k
+     - 8
+   * - average shift m
+     - 2
+   * - restart
+     - 1
+
+**Crossings.** Both directions use a four-phase handshake. Only the request
+and acknowledge levels pass through two-stage synchronizers. The data, that
+is the 50-bit transfer register in one direction and the 117-bit status
+snapshot in the other, is loaded in the cycle in which the request rises and
+does not change until the sender has seen the acknowledge fall, while the
+receiver samples it only in the cycle in which it first sees the request. Both data registers
+therefore have no reset, and every other flop of the crossings has one.
+
+On the ``pclk`` side, a pending snapshot is copied into the transfer register
+and the request is raised when the request and the synchronized acknowledge
+are both low and the core is seen out of reset. The pending mark is cleared
+in the same cycle unless a new commit arrives in it. The core signals the
+arrival in the cycle in which it first sees the request, loads the arrived
+bank from the transfer register and raises the acknowledge. The request falls
+when the acknowledge has been seen, and the acknowledge falls when the
+request has been seen low. Each synchronized level is seen at most three
+cycles of the receiving clock after it changes, and the crossing paths are
+bounded at D = 10 ns, so one round trip takes at most
+
+  8 T_core + 8 T_pclk + 4 D = 80 ns + 200 ns + 40 ns = 320 ns.
+
+A commit waits at most one round trip and then reaches the core within
+D + 3 T_core, 360 ns in all, which is inside the 400 ns that the interface
+description gives.
+
+The restart bit of the commit snapshot is ORed into a new commit while the
+snapshot is still pending, and it is cleared only when the snapshot is copied
+into the transfer register. In the core it is held, and ORed with the restart
+bit of any later set, until an accepted sweep start uses it.
+
+**Application in the core.** The first arrival after a core reset marks the
+core ready, and no sweep start is accepted before it. An accepted sweep start
+copies the arrived bank into the applied bank if a set has arrived since the
+last application. A set that arrives in the same cycle as the accepted sweep
+start is loaded into the arrived bank at the end of that cycle, so it applies
+at the next accepted sweep start. The applied settings are valid from cycle 2
+of the sweep until its end.
+
+At an accepted sweep start the history restarts (h = 0) and the
+take-unaveraged flag is set when the sweep is the first after a core reset,
+when the applied ncells differs from that of the last accepted sweep, or when
+a restart is held. The flag is cleared at the next accepted sweep start after
+a sweep that ran with priors and had a validated burst, because only such a
+sweep writes every cell of the average.
+
+**Status.** The core loads the status snapshot whenever the status handshake
+is idle, so the register file follows the core within one round trip and one
+transfer, at most 500 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field of the status snapshot
+     - Bits
+   * - accepted sweeps, missed bursts, early starts, unready starts, gap
+       samples
+     - 16 each, wrapping
+   * - e, mu and fallback-used flag of the last burst decision
+     - 5, 6, 1
+   * - P_I and P_Q of the last phasor
+     - 12 each
+   * - ready
+     - 1
+
+Resets
+------
+
+``rst_core_n`` and ``presetn`` are asserted asynchronously and released
+through a two-stage reset synchronizer (``mti_reset_sync``) in their own
+clock domain, so the logic of a domain leaves reset at the second rising edge
+of its clock after the pin rises. Each flop is reset only by the reset of its
+own domain. The other domain's internal reset arrives as a level through a
+two-stage synchronizer and clears this domain's half of each crossing
+synchronously: the ``pclk`` side drops the settings request and the status
+acknowledge, and the core drops the settings acknowledge and the status
+request. Both such synchronizers read 0 in their own reset, so each side
+treats the other as in reset until it has seen it running.
+
+**Core reset alone.** Every core flop is cleared, the echo input is ignored,
+``video_valid`` is low and the SRAM contents are left as they are. The
+history restarts and the take-unaveraged flag keeps the unknown average from
+being read. The ``pclk`` side marks the commit snapshot pending for as long as
+it sees the core in reset, clears READY and the status registers, and sends
+the last commit snapshot (not the master copy, which may be half written)
+when the core is running again. The core accepts no sweep start until that
+set has arrived, at most 180 ns (18 core cycles) after ``rst_core_n``
+rises.
+
+**pclk reset alone.** The register file returns to its reset values, PREADY
+is low and the commit snapshot holds the reset values, marked pending. A set
+already in transfer may still reach the core. The core keeps running with the
+set it has applied, and the snapshot with the reset values is sent once the
+``pclk`` side sees the core running, to be applied at the next accepted sweep
+start.
+
+**Both resets.** With any overlap, each domain waits until it sees the other
+out of reset. The set with the reset values (or a commit made after
+``presetn`` rose) is then sent, and the core accepts no sweep start until it
+has arrived.
+
+**Minimum lengths.** A reset must be seen by the synchronizer of the other
+domain, and it must last until the other domain has cleared its half of every
+crossing and those cleared levels have reached the synchronizers of the reset
+domain, which sample again one cycle after the domain leaves reset. All
+pipelines and handshakes inside a domain are cleared asynchronously at once.
+With D = 10 ns for the crossing paths and at most three edges for a
+synchronizer to show a level, the core reset satisfies
+
+  t_core + 2 T_core >= D + 3 T_pclk + T_pclk + D = 120 ns,
+
+where 2 T_core is the least time from the rise of ``rst_core_n`` to the first
+sample of a core synchronizer. This gives 100 ns. For the ``pclk`` reset
+
+  t_pclk + 2 T_pclk >= D + 3 T_core + T_core + D = 60 ns,
+
+which gives 10 ns. The internal ``pclk`` reset then lasts at least 35 ns and
+is seen by the core synchronizer. The minimum lengths below add a margin for
+clock uncertainty and synchronizer setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Derived
+     - Minimum
+     - ``clk_core`` cycles
+     - ``pclk`` cycles
+   * - ``rst_core_n``
+     - 100 ns
+     - 120 ns
+     - 12
+     - 4.8
+   * - ``presetn``
+     - 10 ns
+     - 50 ns
+     - 5
+     - 2
+
+The two resets may overlap in any way, and each is held for at least its own
+minimum length.
+
+Clocks, gating and scan
+-----------------------
+
+``clk_core`` and ``pclk`` are the only clocks, and there are no generated
+clocks or clock multiplexers. The echo input registers, sweep control, the
+core half of the crossings and the reset synchronizer run on the free
+``clk_core``. The register file and the ``pclk`` half of the crossings run on
+the free ``pclk``, with register enables left to clock gates inferred in
+synthesis.
+
+Four ``mti_clock_gate`` cells (``sg13g2_slgcp_1``, a latch-based gate that
+takes its enable while the clock is low) are instantiated. Each window is
+given in the cycles of a sweep, and a gate passes the rising edge at the end
+of every cycle in which its enable is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enabled
+   * - front end
+     - burst analyzer, aligner and ring
+     - from the accepted sweep start (cycle 1, when the input registers hold
+       sample 0) to cycle e + ncells + 73, when cell ncells - 1 leaves the
+       aligner
+   * - back end
+     - sweep store, weight estimator, canceller and their SRAMs
+     - from the burst decision (cycle 36 at the latest) to cycle
+       e + ncells + 79, whose edge registers ``video_valid`` low
+   * - arrived bank
+     - the arrived settings in sweep control
+     - in the cycle of a set's arrival
+   * - applied bank
+     - the applied settings in sweep control
+     - in the cycle of an accepted sweep start that applies a new set
+
+The estimator's first read lies after cycle 36 for every CORDIC_STAGES, so
+opening the back end at the burst decision is early enough, and both datapath
+windows close in the last cycle in which their units have work. The sweep
+spacing of ncells + 128 cycles keeps every window inside its own sweep.
+
+``scan_en`` drives the test enable of every gate, so every flop is clocked
+during shift. ``test_mode`` makes both reset synchronizers pass their reset
+pin straight through, so the tester controls every reset and shift is not
+disturbed by the synchronizer stages. Every flop, including those of the
+synchronizers and of the two data registers without reset, is a scan flop.
+There are eight chains. Chain 0 holds the ``pclk`` flops and chains 1 to 7
+the ``clk_core`` flops. They are stitched by location after the first global
+placement, and no chain ends on the first stage of a synchronizer. In the RTL
+``scan_in`` is left open and ``scan_out`` is tied low.

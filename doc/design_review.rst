@@ -1,0 +1,178 @@
+Titicaca-MTI design review
+==========================
+
+The architecture was reviewed against the customer's requirements by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each finding below was shown with a failing case, and
+the design was corrected before the RTL was written. A second reading of the
+plan added DR20 to DR24. The last column names the testbench run (see the
+verification plan) or the layout run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With k = 1 and N = 16, e = 0 and cell 0 is interpolated from sample -1,
+       a stale ring word (X after reset) that spreads through the estimator.
+     - serious
+     - Samples before sample 0 read as zero in the RTL and the model.
+     - run ``dr_align``
+   * - DR2
+     - The front-end clock gate closed at the ring's last read while about ten
+       cells were still in the window, Farrow and derotation registers.
+     - serious
+     - Every gate stays open from the first to the last cycle of its unit's
+       work.
+     - run ``workload`` (full sweeps at e = 0 and e = 16)
+   * - DR3
+     - The range recursion rounded half up, and the error ran along the range.
+     - serious
+     - Round to nearest even with the tie correction inside the one-cycle
+       loop.
+     - run ``dr_recursion``; loop paths in the timing reports
+   * - DR4
+     - A remembered commit carried writes made after it, giving a set that was
+       never committed.
+     - serious
+     - Every commit loads a commit snapshot at once; the transfer register
+       loads from it when the handshake is idle.
+     - run ``dr_settings``
+   * - DR5
+     - A sweep start in the first cycles after a core reset was accepted with
+       reset values.
+     - serious
+     - No sweep start is accepted until the first set has arrived; ignored
+       starts are counted.
+     - run ``dr_reset``
+   * - DR6
+     - One domain's reset cleared the other domain's crossing half
+       asynchronously, and a settings bank captured mixed bits.
+     - serious
+     - Each flop is reset by its own domain only; the other reset arrives
+       synchronized and clears that half synchronously.
+     - run ``dr_reset``
+   * - DR7
+     - A sweep with a missed burst was stored and used as a prior, raising the
+       residual of stationary clutter by up to 12 dB.
+     - serious
+     - Such a sweep is blanked, not stored and not averaged, and the history
+       restarts.
+     - run ``dr_missed``
+   * - DR8
+     - With no validated crossing and N = 16, range zero is known only at
+       about cycle 34, leaving about 40 cycles for the estimator and
+       canceller chain.
+     - serious
+     - CORDICs resolve two iterations a cycle; the chain takes about
+       CORDIC_STAGES + 12 cycles.
+     - run ``dr_worst``; placed timing of the CORDICs
+   * - DR9
+     - The ring walled a sweep buffer's pin channel on both long sides.
+     - serious
+     - The ring sits at the west core edge, 120 um above the south row; no
+       channel is walled on both sides.
+     - floorplan check; global route overflow
+   * - DR10
+     - A fraction that rounds up to a whole sample gives e = 16, which needs
+       five bits.
+     - minor
+     - Every field that holds e has five bits.
+     - run ``dr_align``
+   * - DR11
+     - The latency was stated as both one and two cycles under the bound.
+     - minor
+     - L is fixed at 80.
+     - run ``workload`` (latency figure)
+   * - DR12
+     - The spacing rule could use a newly arrived ncells instead of the last
+       accepted sweep's.
+     - minor
+     - The spacing counts with the last accepted sweep's ncells.
+     - run ``dr_settings``
+   * - DR13
+     - The fallback range zero had no bound.
+     - minor
+     - It runs from 0 to 16; larger writes get PSLVERR.
+     - run ``apb``
+   * - DR14
+     - An ncells of 0, odd or above 2,048 had no rule.
+     - minor
+     - Such a write gets PSLVERR and the value is kept.
+     - run ``apb``
+   * - DR15
+     - Full-scale input grows through the interpolator (1.25) and the
+       derotation (square root of 2).
+     - minor
+     - Widths are derived from full-scale growth; nothing before the output
+       overflows.
+     - run ``dr_align``
+   * - DR16
+     - A set arriving in the same cycle as an accepted sweep start had no
+       rule.
+     - minor
+     - It applies at the following sweep.
+     - run ``dr_settings``
+   * - DR17
+     - Hold repair adds about 1,600 cells, and a combinational APB read would
+       not fit 2.25 ns.
+     - minor
+     - The area counts them; read data and error come from registers loaded in
+       the setup phase.
+     - hold repair counts in the run records
+   * - DR18
+     - At one CORDIC iteration a cycle the size estimate sat at the top of the
+       stage range.
+     - minor
+     - Two iterations a cycle; the first synthesis sets the stage count.
+     - synthesis size study
+   * - DR19
+     - A throughput figure taken across sweeps would include the 128-cycle
+       guard.
+     - minor
+     - The figure is taken from the first to the last cell of each sweep.
+     - run ``workload``
+   * - DR20
+     - A 16-bit linear average has an LSB of 2^15 in correlation units, so
+       clutter below about 256 counts gives no phase at all and clutter of
+       1,024 counts gives phase steps of 0.1 rad.
+     - serious
+     - The average is stored in block floating point (two 13-bit mantissas
+       and a 6-bit exponent), kept at full width until normalization, and the
+       CORDIC takes the normalized mantissas.
+     - run ``dr_missed`` (weak clutter scene)
+   * - DR21
+     - A core reset during a half-written change sent the master copy, a set
+       that was never committed.
+     - serious
+     - After a core reset the last commit snapshot is sent again, not the
+       master copy.
+     - run ``dr_reset``
+   * - DR22
+     - A restart whose sweep missed its burst was spent, and sweeps without
+       two valid priors averaged zeros into the held value.
+     - serious
+     - The average is written only by sweeps with two valid priors; a
+       take-unaveraged flag set by reset, ncells change or restart lasts until
+       one such sweep has written every cell.
+     - run ``dr_missed``
+   * - DR23
+     - An APB write whose setup phase fell in the pclk reset was acknowledged
+       and lost.
+     - serious
+     - PREADY is low while the pclk logic is in reset, and such an access
+       waits one cycle while it is decoded.
+     - run ``dr_reset``
+   * - DR24
+     - A restart in a commit that a later commit replaced before transfer was
+       lost.
+     - serious
+     - A replaced snapshot's restart is ORed into its successor and cleared
+       only when copied into the transfer register.
+     - run ``dr_settings``
