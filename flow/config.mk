@@ -1,0 +1,63 @@
+export DESIGN_NAME = mti
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+include $(PROJECT_DIR)/tools/pnr.mk
+
+export NUM_CORES = 4
+export OR_SEED = 7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/mti.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/mti_func.sdc
+
+# scan_en and test_mode stay free, so that shift paths get hold repair
+export SCAN_INPUTS_FREE = 1
+
+# libraries and macros
+export MACRO_CELLS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS = $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/gds/$(cell).gds)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 53
+export FLOORPLAN_ASPECT_RATIO = 1.5
+export FLOORPLAN_MARGIN = 10
+export KEEPOUT_SIZE = 180
+export KEEPOUT_CENTER = 0.40 0.55
+export MACRO_HALO = 10
+# the stock macro step, which runs on placed macros too, takes the same halo
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scan_replace.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+# at 0.55 the datapath packed so tight that global routing overflowed on Metal2
+export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_DOMAINS = pclk 1 clk_core 7
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
