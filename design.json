@@ -62,15 +62,16 @@
       "+case=workload",
       "+case=dr_align",
       "+case=dr_recursion",
-      "+case=dr_settings",
       "+case=dr_missed",
-      "+case=dr_worst",
+      "+case=dr_worst +verilator+rand+reset+2 +verilator+seed+5",
+      "+case=dr_settings +pclk_phase_ns=11.7",
       "+case=apb",
-      "+case=dr_reset",
-      "+case=dr_reset_core",
-      "+case=dr_reset_apb",
-      "+case=dr_reset_both"
-    ]
+      "+case=dr_reset +pclk_phase_ns=7.9",
+      "+case=dr_reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+case=dr_reset_apb +verilator+rand+reset+2 +verilator+seed+12 +pclk_phase_ns=1.7",
+      "+case=dr_reset_both +verilator+rand+reset+2 +verilator+seed+13 +pclk_phase_ns=19.1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/mti_model.py",

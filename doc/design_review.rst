@@ -57,7 +57,7 @@ verification plan) or the layout run that covers the finding.
      - serious
      - Each flop is reset by its own domain only; the other reset arrives
        synchronized and clears that half synchronously.
-     - run ``dr_reset``
+     - runs ``dr_reset_core``, ``dr_reset_apb``, ``dr_reset_both``
    * - DR7
      - A sweep with a missed burst was stored and used as a prior, raising the
        residual of stationary clutter by up to 12 dB.
@@ -146,7 +146,7 @@ verification plan) or the layout run that covers the finding.
      - The average is stored in block floating point (two 13-bit mantissas
        and a 6-bit exponent), kept at full width until normalization, and the
        CORDIC takes the normalized mantissas.
-     - run ``dr_missed`` (weak clutter scene)
+     - run ``dr_missed`` (weak stationary clutter of 256 to 1,024 counts)
    * - DR21
      - A core reset during a half-written change sent the master copy, a set
        that was never committed.

@@ -1,0 +1,306 @@
+Titicaca-MTI verification
+=========================
+
+The block is verified at its ports by one self-checking testbench,
+``mti_tb``, against a bit-exact reference model. The model implements the
+specification in plain integer arithmetic. A case generator builds the
+stimulus of every run from radar scenes and directed sequences, runs the
+model over it and writes the echo stream, the APB script and the expected
+video into ``tests/cases/``. The testbench replays these files cycle by cycle,
+compares every video cycle and every APB transfer, and prints ``BENCH PASS``
+as its last line only when nothing differed.
+
+Reference model
+---------------
+
+``model/mti_model.py`` holds the core as seen at its ports. It takes the
+echo stream with ``rst_core_n`` for every core cycle and the cycles in which
+settings sets reach the core, and returns the video of every cycle, the sweep
+records and every change of the status counts. It covers sweep acceptance
+and spacing, gap samples, the burst search and validation, the interpolated
+crossing, the burst sum and the unit phasor CORDIC, the four-tap window with
+negative sample indices read as zero, the Catmull-Rom Farrow interpolator,
+derotation, the sweep buffers and history, the lag-one correlation, the range
+recursion with round to nearest even, the block floating-point average with
+its take-unaveraged flag, the vectoring and rotation CORDICs at
+``CORDIC_STAGES``, gain correction, the residual, rounding, saturation and
+blanking. The register file on the ``pclk`` side (master copy, commit
+snapshot and the PSLVERR rules) is modelled in the generator.
+
+Running the model as a script performs its self-test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - rounding of ties, positive and negative
+     - exact
+   * - unit phasor magnitude over 2,000 random sums
+     - within 0.91 of 2,047
+   * - vectoring angle at 10 to 14 stages
+     - within the last stage's angle plus the table rounding
+   * - Farrow interpolator at mu = 0 and on a ramp
+     - exact
+   * - stationary clutter on aligned cells, 10, 12 and 14 stages
+     - residual 58.6, 63.3 and 75.0 dB below the clutter
+   * - weak clutter (256 to 1,024 counts) advancing 0.3 rad a sweep
+     - residual 49.3 dB below the clutter
+
+The generator reads the stage count from the default of ``CORDIC_STAGES`` in
+``rtl/mti.sv`` and must be run again whenever that default changes. The
+script header records the count, and the bench prints it in its first
+line.
+
+Stimulus
+--------
+
+Each sweep of a scene starts with a transmit burst of 32 samples whose
+raised-cosine rise of 2 to 3 samples begins at a random sub-sample position
+between samples 1.5 and 13, with an amplitude of 12,000 to 20,000 and a random
+phase. The echo behind it holds one clutter scatterer per range sample with
+Rayleigh amplitudes that fall with range and are held down under the burst,
+as sensitivity time control does. Every scatterer advances its phase from
+sweep to sweep by a small random amount, and a band of sea clutter over the
+middle third of the range advances by 0.1 to 0.3 rad a sweep. Three targets
+move at 1 to 2.6 rad a sweep and walk slowly in range. The receiver pulse is
+a raised cosine six samples wide, and receiver noise is 20 counts. In half of
+the sweeps a pulse of one or two samples from another radar (9,000 to 20,000
+counts) arrives before the burst, so its candidate fails validation. Directed
+sweeps replace parts of this scene where a run needs an exact value, for
+example a sample that equals the threshold.
+
+Timing of the bench
+-------------------
+
+The generator counts core cycles of 10 ns with ``pclk`` at 25 ns. The bench
+takes the core period from ``+period_ns``, the ``pclk`` period from
+``+pclk_period_ns`` (25 ns by default) and the delay before ``pclk`` starts
+from ``+pclk_phase_ns`` (3.3 ns by default), which sets the phase of the two
+clocks for the whole run. Echo inputs and both resets
+are driven at the falling edge of ``clk_core`` and the video outputs are
+sampled there. APB signals are driven at the falling edge of ``pclk`` and
+the slave's outputs are sampled 1 ns later.
+
+Both resets are high for the first eight core cycles and then fall for the
+power-up reset, so the internal resets see a falling edge from any start
+state. Outputs are not checked before cycle 11.
+
+Settings reach the core at a time that depends on the phase of the two
+clocks. Every commit is therefore placed at least 2 us before the next sweep
+start that it may affect, and reads of the status registers are placed where
+no count has changed for 600 ns, which covers the 500 ns by which the register
+file may lag the core. The runs that need a phase-dependent outcome use the
+float and branch checks below.
+
+Case files
+----------
+
+Each run has four files, named after the run. Every file starts with a line
+saying that the generator wrote it and that it must not be edited.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line per
+     - Contents
+   * - ``RUN_echo.hex``
+     - core cycle
+     - ``rst_core_n``, ``presetn``, ``echo_valid``, ``echo_sweep``,
+       ``echo_i``, ``echo_q``
+   * - ``RUN_video.hex``
+     - core cycle
+     - check mode, ``video_valid``, ``video_sweep``, ``video_i``,
+       ``video_q``
+   * - ``RUN_alt.hex``
+     - core cycle of a branch region
+     - the second allowed video
+   * - ``RUN_script.hex``
+     - entry
+     - a header (run length, entry count, checks to make), APB accesses with
+       the core cycle from which they may start, expected PRDATA under a mask
+       and expected PSLVERR, and one record per sweep (first video cycle,
+       start cycle, e, ncells) for the figures
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - video, exact
+     - ``video_valid``, ``video_sweep``, ``video_i`` and ``video_q`` equal the
+       model in every cycle, compared with ``!==`` so that an unknown value
+       fails in a four-state simulator
+   * - video, float window
+     - after a core reset with sweep starts held in every cycle, exactly one
+       blanked sweep of ncells cells must start within the window allowed by
+       the 180 ns bound, with zero data. Its offset in the window corrects
+       the expected UNREADY_COUNT and EARLY_COUNT
+   * - video, branch region
+     - the video from a sweep start near which a commit arrives up to the next
+       restart must equal, as a whole, either the model with the new set
+       applied at that sweep or the model with it applied one sweep later
+   * - APB data
+     - PSLVERR on every transfer; PRDATA under the mask on reads, and zero on
+       writes and refused reads
+   * - APB timing
+     - PREADY is high in the first access cycle of every transfer whose setup
+       phase is outside the ``pclk`` reset. For a setup phase inside it,
+       PREADY is low until the third rising edge of ``pclk`` after
+       ``presetn`` rises and high at the fourth. PREADY is never high while
+       ``presetn`` is low
+   * - sweep lengths
+     - every measured sweep leaves exactly its ncells cells
+   * - watchdog
+     - the run ends within its length plus 4,000 core cycles and 50 us, and
+       no transfer waits more than 64 ``pclk`` cycles for PREADY
+
+A failure prints ``BENCH FAIL`` with the run, cycle, sweep, cell and the
+expected and seen values, up to 16 lines, and the run ends with a
+``BENCH FAIL`` summary and ``$error``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Plusargs
+     - Covers
+     - Content
+   * - ``+case=workload``
+     - DR2, DR11, DR19
+     - Ten back-to-back sweeps of 2,048 cells at the minimum spacing of 2,176
+       cycles over the full scene, with e = 0 in the second sweep and e = 16
+       in the sixth. Prints ``FIGURE latency_cycles`` (the largest difference
+       between the cycle in which cell r leaves and the cycle in which sample
+       e + r entered) and ``FIGURE cells_per_cycle`` (the cells of a sweep
+       over the cycles from its first to its last cell, lowest sweep).
+       22,548 cycles.
+   * - ``+case=dr_align``
+     - DR1, DR10, DR15
+     - 600-cell sweeps fill the ring, and a core reset cuts a sweep. Four
+       sweeps with k = 1 and N = 16 follow from the first sweep after the
+       reset, so cell 0 at e = 0 reads sample -1 and later sweeps use it as a
+       prior. Four sweeps have sample 16 exactly on the threshold, so the
+       crossing rounds up to e = 16. Full-scale input in pairs of equal sign
+       at mu = 32 behind bursts at +45 and -45 degrees reaches the largest
+       aligned component, 28,950, and sign changes between sweeps saturate
+       1,187 outputs, with k of 0, 77, 128, 200 and 255 and levels from
+       16,384 to full scale. Four bursts of alternating sign sum to zero and
+       take the phasor (2047, 0). The generator refuses the case unless a
+       nonzero sample before sample 0 would change the video (13 cycles
+       change).
+   * - ``+case=dr_recursion``
+     - DR3
+     - 512-cell sweeps with k = 128, 0, 1, 224 and 255 and every average
+       shift. Two sweeps with range zero exactly on a sample and the phasor
+       (2047, 0) correlate exactly known cells with (1024, 0), so that the
+       new average of each cell lies on or next to a mantissa limit or a
+       rounding tie of the normalization, with both signs in I and in Q.
+       Then strong and faint echo in turn at k = 128 without averaging,
+       which keeps the correlation under 4,096, so that the last bit of the
+       recursion reaches the clutter phase. 4,543 rounding ties, and the
+       generator refuses the case unless rounding ties up would change at
+       least 100 video cycles (736 change).
+   * - ``+case=dr_missed``
+     - DR7, DR20, DR22
+     - Sweeps without a validated burst in mid-run (no burst, a pulse from
+       another radar only, a burst after sample 16), with the average held.
+       A restart whose own sweep misses the burst. A missed sweep with two
+       priors while the take-unaveraged flag is set. An ncells change and
+       back. Weak stationary clutter of 256 to 1,024 counts over twelve
+       sweeps, cancelled to at least 15 dB below the clutter in the model.
+   * - ``+case=dr_worst +verilator+rand+reset+2 +verilator+seed+5``
+     - DR8
+     - N = 16 and fallback 0 from a random start state: bursts at k = 1
+       (e = 0), decided last, cancelled in seven sweeps; a last candidate at
+       sample 16 that fails with sample 31; sweeps without a burst.
+   * - ``+case=dr_settings +pclk_phase_ns=11.7``
+     - DR4, DR12, DR16, DR24
+     - A 2,048-cell sweep during which ncells 2 arrives, a sweep start 130
+       cycles later (refused), then 2-cell sweeps at spacings of 130 and 129
+       cycles, with gap samples up to sample 31. Commits in quick succession
+       with writes between them, checked against the set committed last and
+       the master copy read back. Replaced commits carrying RESTART. 55
+       iterations that commit a new set from 52 cycles before to 2 cycles
+       after a sweep start, checked by branch regions where the order is
+       free and exactly where the 400 ns bound decides it. The run fails
+       unless both outcomes occur.
+   * - ``+case=apb``
+     - DR13, DR14
+     - Every register before any sweep, with the address bits 1:0 ignored.
+       Every PSLVERR case: reads and writes at 0x038 to 0xFFC, writes to ID
+       and to 0x01C to 0x034, NCELLS of 0, odd or above 2,048, BURST with N
+       of 0 or above 16 or FALLBACK above 16, each followed by a read that
+       shows the value kept. Field limits and unused bits. One event of each
+       counted kind, the counters and sticky bits, and clearing each sticky
+       bit alone.
+   * - ``+case=dr_reset +pclk_phase_ns=7.9``
+     - DR5, DR21, DR23
+     - A core reset alone in the middle of a sweep's video. Sweep starts held
+       in every cycle from the first cycle after a core reset (float window).
+       A core reset while the master copy differs from the last commit. A
+       core reset of 400 cycles with reads, a commit and an access in the
+       first cycle after it. A ``pclk`` reset alone during a sweep with an
+       access in the first cycle after it ends. A read and a write whose
+       setup phases fall in the ``pclk`` reset.
+   * - ``+case=dr_reset_core +verilator+rand+reset+2 +verilator+seed+11``
+     - DR6
+     - 53 iterations from a random start state. Each commits a new set at the
+       end of a sweep's video, where status transfers are also running, and
+       applies ``rst_core_n`` for its minimum of 12 cycles at 4 cycles before
+       to 48 cycles after the commit, one cycle further each time. Three
+       sweeps then check the applied set, and STATUS and the master copy are
+       read.
+   * - ``+case=dr_reset_apb +verilator+rand+reset+2 +verilator+seed+12 +pclk_phase_ns=1.7``
+     - DR6
+     - The same with ``presetn`` at its minimum of 50 ns, followed by a new
+       commit of the set.
+   * - ``+case=dr_reset_both +verilator+rand+reset+2 +verilator+seed+13 +pclk_phase_ns=19.1``
+     - DR6
+     - The same with both resets at their minimum lengths, ``presetn``
+       starting from 6 cycles before to 6 cycles after ``rst_core_n``.
+
+All eleven runs take about 305,000 core cycles and 1.2 s in Verilator.
+
+Running
+-------
+
+The cases are written again, and the model checked, by::
+
+    python3 model/mti_model.py
+    python3 model/gen_cases.py
+
+The bench is built and one run started, from the repository root, by::
+
+    verilator --binary --timing -Wno-fatal --top-module mti_tb -f tb/mti_tb.f rtl/*.sv \
+        -Mdir build/tb/obj -j 4 --build-jobs 4
+    build/tb/obj/Vmti_tb +case=workload +period_ns=10
+
+``tb/mti_tb.f`` names the kit's behavioural SRAM models with ``FUNCTIONAL``
+defined and the kit's standard-cell models with their primitives, which
+simulate the clock gate cell as it is.
+
+Not covered
+-----------
+
+* The 16-bit wrap of the counters.
+* The cycle-exact races of the concurrent requests: a write of 1 to a sticky
+  bit in the cycle of an update that sets it, a read in the cycle of a status
+  update, and a commit in the cycle in which the crossing takes the previous
+  snapshot. Quick commits reach the last case by chance, and only the applied
+  set is checked.
+* PSLVERR held until the next transfer.
+* Scan shift. ``scan_en`` and ``test_mode`` are held low.
+* CORDIC stage counts other than the default of ``CORDIC_STAGES``.
+* Core periods other than 10 ns and a ``pclk`` phase that drifts during a
+  run. Each run has one fixed phase.
+* Unknown values, which only a four-state simulator shows.
+* The clock gate windows, which are checked only through the video they
+  produce.
