@@ -155,9 +155,10 @@ decided within four more cycles. The burst phasor is ready by cycle 60.
 
 The weight estimator reads only the two stored sweeps, so it runs ahead of
 the canceller's direct path and starts for cell 0 at a fixed cycle after
-range zero. Its chain, from the first prior read to the residual adder, is
-given with the estimator below. It must start no earlier than the burst
-decision, so e + 80 minus the chain length must be at least 36 with e = 0.
+range zero. Its chain, from the first prior read to the residual adder in
+cycle e + 78, must start no earlier than the burst decision, so e + 78 minus
+the chain length must be at least 36 with e = 0. The pipeline schedule gives
+the chain's length.
 
 Sweep acceptance
 ----------------
@@ -399,7 +400,54 @@ zero cells with ``video_valid`` and ``video_sweep`` as usual.
 
 Both the vectoring and the rotation CORDICs resolve two iterations a cycle,
 so the estimator and canceller chain takes about CORDIC_STAGES + 12 cycles.
-CORDIC_STAGES is a parameter of ``mti`` from 10 to 14.
+CORDIC_STAGES is a parameter of ``mti`` from 10 to 14. It is set to 10, the
+count that brings the synthesized design nearest the planned 33,000 cells; the
+size study is in the run records.
+
+Pipeline schedule
+-----------------
+
+The port timing above is all that verification needs. The internal schedule
+is given here for timing analysis and debugging, in absolute cycles, with
+H = ceil(CORDIC_STAGES / 2) and A = H mod 2.
+
+**Burst analyzer.** Sample j is in the input register in cycle j + 1, and its
+magnitude is compared with T in cycle j + 2. A candidate at k latches k, the
+prefix sum and the divider operands in cycle k + 2, and the divider forms one
+quotient bit a cycle in cycles k + 3 to k + 9. A validated burst is decided
+in cycle max(k + 11, k + N + 3), 35 at the latest. Without a validated
+crossing the decision falls three cycles after the sample that rejects the
+last candidate, 34 at the latest. The burst sum enters the phasor CORDIC in
+cycle k + 18, its 14 iterations run one a cycle, and the phasor is ready in
+cycle k + 35, 51 at the latest.
+
+**Aligner.** Word m of the ring takes samples 2m and 2m + 1 in cycle 2m + 2
+and is read back in cycle 2m + 63, so sample s reaches the window in cycle
+s + 65. Only words 0 to (ncells + 16) / 2 are read, and the window reads zero
+elsewhere, which gives the zero samples before sample 0. The window holds the
+four taps of cell r in cycle e + r + 67, the Farrow products take cycles
+e + r + 68 to e + r + 70, and the derotation takes cycles e + r + 71 to
+e + r + 73.
+
+**Estimator and canceller.** The estimator reads word w of both priors in
+cycle e + P + 2w, with P = 60 - 2H - A (49 at 10 stages). The data is captured
+at the macro pins two cycles later, passes the registered bank multiplexer
+one cycle after that, and cell r enters the correlation in cycle e + P + 4 + r.
+Counted from e + P + r, the products are formed at +5, c at +6, the loop
+input at +7, s at +8 (the one-cycle loop), the averaging step at +9, v' at
++10, E' at +11, the mantissas at +12 and phi at +13 + H + A. ``u_average`` is
+read for word w in cycle e + P + 4 + 2w and written back in cycle
+e + P + 13 + 2w. The canceller reads word w of both priors in the other slot,
+cycle e + P + 9 + H + A + 2w, so that each prior cell meets its phi at the
+rotation CORDICs. The rotated priors and the direct cell meet at the
+residual adder in cycle e + r + 76, and the new sweep's word w is written in
+cycle e + 2w + 77. The chain from the first prior read to the residual adder
+takes 18 + 2H + A cycles (29 at 10 stages, 33 at 14), and it starts 13 cycles
+after the latest burst decision at 10 stages and 9 cycles after it at 14.
+
+The back-end clock gate opens at the burst decision and closes after cycle
+e + ncells + 79, the cycle whose edge registers ``video_valid`` low. The
+front-end gate is open from cycle 1 through cycle e + ncells + 73.
 
 Settings and status
 -------------------

@@ -1,0 +1,6 @@
+run,commit,stage,clock,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2
+synthesis_size,c19798e,synthesis CORDIC_STAGES=10,clk_core,0.30,0,,,,45649,630571
+synthesis_size,c19798e,synthesis CORDIC_STAGES=11,clk_core,0.33,0,,,,46490,643635
+synthesis_size,c19798e,synthesis CORDIC_STAGES=12,clk_core,0.26,0,,,,47199,652650
+synthesis_size,c19798e,synthesis CORDIC_STAGES=13,clk_core,0.25,0,,,,48040,666201
+synthesis_size,c19798e,synthesis CORDIC_STAGES=14,clk_core,,,,,,49083,
