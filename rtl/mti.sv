@@ -1,5 +1,5 @@
 module mti #(
-  parameter int CORDIC_STAGES = 12
+  parameter int CORDIC_STAGES = 10
 ) (
   // core clock and echo in, west
   input  logic        clk_core,
