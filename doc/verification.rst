@@ -304,3 +304,136 @@ Not covered
 * Unknown values, which only a four-state simulator shows.
 * The clock gate windows, which are checked only through the video they
   produce.
+
+Scan shift and reset simulations
+--------------------------------
+
+Two short simulations cover what the bench and the sign-off leave out. Both
+run in the simulator in four states, with every flop and every SRAM word
+unknown at the start, the kit's standard-cell and SRAM models, zero delays
+and no timing checks. Each prints a one-line verdict, PASS or FAIL. The
+make target exits non-zero on a failed check, a missing file, a compile
+error, a crash, a missing verdict or a run longer than 600 s.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-sim`` flushes every chain of the last netlist of the flow, which
+is ``build/place/mti.v`` until routing exists and is set by ``SCAN_NETLIST``.
+Both clocks run at the shift period of 40 ns with ``scan_en`` and
+``test_mode`` high and both resets held high, which reach the flops directly
+in test mode. The chain lengths are read from the chain report of the
+stitching step (``build/place/3_scan_chains.rpt``, or ``SCAN_REPORT``), after
+a check that every flop named there is a scan flop of the netlist and that no
+scan flop of the netlist is missing from the report.
+
+Chain i, of length L, is fed L alternating bits, then one 1 followed by zeros,
+for 3 times the longest length plus 8 shifts in all. The alternation starts
+with the chain's parity and the 1 is placed i bits later on chain i, so two
+chains that exchanged or merged their data fail even at equal length. From
+shift L on, ``scan_out[i]`` must equal the bit fed L shifts earlier, compared
+with ``!==``. Every ``scan_out`` must also be unknown before the first shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``pclk``
+     - 316
+   * - 1, 3, 5
+     - ``clk_core``
+     - 645
+   * - 2, 4, 6, 7
+     - ``clk_core``
+     - 646
+
+The run shows that every chain is connected and not inverted from
+``scan_in`` to ``scan_out``, has exactly its reported length, and shifts
+from an unknown state. It also shows that ``scan_en`` reaches the test enable
+of every flop and clock gate and that no reset is asserted during shift. It
+does not show timing in shift (the sign-off's shift mode does), capture,
+fault coverage, or that the flops lie in the reported order, since only the
+lengths are compared.
+
+``make test-scan-sim`` writes a copy of the netlist in which the scan input
+of the middle flop of chain 3 is tied low (``tests/cases/cut_chain.py``) and
+passes only when the simulation fails on that chain.
+
+Reset
+~~~~~
+
+``make reset-sim`` runs the reset testbench on the RTL and on the synthesized
+netlist (``build/synth/mti.v``, or ``RESET_NETLIST``). Both clocks run from
+time 0, ``clk_core`` at 10 ns and ``pclk`` at 25 ns with a phase of 3.3 ns.
+Both resets fall together at 81.7 ns and are held for exactly their minimum
+lengths, 120 ns for ``rst_core_n`` and 50 ns for ``presetn``. Every register
+from 0x000 to 0x034 is then read, NCELLS is set to 64 and committed, STATUS
+is read until READY is 1 and COMMIT_BUSY is 0, and four sweeps with a burst
+at sample 4 start at the minimum spacing of 192 cycles. Every register is
+read again after the last cell has left, about 10.5 us after the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - start
+     - ``video_valid`` or ``apb_pready`` is unknown before the resets
+   * - video
+     - ``video_valid``, ``video_sweep``, ``video_i`` and ``video_q`` are known
+       at every falling edge of ``clk_core`` from the first after
+       ``rst_core_n`` falls
+   * - APB
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are known at every
+       falling edge of ``pclk`` from the first after ``presetn`` falls
+   * - SRAMs
+     - from the end of the core reset, each macro's clock is known, A_MEN is
+       known at every rising clock edge, and A_WEN, A_REN and A_ADDR are
+       known when A_MEN is 1
+   * - clock gates
+     - the output of every ``sg13g2_slgcp_1`` is known from the end of the
+       core reset
+   * - activity
+     - ID reads 0x4D544901, PREADY comes within 16 ``pclk`` cycles, 256
+       video cells leave and at least one of them is not zero
+
+The SRAM pins are watched because the kit's model neither writes nor reads
+on an unknown enable, so an unknown control would stay hidden in the video.
+The netlist run adds what synthesis changes, including the inferred clock
+gates and logic that passes an unknown where the RTL's conditions block it.
+
+The run shows that no output, SRAM control or gated clock is unknown after
+both resets at their minimum lengths, through register reads, a commit and
+full sweeps with their clock gate windows. It covers one start and one clock
+phase, both resets together, and no reset alone or in mid-traffic, which the
+bench's reset runs cover from random start states. An unknown that stays
+inside the design without reaching an output or a watched pin is not seen,
+the video is not compared with the model, and the netlist after scan and
+layout is not run.
+
+``make test-reset-sim`` removes the reset of the sticky STATUS bits from a
+copy of the register file (``tests/cases/drop_reset.py``) and passes only
+when the RTL run fails on ``apb_prdata``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Result
+   * - ``make scan-sim``, placed netlist
+     - 1.8 s
+     - PASS, 8 chains, 4,835 flops, 1,946 shifts
+   * - ``make test-scan-sim``
+     - 2.5 s
+     - chain 3 fails with 323 of its bits wrong, first after shift 646
+   * - ``make reset-sim``, RTL and synthesized netlist
+     - 1.3 s
+     - PASS, 1,047 ``clk_core`` and 418 ``pclk`` cycles checked, 256 cells
+   * - ``make test-reset-sim``
+     - 1.3 s
+     - fails from the first STATUS read (``apb_prdata`` 0x00000x00 at
+       528.3 ns)

@@ -27,7 +27,10 @@ victim = flops[len(flops) // 2]
 
 # its scan input is tied low, so that nothing of the first half reaches the second
 text = open(args.netlist).read()
-name = re.escape("\\" + victim + " ") if not re.fullmatch(r"[\w$]+", victim) else re.escape(victim) + r"\s"
+if re.fullmatch(r"[A-Za-z_][\w$]*", victim):
+    name = re.escape(victim) + r"\s"
+else:
+    name = re.escape("\\" + victim) + r"\s"
 instance = re.search(r"sg13g2_sdf\w+\s+" + name + r"\s*\(.*?\);", text, re.S)
 if not instance:
     sys.exit(f"{args.netlist}: no scan flop {victim}")
