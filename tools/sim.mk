@@ -1,0 +1,89 @@
+# scan shift and four-state reset simulations in Poppy, included by the top Makefile
+
+SIM_DIR ?= build/sim
+SIM_TIMEOUT ?= 600
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SIM_FILES = $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# zero delays, no timing checks, four states from X
+POPPY_SIM = timeout $(SIM_TIMEOUT) poppy sim --threads 4 --build-threads 4 -nospecify +define+FUNCTIONAL $(KIT_SIM_FILES)
+
+# the last netlist of the flow and the report of its chains
+SCAN_NETLIST ?= build/place/mti.v
+SCAN_REPORT ?= build/place/3_scan_chains.rpt
+SCAN_SIM_DIR ?= $(SIM_DIR)/scan
+SCAN_CUT_CHAIN ?= 3
+
+RESET_RTL ?= $(SYNTH_RTL)
+RESET_NETLIST ?= $(NETLIST)
+RESET_SIM_DIR ?= $(SIM_DIR)/reset
+RESET_DROP_FILE ?= rtl/mti_regs.sv
+RESET_DROP_REGISTER ?= sticky
+
+.PHONY: scan-sim test-scan-sim reset-sim test-reset-sim
+
+# Prints the bench's last PASS or FAIL line of log $(1) for bench $(2). A run
+# that ends on a time-out, a crash or an exit other than 0 fails whatever it
+# printed.
+define sim_verdict
+	@status=$$(cat $(1).status); verdict=$$(grep -E '^$(2) (PASS|FAIL)' $(1) | tail -1); \
+	case "$$status:$$verdict" in \
+	  "0:$(2) PASS"*) echo "$$verdict"; exit 0 ;; \
+	  124:*) echo "$(2) FAIL: time-out after $(SIM_TIMEOUT) s, see $(1)" ;; \
+	  *":$(2) FAIL"*) echo "$$verdict, see $(1)" ;; \
+	  *) echo "$(2) FAIL: Poppy ended with status $$status and no verdict, see $(1)" ;; \
+	esac; exit 1
+endef
+
+# scan shift: netlist $(1), run folder $(2)
+define scan_run
+	@mkdir -p $(2)
+	@$(PYTHON) scripts/scan_chains.py $(SCAN_REPORT) $(1) --output $(2)/chains.f > $(2)/chains.log 2>&1 \
+	  || { tail -1 $(2)/chains.log; echo "SCAN FAIL: no chain lengths for $(1)"; exit 1; }
+	@$(POPPY_SIM) $(1) tb/mti_scan_tb.sv --top mti_scan_tb -f $(2)/chains.f > $(2)/sim.log 2>&1; \
+	  echo $$? > $(2)/sim.log.status
+	$(call sim_verdict,$(2)/sim.log,SCAN)
+endef
+
+scan-sim: $(SCAN_NETLIST)
+	$(call scan_run,$(SCAN_NETLIST),$(SCAN_SIM_DIR))
+
+# must refuse the netlist with one chain cut in its middle
+test-scan-sim: $(SCAN_NETLIST)
+	@mkdir -p $(SIM_DIR)/scan_cut
+	@$(PYTHON) tests/cases/cut_chain.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SIM_DIR)/scan_cut/cut.v --chain $(SCAN_CUT_CHAIN)
+	@if $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(SIM_DIR)/scan_cut/cut.v \
+	  SCAN_SIM_DIR=$(SIM_DIR)/scan_cut; then \
+	  echo "TEST FAIL: the netlist with chain $(SCAN_CUT_CHAIN) cut passed"; exit 1; fi
+	@grep -q "^SCAN FAIL chain $(SCAN_CUT_CHAIN): .* bits wrong" $(SIM_DIR)/scan_cut/sim.log \
+	  || { echo "TEST FAIL: the run failed, but not on chain $(SCAN_CUT_CHAIN)"; exit 1; }
+	@echo "TEST PASS: the cut in chain $(SCAN_CUT_CHAIN) was found"
+
+# four-state reset: label $(1), design files $(2), run folder $(3)
+define reset_run
+	@mkdir -p $(3)
+	@$(POPPY_SIM) $(addprefix -I,$(SYNTH_INCLUDE)) $(2) tb/mti_reset_tb.sv --top mti_reset_tb +design=$(1) \
+	  > $(3)/$(1).log 2>&1; echo $$? > $(3)/$(1).log.status
+	$(call sim_verdict,$(3)/$(1).log,RESET)
+endef
+
+# RESET_NETLIST= runs the RTL alone
+reset-sim: $(RESET_NETLIST)
+	$(call reset_run,rtl,$(RESET_RTL),$(RESET_SIM_DIR))
+	$(if $(RESET_NETLIST),$(call reset_run,netlist,$(RESET_NETLIST),$(RESET_SIM_DIR)))
+
+# must refuse the RTL with the reset of one register removed
+test-reset-sim:
+	@mkdir -p $(SIM_DIR)/reset_drop
+	@$(PYTHON) tests/cases/drop_reset.py $(RESET_DROP_FILE) $(RESET_DROP_REGISTER) \
+	  $(SIM_DIR)/reset_drop/$(notdir $(RESET_DROP_FILE))
+	@if $(MAKE) --no-print-directory reset-sim RESET_NETLIST= RESET_SIM_DIR=$(SIM_DIR)/reset_drop \
+	  RESET_RTL="$(filter-out $(RESET_DROP_FILE),$(SYNTH_RTL)) $(SIM_DIR)/reset_drop/$(notdir $(RESET_DROP_FILE))"; then \
+	  echo "TEST FAIL: the RTL without the reset of $(RESET_DROP_REGISTER) passed"; exit 1; fi
+	@grep -q "^RESET FAIL at .*: apb_prdata" $(SIM_DIR)/reset_drop/rtl.log \
+	  || { echo "TEST FAIL: the run failed, but not on apb_prdata"; exit 1; }
+	@echo "TEST PASS: the register without reset was found"
