@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/mti_func.sdc",
-      "constraints/mti_shift.sdc"
+      "constraints/mti_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,39 @@
+#!/bin/bash
+set -u
+
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name"
+  fi
+}
+
+# function: bench on the RTL, mutants and coverage
+step function signoff run signoff/mti.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+
+# flow through placement, its netlist against the RTL, constraints on the placed layout
+step place make place
+step equivalence make eqcheck
+step early signoff run signoff/mti.toml --early build/place/mti.def --out build/signoff/ci_early
+
+# scan chains and reset, with each check's refusal of a bad input
+step scan make scan-sim
+step scan-refuses make test-scan-sim
+step reset make reset-sim
+step reset-refuses make test-reset-sim
+
+# floorplan and scan targets, and the check's own refusal of a bad layout
+step floorplan make check-floorplan
+step floorplan-refuses make test-check-floorplan
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
