@@ -4,3 +4,4 @@ synthesis_size,c19798e,synthesis CORDIC_STAGES=11,clk_core,0.33,0,,,,46490,64363
 synthesis_size,c19798e,synthesis CORDIC_STAGES=12,clk_core,0.26,0,,,,47199,652650
 synthesis_size,c19798e,synthesis CORDIC_STAGES=13,clk_core,0.25,0,,,,48040,666201
 synthesis_size,c19798e,synthesis CORDIC_STAGES=14,clk_core,,,,,,49083,
+placement,e0f85d4,detailed placement (ideal clocks),clk_core,1.49,0,,0.0998 (placer density overflow),,45649 + placement buffers,700926
