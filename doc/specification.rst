@@ -673,3 +673,110 @@ There are eight chains. Chain 0 holds the ``pclk`` flops and chains 1 to 7
 the ``clk_core`` flops. They are stitched by location after the first global
 placement, and no chain ends on the first stage of a synchronizer. In the RTL
 ``scan_in`` is left open and ``scan_out`` is tied low.
+
+Floorplan and power grid
+------------------------
+
+The block is a rectangle of 3:2 sized for 53% utilization, where utilization
+is the area of the standard cells after scan replacement plus the five
+macros, over the core less the keep-out. The floorplan script computes it
+from the netlist, with a 10 um margin between die and core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells after scan replacement (4,835 scan flops)
+     - 700,926 um2
+   * - macros (four 1024x64 and one 256x64)
+     - 1,148,965 um2
+   * - keep-out
+     - 32,400 um2
+   * - core
+     - 2,310.24 x 1,530.90 um, 405 rows
+   * - die
+     - 2,330.40 x 1,553.58 um (3,620,000 um2)
+   * - utilization
+     - 52.79%
+
+The macros are placed from the data flow. The four 1024-word macros stand in
+two rows flush with the east core edge, ``u_sweep0`` and ``u_sweep1`` in the
+south row and ``u_sweep2`` and ``u_average`` in the north row, each 10 um
+from its neighbour (the two halos, so the gap holds no row). All their signal
+pins lie on one long edge, so the south row is mirrored (MX) and the north row
+is not (R0), and every pin faces the middle band, where the sweep store,
+estimator and canceller are placed. ``u_ring`` (MX, pins up) stands at the west
+side of the middle band with the front end around it, and the register file
+fills the north-west corner under the APB pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_sweep0``
+     - 731.36, 11.34
+     - MX
+   * - ``u_sweep1``
+     - 1,535.84, 11.34
+     - MX
+   * - ``u_sweep2``
+     - 731.36, 1,205.78
+     - R0
+   * - ``u_average``
+     - 1,535.84, 1,205.78
+     - R0
+   * - ``u_ring``
+     - 44.64, 468.72
+     - MX
+
+The channels are sized from the traffic along them, with a quarter of the
+routing tracks of two layers given to the signals that pass:
+
+* Under the ring, the 142 wired pins of one sweep buffer may have to leave
+  sideways on Metal3 and Metal5 (0.42 um pitch), which needs 119 um. The
+  channel is 120.92 um, the 120 um minimum rounded up to whole rows, so the
+  ring's south edge is 120.92 um above the south row and no channel is
+  walled on both long sides.
+* West of the ring, the 36 echo, clock and reset ports pass on Metal2 and
+  Metal4 (0.48 um pitch), which needs 34.56 um. That strip holds no cells.
+* The corner under the ring, west of ``u_sweep0``, is kept free of cells
+  during global placement, so that the interpolator does not settle below the
+  ring and send the ring's data round through the west channel.
+
+The capture registers of every macro (``rdata_q``) are placed at its pins by
+script before global placement and stay fixed.
+
+**Keep-out.** A square of 180 x 180 um for the chip's process monitor is
+centred at 40% of the die width from the west edge and 55% of its height
+from the south edge (932.16, 854.47 um). It holds no cell and no row, and
+routing blockages cover Metal1 to Metal4 over exactly its outline. Rows stop
+at least 1 um outside it so that the Metal1 rails of the cells beside it stay
+whole. Metal5 and TopMetal1 may cross it.
+
+**Pins.**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``echo_*``, ``clk_core``, ``rst_core_n``
+     - west, at the ring's height
+   * - ``video_*``
+     - east, middle
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - north, west part
+   * - ``scan_*``, ``scan_en``, ``test_mode``
+     - south, west part
+
+**Power grid.** Metal1 rails follow the rows. TopMetal1 straps 2.2 um wide at
+a 75.6 um pitch run across the whole block and are its supply pins (VDD and
+VSS), and the rails rise to them through via stacks. Metal5 straps 1.8 um
+wide at a 30.24 um pitch cross each macro's upright Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and join TopMetal1. Metal5 is kept over
+the macros only, because a Metal5 strap over the cells blocks the via stacks
+of the other net's rails beneath it. Nothing of the block is on TopMetal2,
+which belongs to the chip. Signals route on Metal2 to Metal5.
