@@ -93,6 +93,16 @@ no count has changed for 600 ns, which covers the 500 ns by which the register
 file may lag the core. The runs that need a phase-dependent outcome use the
 float and branch checks below.
 
+The generator also holds a model of the status handshake without delays,
+with two-stage synchronizers in both directions, a snapshot taken whenever the
+handshake is idle and a load in the ``pclk`` cycle in which the request is
+first seen. It runs from the reset windows of a case with the clocks placed as
+the bench drives them (``clk_core`` rising at 5 ns plus multiples of 10 ns,
+``pclk`` rising at the phase plus 12.5 ns plus multiples of 25 ns). The
+``apb`` run uses it to place status reads to the ``pclk`` cycle. Its script
+header records the phase that the reads assume (3.3 ns), and the bench
+refuses such a case at any other phase or period.
+
 Case files
 ----------
 
@@ -118,7 +128,8 @@ saying that the generator wrote it and that it must not be edited.
      - the second allowed video
    * - ``RUN_script.hex``
      - entry
-     - a header (run length, entry count, checks to make), APB accesses with
+     - a header (run length, entry count, checks to make, the ``pclk`` phase
+       that reads placed to the cycle assume), APB accesses with
        the core cycle from which they may start, expected PRDATA under a mask
        and expected PSLVERR, and one record per sweep (first video cycle,
        start cycle, e, ncells) for the figures
@@ -207,7 +218,16 @@ Runs
        which keeps the correlation under 4,096, so that the last bit of the
        recursion reaches the clutter phase. 4,543 rounding ties, and the
        generator refuses the case unless rounding ties up would change at
-       least 100 video cycles (736 change).
+       least 100 video cycles (736 change). Then an exact sweep with 60 cells
+       for each component and sign whose new average normalizes onto a tie at
+       exponent 11, chosen so that the phase depends on the way the tie is
+       rounded. The generator refuses the case unless rounding any one of
+       these four kinds of tie up would change at least 20 video cycles (65 or
+       more change).
+       Last, clutter that turns by half a turn a sweep at k = 9, 18, 36, 73
+       and 146, one bit in each group of three partial products of the loop,
+       with the smoothed I correlation negative in at least 100 cells of
+       every sweep (223 or more).
    * - ``+case=dr_missed``
      - DR7, DR20, DR22
      - Sweeps without a validated burst in mid-run (no burst, a pulse from
@@ -216,6 +236,9 @@ Runs
        priors while the take-unaveraged flag is set. An ncells change and
        back. Weak stationary clutter of 256 to 1,024 counts over twelve
        sweeps, cancelled to at least 15 dB below the clutter in the model.
+       For every N from 2 to 16, three sweeps whose burst stays at or above T
+       for exactly N samples, which are validated, and one for N - 1 samples,
+       which is not. MISSED_COUNT ends at 19.
    * - ``+case=dr_worst +verilator+rand+reset+2 +verilator+seed+5``
      - DR8
      - N = 16 and fallback 0 from a random start state: bursts at k = 1
@@ -240,7 +263,15 @@ Runs
        of 0 or above 16 or FALLBACK above 16, each followed by a read that
        shows the value kept. Field limits and unused bits. One event of each
        counted kind, the counters and sticky bits, and clearing each sticky
-       bit alone.
+       bit alone. Two sweeps of 2,048 cells with a gap in every sample after
+       the burst window and two with a sweep start in every cycle, which take
+       GAP_COUNT and EARLY_COUNT past 4,000. Each field of the master copy
+       read back three times 170 ns apart after its write, so that the reads
+       fall both an odd and an even number of ``pclk`` cycles after it. Last,
+       four early starts, each halfway between two status snapshots of the
+       core, with EARLY_COUNT read in the cycle of the load that carries the
+       new count and three cycles later, or two cycles before the load and one
+       cycle after it.
    * - ``+case=dr_reset +pclk_phase_ns=7.9``
      - DR5, DR21, DR23
      - A core reset alone in the middle of a sweep's video. Sweep starts held
@@ -267,7 +298,7 @@ Runs
      - The same with both resets at their minimum lengths, ``presetn``
        starting from 6 cycles before to 6 cycles after ``rst_core_n``.
 
-All eleven runs take about 305,000 core cycles and 1.2 s in Verilator.
+All eleven runs take about 338,000 core cycles and 1.4 s in Verilator.
 
 Running
 -------
@@ -292,10 +323,9 @@ Not covered
 
 * The 16-bit wrap of the counters.
 * The cycle-exact races of the concurrent requests: a write of 1 to a sticky
-  bit in the cycle of an update that sets it, a read in the cycle of a status
-  update, and a commit in the cycle in which the crossing takes the previous
-  snapshot. Quick commits reach the last case by chance, and only the applied
-  set is checked.
+  bit in the cycle of an update that sets it, and a commit in the cycle in
+  which the crossing takes the previous snapshot. Quick commits reach the
+  last case by chance, and only the applied set is checked.
 * PSLVERR held until the next transfer.
 * Scan shift. ``scan_en`` and ``test_mode`` are held low.
 * CORDIC stage counts other than the default of ``CORDIC_STAGES``.
@@ -437,3 +467,61 @@ when the RTL run fails on ``apb_prdata``.
      - 1.3 s
      - fails from the first STATUS read (``apb_prdata`` 0x00000x00 at
        528.3 ns)
+
+Mutants that the ports cannot show
+----------------------------------
+
+The sign-off's mutation check runs the bench on the RTL with one fault at a
+time. A fault that no run catches gets a directed section in the cases, unless
+no sequence at the ports can show it. The faults below are of that kind, and
+each of them, applied to a copy of the RTL, leaves every run passing.
+
+A missing reset of ``est_valid`` in ``mti_sweep_store`` lets the flop keep
+its value through a core reset, because the back-end clock gate stays closed
+from the reset to the burst decision of the next accepted sweep. The
+estimator samples the old value once, at that first edge. That sweep is the
+first after the reset and has no priors, so the average memory is neither read
+nor written, and the read address, the valid pipeline and the pair register
+that take the value are all loaded again before the next sweep. The
+four-state reset simulation of the RTL also passes without this reset, so no
+check covers it.
+
+With the enable of the front-end clock gate stuck at 1, either ``front_open``
+in ``sweep_start | front_open`` or the test enable of ``u_gate_front``, the
+burst analyzer and the aligner are also clocked between sweeps. Every
+register of the front end that a sweep uses is loaded at its start, by its own
+samples or by its burst decision before it is read, so only the clock power
+between sweeps changes, about 2 % of the front end's clock edges at the
+minimum spacing. No check covers the gate windows themselves.
+
+When bit 5 of ``write_address`` in ``mti_estimate`` is inverted at the
+register's output, the inverted bit is also fed back, so the stored count
+flips that bit on every clock while the estimator runs. The counter is zero
+between sweeps, holds on every even cell and advances on every odd cell, so
+the flips cancel in the cycles of the odd cells, which are the only cycles in
+which the count reaches ``u_average``. Every write lands on its own word and
+the macro's pins do not change at all.
+
+Bit 22 of ``fit_i`` stuck at 1 in the exponent choice matters only for a
+value that needs an exponent above 22. The smoothed correlation is below 2^31
+in magnitude and every value written back is normalized from such a value, so
+the exponent never exceeds 20, and bits 21 to 24 of the fit are 1 for every
+value that the estimator can hold. The mutation check's proof takes the
+average memory's read data as free, which is why it does not find the fault
+equivalent.
+
+The term ``!candidate_open`` in the candidate condition of ``mti_burst`` never
+decides, so it can be stuck at 1. A candidate needs the sample before it below
+the threshold, and a candidate stays open only while every sample since its
+start is at or above the threshold.
+
+Dropping the sweep start from the hold of ``burst_mu`` in ``mti_burst``
+changes nothing, because the other branches cannot fire at an accepted sweep
+start either. The search of the previous sweep has ended with sample 31 and
+its decision is made, or a core reset has cleared both.
+
+``first_sweep`` stuck at 0 in the restart event of ``mti_sweep_ctrl`` changes
+nothing. The core reset already clears the history and sets the
+take-unaveraged flag, and no sweep is stored before the first accepted start,
+so a restart at the first sweep after a reset does nothing that the reset has
+not done.
