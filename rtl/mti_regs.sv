@@ -133,7 +133,7 @@ module mti_regs (
       ADDR_THRESHOLD: read_value = {15'd0, master_threshold};
       ADDR_BURST:     read_value = {19'd0, master_fallback_e, 3'd0, master_validate_n};
       ADDR_ESTIMATE:  read_value = {22'd0, master_avg_shift, master_smooth_k};
-      ADDR_STATUS:    read_value = {20'd0, sticky, 5'd0, core_ready, snap_pending | settings_busy, core_in_reset};
+      ADDR_STATUS:    read_value = {20'd0, sticky, 5'd0, core_ready, snap_pending | settings_busy | core_in_reset, core_in_reset};
       ADDR_SWEEPS:    read_value = {16'd0, sweeps};
       ADDR_MISSED:    read_value = {16'd0, missed};
       ADDR_EARLY:     read_value = {16'd0, early};
