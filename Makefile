@@ -18,18 +18,35 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/mti/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
 
-FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk tools/pnr.mk \
+MACRO_LIBS = $(foreach cell,$(MACRO_CELLS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,build/lib/$(cell)_$(corner).lib))
+
+FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) $(MACRO_LIBS) flow/config.mk tools/pnr.mk \
   $(addprefix flow/,die_size.tcl floorplan.tcl tracks.tcl fastroute.tcl rows.tcl scan_replace.tcl pdn.tcl)
 PLACE_INPUTS = build/floorplan/2_floorplan.odb build/floorplan/2_floorplan.sdc flow/config.mk tools/pnr.mk \
   $(addprefix flow/,fastroute.tcl capture_place.tcl scan_stitch.tcl)
+CTS_INPUTS = build/place/3_place.odb build/place/3_place.sdc $(FUNC_SDC) flow/config.mk tools/pnr.mk \
+  $(addprefix flow/,clock_plan.tcl cts.tcl)
+ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc flow/config.mk tools/pnr.mk \
+  $(addprefix flow/,fastroute.tcl)
+FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
 
-.PHONY: all synth floorplan place check-floorplan test-check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts route final views signoff check-floorplan test-check-floorplan \
+  check-gds test-check-gds clock-report test-clock-report recursion-slack picture picture-final clean FORCE
 
 synth: $(NETLIST)
 
 floorplan: build/floorplan/2_floorplan.odb
 
 place: build/place/3_place.odb build/place/mti.def build/place/mti.v
+
+cts: build/cts/4_cts.odb
+
+route: build/route/5_route.odb
+
+final: build/final/mti.def build/final/mti.gds build/final/mti.v
+
+VIEWS = $(addprefix build/views/,mti.gds mti.lef mti_slow.lib mti_fast.lib mti.spef mti.v mti.sdc)
+views: $(VIEWS)
 
 # A stage's checksum file is rewritten only when the contents of its inputs
 # change, so that a stage reruns on content and never on dates alone.
@@ -38,6 +55,11 @@ define checksum
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# corrected run-time copies of the macros' timing views
+build/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib scripts/macro_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/macro_liberty.py $< $@
 
 # floorplan, power grid and scan flops
 build/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
@@ -69,6 +91,82 @@ build/place/mti.def: build/place/3_place.odb
 
 build/place/mti.v: build/place/mti.def
 
+# clock trees, then timing repair against the constraints read again
+build/cts/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(checksum)
+
+build/cts/4_cts.odb: build/cts/inputs.sha256
+	mkdir -p $(RESULTS)
+	cp build/place/3_place.odb build/place/3_place.sdc $(RESULTS)/
+	$(FLOW) do-cts
+	cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(REPORTS)/4_*.rpt $(LOGS)/4_*.log $(@D)/
+
+build/cts/4_cts.sdc: build/cts/4_cts.odb
+
+# global routing, antenna repair, detailed routing and fill cells
+build/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(checksum)
+
+build/route/5_route.odb: build/route/inputs.sha256
+	mkdir -p $(RESULTS)
+	cp build/cts/4_cts.odb build/cts/4_cts.sdc $(RESULTS)/
+	$(FLOW) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(REPORTS)/5_global_route.rpt $(LOGS)/5_1_grt.log $(@D)/
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(REPORTS)/5_*.rpt $(LOGS)/5_*.log $(@D)/
+
+build/route/5_route.sdc: build/route/5_route.odb
+
+# final report, extraction and the GDS merged with the macros' layouts
+build/final/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(checksum)
+
+build/final/mti.gds: build/final/inputs.sha256
+	mkdir -p $(RESULTS)
+	cp build/route/5_route.odb build/route/5_route.sdc $(RESULTS)/
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(REPORTS)/6_finish.rpt $(LOGS)/6_*.log $(@D)/
+	cp $(RESULTS)/6_final.def $(@D)/mti.def
+	cp $(RESULTS)/6_final.v $(@D)/mti.v
+	cp $(RESULTS)/6_final.gds $@
+
+build/final/mti.def build/final/mti.v build/final/6_final.sdc build/final/6_final.spef: build/final/mti.gds
+
+# hand-off views
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(MACRO_LIBS))
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(MACRO_LIBS))
+
+build/views/mti.gds build/views/mti.v: build/views/%: build/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/views/mti.spef: build/final/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/views/mti.sdc: build/final/6_final.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The driving cells name the slow library, which would count into every arc
+# of the fast view, so the timing models are written without them.
+build/views/model.sdc: build/final/6_final.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# Each corner's model is written in a session of its own, since with both
+# corners loaded the fast view takes the slow corner's clock-to-output.
+build/views/mti_slow.lib build/views/mti.lef: build/final/mti.gds build/views/model.sdc flow/views.tcl $(SLOW_LIBS)
+	CORNER=slow LIB_FILES="$(SLOW_LIBS)" DB_FILE=build/final/6_final.odb VIEW_SDC=build/views/model.sdc \
+	  SPEF_FILE=build/final/6_final.spef VIEW_LIB=build/views/mti_slow.lib VIEW_LEF=build/views/mti.lef \
+	  $(OPENROAD_EXE) -exit -no_init flow/views.tcl > build/views/slow.log 2>&1 || { tail -20 build/views/slow.log; exit 1; }
+
+build/views/mti_fast.lib: build/final/mti.gds build/views/model.sdc flow/views.tcl $(FAST_LIBS)
+	CORNER=fast LIB_FILES="$(FAST_LIBS)" DB_FILE=build/final/6_final.odb VIEW_SDC=build/views/model.sdc \
+	  SPEF_FILE=build/final/6_final.spef VIEW_LIB=$@ \
+	  $(OPENROAD_EXE) -exit -no_init flow/views.tcl > build/views/fast.log 2>&1 || { tail -20 build/views/fast.log; exit 1; }
+
 check-floorplan: build/place/mti.def
 	openroad -python -exit scripts/check_floorplan.py --def $< --config flow/config.mk
 
@@ -79,11 +177,96 @@ test-check-floorplan: build/place/mti.def
 	  > build/place/rotated.log 2>&1; then exit 1; fi
 	grep "FAIL  u_sweep2: MX, pins face north" build/place/rotated.log
 
+# no block shape on TopMetal2, and no Metal1 to Metal4 shape in the keep-out
+check-gds: build/final/mti.gds build/final/mti.def
+	$(PYTHON_EXE) scripts/check_gds.py --gds build/final/mti.gds --def build/final/mti.def --config flow/config.mk
+
+# the check must refuse a GDS with one TopMetal2 shape
+test-check-gds: build/final/mti.gds build/final/mti.def
+	$(PYTHON_EXE) tests/cases/topmetal2_shape.py build/final/mti.gds build/final/topmetal2.gds
+	if $(PYTHON_EXE) scripts/check_gds.py --gds build/final/topmetal2.gds --def build/final/mti.def \
+	  --config flow/config.mk > build/final/topmetal2.log 2>&1; then exit 1; fi
+	grep "FAIL  no shape on TopMetal2 (1 found" build/final/topmetal2.log
+
+# insertion delay and skew of each clock, the macros' trees and the hold
+# cells, at each corner from the extracted parasitics
+clock-report: build/final/mti.def build/final/6_final.spef
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" CORNER=$$corner \
+	  DEF_FILE=build/final/mti.def SPEF_FILE=build/final/6_final.spef SDC_FILE=$(FUNC_SDC) \
+	  REPORT_FILE=build/final/clock_$$corner.rpt openroad -exit -no_init scripts/clock_report.tcl \
+	    > build/final/clock_$$corner.log 2>&1 || { tail -20 build/final/clock_$$corner.log; exit 1; }; \
+	  cat build/final/clock_$$corner.rpt; \
+	done
+
+# the report must refuse a macro clocked from another tree than its registers
+test-clock-report: build/final/mti.def
+	$(PYTHON) tests/cases/move_macro_clock.py $< build/final/moved_clock.def u_sweep1 pclk
+	if PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" CORNER=slow \
+	  DEF_FILE=build/final/moved_clock.def SDC_FILE=$(FUNC_SDC) REPORT_FILE=build/final/moved_clock.rpt \
+	  openroad -exit -no_init scripts/clock_report.tcl > build/final/moved_clock.log 2>&1; then exit 1; fi
+	grep "FAIL  u_sweep_store.u_sweep1.u_macro: clock from" build/final/moved_clock.rpt
+
+# slack of the range recursion's loop at each corner
+recursion-slack: build/final/mti.def build/final/6_final.spef
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" CORNER=$$corner \
+	  DEF_FILE=build/final/mti.def SPEF_FILE=build/final/6_final.spef SDC_FILE=$(FUNC_SDC) \
+	  REPORT_FILE=build/final/recursion_$$corner.rpt openroad -exit -no_init scripts/recursion_slack.tcl \
+	    > build/final/recursion_$$corner.log 2>&1 || { tail -20 build/final/recursion_$$corner.log; exit 1; }; \
+	  head -3 build/final/recursion_$$corner.rpt; \
+	done
+
 picture: build/place/mti.png
+
+picture-final: build/final/mti.png
+
+build/final/mti.png: build/final/mti.def
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PNG_FILE=$@ \
+	  openroad -exit -no_init scripts/layout_picture.tcl
 
 build/place/mti.png: build/place/mti.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PNG_FILE=$@ \
 	  openroad -exit -no_init scripts/layout_picture.tcl
 
+# sign-off, rerun when any of its inputs changes
+SIGNOFF_INPUTS = build/final/mti.def build/final/mti.gds build/final/mti.v $(NETLIST) design.json \
+  $(wildcard runs/signoff.csv) \
+  $(shell find signoff constraints rtl tb tests/cases model doc -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+
+build/signoff/inputs.sha256: $(SIGNOFF_INPUTS) FORCE
+	$(checksum)
+
+# A failed run drops the checksum, so that the next call runs it again.
+build/signoff/mti/report.json: build/signoff/inputs.sha256
+	signoff run signoff/mti.toml -j 4 --out build/signoff/mti || { rm -f $<; exit 1; }
+
+# The simulations of the scan chains and of the reset run where the
+# Makefile has them. One that is missing fails the sign-off all the same.
+SIMULATIONS = scan-sim reset-sim
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory build/signoff/mti/report.json || failed="$$failed sign-off"; \
+	for target in check-floorplan check-gds clock-report recursion-slack; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(SIMULATIONS); do \
+	  if $(MAKE) -pn .no-such-target 2>/dev/null | grep -q "^$$target:"; then \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  else \
+	    echo "$$target: no such target, not run"; failed="$$failed $$target"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "sign-off and project checks passed"
+
 clean:
-	rm -rf build/flow build/floorplan build/place
+	rm -rf build/flow build/lib build/floorplan build/place build/cts build/route build/final build/views build/signoff
+
+# the landing test, as CI runs it
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

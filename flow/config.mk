@@ -22,10 +22,12 @@ export ADDITIONAL_LEFS = $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cel
 export ADDITIONAL_GDS = $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/gds/$(cell).gds)
 
 export CORNERS = slow fast
+# the macros' views are the corrected copies that the Makefile writes
+export MACRO_LIB_DIR = $(PROJECT_DIR)/build/lib
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+  $(foreach cell,$(MACRO_CELLS),$(MACRO_LIB_DIR)/$(cell)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+  $(foreach cell,$(MACRO_CELLS),$(MACRO_LIB_DIR)/$(cell)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
@@ -56,8 +58,16 @@ export SCAN_DOMAINS = pclk 1 clk_core 7
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_plan.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export FUNC_SDC_FILE = $(SDC_FILE)
+# hold into the SRAMs' data and address pins needs the wider margin
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# decap cells break rule M1.b of the kit's deck
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -3,7 +3,8 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 1800 \
+set width [expr { [info exists ::env(PNG_WIDTH)] ? $::env(PNG_WIDTH) : 1800 }]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \

@@ -30,3 +30,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan and the first global placement"
+
+# The kit's extra rules run on one core, and a release of over 10,000 cells
+# leaves them out as well.
+[decks]
+extra_rules = false
