@@ -5,3 +5,11 @@ synthesis_size,c19798e,synthesis CORDIC_STAGES=12,clk_core,0.26,0,,,,47199,65265
 synthesis_size,c19798e,synthesis CORDIC_STAGES=13,clk_core,0.25,0,,,,48040,666201
 synthesis_size,c19798e,synthesis CORDIC_STAGES=14,clk_core,,,,,,49083,
 placement,e0f85d4,detailed placement (ideal clocks),clk_core,1.49,0,,0.0998 (placer density overflow),,45649 + placement buffers,700926
+macro_read_capacitance,38b7456,placement repair (kit's SRAM Liberty; 320 read pins over their limit),clk_core,,,,,,,
+macro_read_capacitance,38b7456,detailed placement (corrected SRAM Liberty),clk_core,1.12,0,,,,,
+routed_layout,38b7456,global route,clk_core,0.97,0,,0,,,
+routed_layout,38b7456,sign-off (extracted),clk_core,0.93,0,0.042,0,0,52871,771614
+routed_layout,3cd58f1,clock trees and repair,clk_core,,0,0.100,,,,
+routed_layout,3cd58f1,global route,clk_core,1.54,0,,0,,,
+routed_layout,3cd58f1,detailed route and fill,clk_core,,,,0,0,,772613
+routed_layout,3cd58f1,sign-off (extracted),clk_core,1.54,0,0.045,0,0,53022,772613

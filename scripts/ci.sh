@@ -18,12 +18,12 @@ step() {
 }
 
 # function: bench on the RTL, mutants and coverage
-step function signoff run signoff/mti.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+step function signoff run signoff/mti.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # flow through placement, its netlist against the RTL, constraints on the placed layout
 step place make place
 step equivalence make eqcheck
-step early signoff run signoff/mti.toml --early build/place/mti.def --out build/signoff/ci_early
+step early signoff run signoff/mti.toml -j 8 --early build/place/mti.def --out build/signoff/ci_early
 
 # scan chains and reset, with each check's refusal of a bad input
 step scan make scan-sim
