@@ -100,10 +100,15 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock $inst
 }
 
-# synchronizer first stages: data from another domain or a constant
+# synchronizer first stages: data from another domain or a constant, or a
+# wrapper's stage1, whose foreign data may arrive through a reset bypass mux
 set first_stages {}
 dict for {clock flops} $domains {
   foreach flop $flops {
+    if { [string match {*.stage1[$]*} [$flop getName]] || [string match {*.stage1} [$flop getName]] } {
+      dict set first_stages $flop 1
+      continue
+    }
     set source [data_source [[$flop findITerm D] getNet]]
     if { $source == "NULL" || [[$source getMaster] findMTerm SCD] == "NULL" } {
       if { $source == "NULL" || [[$source getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} } {

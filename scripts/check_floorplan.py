@@ -110,6 +110,28 @@ def data_source(net):
     return None
 
 
+def cone_flops(inst):
+    # flops behind the D pin through any logic, so that a synchronizer fed
+    # through a reset bypass mux still counts as a first stage
+    flops, stack, seen = set(), [inst.findITerm("D").getNet()], set()
+    while stack:
+        net = stack.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        source = driver(net)
+        if source is None:
+            continue
+        cell = source.getInst()
+        if cell.getMaster().findMTerm("SCD") is not None:
+            flops.add(cell.getName())
+            continue
+        for iterm in cell.getITerms():
+            if iterm.isInputSignal():
+                stack.append(iterm.getNet())
+    return flops
+
+
 def loads_through_buffers(net):
     pins, ports, stack, seen = [], [], [net], set()
     while stack:
@@ -362,7 +384,7 @@ def main():
         source = data_source(inst.findITerm("D").getNet())
         if source is None or source.getMaster().getName() in TIES:
             first_stages.add(inst.getName())
-        elif source.getMaster().findMTerm("SCD") is not None and domain[source.getName()] != domain[inst.getName()]:
+        elif any(domain.get(flop) != domain[inst.getName()] for flop in cone_flops(inst)):
             first_stages.add(inst.getName())
 
     planned = []
