@@ -35,6 +35,10 @@ export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT_RATIO = 1.5
 export FLOORPLAN_MARGIN = 10
 export KEEPOUT_SIZE = 180
+# outline frozen with the RTL: 2330.40 x 1553.58 um, sized by die_size.tcl
+# for 53% on the frozen netlist; the script still reports the utilization
+export FROZEN_CORE_ROWS = 405
+export FROZEN_CORE_SITES = 4813
 export KEEPOUT_CENTER = 0.40 0.55
 export MACRO_HALO = 10
 # the stock macro step, which runs on placed macros too, takes the same halo

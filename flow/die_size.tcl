@@ -48,6 +48,16 @@ set rows [expr { int(ceil(($height - 2.0 * $margin_y) / $row_height)) }]
 set core_height [expr { $rows * $row_height }]
 set height [expr { $core_height + 2.0 * $margin_y }]
 set sites [expr { int(round(($ratio * $height - 2.0 * $margin_x) / $site_width)) }]
+
+# a frozen outline overrides the sizing
+if { [info exists ::env(FROZEN_CORE_ROWS)] } {
+  utl::info FLW 903 [format "sized for the netlist: %d rows of %d sites; frozen: %d rows of %d sites" \
+    $rows $sites $::env(FROZEN_CORE_ROWS) $::env(FROZEN_CORE_SITES)]
+  set rows $::env(FROZEN_CORE_ROWS)
+  set sites $::env(FROZEN_CORE_SITES)
+  set core_height [expr { $rows * $row_height }]
+  set height [expr { $core_height + 2.0 * $margin_y }]
+}
 set core_width [expr { $sites * $site_width }]
 set width [expr { $core_width + 2.0 * $margin_x }]
 
