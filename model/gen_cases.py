@@ -743,7 +743,7 @@ class Case:
         return text + (f"; {self.notes}" if self.notes else "")
 
 
-# scene helpers
+# scene building blocks
 
 def realistic_sweep(case, scene, index, ncells, origin=None, rise=None, interference=None,
                     amplitude=None, phase=None, echo_gain=1.0):

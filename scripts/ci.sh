@@ -22,7 +22,7 @@ step function signoff run signoff/mti.toml -j 8 --only lock,design,bench,mutants
 
 # flow through placement, its netlist against the RTL, constraints on the placed layout
 step place make place
-step equivalence make eqcheck
+step equivalence make equivalence
 step early signoff run signoff/mti.toml -j 8 --early build/place/mti.def --out build/signoff/ci_early
 
 # scan chains and reset, with each check's refusal of a bad input
