@@ -55,3 +55,7 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 
 tool-versions:
 	@for tool in gatesyn laypnr poppy eqcheck; do $$tool --version | head -1; done
+
+# the flow's name for the equivalence step
+.PHONY: equivalence
+equivalence: eqcheck
