@@ -35,3 +35,34 @@ reason = "scan flops are swapped and chains stitched after the floorplan and the
 # leaves them out as well.
 [decks]
 extra_rules = false
+
+# apb port bits that carry no register field
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "address bits 1:0 and write data bits 31:17 hold no field of any register, and the slave tells the setup phase from the access phase by its own PREADY, so PENABLE is not needed"
+
+# reset pins, each released through its own domain's two-stage reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through a two-stage reset synchronizer in their own clock domain"
+
+# request and acknowledge levels of both four-phase handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_cdc.settings_req", "u_settings_cdc.settings_ack", "u_settings_cdc.status_req", "u_settings_cdc.status_ack"]
+reason = "the handshake levels are the only signals that cross unqualified, each into a two-stage synchronizer"
+
+# each domain's internal reset, seen by the other domain as a level
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_core.stage2", "u_reset_apb.stage2"]
+reason = "the other domain's reset clears its half of each crossing synchronously, after a two-stage synchronizer"
+
+# settings word and status snapshot, held by the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_cdc.transfer", "u_settings_cdc.status_snapshot"]
+reason = "held words: loaded before the request rises and unchanged until the acknowledge has fallen, and read only in the cycle in which the synchronized request is first seen"
