@@ -247,6 +247,8 @@ build/signoff/mti/report.json: build/signoff/inputs.sha256
 # Makefile has them. One that is missing fails the sign-off all the same.
 SIMULATIONS = scan-sim reset-sim
 
+# the scan simulation flushes the chains of the routed netlist
+signoff: export SCAN_NETLIST = build/final/mti.v
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory build/signoff/mti/report.json || failed="$$failed sign-off"; \

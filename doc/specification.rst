@@ -677,6 +677,11 @@ placement, and no chain ends on the first stage of a synchronizer. In the RTL
 Floorplan and power grid
 ------------------------
 
+The RTL is frozen at commit 3cd58f1, and the outline was fixed from the
+frozen netlist at the same time. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and the outline stays as
+given below.
+
 The block is a rectangle of 3:2 sized for 53% utilization, where utilization
 is the area of the standard cells after scan replacement plus the five
 macros, over the core less the keep-out. The floorplan script computes it
@@ -688,7 +693,7 @@ from the netlist, with a 10 um margin between die and core:
    * - Quantity
      - Value
    * - standard cells after scan replacement (4,835 scan flops)
-     - 700,926 um2
+     - 702,795 um2
    * - macros (four 1024x64 and one 256x64)
      - 1,148,965 um2
    * - keep-out
@@ -698,7 +703,7 @@ from the netlist, with a 10 um margin between die and core:
    * - die
      - 2,330.40 x 1,553.58 um (3,620,000 um2)
    * - utilization
-     - 52.79%
+     - 52.84%
 
 The macros are placed from the data flow. The four 1024-word macros stand in
 two rows flush with the east core edge, ``u_sweep0`` and ``u_sweep1`` in the

@@ -13,3 +13,4 @@ routed_layout,3cd58f1,clock trees and repair,clk_core,,0,0.100,,,,
 routed_layout,3cd58f1,global route,clk_core,1.54,0,,0,,,
 routed_layout,3cd58f1,detailed route and fill,clk_core,,,,0,0,,772613
 routed_layout,3cd58f1,sign-off (extracted),clk_core,1.54,0,0.045,0,0,53022,772613
+signoff,3edd8dc,sign-off (extracted; RTL frozen at 3cd58f1),clk_core,1.607,0,0.032,0,0,52870,773279

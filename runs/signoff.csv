@@ -1,16 +1,16 @@
 name,figure,value
 mti,bench_cells_per_cycle,1
 mti,bench_latency_cycles,80
-mti,cell_area_um2,771614
+mti,cell_area_um2,773279
 mti,core_area_um2,3.53675e+06
 mti,die_area_um2,3.62046e+06
 mti,excepted_endpoints,10056
 mti,exceptions,24
-mti,hold_slack_ns,0.045195
+mti,hold_slack_ns,0.031632
 mti,max_delays_ns,10
 mti,period_ns,10
-mti,power_mw,111.637
-mti,setup_slack_ns,1.54352
-mti,synth_cells,45644
+mti,power_mw,112.211
+mti,setup_slack_ns,1.60665
+mti,synth_cells,45753
 mti,timed_endpoints,29576
-mti,wire_length_um,2.07282e+06
+mti,wire_length_um,2.06987e+06
