@@ -335,6 +335,20 @@ Not covered
 * The clock gate windows, which are checked only through the video they
   produce.
 
+Weaknesses found
+----------------
+
+The burst analyzer takes range zero from the crossing of |I| + |Q|, as the
+specification sets it. That magnitude changes with the burst's phase by up
+to 41% for the same amplitude (a factor of the square root of 2 between 0 and
+45 degrees), and with the burst's amplitude, so the interpolated crossing
+moves from sweep to sweep by a fraction of a sample. In the model's realistic
+scenes this timing jitter, and not the average's resolution, limits the
+cancellation of stationary clutter to about 15 to 25 dB. With a fixed range
+zero and no noise the chain cancels to about -69 dB. The bench checks bit
+exactness against the model, so it cannot show this; a magnitude with less
+phase ripple would be an architecture change.
+
 Scan shift and reset simulations
 --------------------------------
 
