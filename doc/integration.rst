@@ -9,6 +9,36 @@ and times it through its Liberty models. The block has no hardened
 partition inside it, so no timing across partition levels is reported, and
 the block's own sign-off covers every path inside it.
 
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/views``
+     - Content
+   * - ``mti.gds``
+     - the layout, merged with the SRAM macros' layouts
+   * - ``mti.lef``
+     - the abstract: outline, pins, obstructions
+   * - ``mti_slow.lib``, ``mti_fast.lib``
+     - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written in a
+       session with only its own corner loaded
+   * - ``mti.v``
+     - the routed netlist, with scan
+   * - ``mti.spef``
+     - parasitics of the routed layout (the flow's nominal extraction)
+   * - ``mti.sdc``
+     - the functional constraints as the layout was closed with them;
+       ``constraints/mti_shift.sdc`` holds the scan shift mode
+
+The timing models are written from a copy of the constraints without the
+drivers at the inputs, so that the top level's own drivers count once. They
+leave ``scan_en`` and ``test_mode`` free, so they also hold the shift paths,
+and they omit the crossing exceptions that name inner pins, so a path that
+the block bounds by a crossing exception may read tighter at the top than
+inside the block.
+
 Outline and pins
 ----------------
 
