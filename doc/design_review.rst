@@ -36,7 +36,8 @@ verification plan) or the layout run that covers the finding.
      - serious
      - Round to nearest even with the tie correction inside the one-cycle
        loop.
-     - run ``dr_recursion``; loop paths in the timing reports
+     - run ``dr_recursion``; the loop's slack at both corners from extracted
+       parasitics
    * - DR4
      - A remembered commit carried writes made after it, giving a set that was
        never committed.
@@ -72,13 +73,13 @@ verification plan) or the layout run that covers the finding.
      - serious
      - CORDICs resolve two iterations a cycle; the chain takes about
        CORDIC_STAGES + 12 cycles.
-     - run ``dr_worst``; placed timing of the CORDICs
+     - run ``dr_worst``; routed sign-off timing of the CORDICs
    * - DR9
      - The ring walled a sweep buffer's pin channel on both long sides.
      - serious
      - The ring sits at the west core edge, 120 um above the south row; no
        channel is walled on both sides.
-     - floorplan check; global route overflow
+     - floorplan check; no global-route overflow in the routed layout
    * - DR10
      - A fraction that rounds up to a whole sample gives e = 16, which needs
        five bits.
@@ -125,13 +126,14 @@ verification plan) or the layout run that covers the finding.
      - minor
      - The area counts them; read data and error come from registers loaded in
        the setup phase.
-     - hold repair counts in the run records
+     - hold repair counts in the sign-off run record (1,052 cells on pclk,
+       211 at macro inputs)
    * - DR18
      - At one CORDIC iteration a cycle the size estimate sat at the top of the
        stage range.
      - minor
      - Two iterations a cycle; the first synthesis sets the stage count.
-     - synthesis size study
+     - synthesis size study (10 stages)
    * - DR19
      - A throughput figure taken across sweeps would include the 128-cycle
        guard.
