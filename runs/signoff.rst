@@ -132,3 +132,18 @@ cells) and metal density were not run. The scan simulation flushes the
 chains but measures no fault coverage. The recursion's slack comes from the
 flow's nominal extraction, while sign-off's slack above uses its own maximum
 and minimum RC.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was then run in a fresh clone of commit 9e16687 with an
+empty home folder. It rebuilt every stage from the RTL to the GDS, wrote a
+DEF byte for byte equal to the one above, and ended in 27 minutes 45 seconds
+with:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mti: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SCAN PASS: 8 chains of 316 645 646 645 646 645 646 646 flops (4835 in all) flushed in 1946 shifts at 40 ns
+   sign-off and project checks passed
