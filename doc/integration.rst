@@ -115,6 +115,20 @@ The one-cycle range recursion (``u_estimate.u_smooth_i`` and
 and 0.374 ns of hold slack at the slow corner, and 6.607 ns and 0.119 ns at
 the fast corner, over its 123 register-to-register paths.
 
+APB
+---
+
+The register file decodes each transfer in its setup phase and does not read
+PENABLE. The chip's APB master must drive PSEL, PADDR, PWRITE and, for a
+write, PWDATA valid in the setup cycle and hold them unchanged until the cycle
+in which PREADY is high. A cycle with PSEL high after the access phase is
+taken as the setup phase of a new transfer, so PSEL must fall after the access
+phase unless the next transfer follows at once. Every transfer takes two
+cycles, except one whose setup phase fell in the ``pclk`` reset, for which
+PREADY stays low until one cycle after the reset ends. A transfer in its access
+phase when ``presetn`` falls is undone, and if the master holds it, it is
+served again after the reset, so a write then takes effect after the reset.
+
 Resets
 ------
 

@@ -209,6 +209,11 @@ takes effect at the end of its setup phase, and a read returns the register
 contents at that time. PRDATA is zero for writes and for refused transfers.
 PSLVERR stays valid until the next transfer is decoded.
 
+PENABLE is not read. The slave tells a setup phase from an access phase by
+its own PREADY, so a cycle with PSEL high that follows an access phase is the
+setup phase of the next transfer. Transfers can follow back to back with PSEL
+held high.
+
 PREADY is low while the ``pclk`` logic is in reset. This lasts from the fall
 of ``presetn`` until the second rising edge of ``pclk`` after ``presetn``
 rises. A transfer whose setup phase fell in reset is decoded in the first

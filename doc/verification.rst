@@ -80,7 +80,11 @@ from ``+pclk_phase_ns`` (3.3 ns by default), which sets the phase of the two
 clocks for the whole run. Echo inputs and both resets
 are driven at the falling edge of ``clk_core`` and the video outputs are
 sampled there. APB signals are driven at the falling edge of ``pclk`` and
-the slave's outputs are sampled 1 ns later.
+the slave's outputs are sampled 1 ns later. A transfer ends at the next rising
+edge, so a transfer whose PREADY is cleared by ``presetn`` before that edge is
+held until the slave serves it after the reset. After its access phase the
+bench drops PSEL for at least one cycle, unless the script chains the next
+transfer, whose setup phase then follows at once with PSEL held high.
 
 Both resets are high for the first eight core cycles and then fall for the
 power-up reset, so the internal resets see a falling edge from any start
@@ -131,8 +135,10 @@ saying that the generator wrote it and that it must not be edited.
      - a header (run length, entry count, checks to make, the ``pclk`` phase
        that reads placed to the cycle assume), APB accesses with
        the core cycle from which they may start, expected PRDATA under a mask
-       and expected PSLVERR, and one record per sweep (first video cycle,
-       start cycle, e, ncells) for the figures
+       and expected PSLVERR, whether the access is chained to the one before
+       it and whether its setup phase must fall in the ``pclk`` reset, and one
+       record per sweep (first video cycle, start cycle, e, ncells) for the
+       figures
 
 Checks
 ------
@@ -164,6 +170,13 @@ Checks
        PREADY is low until the third rising edge of ``pclk`` after
        ``presetn`` rises and high at the fourth. PREADY is never high while
        ``presetn`` is low
+   * - APB protocol
+     - at every rising edge of ``pclk``, PENABLE is low in each setup phase,
+       and PSEL, PENABLE, PWRITE, PADDR and PWDATA do not change from the
+       setup phase to the edge at which PREADY is high. Every chained access
+       follows the access phase before it at once, and an access marked for
+       the ``pclk`` reset has its setup phase there. The bench prints the
+       number of transfers, of transfers back to back and of wait states
    * - sweep lengths
      - every measured sweep leaves exactly its ncells cells
    * - watchdog
@@ -267,11 +280,22 @@ Runs
        the burst window and two with a sweep start in every cycle, which take
        GAP_COUNT and EARLY_COUNT past 4,000. Each field of the master copy
        read back three times 170 ns apart after its write, so that the reads
-       fall both an odd and an even number of ``pclk`` cycles after it. Last,
+       fall both an odd and an even number of ``pclk`` cycles after it. Then
        four early starts, each halfway between two status snapshots of the
        core, with EARLY_COUNT read in the cycle of the load that carries the
        new count and three cycles later, or two cycles before the load and one
        cycle after it.
+       After them, 21 transfers back to back with PSEL held high, reads and
+       writes mixed, with writes followed at once by a read of the same
+       register and refused transfers between accepted ones.
+       A chain that writes a set, commits it and writes THRESHOLD again at
+       once, followed by three sweeps that must run with the set as it stood
+       at the commit. The generator refuses the case unless a commit that
+       took the later write would change at least 100 video cycles (193
+       change).
+       Last, a chain of five whose first write has its setup phase in a
+       ``pclk`` reset and meets the one wait state, with address, control and
+       data held until PREADY.
    * - ``+case=dr_reset +pclk_phase_ns=7.9``
      - DR5, DR21, DR23
      - A core reset alone in the middle of a sweep's video. Sweep starts held
@@ -297,8 +321,11 @@ Runs
      - DR6
      - The same with both resets at their minimum lengths, ``presetn``
        starting from 6 cycles before to 6 cycles after ``rst_core_n``.
+       In one iteration ``presetn`` falls after PREADY rose for the commit
+       and before the edge that would end it, so the bench holds the commit
+       and the slave serves it again after the reset.
 
-All eleven runs take about 338,000 core cycles and 1.4 s in Verilator.
+All eleven runs take about 339,000 core cycles and 2 s in Verilator.
 
 Running
 -------
@@ -327,6 +354,8 @@ Not covered
   which the crossing takes the previous snapshot. Quick commits reach the
   last case by chance, and only the applied set is checked.
 * PSLVERR held until the next transfer.
+* Wait states other than the one after a ``pclk`` reset, since the slave
+  inserts no other.
 * Scan shift. ``scan_en`` and ``test_mode`` are held low.
 * CORDIC stage counts other than the default of ``CORDIC_STAGES``.
 * Core periods other than 10 ns and a ``pclk`` phase that drifts during a
