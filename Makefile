@@ -31,7 +31,7 @@ ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc flow/config.mk tools/pnr.
 FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
 
 .PHONY: all synth floorplan place cts route final views signoff check-floorplan test-check-floorplan \
-  check-gds test-check-gds clock-report test-clock-report recursion-slack picture picture-final clean FORCE
+  check-gds test-check-gds clock-report test-clock-report clock-tree-report test-clock-tree-report recursion-slack picture picture-final clean FORCE
 
 synth: $(NETLIST)
 
@@ -207,6 +207,33 @@ test-clock-report: build/final/mti.def
 	  DEF_FILE=build/final/moved_clock.def SDC_FILE=$(FUNC_SDC) REPORT_FILE=build/final/moved_clock.rpt \
 	  openroad -exit -no_init scripts/clock_report.tcl > build/final/moved_clock.log 2>&1; then exit 1; fi
 	grep "FAIL  u_sweep_store.u_sweep1.u_macro: clock from" build/final/moved_clock.rpt
+
+# depth, insertion delay, skew, slew and power of the clock trees on the
+# tree step's database, at both corners and, for power, the typical one
+TYPICAL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach cell,$(MACRO_CELLS),build/lib/$(cell)_typ_1p20V_25C.lib)
+CLOCK_TREE_DB ?= build/cts/4_cts.odb
+
+clock-tree-report: $(CLOCK_TREE_DB) $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+	for corner in slow fast typical; do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)";; fast) libs="$(FAST_LIBS)";; *) libs="$(TYPICAL_LIBS)";; esac; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$$libs" CORNER=$$corner DB_FILE=$(CLOCK_TREE_DB) SDC_FILE=$(FUNC_SDC) \
+	  GLOBAL_ROUTING=$(GLOBAL_ROUTING) REPORT_FILE=$(dir $(CLOCK_TREE_DB))clock_tree_$$corner.rpt \
+	  $(OPENROAD_EXE) -exit -no_init scripts/clock_tree_report.tcl > $(dir $(CLOCK_TREE_DB))clock_tree_$$corner.log 2>&1 \
+	    || { tail -20 $(dir $(CLOCK_TREE_DB))clock_tree_$$corner.log; exit 1; }; \
+	  cat $(dir $(CLOCK_TREE_DB))clock_tree_$$corner.rpt; \
+	done
+
+# the report must refuse a clock that passes a cell other than a buffer,
+# inverter or gate on its way to a register
+test-clock-tree-report: $(CLOCK_TREE_DB) $(SLOW_LIBS)
+	DB_FILE=$(CLOCK_TREE_DB) DEF_FILE=build/cts/clock_tree.def VERILOG_FILE=build/cts/clock_tree.v \
+	  $(OPENROAD_EXE) -exit -no_init flow/export.tcl > build/cts/clock_tree_def.log 2>&1
+	$(PYTHON) tests/cases/swap_clock_cell.py build/cts/clock_tree.def build/cts/swapped_clock.def sg13g2_and2_1
+	if PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" CORNER=slow \
+	  DEF_FILE=build/cts/swapped_clock.def SDC_FILE=$(FUNC_SDC) REPORT_FILE=build/cts/swapped_clock.rpt \
+	  $(OPENROAD_EXE) -exit -no_init scripts/clock_tree_report.tcl > build/cts/swapped_clock.log 2>&1; then exit 1; fi
+	grep "FAIL  .*: no way back to .* through buffers, inverters and gates" build/cts/swapped_clock.rpt
 
 # slack of the range recursion's loop at each corner
 recursion-slack: build/final/mti.def build/final/6_final.spef

@@ -14,3 +14,7 @@ routed_layout,3cd58f1,global route,clk_core,1.54,0,,0,,,
 routed_layout,3cd58f1,detailed route and fill,clk_core,,,,0,0,,772613
 routed_layout,3cd58f1,sign-off (extracted),clk_core,1.54,0,0.045,0,0,53022,772613
 signoff,3edd8dc,sign-off (extracted; RTL frozen at 3cd58f1),clk_core,1.607,0,0.032,0,0,52870,773279
+clock_tree,837622a,clock trees and repair (stock tree),clk_core,1.620,0,0.095,,,,
+clock_tree,837622a,clock trees and repair (trunk; not kept),clk_core,1.480,0,0.100,,,,
+clock_tree,837622a,global route (stock tree),clk_core,1.482,0,0.101,0,,,
+clock_tree,837622a,global route (trunk; not kept),clk_core,1.485,0,0.100,0,,,
