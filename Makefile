@@ -31,7 +31,8 @@ ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc flow/config.mk tools/pnr.
 FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
 
 .PHONY: all synth floorplan place cts route final views signoff check-floorplan test-check-floorplan \
-  check-gds test-check-gds clock-report test-clock-report clock-tree-report test-clock-tree-report recursion-slack picture picture-final clean FORCE
+  check-gds test-check-gds check-lef test-check-lef current-density test-current-density clock-report \
+  test-clock-report clock-tree-report test-clock-tree-report recursion-slack picture picture-final clean FORCE
 
 synth: $(NETLIST)
 
@@ -157,15 +158,46 @@ build/views/model.sdc: build/final/6_final.sdc
 
 # Each corner's model is written in a session of its own, since with both
 # corners loaded the fast view takes the slow corner's clock-to-output.
-build/views/mti_slow.lib build/views/mti.lef: build/final/mti.gds build/views/model.sdc flow/views.tcl $(SLOW_LIBS)
+build/views/mti_slow.lib: build/final/mti.gds build/views/model.sdc flow/views.tcl $(SLOW_LIBS)
 	CORNER=slow LIB_FILES="$(SLOW_LIBS)" DB_FILE=build/final/6_final.odb VIEW_SDC=build/views/model.sdc \
-	  SPEF_FILE=build/final/6_final.spef VIEW_LIB=build/views/mti_slow.lib VIEW_LEF=build/views/mti.lef \
+	  SPEF_FILE=build/final/6_final.spef VIEW_LIB=build/views/mti_slow.lib \
 	  $(OPENROAD_EXE) -exit -no_init flow/views.tcl > build/views/slow.log 2>&1 || { tail -20 build/views/slow.log; exit 1; }
 
 build/views/mti_fast.lib: build/final/mti.gds build/views/model.sdc flow/views.tcl $(FAST_LIBS)
 	CORNER=fast LIB_FILES="$(FAST_LIBS)" DB_FILE=build/final/6_final.odb VIEW_SDC=build/views/model.sdc \
 	  SPEF_FILE=build/final/6_final.spef VIEW_LIB=$@ \
 	  $(OPENROAD_EXE) -exit -no_init flow/views.tcl > build/views/fast.log 2>&1 || { tail -20 build/views/fast.log; exit 1; }
+
+# The router's abstract gives the pins, and the obstructions are drawn
+# again: Metal1 to Metal5 covered but for the keep-out and a clearance round
+# each signal pin, the shapes of Metal5 in the keep-out as they are, and on
+# TopMetal1 only the supply pins.
+build/final/abstract.lef: build/final/mti.gds flow/abstract.tcl
+	DB_FILE=build/final/6_final.odb ABSTRACT_LEF=$@ $(OPENROAD_EXE) -exit -no_init flow/abstract.tcl \
+	  > build/final/abstract.log 2>&1 || { tail -20 build/final/abstract.log; exit 1; }
+
+build/views/mti.lef: build/final/abstract.lef build/final/mti.gds flow/config.mk scripts/abstract_lef.py \
+  scripts/check_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/abstract_lef.py --abstract $< --gds build/final/mti.gds --config flow/config.mk --output $@
+
+# keep-out open on Metal1 to Metal4, the outline's cut-out, pin access, pins
+# against the netlist and the GDS, and no block metal hidden from the chip
+CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py --gds build/final/mti.gds --netlist build/final/mti.v \
+  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --config flow/config.mk
+
+check-lef: build/views/mti.lef build/final/mti.gds build/final/mti.v
+	$(CHECK_LEF) --lef build/views/mti.lef
+
+# the check must refuse the abstract with Metal1 to Metal4 covered over the
+# whole die and no cut-out in the outline
+test-check-lef: build/views/mti.lef build/final/mti.gds build/final/mti.v
+	@mkdir -p build/check_lef
+	$(PYTHON) tests/cases/cover_keepout.py build/views/mti.lef build/check_lef/covered.lef
+	if $(CHECK_LEF) --lef build/check_lef/covered.lef > build/check_lef/covered.log 2>&1; then exit 1; fi
+	grep "FAIL  no Metal1 obstruction or pin in the keep-out" build/check_lef/covered.log
+	grep "FAIL  OVERLAP covers the die less the keep-out" build/check_lef/covered.log
+	grep "FAIL  Metal2 signal pins clear of obstructions" build/check_lef/covered.log
 
 check-floorplan: build/place/mti.def
 	openroad -python -exit scripts/check_floorplan.py --def $< --config flow/config.mk
@@ -235,6 +267,24 @@ test-clock-tree-report: $(CLOCK_TREE_DB) $(SLOW_LIBS)
 	  $(OPENROAD_EXE) -exit -no_init scripts/clock_tree_report.tcl > build/cts/swapped_clock.log 2>&1; then exit 1; fi
 	grep "FAIL  .*: no way back to .* through buffers, inverters and gates" build/cts/swapped_clock.rpt
 
+# supply current of every grid layer and via against the kit's limits,
+# from the segment currents of sign-off's drop analysis
+IR_DIR ?= build/signoff/mti/ir
+CURRENT_DENSITY = $(PYTHON) scripts/current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  --macro-lef $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef) --def build/final/mti.def
+
+current-density: build/final/mti.def
+	$(CURRENT_DENSITY) --ir $(IR_DIR)
+
+# the check must refuse currents twenty times those of the analysis
+test-current-density: build/final/mti.def
+	mkdir -p build/final/scaled_ir
+	for net in VDD VSS; do \
+	  $(PYTHON) tests/cases/scale_current.py $(IR_DIR)/$$net.current.csv build/final/scaled_ir/$$net.current.csv 20; \
+	done
+	if $(CURRENT_DENSITY) --ir build/final/scaled_ir > build/final/scaled_ir.log 2>&1; then exit 1; fi
+	grep "FAIL  VDD Metal5" build/final/scaled_ir.log
+
 # slack of the range recursion's loop at each corner
 recursion-slack: build/final/mti.def build/final/6_final.spef
 	for corner in slow fast; do \
@@ -279,7 +329,7 @@ signoff: export SCAN_NETLIST = build/final/mti.v
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory build/signoff/mti/report.json || failed="$$failed sign-off"; \
-	for target in check-floorplan check-gds clock-report recursion-slack; do \
+	for target in check-floorplan check-gds check-lef current-density clock-report recursion-slack; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	for target in $(SIMULATIONS); do \

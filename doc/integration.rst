@@ -20,7 +20,7 @@ Hand-off views
    * - ``mti.gds``
      - the layout, merged with the SRAM macros' layouts
    * - ``mti.lef``
-     - the abstract: outline, pins, obstructions
+     - the abstract, with the keep-out cut out of the outline (see Abstract)
    * - ``mti_slow.lib``, ``mti_fast.lib``
      - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written in a
        session with only its own corner loaded
@@ -50,10 +50,11 @@ Outline and pins
    * - die
      - 2,330.40 x 1,553.58 um, 3:2, fixed at RTL freeze
    * - keep-out for the chip's process monitor
-     - 180 x 180 um centred at (932.16, 854.47) um; no cell and no Metal1 to
-       Metal4 shape of the block
+     - 180 x 180 um from (842.160, 764.469) to (1,022.160, 944.469) um,
+       centred at (932.16, 854.47) um, with no cell and no Metal1 to Metal4
+       shape of the block
    * - layers used by the block
-     - Metal1 to Metal5 and TopMetal1; TopMetal2 is left to the chip
+     - Metal1 to Metal5 and TopMetal1, with TopMetal2 left to the chip
    * - supply pins
      - VDD and VSS on TopMetal1 straps 2.2 um wide at a 75.6 um pitch,
        across the whole block
@@ -66,8 +67,68 @@ Outline and pins
    * - scan and test inputs and outputs
      - south edge, west part
 
-The top level may route over the keep-out on Metal5 and TopMetal1 only, and
-must keep its own cells out of it.
+The keep-out belongs to the chip, which places its process monitor there.
+The chip's own cells and its routing on Metal1 to Metal4 may use all of it.
+On Metal5 and TopMetal1 the block's shapes cross it (two Metal5 wires, two
+short Metal5 pieces at its south-east corner and five supply straps), and the
+chip may use the room between them.
+
+Abstract
+--------
+
+``mti.lef`` describes the block as a macro of class BLOCK with its origin at
+the lower-left corner of the die, SIZE the whole die and SYMMETRY X Y. The
+pins and their antenna figures are those of the router's own abstract, and
+the obstructions are drawn again from the GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Obstruction
+   * - OVERLAP
+     - the die less the keep-out, in four rectangles
+   * - Metal1, Metal4
+     - the die less the keep-out
+   * - Metal2, Metal3
+     - the die less the keep-out and less a clearance round each signal pin
+       on the layer
+   * - Metal5
+     - the die less the keep-out, and inside the keep-out the block's Metal5
+       shapes as drawn
+   * - TopMetal1
+     - none, since the layer holds only the supply straps, which are pins
+
+A LEF macro has a rectangular size only, so the cut-out of the outline is
+given by the obstruction on the OVERLAP layer. A placer that reads it can
+place the chip's cells in the keep-out. OpenROAD's detailed placer does,
+although its ``check_placement`` still reports the block under its padding
+check (DPL-0011) while a cell stands in the keep-out.
+
+The signal pins are 0.20 x 0.72 um rectangles on the die edge, on Metal2 at
+the north and south edges and on Metal3 at the west and east edges. On its
+own layer each pin is left open with 0.21 um round it and on to the edge.
+This is the layer's minimum spacing, which also holds beside wide metal
+because the parallel run is under 1 um. The chip's router therefore reaches a
+pin from outside the block along the pin's own layer. The layers above and
+below stay covered, so a pin can't be reached by a via.
+
+VDD and VSS are pins of use POWER and GROUND whose ports are the 61
+TopMetal1 straps as drawn. The chip joins them from TopMetal2 and may route
+across the block on TopMetal2 and between the straps on TopMetal1. TopMetal1
+carries no obstruction, because OpenROAD's global router also lowers the
+capacity of the layer above an obstruction, and an obstruction on TopMetal1
+would take most of TopMetal2 over the block from the chip. Note that a chip
+wire on TopMetal1 runs just above the block's Metal5 signal wires, and the
+block's own extraction did not include that coupling. The wires of the
+process monitor leave the keep-out upwards through the room on Metal5 and
+TopMetal1.
+
+``make check-lef`` holds the abstract to these rules against the GDS and the
+netlist: no obstruction or pin in the keep-out on Metal1 to Metal4, the
+OVERLAP cut-out, the pins' names, directions and use, the supply pins, every
+pin on metal of the GDS, the clearance at each pin, and no metal of the GDS
+left open outside the pins.
 
 Clocks and constraints
 ----------------------

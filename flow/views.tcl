@@ -9,7 +9,3 @@ set_propagated_clock [all_clocks]
 # the model carries the tree's own latency, and the top adds its source
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name mti_$::env(CORNER) $::env(VIEW_LIB)
-
-if { [info exists ::env(VIEW_LEF)] } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
-}
