@@ -31,7 +31,7 @@ ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc flow/config.mk tools/pnr.
 FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
 
 .PHONY: all synth floorplan place cts route final views signoff check-floorplan test-check-floorplan \
-  check-gds test-check-gds check-lef test-check-lef current-density test-current-density clock-report \
+  check-gds test-check-gds feed-points decap-capacitance check-lef test-check-lef current-density test-current-density clock-report \
   test-clock-report clock-tree-report test-clock-tree-report recursion-slack picture picture-final clean FORCE
 
 synth: $(NETLIST)
@@ -199,6 +199,20 @@ test-check-lef: build/views/mti.lef build/final/mti.gds build/final/mti.v
 	grep "FAIL  OVERLAP covers the die less the keep-out" build/check_lef/covered.log
 	grep "FAIL  Metal2 signal pins clear of obstructions" build/check_lef/covered.log
 
+# feed points of the chip grid assumed in flow/config.mk, on the routed
+# straps; sign-off compares the committed copy with this one
+build/final/feed.toml: build/final/mti.def scripts/feed_points.py flow/config.mk
+	$(PYTHON) scripts/feed_points.py --def build/final/mti.def --config flow/config.mk --out $@
+
+feed-points: build/final/feed.toml
+	cp $< signoff/mti.feed.toml
+
+# capacitance of the decap cells at the typical corner, for DECAP_CELLS
+decap-capacitance:
+	@mkdir -p build/decap
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit build/decap/
+	cd build/decap && PDK=ihp-sg13g2 ngspice -b $(CURDIR)/scripts/decap_capacitance.spice 2>&1 | grep "_ff ="
+
 check-floorplan: build/place/mti.def
 	openroad -python -exit scripts/check_floorplan.py --def $< --config flow/config.mk
 
@@ -313,7 +327,7 @@ SIGNOFF_INPUTS = build/final/mti.def build/final/mti.gds build/final/mti.v $(NET
   $(wildcard runs/signoff.csv) \
   $(shell find signoff constraints rtl tb tests/cases model doc -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
-build/signoff/inputs.sha256: $(SIGNOFF_INPUTS) FORCE
+build/signoff/inputs.sha256: $(SIGNOFF_INPUTS) build/final/feed.toml FORCE
 	$(checksum)
 
 # A failed run drops the checksum, so that the next call runs it again.

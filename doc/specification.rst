@@ -707,8 +707,9 @@ from the netlist, with a 10 um margin between die and core:
 
 The macros are placed from the data flow. The four 1024-word macros stand in
 two rows flush with the east core edge, ``u_sweep0`` and ``u_sweep1`` in the
-south row and ``u_sweep2`` and ``u_average`` in the north row, each 10 um
-from its neighbour (the two halos, so the gap holds no row). All their signal
+south row and ``u_sweep2`` and ``u_average`` in the north row. The macros of
+a row stand 20 um apart, which is their two 10 um halos, so the gap holds no
+row. All their signal
 pins lie on one long edge, so the south row is mirrored (MX) and the north row
 is not (R0), and every pin faces the middle band, where the sweep store,
 estimator and canceller are placed. ``u_ring`` (MX, pins up) stands at the west
@@ -785,3 +786,53 @@ wide at a 30.24 um pitch cross each macro's upright Metal4 supply pins
 the macros only, because a Metal5 strap over the cells blocks the via stacks
 of the other net's rails beneath it. Nothing of the block is on TopMetal2,
 which belongs to the chip. Signals route on Metal2 to Metal5.
+
+**Chip supply.** The chip feeds the block from TopMetal2 straps that run
+east to west across it and meet the TopMetal1 straps through TopVia2 where
+they cross. The static drop is judged with the chip grid assumed as follows,
+and with a source at each crossing of two straps of one net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed chip grid
+   * - TopMetal2 straps
+     - 10 um wide, one VDD and one VSS in every 200 um
+   * - position
+     - VDD 50 um above the block's south edge and then every 200 um, VSS
+       100 um above each VDD strap
+   * - feed points
+     - 240 on VDD and 217 on VSS
+
+The pitch is about three times that of the kit's stock chip grid (75.6 um),
+because a chip grid that carries a larger die is usually coarser and wider,
+so the block's figure also holds under a finer grid. The static drop of the block at these feed points must stay within a
+third of the 3% limit, so that two thirds are left to the chip's own grid.
+``scripts/feed_points.py`` writes the feed points for sign-off from the
+routed layout and the pitch and offset in ``flow/config.mk``.
+
+**Decoupling.** Decap cells are placed with the clock tree, after the timing
+repair and before routing, so that the router sees them and no late cell can
+break Metal1 spacing to its wires. The sites are ranked by the static drop
+of a first analysis, and cells are added until their capacitance reaches
+1 nF. Fill cells then take the rest of the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Capacitance, 1.2 V, 25 C
+     - Area
+   * - ``sg13g2_decap_8``
+     - 35.5 fF
+     - 12.70 um2
+   * - ``sg13g2_decap_4``
+     - 17.9 fF
+     - 7.26 um2
+
+The capacitance is the cell's small-signal capacitance between VDD and VSS
+in a simulation with the kit's typical transistor models (``make
+decap-capacitance``). The 1 nF is about three times the capacitance that the
+logic switches in a cycle of the workload (about 290 pF from 42 mW at 1.2 V
+and 100 MHz).

@@ -69,9 +69,18 @@ export FUNC_SDC_FILE = $(SDC_FILE)
 # hold into the SRAMs' data and address pins needs the wider margin
 export HOLD_SLACK_MARGIN = 0.1
 
+# decap, in pF: each cell's capacitance at the typical corner
+export DECAP_TARGET_PF = 1000
+export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# decap cells break rule M1.b of the kit's deck
+# decap is placed with the clock tree, so fill takes only what is left
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# chip supply grid assumed for the drop analysis: TopMetal2 straps east to
+# west, one of each net per pitch, VSS half a pitch above VDD
+export CHIP_STRAP_PITCH = 200
+export CHIP_STRAP_OFFSET = 50

@@ -6,3 +6,12 @@ source $::env(FUNC_SDC_FILE)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# decoupling
+# Decap cells go in now, ahead of routing, because cells added after the
+# router can break the kit's Metal1 spacing to its wires. The drop analysis
+# only ranks the sites; the target is set in flow/config.mk.
+analyze_power_grid -net VDD
+insert_decap -target_cap $::env(DECAP_TARGET_PF) -cells $::env(DECAP_CELLS)
+global_connect
+check_placement -verbose

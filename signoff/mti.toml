@@ -1,4 +1,4 @@
-include = "signoff/mti.limits.toml"
+include = ["signoff/mti.limits.toml", "signoff/mti.feed.toml"]
 design = "design.json"
 
 [files]
@@ -19,11 +19,6 @@ sdc = ["constraints/mti_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mti_shift.sdc"]
-
-# macro power from the datasheets' typical figures (uW/MHz per access) at
-# 100 MHz, the access rates of a full sweep and 94% duty; Liberty gives none
-[power]
-macro_mw = { RM_IHPSG13_1P_1024x64_c2_bm_bist = 9.7, RM_IHPSG13_1P_256x64_c2_bm_bist = 6.8 }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -66,3 +61,44 @@ reason = "the other domain's reset clears its half of each crossing synchronousl
 scheme = "qualified"
 from = ["u_settings_cdc.transfer", "u_settings_cdc.status_snapshot"]
 reason = "held words: loaded before the request rises and unchanged until the acknowledge has fallen, and read only in the cycle in which the synchronized request is first seen"
+
+# refusals of the project's own checks, each on a damaged copy of its input
+
+[[fault]]
+name = "flipped_macro"
+build = "python3 tests/cases/rotate_macro.py build/place/mti.def build/place/mti.def u_sweep2 FS"
+command = "openroad -python -exit scripts/check_floorplan.py --def build/place/mti.def --config flow/config.mk"
+says = "FAIL  u_sweep2: MX, pins face north"
+needs = ["build/place/mti.def"]
+
+[[fault]]
+name = "topmetal2_shape"
+build = "python3 tests/cases/topmetal2_shape.py build/final/mti.gds build/final/mti.gds"
+command = "python3 scripts/check_gds.py --gds build/final/mti.gds --def build/final/mti.def --config flow/config.mk"
+says = "FAIL  no shape on TopMetal2 (1 found"
+needs = ["build/final/mti.gds", "build/final/mti.def"]
+
+[[fault]]
+name = "covered_keepout"
+build = "python3 tests/cases/cover_keepout.py build/views/mti.lef build/views/mti.lef"
+command = "python3 scripts/check_lef.py --lef build/views/mti.lef --gds build/final/mti.gds --netlist build/final/mti.v --tech-lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --config flow/config.mk"
+says = "FAIL  no Metal1 obstruction or pin in the keep-out"
+needs = ["build/views/mti.lef", "build/final/mti.gds", "build/final/mti.v"]
+
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/cases/cut_chain.py build/final/mti.v build/place/3_scan_chains.rpt build/final/mti.v --chain 3"
+command = "make -o build/final/mti.v scan-sim SCAN_NETLIST=build/final/mti.v"
+says = "SCAN FAIL chain 3"
+needs = ["build/final/mti.v", "build/place/3_scan_chains.rpt"]
+
+[[fault]]
+name = "dropped_reset"
+build = "python3 tests/cases/drop_reset.py rtl/mti_regs.sv sticky rtl/mti_regs.sv"
+command = "make reset-sim RESET_NETLIST="
+says = "RESET FAIL"
+
+# committed copies against the ones just built
+[[rebuilt]]
+committed = "signoff/mti.feed.toml"
+built = "build/final/feed.toml"
