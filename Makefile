@@ -30,9 +30,10 @@ ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc flow/config.mk tools/pnr.
   $(addprefix flow/,fastroute.tcl)
 FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
 
-.PHONY: all synth floorplan place cts route final views signoff check-floorplan test-check-floorplan \
-  check-gds test-check-gds feed-points decap-capacitance check-lef test-check-lef current-density test-current-density clock-report \
-  test-clock-report clock-tree-report test-clock-tree-report recursion-slack picture picture-final clean FORCE
+.PHONY: all synth floorplan place cts route final views views-commit test-views-sdc model-report signoff \
+  check-floorplan test-check-floorplan check-gds test-check-gds feed-points decap-capacitance check-lef \
+  test-check-lef current-density test-current-density clock-report test-clock-report clock-tree-report \
+  test-clock-tree-report recursion-slack picture picture-final clean FORCE
 
 synth: $(NETLIST)
 
@@ -46,8 +47,17 @@ route: build/route/5_route.odb
 
 final: build/final/mti.def build/final/mti.gds build/final/mti.v
 
-VIEWS = $(addprefix build/views/,mti.gds mti.lef mti_slow.lib mti_fast.lib mti.spef mti.v mti.sdc)
+VIEWS = $(addprefix build/views/,mti.gds mti.lef mti_slow.lib mti_fast.lib mti_max.spef mti_min.spef mti.v \
+  mti_func.sdc mti_shift.sdc)
 views: $(VIEWS)
+
+# The small views are committed, and sign-off compares them with the ones
+# just built. The netlist, parasitics and GDS are not committed.
+SMALL_VIEWS = $(addprefix build/views/,mti.lef mti_slow.lib mti_fast.lib mti_func.sdc mti_shift.sdc)
+
+views-commit: $(SMALL_VIEWS)
+	@mkdir -p views
+	cp $^ views/
 
 # A stage's checksum file is rewritten only when the contents of its inputs
 # change, so that a stage reruns on content and never on dates alone.
@@ -142,13 +152,68 @@ build/views/mti.gds build/views/mti.v: build/views/%: build/final/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-build/views/mti.spef: build/final/6_final.spef
-	@mkdir -p $(@D)
-	cp $< $@
+# Parasitics at the sign-off corners: the kit's extraction rules, each entry
+# scaled by the ratio of the kit's corner rules to its nominal rules there
+# (max for the slow corner, min for the fast one). openroad reads the DEF
+# with the technology LEF, so that vias keep the kit's resistance.
+RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+SLOW_SPEF = build/views/mti_max.spef
+FAST_SPEF = build/views/mti_min.spef
+.SECONDARY: build/views/rcx_max.rules build/views/rcx_min.rules
 
-build/views/mti.sdc: build/final/6_final.sdc
+build/views/rcx_%.rules: $(RCX_DIR)/ihp-sg13g2.%.magic.rules $(RCX_DIR)/IHP_rcx_patterns.rules scripts/corner_rules.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(PYTHON) scripts/corner_rules.py $(RCX_DIR)/IHP_rcx_patterns.rules $(RCX_DIR)/ihp-sg13g2.nom.magic.rules $< $@ \
+	  > build/views/rcx_$*.txt
+	cat build/views/rcx_$*.txt
+
+build/views/mti_%.spef: build/final/mti.def build/views/rcx_%.rules flow/extract.tcl scripts/spef_totals.py
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$< RULES_FILE=build/views/rcx_$*.rules SPEF_FILE=$@ \
+	  openroad -exit -no_init -threads 4 flow/extract.tcl > build/views/extract_$*.log 2>&1 \
+	  || { tail -20 build/views/extract_$*.log; rm -f $@; exit 1; }
+	$(PYTHON) scripts/spef_totals.py $@ | tee -a build/views/extract_$*.log
+
+# Each mode's constraints as sign-off reads them at the slow corner, written
+# with the port delays resolved to numbers, then read back alone: every port's
+# slack must come out as in the mode.
+SDC_SESSION = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" DEF_FILE=build/final/mti.def SPEF_FILE=$(SLOW_SPEF) \
+  openroad -exit -no_init -threads 4 flow/mode_sdc.tcl
+
+build/views/raw/mti_%.sdc: constraints/mti_%.sdc build/final/mti.def $(SLOW_SPEF) flow/mode_sdc.tcl $(SLOW_LIBS)
+	@mkdir -p $(@D)
+	MODE_SDC=$< VIEW_SDC=$@ SLACK_FILE=build/views/$*_mode.slack $(SDC_SESSION) > build/views/$*_sdc.log 2>&1 \
+	  || { tail -20 build/views/$*_sdc.log; rm -f $@; exit 1; }
+	VIEW_SDC=$@ SLACK_FILE=build/views/$*_view.slack MODE_SLACK=build/views/$*_mode.slack $(SDC_SESSION) \
+	  > build/views/$*_readback.log 2>&1 || { tail -20 build/views/$*_readback.log; rm -f $@; exit 1; }
+	if grep -E "(WARNING|ERROR) STA" build/views/$*_readback.log; then rm -f $@; exit 1; fi
+	tail -n 1 build/views/$*_readback.log
+
+# the read-back must refuse a view whose echo input delays moved by 0.1 ns
+test-views-sdc: build/views/mti_func.sdc
+	$(PYTHON) tests/cases/move_input_delay.py $< build/views/moved_delay.sdc "echo_" 0.1
+	if VIEW_SDC=build/views/moved_delay.sdc SLACK_FILE=build/views/moved_delay.slack \
+	  MODE_SLACK=build/views/func_mode.slack $(SDC_SESSION) > build/views/moved_delay.log 2>&1; then exit 1; fi
+	grep "FAIL  setup echo_i\[0\]" build/views/moved_delay.log
+
+# each timing model against the flat block at a few ports of every
+# interface, at its own corner and extraction
+MODEL_PORTS = echo_i[0] echo_q[15] echo_valid echo_sweep video_i[0] video_q[15] video_valid \
+  apb_paddr[2] apb_pwdata[0] apb_psel apb_pwrite apb_prdata[0] apb_pready
+model-report: build/views/mti_slow.lib build/views/mti_fast.lib build/views/mti_func.sdc $(SLOW_SPEF) $(FAST_SPEF)
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(SLOW_SPEF); else libs="$(FAST_LIBS)"; spef=$(FAST_SPEF); fi; \
+	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" DEF_FILE=build/final/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
+	  VIEW_SDC=build/views/mti_func.sdc PORTS="$(MODEL_PORTS)" REPORT_FILE=build/views/ports_flat_$$corner.txt \
+	  openroad -exit -no_init -threads 4 scripts/model_ports.tcl > build/views/ports_flat_$$corner.log 2>&1 \
+	    || { tail -20 build/views/ports_flat_$$corner.log; exit 1; }; \
+	  LIB_FILES="$$libs" MODEL_LIB=build/views/mti_$$corner.lib NETLIST=build/views/mti.v \
+	  WRAPPER=build/views/model_wrapper.v VIEW_SDC=build/views/mti_func.sdc PORTS="$(MODEL_PORTS)" \
+	  FLAT_REPORT=build/views/ports_flat_$$corner.txt REPORT_FILE=build/views/ports_model_$$corner.txt \
+	  sta -no_init -exit scripts/model_ports.tcl > build/views/ports_model_$$corner.log 2>&1 \
+	    || { tail -20 build/views/ports_model_$$corner.log; exit 1; }; \
+	  echo "corner $$corner, parasitics $$spef"; \
+	  grep -A100 "^port " build/views/ports_model_$$corner.log || exit 1; \
+	done
 
 # The driving cells name the slow library, which would count into every arc
 # of the fast view, so the timing models are written without them.
@@ -158,15 +223,19 @@ build/views/model.sdc: build/final/6_final.sdc
 
 # Each corner's model is written in a session of its own, since with both
 # corners loaded the fast view takes the slow corner's clock-to-output.
-build/views/mti_slow.lib: build/final/mti.gds build/views/model.sdc flow/views.tcl $(SLOW_LIBS)
+build/views/raw/mti_slow.lib: build/final/mti.gds build/views/model.sdc $(SLOW_SPEF) flow/views.tcl $(SLOW_LIBS)
+	@mkdir -p $(@D)
 	CORNER=slow LIB_FILES="$(SLOW_LIBS)" DB_FILE=build/final/6_final.odb VIEW_SDC=build/views/model.sdc \
-	  SPEF_FILE=build/final/6_final.spef VIEW_LIB=build/views/mti_slow.lib \
-	  $(OPENROAD_EXE) -exit -no_init flow/views.tcl > build/views/slow.log 2>&1 || { tail -20 build/views/slow.log; exit 1; }
+	  SPEF_FILE=$(SLOW_SPEF) VIEW_LIB=$@ \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/views.tcl > build/views/slow.log 2>&1 \
+	  || { tail -20 build/views/slow.log; exit 1; }
 
-build/views/mti_fast.lib: build/final/mti.gds build/views/model.sdc flow/views.tcl $(FAST_LIBS)
+build/views/raw/mti_fast.lib: build/final/mti.gds build/views/model.sdc $(FAST_SPEF) flow/views.tcl $(FAST_LIBS)
+	@mkdir -p $(@D)
 	CORNER=fast LIB_FILES="$(FAST_LIBS)" DB_FILE=build/final/6_final.odb VIEW_SDC=build/views/model.sdc \
-	  SPEF_FILE=build/final/6_final.spef VIEW_LIB=$@ \
-	  $(OPENROAD_EXE) -exit -no_init flow/views.tcl > build/views/fast.log 2>&1 || { tail -20 build/views/fast.log; exit 1; }
+	  SPEF_FILE=$(FAST_SPEF) VIEW_LIB=$@ \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/views.tcl > build/views/fast.log 2>&1 \
+	  || { tail -20 build/views/fast.log; exit 1; }
 
 # The router's abstract gives the pins, and the obstructions are drawn
 # again: Metal1 to Metal5 covered but for the keep-out and a clearance round
@@ -176,10 +245,17 @@ build/final/abstract.lef: build/final/mti.gds flow/abstract.tcl
 	DB_FILE=build/final/6_final.odb ABSTRACT_LEF=$@ $(OPENROAD_EXE) -exit -no_init flow/abstract.tcl \
 	  > build/final/abstract.log 2>&1 || { tail -20 build/final/abstract.log; exit 1; }
 
-build/views/mti.lef: build/final/abstract.lef build/final/mti.gds flow/config.mk scripts/abstract_lef.py \
+build/views/raw/mti.lef: build/final/abstract.lef build/final/mti.gds flow/config.mk scripts/abstract_lef.py \
   scripts/check_gds.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/abstract_lef.py --abstract $< --gds build/final/mti.gds --config flow/config.mk --output $@
+
+# each small view says how it was made, without the router's own stamps
+$(filter %.lef %.sdc,$(SMALL_VIEWS)): build/views/%: build/views/raw/%
+	{ echo "# generated by make views, do not edit"; grep -v "generated-by:" $<; } > $@
+
+$(filter %.lib,$(SMALL_VIEWS)): build/views/%: build/views/raw/%
+	{ echo "/* generated by make views, do not edit */"; grep -v "generated-by:" $<; } > $@
 
 # keep-out open on Metal1 to Metal4, the outline's cut-out, pin access, pins
 # against the netlist and the GDS, and no block metal hidden from the chip
@@ -235,13 +311,13 @@ test-check-gds: build/final/mti.gds build/final/mti.def
 	grep "FAIL  no shape on TopMetal2 (1 found" build/final/topmetal2.log
 
 # insertion delay and skew of each clock, the macros' trees and the hold
-# cells, at each corner from the extracted parasitics
-clock-report: build/final/mti.def build/final/6_final.spef
+# cells, at each corner from that corner's extraction
+clock-report: build/final/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST_LIBS)
 	for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(SLOW_SPEF); else libs="$(FAST_LIBS)"; spef=$(FAST_SPEF); fi; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" CORNER=$$corner \
-	  DEF_FILE=build/final/mti.def SPEF_FILE=build/final/6_final.spef SDC_FILE=$(FUNC_SDC) \
-	  REPORT_FILE=build/final/clock_$$corner.rpt openroad -exit -no_init scripts/clock_report.tcl \
+	  DEF_FILE=build/final/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
+	  REPORT_FILE=build/final/clock_$$corner.rpt openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
 	    > build/final/clock_$$corner.log 2>&1 || { tail -20 build/final/clock_$$corner.log; exit 1; }; \
 	  cat build/final/clock_$$corner.rpt; \
 	done
@@ -299,13 +375,14 @@ test-current-density: build/final/mti.def
 	if $(CURRENT_DENSITY) --ir build/final/scaled_ir > build/final/scaled_ir.log 2>&1; then exit 1; fi
 	grep "FAIL  VDD Metal5" build/final/scaled_ir.log
 
-# slack of the range recursion's loop at each corner
-recursion-slack: build/final/mti.def build/final/6_final.spef
+# slack of the range recursion's loop at each corner from that corner's
+# extraction, with the worst setup and hold path stage by stage
+recursion-slack: build/final/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST_LIBS)
 	for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(SLOW_SPEF); else libs="$(FAST_LIBS)"; spef=$(FAST_SPEF); fi; \
 	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" CORNER=$$corner \
-	  DEF_FILE=build/final/mti.def SPEF_FILE=build/final/6_final.spef SDC_FILE=$(FUNC_SDC) \
-	  REPORT_FILE=build/final/recursion_$$corner.rpt openroad -exit -no_init scripts/recursion_slack.tcl \
+	  DEF_FILE=build/final/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
+	  REPORT_FILE=build/final/recursion_$$corner.rpt openroad -exit -no_init -threads 4 scripts/recursion_slack.tcl \
 	    > build/final/recursion_$$corner.log 2>&1 || { tail -20 build/final/recursion_$$corner.log; exit 1; }; \
 	  head -3 build/final/recursion_$$corner.rpt; \
 	done
@@ -327,7 +404,7 @@ SIGNOFF_INPUTS = build/final/mti.def build/final/mti.gds build/final/mti.v $(NET
   $(wildcard runs/signoff.csv) \
   $(shell find signoff constraints rtl tb tests/cases model doc -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
-build/signoff/inputs.sha256: $(SIGNOFF_INPUTS) build/final/feed.toml FORCE
+build/signoff/inputs.sha256: $(SIGNOFF_INPUTS) build/final/feed.toml $(VIEWS) FORCE
 	$(checksum)
 
 # A failed run drops the checksum, so that the next call runs it again.

@@ -2,12 +2,13 @@ Titicaca-MTI integration notes
 ==============================
 
 Titicaca-MTI is delivered as one hardened flat block with its own GDS, LEF,
-Liberty models at the slow and fast corners, netlist, SPEF and constraints.
-``make views`` collects them in ``build/views``. The chip's top level places
-the block as a macro, connects its supply pins on TopMetal1 from TopMetal2,
-and times it through its Liberty models. The block has no hardened
-partition inside it, so no timing across partition levels is reported, and
-the block's own sign-off covers every path inside it.
+Liberty models at the slow and fast corners, netlist, SPEF at both corners
+and the constraints of both modes. ``make views`` collects them in
+``build/views``. The chip's top level places the block as a macro, connects
+its supply pins on TopMetal1 from TopMetal2, and times it through its
+Liberty models. The block has no hardened partition inside it, so no timing
+across partition levels is reported, and the block's own sign-off covers
+every path inside it.
 
 Hand-off views
 --------------
@@ -22,22 +23,191 @@ Hand-off views
    * - ``mti.lef``
      - the abstract, with the keep-out cut out of the outline (see Abstract)
    * - ``mti_slow.lib``, ``mti_fast.lib``
-     - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written in a
-       session with only its own corner loaded
+     - timing models at 1.08 V, 125 C with maximum RC and at 1.32 V, -40 C
+       with minimum RC, each written in a session with only its own corner
+       loaded
    * - ``mti.v``
      - the routed netlist, with scan
-   * - ``mti.spef``
-     - parasitics of the routed layout (the flow's nominal extraction)
-   * - ``mti.sdc``
-     - the functional constraints as the layout was closed with them;
-       ``constraints/mti_shift.sdc`` holds the scan shift mode
+   * - ``mti_max.spef``, ``mti_min.spef``
+     - parasitics of the routed layout at maximum and minimum RC
+   * - ``mti_func.sdc``, ``mti_shift.sdc``
+     - the functional and the scan shift constraints as sign-off reads them,
+       with the port delays as numbers
+
+``make views-commit`` copies the LEF, both Liberty models and both SDC views
+into ``views/``, each with a first line that marks it as generated. The GDS,
+the netlist and the SPEF files stay in ``build/views`` and are not
+committed.
 
 The timing models are written from a copy of the constraints without the
 drivers at the inputs, so that the top level's own drivers count once. They
 leave ``scan_en`` and ``test_mode`` free, so they also hold the shift paths,
 and they omit the crossing exceptions that name inner pins, so a path that
 the block bounds by a crossing exception may read tighter at the top than
-inside the block.
+inside the block. Their setup and hold arcs already hold the block's 5%
+derates, but their clock-to-output arcs hold none, so the top level must
+apply its own cell derates to the block as to any cell. ``make
+model-report`` times each model in this way against flat timing of the
+routed netlist at the same corner, with the functional constraints,
+propagated clocks and that corner's SPEF. At 13 ports of the echo, video and
+APB interfaces, the models' setup and hold constraints and clock-to-output
+delays came within 6 ps of the flat figures at both corners.
+
+Parasitics at the sign-off corners
+----------------------------------
+
+Sign-off times the slow corner with maximum RC and the fast corner with
+minimum RC. ``mti_max.spef`` and ``mti_min.spef`` are extracted for these
+corners by OpenROAD's extractor from the router's DEF and the kit's
+technology LEF.
+
+The kit's pattern rules for the extractor (``IHP_rcx_patterns.rules`` in
+``libs.tech/librelane/openrcx``) describe the nominal corner only. The same
+folder holds the kit's nominal, maximum and minimum rules
+(``ihp-sg13g2.nom.magic.rules``, ``.max`` and ``.min``), which have the same
+tables entry for entry. ``scripts/corner_rules.py`` scales every entry of the
+pattern rules by the ratio of the kit's corner rules to its nominal rules at
+that entry, for coupling, ground capacitance and resistance separately, and
+writes one rules file for each corner. Where the nominal rules hold no
+coupling (wide spacings on the top metals), both capacitances of the entry
+take the ratio of its total capacitance. The factors come from the kit alone,
+so they stay the same when the layout changes. Their medians per layer are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Coupling, max / min
+     - Ground, max / min
+     - Resistance, max / min
+   * - Metal1
+     - (none in the rules)
+     - 1.125 / 0.877
+     - 1.227 / 0.773
+   * - Metal2
+     - 1.106 / 0.894
+     - 1.155 / 0.852
+     - 1.171 / 0.830
+   * - Metal3
+     - 1.108 / 0.868
+     - 1.163 / 0.845
+     - 1.171 / 0.830
+   * - Metal4
+     - 1.105 / 0.896
+     - 1.167 / 0.844
+     - 1.171 / 0.830
+   * - Metal5
+     - 1.104 / 0.936
+     - 1.165 / 0.846
+     - 1.171 / 0.830
+   * - TopMetal1
+     - 1.101 / 0.900
+     - 1.133 / 0.870
+     - 1.167 / 0.833
+   * - TopMetal2
+     - 1.073 / 0.955
+     - 1.084 / 0.921
+     - 1.364 / 0.636
+
+On Metal1 to Metal5 the coupling and resistance factors are the same for
+every entry, and the ground factors vary with the spacing by up to 0.05
+around the median. ``make views`` prints the full range of each factor.
+
+The rules hold no vias. Each via keeps the resistance per cut of the kit's
+technology LEF at both corners: 20 ohm for Via1 to Via4, 4 ohm for TopVia1
+and 2.2 ohm for TopVia2, as sign-off takes them. The platform's
+``setRC.tcl`` sets a tenth of these values, and the router's database holds
+them from the flow, so the extraction reads the DEF with the technology LEF
+and sources no ``setRC.tcl``.
+
+On the signed-off layout, against the same extraction with the kit's
+nominal rules (``make build/views/mti_nom.spef``), the corner files sum to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - Ground (pF)
+     - Coupling (pF)
+     - Total (pF)
+     - Resistance (kohm)
+   * - nominal
+     - 209.38
+     - 66.05
+     - 275.43
+     - 8,045
+   * - maximum RC
+     - 239.74
+     - 73.07
+     - 312.82 (+13.6%)
+     - 8,204 (+2.0%)
+   * - minimum RC
+     - 180.06
+     - 58.72
+     - 238.78 (-13.3%)
+     - 7,886 (-2.0%)
+
+Each coupling capacitance is counted once in each of its two nets. Vias make
+up most of the summed resistance, so the resistance moves by 2% only. The
+sign-off's own corners lie about 11% from nominal, so these files are a
+little more pessimistic. With ``mti_max.spef`` the functional mode has 1.605
+ns of setup slack at the slow corner, against 1.607 ns in the sign-off (run
+record "Sign-off of the frozen design").
+
+Constraint views
+----------------
+
+``mti_func.sdc`` holds the functional mode (``constraints/mti_func.sdc``),
+with ``scan_en`` and ``test_mode`` at 0. ``mti_shift.sdc`` holds the scan
+shift mode (``constraints/mti_shift.sdc``), with both at 1 and both clocks at
+25 MHz. Each view is written by OpenROAD's ``write_sdc`` from a session that
+reads the routed layout, the slow corner's Liberty, ``mti_max.spef`` and its
+own mode's constraints, with the clock tree marked as built and the clocks
+propagated, as sign-off times the mode. The views source no script.
+
+In the mode's constraints each port budget counts from the mean clock
+arrival at the block's registers, which the timer takes from a reference
+pin, the clock pin of a register whose arrival lies at the mean. The
+view turns each such delay into a number against the clock port. A ``-max``
+delay gains the reference pin's late clock arrival and a ``-min`` delay its
+early arrival, as the timer reads a reference pin. Output delays are
+required times, so the arrival is subtracted from them. On the signed-off
+layout the functional view holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget, max / min (ns)
+     - Arrival, late / early (ns)
+     - In the view, max / min (ns)
+   * - ``echo_*`` inputs
+     - 4.0 / 0.0
+     - 2.556 / 2.313
+     - 6.556 / 2.313
+   * - ``video_*`` outputs
+     - 5.0 / 0.0
+     - 2.556 / 2.313
+     - 2.444 / -2.313
+   * - APB inputs
+     - 11.0 / 0.0
+     - 0.861 / 0.779
+     - 11.861 / 0.779
+   * - APB outputs
+     - 11.0 / 0.0
+     - 0.861 / 0.779
+     - 10.139 / -0.779
+
+The shift view adds the same arrivals to the shift mode's budgets. The
+numbers belong to the slow corner with maximum RC. At the fast corner the
+trees are faster (``clk_core`` 1.03 ns), and the modes' budgets follow them,
+so the views are not meant for timing the block alone at the fast corner.
+There the top level times it through ``mti_fast.lib``.
+
+``make views`` reads each view back alone in a fresh session and requires
+the worst setup and hold slack of the mode, and at each of the 171 ports, to
+equal the mode's within 1 ps. ``make test-views-sdc`` shows this check
+refusing a view whose echo input delays were moved by 0.1 ns.
 
 Outline and pins
 ----------------
@@ -156,7 +326,8 @@ are:
 
 Budgets count from the mean clock arrival at the block's registers. For the
 top level's clock balancing, the block's trees have these insertion delays
-(run record of the sign-off, flow extraction):
+(``make clock-report``, which reads ``mti_max.spef`` at the slow corner and
+``mti_min.spef`` at the fast one):
 
 .. list-table::
    :header-rows: 1
@@ -165,16 +336,20 @@ top level's clock balancing, the block's trees have these insertion delays
      - Slow corner, mean (skew)
      - Fast corner, mean (skew)
    * - ``clk_core``
-     - 2.317 ns (0.150 ns)
-     - 1.005 ns (0.074 ns)
+     - 2.434 ns (0.149 ns)
+     - 1.034 ns (0.094 ns)
    * - ``pclk``
-     - 0.779 ns (0.060 ns)
-     - 0.344 ns (0.028 ns)
+     - 0.820 ns (0.057 ns)
+     - 0.361 ns (0.031 ns)
 
 The one-cycle range recursion (``u_estimate.u_smooth_i`` and
-``u_estimate.u_smooth_q``) has, from extracted parasitics, 2.246 ns of setup
-and 0.374 ns of hold slack at the slow corner, and 6.607 ns and 0.119 ns at
-the fast corner, over its 123 register-to-register paths.
+``u_estimate.u_smooth_q``) has 2.188 ns of setup and 1.375 ns of hold slack
+at the slow corner with maximum RC, and 6.673 ns and 0.512 ns at the fast
+corner with minimum RC, over its 66 register-to-register paths (``make
+recursion-slack``, which also lists the worst path of each corner stage by
+stage). The paths end at the registers' data pins. Their scan inputs carry
+the chain from one register to the next and are timed with the rest of the
+chain.
 
 APB
 ---

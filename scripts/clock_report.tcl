@@ -66,7 +66,7 @@ set macro_names [lmap macro $macros { $macro getName }]
 set failures 0
 set report [open $::env(REPORT_FILE) w]
 puts $report [format "corner %s, parasitics %s" $::env(CORNER) \
-  [expr { [info exists ::env(SPEF_FILE)] ? "extracted" : "estimated from placement" }]]
+  [expr { [info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : "estimated from placement" }]]
 
 # insertion delay and skew of each clock at its registers
 puts $report ""

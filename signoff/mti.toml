@@ -102,3 +102,19 @@ says = "RESET FAIL"
 [[rebuilt]]
 committed = "signoff/mti.feed.toml"
 built = "build/final/feed.toml"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/mti_func.sdc"
+built = "build/views/mti_func.sdc"
+
+[[rebuilt]]
+committed = "views/mti_shift.sdc"
+built = "build/views/mti_shift.sdc"
