@@ -6,8 +6,10 @@ concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each finding below was shown with a failing case, and
 the design was corrected before the RTL was written. A second reading of the
-plan added DR20 to DR24. The last column names the testbench run (see the
-verification plan) or the layout run that covers the finding.
+plan added DR20 to DR24, and a reading of the first signed-off layout and its
+hand-off views added DR25 to DR38. The last column names the testbench run
+(see the verification plan), the layout run or the check that covers the
+finding.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +180,73 @@ verification plan) or the layout run that covers the finding.
      - A replaced snapshot's restart is ORed into its successor and cleared
        only when copied into the transfer register.
      - run ``dr_settings``
+   * - DR25
+     - The abstract LEF was written with its obstructions bloated over the whole block on Metal1 to TopMetal1, so the chip could neither place its process monitor in the keep-out nor reach a pin on its own layer.
+     - serious
+     - The abstract keeps the router's pins and draws the obstructions from the GDS, open over the keep-out on Metal1 to Metal4, clear round each pin, with the outline's cut-out on OVERLAP. The notes give the keep-out to the chip.
+     - ``make check-lef``, and the sign-off fault ``covered_keepout``; run record "Abstract with the keep-out open"
+   * - DR26
+     - The SRAM power was counted twice: 45.6 mW from the datasheets on top of the access energy that the macros' Liberty already holds, so 112.2 mW overstated the block by 45.6 mW.
+     - serious
+     - No power is added to the macros, since their Liberty holds both the access energy and the leakage of the datasheets. The workload reads 66.6 mW.
+     - sign-off power; run record "Supply at the chip's conditions"
+   * - DR27
+     - The static drop fed every TopMetal1 strap along its whole length, which no chip grid does.
+     - serious
+     - The specification assumes a chip TopMetal2 grid (10 um straps, one of each net in 200 um), and sign-off feeds the block only at its 457 crossings. The block takes 0.074% of the 3%.
+     - sign-off ir with ``signoff/mti.feed.toml``; ``make current-density``
+   * - DR28
+     - No decap, with a reason (rule M1.b) that no run showed.
+     - minor
+     - Decap, 1 nF, is placed with the clock tree before routing. The kit's deck runs M1.b with no marker.
+     - sign-off drc and lvs; run record "Supply at the chip's conditions"
+   * - DR29
+     - The clk_core tree is 24 to 31 cells deep with 2.42 ns of insertion delay at the slow corner, built with stock settings.
+     - minor
+     - A planned trunk on Metal4 and Metal5 was built and measured. It cut the depth to 9 and the insertion by 38%, but raised the skew to 0.97 ns and the clock power by 12%, so the present tree stays.
+     - run record "Planned trunk for clk_core"
+   * - DR30
+     - The hand-off SDC was the flow's, with the scan inputs free, and both SDCs sourced the sign-off machine's helper script.
+     - serious
+     - ``mti_func.sdc`` and ``mti_shift.sdc`` are written from each signed-off mode with the port delays as numbers and read back alone, every port's slack equal to the mode's.
+     - ``make views`` read-back, ``make test-views-sdc``
+   * - DR31
+     - The SPEF and both timing models came from the nominal extraction, while sign-off times maximum RC at the slow corner and minimum RC at the fast one.
+     - serious
+     - SPEF at maximum and minimum RC from the kit's corner rules, and each model characterized on its own corner's SPEF. Models agree with flat timing within 6 ps.
+     - ``make model-report``; run record "Hand-off views at the sign-off corners"
+   * - DR32
+     - The recursion's slack in the notes came from the nominal extraction, and its hold figure was that of the scan hops into the loop's registers.
+     - minor
+     - Slack at the slow corner with maximum RC and the fast corner with minimum RC over the 66 loop paths, with the worst path of each corner stage by stage in the notes.
+     - ``make recursion-slack``
+   * - DR33
+     - The notes quoted clock insertion delays that no run record held.
+     - minor
+     - Every clock figure in the notes comes from one ``make clock-report`` run on the corner extractions.
+     - ``make clock-report``
+   * - DR34
+     - The specification gave 10 um between the macros of a row, where the layout has 20 um.
+     - minor
+     - The text gives 20 um, the two 10 um halos.
+     - ``make check-floorplan``
+   * - DR35
+     - The APB slave ignores PENABLE and decodes in the setup phase, which the notes did not state for the chip's master, and the bench never held PSEL high between transfers.
+     - minor
+     - The interface and integration notes state what the master must guarantee. The bench runs 31 transfers back to back with PSEL held high and one access that meets the wait state, under a protocol monitor.
+     - run ``apb``
+   * - DR36
+     - The committed views were not compared with the layout, and the project's own checks were not judged by sign-off's fault check.
+     - minor
+     - The LEF, both models and both SDC views are committed in ``views/`` and compared by ``[[rebuilt]]``, and five own checks have a ``[[fault]]`` entry.
+     - sign-off rebuilt and faults
+   * - DR37
+     - The notes did not say that no ATPG has run.
+     - minor
+     - The notes state that no ATPG tool is installed, so no fault coverage is known, and what the scan simulation shows.
+     - ``make scan-sim``
+   * - DR38
+     - The notes did not say that the GDS carries no metal fill.
+     - minor
+     - The notes say so, and what the chip's fill must respect.
+     - none, a statement

@@ -120,8 +120,9 @@ and 2.2 ohm for TopVia2, as sign-off takes them. The platform's
 them from the flow, so the extraction reads the DEF with the technology LEF
 and sources no ``setRC.tcl``.
 
-On the signed-off layout, against the same extraction with the kit's
-nominal rules (``make build/views/mti_nom.spef``), the corner files sum to:
+On the signed-off layout (commit 9aa66b7), against the same
+extraction with the kit's nominal rules (``make build/views/mti_nom.spef``),
+the corner files sum to:
 
 .. list-table::
    :header-rows: 1
@@ -132,27 +133,27 @@ nominal rules (``make build/views/mti_nom.spef``), the corner files sum to:
      - Total (pF)
      - Resistance (kohm)
    * - nominal
-     - 209.38
-     - 66.05
-     - 275.43
-     - 8,045
+     - 209.73
+     - 65.75
+     - 275.48
+     - 8,047
    * - maximum RC
-     - 239.74
-     - 73.07
-     - 312.82 (+13.6%)
-     - 8,204 (+2.0%)
+     - 240.15
+     - 72.74
+     - 312.89 (+13.6%)
+     - 8,207 (+2.0%)
    * - minimum RC
-     - 180.06
-     - 58.72
-     - 238.78 (-13.3%)
-     - 7,886 (-2.0%)
+     - 180.36
+     - 58.46
+     - 238.82 (-13.3%)
+     - 7,888 (-2.0%)
 
 Each coupling capacitance is counted once in each of its two nets. Vias make
 up most of the summed resistance, so the resistance moves by 2% only. The
 sign-off's own corners lie about 11% from nominal, so these files are a
-little more pessimistic. With ``mti_max.spef`` the functional mode has 1.605
-ns of setup slack at the slow corner, against 1.607 ns in the sign-off (run
-record "Sign-off of the frozen design").
+little more pessimistic. With ``mti_max.spef`` the functional mode has 1.609
+ns of setup slack at the slow corner, against 1.610 ns in the sign-off (run
+record "Sign-off at the chip's conditions").
 
 Constraint views
 ----------------
@@ -183,20 +184,20 @@ layout the functional view holds:
      - In the view, max / min (ns)
    * - ``echo_*`` inputs
      - 4.0 / 0.0
-     - 2.556 / 2.313
-     - 6.556 / 2.313
+     - 2.553 / 2.309
+     - 6.553 / 2.309
    * - ``video_*`` outputs
      - 5.0 / 0.0
-     - 2.556 / 2.313
-     - 2.444 / -2.313
+     - 2.553 / 2.309
+     - 2.448 / -2.309
    * - APB inputs
      - 11.0 / 0.0
-     - 0.861 / 0.779
-     - 11.861 / 0.779
+     - 0.864 / 0.781
+     - 11.864 / 0.781
    * - APB outputs
      - 11.0 / 0.0
-     - 0.861 / 0.779
-     - 10.139 / -0.779
+     - 0.864 / 0.781
+     - 10.137 / -0.781
 
 The shift view adds the same arrivals to the shift mode's budgets. The
 numbers belong to the slow corner with maximum RC. At the fast corner the
@@ -326,8 +327,8 @@ are:
 
 Budgets count from the mean clock arrival at the block's registers. For the
 top level's clock balancing, the block's trees have these insertion delays
-(``make clock-report``, which reads ``mti_max.spef`` at the slow corner and
-``mti_min.spef`` at the fast one):
+(``make clock-report`` on the layout of commit 9aa66b7, which reads
+``mti_max.spef`` at the slow corner and ``mti_min.spef`` at the fast one):
 
 .. list-table::
    :header-rows: 1
@@ -336,20 +337,276 @@ top level's clock balancing, the block's trees have these insertion delays
      - Slow corner, mean (skew)
      - Fast corner, mean (skew)
    * - ``clk_core``
-     - 2.434 ns (0.149 ns)
-     - 1.034 ns (0.094 ns)
+     - 2.431 ns (0.155 ns)
+     - 1.033 ns (0.096 ns)
    * - ``pclk``
-     - 0.820 ns (0.057 ns)
-     - 0.361 ns (0.031 ns)
+     - 0.822 ns (0.060 ns)
+     - 0.361 ns (0.032 ns)
+
+Range recursion
+---------------
 
 The one-cycle range recursion (``u_estimate.u_smooth_i`` and
-``u_estimate.u_smooth_q``) has 2.188 ns of setup and 1.375 ns of hold slack
-at the slow corner with maximum RC, and 6.673 ns and 0.512 ns at the fast
-corner with minimum RC, over its 66 register-to-register paths (``make
-recursion-slack``, which also lists the worst path of each corner stage by
-stage). The paths end at the registers' data pins. Their scan inputs carry
-the chain from one register to the next and are timed with the rest of the
-chain.
+``u_estimate.u_smooth_q``) closes with no register added to its loop. Over its
+66 register-to-register paths, which end at the registers' data pins, it has
+2.228 ns of setup and 1.375 ns of hold slack at the slow corner with maximum
+RC, and 6.683 ns and 0.512 ns at the fast corner with minimum RC (``make
+recursion-slack`` on the layout of commit 9aa66b7, with ``mti_max.spef``
+and ``mti_min.spef``). The registers' scan inputs carry the chain from one
+register to the next and are timed with the rest of the chain.
+
+The worst setup path is the same at both corners, from
+``u_smooth_i.smooth[5]`` to ``u_smooth_i.smooth[32]`` through the coefficient
+multiply and the rounding adder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Cell
+     - Slow (ns)
+     - Fast (ns)
+   * - ``u_estimate.u_smooth_i.smooth[5]/Q``
+     - sdfrbpq_1
+     - 0.483
+     - 0.195
+   * - ``fanout6984/X``
+     - buf_2
+     - 0.280
+     - 0.108
+   * - ``_51737_/Y``
+     - nand2_1
+     - 0.237
+     - 0.095
+   * - ``_51739_/Y``
+     - nor2_1
+     - 0.169
+     - 0.067
+   * - ``_59728_/Y``
+     - nand2b_1
+     - 0.163
+     - 0.063
+   * - ``_59729_/X``
+     - xor2_1
+     - 0.293
+     - 0.117
+   * - ``_59730_/X``
+     - a21o_1
+     - 0.251
+     - 0.101
+   * - ``_59732_/Y``
+     - o21ai_1
+     - 0.099
+     - 0.042
+   * - ``_59735_/X``
+     - and2_1
+     - 0.162
+     - 0.064
+   * - ``_60574_/Y``
+     - a21oi_1
+     - 0.130
+     - 0.054
+   * - ``_66807_/Y``
+     - xnor2_1
+     - 0.184
+     - 0.075
+   * - ``_66809_/Y``
+     - nor2b_1
+     - 0.101
+     - 0.039
+   * - ``_66810_/Y``
+     - nand2b_1
+     - 0.154
+     - 0.064
+   * - ``_67086_/Y``
+     - xnor2_1
+     - 0.212
+     - 0.089
+   * - ``_71464_/Y``
+     - nor2_1
+     - 0.202
+     - 0.083
+   * - ``_77666_/Y``
+     - nand2_1
+     - 0.151
+     - 0.062
+   * - ``_77667_/Y``
+     - o21ai_1
+     - 0.108
+     - 0.045
+   * - ``_77668_/Y``
+     - o21ai_1
+     - 0.225
+     - 0.092
+   * - ``_77672_/Y``
+     - a21oi_1
+     - 0.262
+     - 0.106
+   * - ``_77769_/Y``
+     - nor2_1
+     - 0.102
+     - 0.039
+   * - ``_77785_/X``
+     - a21o_2
+     - 0.283
+     - 0.112
+   * - ``_77786_/Y``
+     - a21oi_2
+     - 0.238
+     - 0.091
+   * - ``_78105_/Y``
+     - nor3_1
+     - 0.107
+     - 0.040
+   * - ``_78106_/X``
+     - or2_2
+     - 0.258
+     - 0.104
+   * - ``remap8078/Y``
+     - a21oi_1
+     - 0.126
+     - 0.049
+   * - ``remap8079/Y``
+     - nand2_1
+     - 0.113
+     - 0.044
+   * - ``_78120_/Y``
+     - a22oi_1
+     - 0.192
+     - 0.079
+   * - ``_80085_/Y``
+     - o21ai_1
+     - 0.163
+     - 0.064
+   * - ``_80090_/Y``
+     - a22oi_1
+     - 0.198
+     - 0.081
+   * - ``remap8103/Y``
+     - nand2_1
+     - 0.117
+     - 0.046
+   * - ``remap8104/Y``
+     - nand2_1
+     - 0.117
+     - 0.047
+   * - ``_80103_/Y``
+     - a21oi_2
+     - 0.131
+     - 0.054
+   * - ``remap8130/Y``
+     - o21ai_1
+     - 0.227
+     - 0.097
+   * - ``_80108_/Y``
+     - a21oi_1
+     - 0.197
+     - 0.084
+   * - ``_80110_/Y``
+     - a21oi_1
+     - 0.206
+     - 0.082
+   * - ``_80112_/Y``
+     - a21oi_1
+     - 0.157
+     - 0.064
+   * - ``_80113_/Y``
+     - xnor2_1
+     - 0.170
+     - 0.069
+   * - ``u_estimate.u_smooth_i.smooth[32]/D``
+     - sdfrbpq_1
+     - 0.000
+     - 0.000
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup path
+     - Slow (ns)
+     - Fast (ns)
+   * - clock at the launching register
+     - 2.562
+     - 1.080
+   * - data arrival
+     - 9.531
+     - 3.886
+   * - clock at the capturing register, next edge
+     - 12.292
+     - 10.952
+   * - uncertainty, reconvergence credit, setup time
+     - -0.300, +0.115, -0.348
+     - -0.300, +0.051, -0.134
+   * - required
+     - 11.760
+     - 10.569
+   * - slack
+     - 2.228
+     - 6.683
+
+The worst hold path is also the same at both corners, from
+``u_smooth_i.smooth[0]`` to itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Cell
+     - Slow (ns)
+     - Fast (ns)
+   * - ``u_estimate.u_smooth_i.smooth[0]/Q``
+     - sdfrbpq_2
+     - 0.398
+     - 0.165
+   * - ``fanout7486/X``
+     - buf_1
+     - 0.257
+     - 0.096
+   * - ``_51912_/Y``
+     - nand3_1
+     - 0.128
+     - 0.046
+   * - ``_51913_/Y``
+     - nor4_1
+     - 0.116
+     - 0.047
+   * - ``_51915_/Y``
+     - a21oi_1
+     - 0.100
+     - 0.037
+   * - ``_71682_/Y``
+     - nor4_1
+     - 0.084
+     - 0.031
+   * - ``_77671_/Y``
+     - a21oi_1
+     - 0.093
+     - 0.039
+   * - ``u_estimate.u_smooth_i.smooth[0]/D``
+     - sdfrbpq_2
+     - 0.000
+     - 0.000
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold path
+     - Slow (ns)
+     - Fast (ns)
+   * - clock at the launching register
+     - 2.296
+     - 0.965
+   * - data arrival
+     - 3.472
+     - 1.427
+   * - required
+     - 2.097
+     - 0.915
+   * - slack
+     - 1.375
+     - 0.512
 
 APB
 ---
@@ -392,13 +649,100 @@ eight chains, chain 0 on ``pclk`` and chains 1 to 7 on ``clk_core``, from
 ``scan_in[i]`` to ``scan_out[i]``. In functional mode both test inputs must be
 held at 0.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Flops
+     - 316
+     - 645
+     - 646
+     - 645
+     - 646
+     - 645
+     - 646
+     - 646
+
+No ATPG has been run on the block, because no ATPG tool is installed with the
+flow, so no stuck-at or transition fault coverage is known. The chip's test
+team must generate the patterns from the routed netlist. What the block's
+own checks show is that every chain shifts. ``make scan-sim`` simulates the
+routed netlist in shift mode and passes a pattern through all 4,835 flops of
+the eight chains, and it fails on a netlist with one chain cut. The SRAM
+macros are not in the chains, and their built-in self-test ports are tied
+inactive, so they are tested only through the logic around them.
+
+Supply and decoupling
+---------------------
+
+The block is fed only through its TopMetal1 straps. The specification's
+section on the power grid gives the chip grid that the drop was judged with:
+TopMetal2 straps 10 um wide, one VDD and one VSS in every 200 um, fed where
+they cross a TopMetal1 strap of their net (240 points on VDD, 217 on VSS).
+At that feed the block's static drop is 0.074% on VDD (0.88 mV) and 0.063%
+on VSS (0.76 mV) in the workload at the typical corner (run record "Supply at
+the chip's conditions"). The specification allows 3% per rail across both
+levels, so 2.93% are left to the chip's grid and package. A coarser chip
+grid raises the block's share, since each TopMetal1 strap then has fewer
+feed points.
+
+The largest current of any segment of the block's grid is 0.29 mA on a
+TopMetal1 strap, which is 0.9% of its limit. Relative to its limit the
+largest is on Metal5, 10.4% of the limit of its narrowest wire. ``make
+current-density`` holds every layer and via to the DC limits of the kit's
+technology LEF, which are those of the SG13G2 Process Specification, section
+Maximum Current Densities (11 years at 105 C).
+
+The block carries 1.0 nF of decap cells (29,738 cells, 0.36 mm2), placed
+before routing near the sites of highest static drop, and no other
+decoupling. The chip must plan for the dynamic drop of the block itself,
+which no analysis here covers. The workload's charge per cycle is about
+0.55 nC (66.6 mW at 1.2 V and 100 MHz).
+
+Fill
+----
+
+The block's GDS holds fill cells in every free site of the rows, but no metal
+fill and no Activ or GatPoly fill, and the kit's density rules were not
+checked on it. The chip's fill step must run over the block's area in the
+merged layout, at the kit's fill spacing from the block's own shapes, so
+that the density rules hold across the block. Fill that lands on TopMetal1
+must keep clear of the block's supply straps, which are its pins. The
+keep-out holds no shape of the block on Metal1 to Metal4 and takes the chip's
+process monitor.
+
 Power
 -----
 
 The sign-off's power figure of the workload (back-to-back 2,048-cell sweeps)
-at the typical corner is 112.2 mW, of which 70.5 mW are the macros. It is an
-estimate, because the SRAM macros' Liberty gives no power: their share is
-taken from the datasheets' typical energy per access at the access rates of
-a full sweep. The static IR drop inside the block, fed at every TopMetal1
-supply pin, is 0.077% on VDD and 0.055% on VSS, and it must be added to the
-chip grid's own drop, since the limit of 3% is shared between the levels.
+at the typical corner is 66.6 mW (run record "Supply at the chip's
+conditions"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - clock network
+     - 8.8
+   * - registers
+     - 22.8
+   * - logic
+     - 10.1
+   * - SRAM macros
+     - 24.9
+   * - total
+     - 66.6
+
+The macros' power comes from the access energy and leakage in their
+Liberty, which equal the figures of their datasheets (section Power
+Characteristics). The macros' internal power follows their typical model
+only, so that share is an estimate. Leakage is 0.036 mW at 25 C.
