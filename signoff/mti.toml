@@ -89,7 +89,7 @@ needs = ["build/views/mti.lef", "build/final/mti.gds", "build/final/mti.v"]
 name = "cut_scan_chain"
 build = "python3 tests/cases/cut_chain.py build/final/mti.v build/place/3_scan_chains.rpt build/final/mti.v --chain 3"
 command = "make -o build/final/mti.v scan-sim SCAN_NETLIST=build/final/mti.v"
-says = "SCAN FAIL chain 3"
+says = "SCAN FAIL: 1 of 8 chains broken"
 needs = ["build/final/mti.v", "build/place/3_scan_chains.rpt"]
 
 [[fault]]
