@@ -183,7 +183,7 @@ ncells is even, from 2 to 2,048.
 Burst analyzer
 --------------
 
-For samples j from 0 to 31 the magnitude is m_j = |I_j| + |Q_j|, 17 bits
+For samples j from 0 to 31 the magnitude is ``m_j = |I_j| + |Q_j|``, 17 bits
 unsigned, compared with the 17-bit threshold T. The burst edge is the smallest
 k from 1 to 16 for which
 
@@ -257,7 +257,7 @@ Farrow form, with t = mu/64:
 
 Z is exact (39 bits signed) and equals 2^19 times the interpolated value, so f
 has four fractional bits. The interpolator's taps sum in magnitude to at most
-1.25 (at mu = 32), so |f| <= 1.25 x 32,768 x 16 = 655,360 and f fits 21 bits
+1.25 (at mu = 32), so ``|f| <= 1.25 x 32,768 x 16 = 655,360`` and f fits 21 bits
 signed.
 
 **Derotation.** The aligned sample removes the burst phase by multiplying by

@@ -367,7 +367,7 @@ Not covered
 Weaknesses found
 ----------------
 
-The burst analyzer takes range zero from the crossing of |I| + |Q|, as the
+The burst analyzer takes range zero from the crossing of ``|I| + |Q|``, as the
 specification sets it. That magnitude changes with the burst's phase by up
 to 41% for the same amplitude (a factor of the square root of 2 between 0 and
 45 degrees), and with the burst's amplitude, so the interpolated crossing
