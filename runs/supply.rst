@@ -98,7 +98,8 @@ Densities (11 years at 105 C). ``make current-density`` holds each segment
 of the drop analysis to the limit of the narrowest wire of its layer, or of
 the via with the fewest cuts on its cut layer. The largest share is on
 Metal5 (0.129 mA against 1.24 mA for a 0.62 um wire, 10.4%), then Metal1
-(0.043 mA against 0.44 mA, 9.7%). ``make test-current-density`` scales the
+(0.044 mA against 0.44 mA, 9.9%), on the layout with decap
+(``make current-density IR_DIR=build/so_release/ir``). ``make test-current-density`` scales the
 currents by 20 and the check refuses them (``FAIL  VDD Metal5: 2.5860 mA of
 1.240 mA``). The currents come from the typical corner's workload, not from
 a worst-case activity at 105 C.
