@@ -399,8 +399,9 @@ build/place/mti.png: build/place/mti.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PNG_FILE=$@ \
 	  openroad -exit -no_init scripts/layout_picture.tcl
 
-# sign-off, rerun when any of its inputs changes
-SIGNOFF_INPUTS = build/final/mti.def build/final/mti.gds build/final/mti.v $(NETLIST) design.json \
+# sign-off, rerun when any of its inputs changes; the placed DEF is one,
+# because the floorplan check's fault damages a copy of it
+SIGNOFF_INPUTS = build/place/mti.def build/final/mti.def build/final/mti.gds build/final/mti.v $(NETLIST) design.json \
   $(wildcard runs/signoff.csv) \
   $(shell find signoff constraints rtl tb tests/cases model doc -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
