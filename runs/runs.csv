@@ -19,3 +19,4 @@ clock_tree,837622a,clock trees and repair (trunk; not kept),clk_core,1.480,0,0.1
 clock_tree,837622a,global route (stock tree),clk_core,1.482,0,0.101,0,,,
 clock_tree,837622a,global route (trunk; not kept),clk_core,1.485,0,0.100,0,,,
 chip_signoff,9aa66b7,sign-off (extracted; decap 1 nF; chip feed points),clk_core,1.610,0,0.041,0,0,52870,773219
+release,01fcd9d,make signoff from a clean checkout (layout of 9aa66b7 rebuilt),clk_core,1.610,0,0.041,0,0,52870,773219
