@@ -127,3 +127,16 @@ against the block's GDS in a merged DRC. The antenna figures are those of
 the router's abstract, on 153 of the 173 pins. The keep-out's edges at
 764.469 and 944.469 um lie 1 nm off the 5 nm manufacturing grid, as the
 floorplan computes them.
+
+The check also refuses the abstract that the router writes with
+``-bloat_occupied_layers``, rewritten from the layout of 9aa66b7:
+
+.. code-block:: text
+
+   FAIL  no Metal1 obstruction or pin in the keep-out (1 obstructions, 0 pins)
+   FAIL  no Metal4 obstruction or pin in the keep-out (1 obstructions, 0 pins)
+   FAIL  OVERLAP covers the die less the keep-out (no OVERLAP rectangles)
+   FAIL  Metal2 signal pins clear of obstructions by 0.21 um up to the die edge (101 shapes, 101 blocked, first apb_paddr[0])
+   FAIL  Metal3 signal pins clear of obstructions by 0.21 um up to the die edge (70 shapes, 70 blocked, first clk_core)
+   FAIL  TopMetal1 supply pins clear of obstructions by 1.64 um (61 shapes, 61 blocked, first VDD)
+
