@@ -30,7 +30,7 @@ ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc flow/config.mk tools/pnr.
   $(addprefix flow/,fastroute.tcl)
 FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
 
-.PHONY: all synth floorplan place cts route final views views-commit test-views-sdc model-report signoff \
+.PHONY: all synth floorplan place cts route final eco-sources views views-commit test-views-sdc model-report signoff \
   check-floorplan test-check-floorplan check-gds test-check-gds feed-points decap-capacitance check-lef \
   test-check-lef current-density test-current-density clock-report test-clock-report clock-tree-report \
   test-clock-tree-report recursion-slack picture picture-final clean FORCE
@@ -398,6 +398,30 @@ build/final/mti.png: build/final/mti.def
 build/place/mti.png: build/place/mti.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PNG_FILE=$@ \
 	  openroad -exit -no_init scripts/layout_picture.tcl
+
+# Functional ECO of release 1.1. The patches in eco/ are applied to a copy of
+# the sources, never to rtl/ or tb/, and the cases are written again from the
+# patched generator. Synthesis and the bench of the ECO read that copy.
+ECO_DIR ?= build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = design.json scripts/eco_design.py $(ECO_PATCHES) \
+  $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+
+$(ECO_DIR)/sources.sha256: $(ECO_SOURCES) FORCE
+	$(checksum)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --output $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/cases.log; exit 1; }
+	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC) --output $@
+
+eco-sources: $(ECO_DIR)/design.json
 
 # sign-off, rerun when any of its inputs changes; the placed DEF is one,
 # because the floorplan check's fault damages a copy of it
