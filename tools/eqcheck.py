@@ -57,7 +57,8 @@ def quoted(items):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", help="the netlist to prove")
-    parser.add_argument("--hints", required=True, help="hints folder of the synthesis that led to the netlist")
+    parser.add_argument("--hints", help="hints folder of the synthesis that led to the netlist")
+    parser.add_argument("--golden", help="a gate netlist that stands for the RTL, for a netlist that no synthesis led to")
     parser.add_argument("--work", required=True, help="folder for the job, its inputs and its reports")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the top, as synthesis had it")
@@ -67,6 +68,8 @@ def main():
     parser.add_argument("--wall", type=int, default=1800, help="time budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    if bool(args.hints) == bool(args.golden):
+        sys.exit("eqcheck.py: give either --hints or --golden")
 
     top, files, includes = sources(Path(args.design))
     work = Path(args.work).resolve()
@@ -76,6 +79,9 @@ def main():
             sys.exit(f"eqcheck.py: {work} holds files of another kind, and is left as it is")
         shutil.rmtree(work)
     inputs.mkdir(parents=True)
+
+    if args.golden:
+        return compare_netlists(args, top, work, inputs)
 
     # reference from the RTL
     command = ["gatesyn", "ref", "--top", top, "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.findings")]
@@ -123,6 +129,43 @@ def main():
         job.append(f"ignored_cells: {quoted(physical)}")
     (work / "job.yaml").write_text("\n".join(job) + "\n")
 
+    return run_job(work)
+
+
+def compare_netlists(args, top, work, inputs):
+    """The netlist against a golden netlist, both without the scan outputs, with no hints."""
+    ports = list(dict.fromkeys(args.remove_port))
+    golden = Path(args.golden).read_text()
+    netlist = Path(args.netlist).read_text()
+    (inputs / "golden.v").write_text(remove_outputs(golden, top, ports))
+    (inputs / "net.v").write_text(remove_outputs(netlist, top, ports))
+    physical = sorted(set(PHYSICAL_CELLS.findall(golden + netlist)))
+
+    constants = ", ".join(value.replace("=", ": ") for value in dict.fromkeys(args.constant))
+    job = [
+        "input_paths:",
+        "  - ['in/golden.v']",
+        "  - ['in/net.v']",
+        f"verilog_design1_top: {top}",
+        f"verilog_design2_top: {top}",
+        f"liberty_files: {quoted(LIBERTY)}",
+        "mode: replace",
+        f"clock: {quoted(dict.fromkeys(args.clock))}",
+        "control_rule: off",
+        f"constants: {{{constants}}}",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    if physical:
+        job.append(f"ignored_cells: {quoted(physical)}")
+    (work / "job.yaml").write_text("\n".join(job) + "\n")
+    return run_job(work)
+
+
+def run_job(work):
+    """Runs the job in its folder and prints the verdict; only exit 0 passes."""
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, capture_output=True, text=True)
     (work / "eqcheck.out").write_text(result.stdout + result.stderr)
     verdict = [line for line in (result.stdout + result.stderr).split("\n") if "Verdict:" in line]

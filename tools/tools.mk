@@ -26,7 +26,7 @@ EQCHECK_NETLIST ?= build/place/$(SYNTH_TOP).v
 EQCHECK_DIR ?= build/eqcheck
 EQCHECK_ARGS = --design $(DESIGN_JSON) $(if $(CORDIC_STAGES),--parameter CORDIC_STAGES=$(CORDIC_STAGES))
 
-.PHONY: synth eqcheck eqcheck-synth tool-versions FORCE
+.PHONY: synth eqcheck eqcheck-synth eqcheck-netlist tool-versions FORCE
 
 synth: $(SYNTH_NETLIST)
 
@@ -52,6 +52,25 @@ eqcheck-synth: $(SYNTH_NETLIST)
 
 eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	$(PYTHON) tools/eqcheck.py $(EQCHECK_NETLIST) --hints $(SYNTH_DIR)/hints --work $(EQCHECK_DIR) $(EQCHECK_ARGS)
+
+# a netlist against a golden netlist, for a layout that an ECO changed after
+# synthesis; the golden is the patched RTL synthesized again, which
+# eqcheck-synth proves equal to that RTL
+EQCHECK_GOLDEN ?=
+
+eqcheck-netlist: $(EQCHECK_NETLIST) $(EQCHECK_GOLDEN)
+	$(PYTHON) tools/eqcheck.py $(EQCHECK_NETLIST) --golden $(EQCHECK_GOLDEN) --work $(EQCHECK_DIR) $(EQCHECK_ARGS)
+
+# The ECO's routed netlist against the patched RTL in two steps: the RTL
+# against its new synthesis, and that netlist against the routed one. The
+# routed netlist alone against the RTL, with the new synthesis's hints, had no
+# answer after 30 minutes and was stopped.
+ECO_EQCHECK = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth
+
+eco-equivalence: eco-synth eco-layout
+	$(ECO_EQCHECK) eqcheck-synth
+	$(ECO_EQCHECK) eqcheck-netlist EQCHECK_NETLIST=$(ECO_DIR)/final/mti.v EQCHECK_GOLDEN=$(ECO_DIR)/synth/mti.v \
+	  EQCHECK_DIR=$(ECO_DIR)/eqcheck
 
 tool-versions:
 	@for tool in gatesyn laypnr poppy eqcheck; do $$tool --version | head -1; done
