@@ -5,6 +5,9 @@ MACRO_CELLS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef)
 NETLIST ?= build/synth/mti.v
+# the routed design whose views and checks are made: release 1.0's, or the ECO's
+FINAL_DIR ?= build/final
+VIEW_DIR ?= build/views
 FUNC_SDC ?= constraints/mti_func.sdc
 PYTHON ?= python3
 
@@ -30,7 +33,8 @@ ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc flow/config.mk tools/pnr.
   $(addprefix flow/,fastroute.tcl)
 FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
 
-.PHONY: all synth floorplan place cts route final eco-sources views views-commit test-views-sdc model-report signoff \
+.PHONY: all synth floorplan place cts route final eco-sources eco-synth eco-equivalence eco-layout eco-views \
+  eco-views-commit views views-commit test-views-sdc model-report signoff \
   check-floorplan test-check-floorplan check-gds test-check-gds feed-points decap-capacitance check-lef \
   test-check-lef current-density test-current-density clock-report test-clock-report clock-tree-report \
   test-clock-tree-report recursion-slack picture picture-final clean FORCE
@@ -47,17 +51,20 @@ route: build/route/5_route.odb
 
 final: build/final/mti.def build/final/mti.gds build/final/mti.v
 
-VIEWS = $(addprefix build/views/,mti.gds mti.lef mti_slow.lib mti_fast.lib mti_max.spef mti_min.spef mti.v \
+VIEWS = $(addprefix $(VIEW_DIR)/,mti.gds mti.lef mti_slow.lib mti_fast.lib mti_max.spef mti_min.spef mti.v \
   mti_func.sdc mti_shift.sdc)
 views: $(VIEWS)
 
 # The small views are committed, and sign-off compares them with the ones
 # just built. The netlist, parasitics and GDS are not committed.
-SMALL_VIEWS = $(addprefix build/views/,mti.lef mti_slow.lib mti_fast.lib mti_func.sdc mti_shift.sdc)
+SMALL_VIEWS = $(addprefix $(VIEW_DIR)/,mti.lef mti_slow.lib mti_fast.lib mti_func.sdc mti_shift.sdc)
+
+# views/ holds the views of the latest release, views/1.0/ those of release 1.0
+COMMITTED_VIEWS ?= views/1.0
 
 views-commit: $(SMALL_VIEWS)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/
 
 # A stage's checksum file is rewritten only when the contents of its inputs
 # change, so that a stage reruns on content and never on dates alone.
@@ -148,7 +155,7 @@ build/final/mti.def build/final/mti.v build/final/6_final.sdc build/final/6_fina
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(MACRO_LIBS))
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(MACRO_LIBS))
 
-build/views/mti.gds build/views/mti.v: build/views/%: build/final/%
+$(VIEW_DIR)/mti.gds $(VIEW_DIR)/mti.v: $(VIEW_DIR)/%: $(FINAL_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -157,119 +164,119 @@ build/views/mti.gds build/views/mti.v: build/views/%: build/final/%
 # (max for the slow corner, min for the fast one). openroad reads the DEF
 # with the technology LEF, so that vias keep the kit's resistance.
 RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-SLOW_SPEF = build/views/mti_max.spef
-FAST_SPEF = build/views/mti_min.spef
-.SECONDARY: build/views/rcx_max.rules build/views/rcx_min.rules
+SLOW_SPEF = $(VIEW_DIR)/mti_max.spef
+FAST_SPEF = $(VIEW_DIR)/mti_min.spef
+.SECONDARY: $(VIEW_DIR)/rcx_max.rules $(VIEW_DIR)/rcx_min.rules
 
-build/views/rcx_%.rules: $(RCX_DIR)/ihp-sg13g2.%.magic.rules $(RCX_DIR)/IHP_rcx_patterns.rules scripts/corner_rules.py
+$(VIEW_DIR)/rcx_%.rules: $(RCX_DIR)/ihp-sg13g2.%.magic.rules $(RCX_DIR)/IHP_rcx_patterns.rules scripts/corner_rules.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/corner_rules.py $(RCX_DIR)/IHP_rcx_patterns.rules $(RCX_DIR)/ihp-sg13g2.nom.magic.rules $< $@ \
-	  > build/views/rcx_$*.txt
-	cat build/views/rcx_$*.txt
+	  > $(VIEW_DIR)/rcx_$*.txt
+	cat $(VIEW_DIR)/rcx_$*.txt
 
-build/views/mti_%.spef: build/final/mti.def build/views/rcx_%.rules flow/extract.tcl scripts/spef_totals.py
-	LEF_FILES="$(LEF_FILES)" DEF_FILE=$< RULES_FILE=build/views/rcx_$*.rules SPEF_FILE=$@ \
-	  openroad -exit -no_init -threads 4 flow/extract.tcl > build/views/extract_$*.log 2>&1 \
-	  || { tail -20 build/views/extract_$*.log; rm -f $@; exit 1; }
-	$(PYTHON) scripts/spef_totals.py $@ | tee -a build/views/extract_$*.log
+$(VIEW_DIR)/mti_%.spef: $(FINAL_DIR)/mti.def $(VIEW_DIR)/rcx_%.rules flow/extract.tcl scripts/spef_totals.py
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$< RULES_FILE=$(VIEW_DIR)/rcx_$*.rules SPEF_FILE=$@ \
+	  openroad -exit -no_init -threads 4 flow/extract.tcl > $(VIEW_DIR)/extract_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/extract_$*.log; rm -f $@; exit 1; }
+	$(PYTHON) scripts/spef_totals.py $@ | tee -a $(VIEW_DIR)/extract_$*.log
 
 # Each mode's constraints as sign-off reads them at the slow corner, written
 # with the port delays resolved to numbers, then read back alone: every port's
 # slack must come out as in the mode.
-SDC_SESSION = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" DEF_FILE=build/final/mti.def SPEF_FILE=$(SLOW_SPEF) \
+SDC_SESSION = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" DEF_FILE=$(FINAL_DIR)/mti.def SPEF_FILE=$(SLOW_SPEF) \
   openroad -exit -no_init -threads 4 flow/mode_sdc.tcl
 
-build/views/raw/mti_%.sdc: constraints/mti_%.sdc build/final/mti.def $(SLOW_SPEF) flow/mode_sdc.tcl $(SLOW_LIBS)
+$(VIEW_DIR)/raw/mti_%.sdc: constraints/mti_%.sdc $(FINAL_DIR)/mti.def $(SLOW_SPEF) flow/mode_sdc.tcl $(SLOW_LIBS)
 	@mkdir -p $(@D)
-	MODE_SDC=$< VIEW_SDC=$@ SLACK_FILE=build/views/$*_mode.slack $(SDC_SESSION) > build/views/$*_sdc.log 2>&1 \
-	  || { tail -20 build/views/$*_sdc.log; rm -f $@; exit 1; }
-	VIEW_SDC=$@ SLACK_FILE=build/views/$*_view.slack MODE_SLACK=build/views/$*_mode.slack $(SDC_SESSION) \
-	  > build/views/$*_readback.log 2>&1 || { tail -20 build/views/$*_readback.log; rm -f $@; exit 1; }
-	if grep -E "(WARNING|ERROR) STA" build/views/$*_readback.log; then rm -f $@; exit 1; fi
-	tail -n 1 build/views/$*_readback.log
+	MODE_SDC=$< VIEW_SDC=$@ SLACK_FILE=$(VIEW_DIR)/$*_mode.slack $(SDC_SESSION) > $(VIEW_DIR)/$*_sdc.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/$*_sdc.log; rm -f $@; exit 1; }
+	VIEW_SDC=$@ SLACK_FILE=$(VIEW_DIR)/$*_view.slack MODE_SLACK=$(VIEW_DIR)/$*_mode.slack $(SDC_SESSION) \
+	  > $(VIEW_DIR)/$*_readback.log 2>&1 || { tail -20 $(VIEW_DIR)/$*_readback.log; rm -f $@; exit 1; }
+	if grep -E "(WARNING|ERROR) STA" $(VIEW_DIR)/$*_readback.log; then rm -f $@; exit 1; fi
+	tail -n 1 $(VIEW_DIR)/$*_readback.log
 
 # the read-back must refuse a view whose echo input delays moved by 0.1 ns
-test-views-sdc: build/views/mti_func.sdc
-	$(PYTHON) tests/cases/move_input_delay.py $< build/views/moved_delay.sdc "echo_" 0.1
-	if VIEW_SDC=build/views/moved_delay.sdc SLACK_FILE=build/views/moved_delay.slack \
-	  MODE_SLACK=build/views/func_mode.slack $(SDC_SESSION) > build/views/moved_delay.log 2>&1; then exit 1; fi
-	grep "FAIL  setup echo_i\[0\]" build/views/moved_delay.log
+test-views-sdc: $(VIEW_DIR)/mti_func.sdc
+	$(PYTHON) tests/cases/move_input_delay.py $< $(VIEW_DIR)/moved_delay.sdc "echo_" 0.1
+	if VIEW_SDC=$(VIEW_DIR)/moved_delay.sdc SLACK_FILE=$(VIEW_DIR)/moved_delay.slack \
+	  MODE_SLACK=$(VIEW_DIR)/func_mode.slack $(SDC_SESSION) > $(VIEW_DIR)/moved_delay.log 2>&1; then exit 1; fi
+	grep "FAIL  setup echo_i\[0\]" $(VIEW_DIR)/moved_delay.log
 
 # each timing model against the flat block at a few ports of every
 # interface, at its own corner and extraction
 MODEL_PORTS = echo_i[0] echo_q[15] echo_valid echo_sweep video_i[0] video_q[15] video_valid \
   apb_paddr[2] apb_pwdata[0] apb_psel apb_pwrite apb_prdata[0] apb_pready
-model-report: build/views/mti_slow.lib build/views/mti_fast.lib build/views/mti_func.sdc $(SLOW_SPEF) $(FAST_SPEF)
+model-report: $(VIEW_DIR)/mti_slow.lib $(VIEW_DIR)/mti_fast.lib $(VIEW_DIR)/mti_func.sdc $(SLOW_SPEF) $(FAST_SPEF)
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(SLOW_SPEF); else libs="$(FAST_LIBS)"; spef=$(FAST_SPEF); fi; \
-	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" DEF_FILE=build/final/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
-	  VIEW_SDC=build/views/mti_func.sdc PORTS="$(MODEL_PORTS)" REPORT_FILE=build/views/ports_flat_$$corner.txt \
-	  openroad -exit -no_init -threads 4 scripts/model_ports.tcl > build/views/ports_flat_$$corner.log 2>&1 \
-	    || { tail -20 build/views/ports_flat_$$corner.log; exit 1; }; \
-	  LIB_FILES="$$libs" MODEL_LIB=build/views/mti_$$corner.lib NETLIST=build/views/mti.v \
-	  WRAPPER=build/views/model_wrapper.v VIEW_SDC=build/views/mti_func.sdc PORTS="$(MODEL_PORTS)" \
-	  FLAT_REPORT=build/views/ports_flat_$$corner.txt REPORT_FILE=build/views/ports_model_$$corner.txt \
-	  sta -no_init -exit scripts/model_ports.tcl > build/views/ports_model_$$corner.log 2>&1 \
-	    || { tail -20 build/views/ports_model_$$corner.log; exit 1; }; \
+	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" DEF_FILE=$(FINAL_DIR)/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
+	  VIEW_SDC=$(VIEW_DIR)/mti_func.sdc PORTS="$(MODEL_PORTS)" REPORT_FILE=$(VIEW_DIR)/ports_flat_$$corner.txt \
+	  openroad -exit -no_init -threads 4 scripts/model_ports.tcl > $(VIEW_DIR)/ports_flat_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/ports_flat_$$corner.log; exit 1; }; \
+	  LIB_FILES="$$libs" MODEL_LIB=$(VIEW_DIR)/mti_$$corner.lib NETLIST=$(VIEW_DIR)/mti.v \
+	  WRAPPER=$(VIEW_DIR)/model_wrapper.v VIEW_SDC=$(VIEW_DIR)/mti_func.sdc PORTS="$(MODEL_PORTS)" \
+	  FLAT_REPORT=$(VIEW_DIR)/ports_flat_$$corner.txt REPORT_FILE=$(VIEW_DIR)/ports_model_$$corner.txt \
+	  sta -no_init -exit scripts/model_ports.tcl > $(VIEW_DIR)/ports_model_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/ports_model_$$corner.log; exit 1; }; \
 	  echo "corner $$corner, parasitics $$spef"; \
-	  grep -A100 "^port " build/views/ports_model_$$corner.log || exit 1; \
+	  grep -A100 "^port " $(VIEW_DIR)/ports_model_$$corner.log || exit 1; \
 	done
 
 # The driving cells name the slow library, which would count into every arc
 # of the fast view, so the timing models are written without them.
-build/views/model.sdc: build/final/6_final.sdc
+$(VIEW_DIR)/model.sdc: $(FINAL_DIR)/6_final.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 # Each corner's model is written in a session of its own, since with both
 # corners loaded the fast view takes the slow corner's clock-to-output.
-build/views/raw/mti_slow.lib: build/final/mti.gds build/views/model.sdc $(SLOW_SPEF) flow/views.tcl $(SLOW_LIBS)
+$(VIEW_DIR)/raw/mti_slow.lib: $(FINAL_DIR)/mti.gds $(VIEW_DIR)/model.sdc $(SLOW_SPEF) flow/views.tcl $(SLOW_LIBS)
 	@mkdir -p $(@D)
-	CORNER=slow LIB_FILES="$(SLOW_LIBS)" DB_FILE=build/final/6_final.odb VIEW_SDC=build/views/model.sdc \
+	CORNER=slow LIB_FILES="$(SLOW_LIBS)" DB_FILE=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEW_DIR)/model.sdc \
 	  SPEF_FILE=$(SLOW_SPEF) VIEW_LIB=$@ \
-	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/views.tcl > build/views/slow.log 2>&1 \
-	  || { tail -20 build/views/slow.log; exit 1; }
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/views.tcl > $(VIEW_DIR)/slow.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/slow.log; exit 1; }
 
-build/views/raw/mti_fast.lib: build/final/mti.gds build/views/model.sdc $(FAST_SPEF) flow/views.tcl $(FAST_LIBS)
+$(VIEW_DIR)/raw/mti_fast.lib: $(FINAL_DIR)/mti.gds $(VIEW_DIR)/model.sdc $(FAST_SPEF) flow/views.tcl $(FAST_LIBS)
 	@mkdir -p $(@D)
-	CORNER=fast LIB_FILES="$(FAST_LIBS)" DB_FILE=build/final/6_final.odb VIEW_SDC=build/views/model.sdc \
+	CORNER=fast LIB_FILES="$(FAST_LIBS)" DB_FILE=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEW_DIR)/model.sdc \
 	  SPEF_FILE=$(FAST_SPEF) VIEW_LIB=$@ \
-	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/views.tcl > build/views/fast.log 2>&1 \
-	  || { tail -20 build/views/fast.log; exit 1; }
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/views.tcl > $(VIEW_DIR)/fast.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/fast.log; exit 1; }
 
 # The router's abstract gives the pins, and the obstructions are drawn
 # again: Metal1 to Metal5 covered but for the keep-out and a clearance round
 # each signal pin, the shapes of Metal5 in the keep-out as they are, and on
 # TopMetal1 only the supply pins.
-build/final/abstract.lef: build/final/mti.gds flow/abstract.tcl
-	DB_FILE=build/final/6_final.odb ABSTRACT_LEF=$@ $(OPENROAD_EXE) -exit -no_init flow/abstract.tcl \
-	  > build/final/abstract.log 2>&1 || { tail -20 build/final/abstract.log; exit 1; }
+$(FINAL_DIR)/abstract.lef: $(FINAL_DIR)/mti.gds flow/abstract.tcl
+	DB_FILE=$(FINAL_DIR)/6_final.odb ABSTRACT_LEF=$@ $(OPENROAD_EXE) -exit -no_init flow/abstract.tcl \
+	  > $(FINAL_DIR)/abstract.log 2>&1 || { tail -20 $(FINAL_DIR)/abstract.log; exit 1; }
 
-build/views/raw/mti.lef: build/final/abstract.lef build/final/mti.gds flow/config.mk scripts/abstract_lef.py \
+$(VIEW_DIR)/raw/mti.lef: $(FINAL_DIR)/abstract.lef $(FINAL_DIR)/mti.gds flow/config.mk scripts/abstract_lef.py \
   scripts/check_gds.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/abstract_lef.py --abstract $< --gds build/final/mti.gds --config flow/config.mk --output $@
+	$(PYTHON_EXE) scripts/abstract_lef.py --abstract $< --gds $(FINAL_DIR)/mti.gds --config flow/config.mk --output $@
 
 # each small view says how it was made, without the router's own stamps
-$(filter %.lef %.sdc,$(SMALL_VIEWS)): build/views/%: build/views/raw/%
+$(filter %.lef %.sdc,$(SMALL_VIEWS)): $(VIEW_DIR)/%: $(VIEW_DIR)/raw/%
 	{ echo "# generated by make views, do not edit"; grep -v "generated-by:" $<; } > $@
 
-$(filter %.lib,$(SMALL_VIEWS)): build/views/%: build/views/raw/%
+$(filter %.lib,$(SMALL_VIEWS)): $(VIEW_DIR)/%: $(VIEW_DIR)/raw/%
 	{ echo "/* generated by make views, do not edit */"; grep -v "generated-by:" $<; } > $@
 
 # keep-out open on Metal1 to Metal4, the outline's cut-out, pin access, pins
 # against the netlist and the GDS, and no block metal hidden from the chip
-CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py --gds build/final/mti.gds --netlist build/final/mti.v \
+CHECK_LEF = $(PYTHON_EXE) scripts/check_lef.py --gds $(FINAL_DIR)/mti.gds --netlist $(FINAL_DIR)/mti.v \
   --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --config flow/config.mk
 
-check-lef: build/views/mti.lef build/final/mti.gds build/final/mti.v
-	$(CHECK_LEF) --lef build/views/mti.lef
+check-lef: $(VIEW_DIR)/mti.lef $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.v
+	$(CHECK_LEF) --lef $(VIEW_DIR)/mti.lef
 
 # the check must refuse the abstract with Metal1 to Metal4 covered over the
 # whole die and no cut-out in the outline
-test-check-lef: build/views/mti.lef build/final/mti.gds build/final/mti.v
+test-check-lef: $(VIEW_DIR)/mti.lef $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.v
 	@mkdir -p build/check_lef
-	$(PYTHON) tests/cases/cover_keepout.py build/views/mti.lef build/check_lef/covered.lef
+	$(PYTHON) tests/cases/cover_keepout.py $(VIEW_DIR)/mti.lef build/check_lef/covered.lef
 	if $(CHECK_LEF) --lef build/check_lef/covered.lef > build/check_lef/covered.log 2>&1; then exit 1; fi
 	grep "FAIL  no Metal1 obstruction or pin in the keep-out" build/check_lef/covered.log
 	grep "FAIL  OVERLAP covers the die less the keep-out" build/check_lef/covered.log
@@ -277,10 +284,10 @@ test-check-lef: build/views/mti.lef build/final/mti.gds build/final/mti.v
 
 # feed points of the chip grid assumed in flow/config.mk, on the routed
 # straps; sign-off compares the committed copy with this one
-build/final/feed.toml: build/final/mti.def scripts/feed_points.py flow/config.mk
-	$(PYTHON) scripts/feed_points.py --def build/final/mti.def --config flow/config.mk --out $@
+$(FINAL_DIR)/feed.toml: $(FINAL_DIR)/mti.def scripts/feed_points.py flow/config.mk
+	$(PYTHON) scripts/feed_points.py --def $(FINAL_DIR)/mti.def --config flow/config.mk --out $@
 
-feed-points: build/final/feed.toml
+feed-points: $(FINAL_DIR)/feed.toml
 	cp $< signoff/mti.feed.toml
 
 # capacitance of the decap cells at the typical corner, for DECAP_CELLS
@@ -289,8 +296,12 @@ decap-capacitance:
 	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit build/decap/
 	cd build/decap && PDK=ihp-sg13g2 ngspice -b $(CURDIR)/scripts/decap_capacitance.spice 2>&1 | grep "_ff ="
 
-check-floorplan: build/place/mti.def
-	openroad -python -exit scripts/check_floorplan.py --def $< --config flow/config.mk
+# the placed layout, or with FLOORPLAN_ARGS=--routed a routed one
+FLOORPLAN_DEF ?= build/place/mti.def
+FLOORPLAN_ARGS ?=
+
+check-floorplan: $(FLOORPLAN_DEF)
+	openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN_ARGS) --def $< --config flow/config.mk
 
 # the check must refuse a layout with the north row's west macro flipped
 test-check-floorplan: build/place/mti.def
@@ -300,35 +311,35 @@ test-check-floorplan: build/place/mti.def
 	grep "FAIL  u_sweep2: MX, pins face north" build/place/rotated.log
 
 # no block shape on TopMetal2, and no Metal1 to Metal4 shape in the keep-out
-check-gds: build/final/mti.gds build/final/mti.def
-	$(PYTHON_EXE) scripts/check_gds.py --gds build/final/mti.gds --def build/final/mti.def --config flow/config.mk
+check-gds: $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.def
+	$(PYTHON_EXE) scripts/check_gds.py --gds $(FINAL_DIR)/mti.gds --def $(FINAL_DIR)/mti.def --config flow/config.mk
 
 # the check must refuse a GDS with one TopMetal2 shape
-test-check-gds: build/final/mti.gds build/final/mti.def
-	$(PYTHON_EXE) tests/cases/topmetal2_shape.py build/final/mti.gds build/final/topmetal2.gds
-	if $(PYTHON_EXE) scripts/check_gds.py --gds build/final/topmetal2.gds --def build/final/mti.def \
-	  --config flow/config.mk > build/final/topmetal2.log 2>&1; then exit 1; fi
-	grep "FAIL  no shape on TopMetal2 (1 found" build/final/topmetal2.log
+test-check-gds: $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.def
+	$(PYTHON_EXE) tests/cases/topmetal2_shape.py $(FINAL_DIR)/mti.gds $(FINAL_DIR)/topmetal2.gds
+	if $(PYTHON_EXE) scripts/check_gds.py --gds $(FINAL_DIR)/topmetal2.gds --def $(FINAL_DIR)/mti.def \
+	  --config flow/config.mk > $(FINAL_DIR)/topmetal2.log 2>&1; then exit 1; fi
+	grep "FAIL  no shape on TopMetal2 (1 found" $(FINAL_DIR)/topmetal2.log
 
 # insertion delay and skew of each clock, the macros' trees and the hold
 # cells, at each corner from that corner's extraction
-clock-report: build/final/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST_LIBS)
+clock-report: $(FINAL_DIR)/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST_LIBS)
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(SLOW_SPEF); else libs="$(FAST_LIBS)"; spef=$(FAST_SPEF); fi; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" CORNER=$$corner \
-	  DEF_FILE=build/final/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
-	  REPORT_FILE=build/final/clock_$$corner.rpt openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
-	    > build/final/clock_$$corner.log 2>&1 || { tail -20 build/final/clock_$$corner.log; exit 1; }; \
-	  cat build/final/clock_$$corner.rpt; \
+	  DEF_FILE=$(FINAL_DIR)/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
+	  REPORT_FILE=$(FINAL_DIR)/clock_$$corner.rpt openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
+	    > $(FINAL_DIR)/clock_$$corner.log 2>&1 || { tail -20 $(FINAL_DIR)/clock_$$corner.log; exit 1; }; \
+	  cat $(FINAL_DIR)/clock_$$corner.rpt; \
 	done
 
 # the report must refuse a macro clocked from another tree than its registers
-test-clock-report: build/final/mti.def
-	$(PYTHON) tests/cases/move_macro_clock.py $< build/final/moved_clock.def u_sweep1 pclk
+test-clock-report: $(FINAL_DIR)/mti.def
+	$(PYTHON) tests/cases/move_macro_clock.py $< $(FINAL_DIR)/moved_clock.def u_sweep1 pclk
 	if PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" CORNER=slow \
-	  DEF_FILE=build/final/moved_clock.def SDC_FILE=$(FUNC_SDC) REPORT_FILE=build/final/moved_clock.rpt \
-	  openroad -exit -no_init scripts/clock_report.tcl > build/final/moved_clock.log 2>&1; then exit 1; fi
-	grep "FAIL  u_sweep_store.u_sweep1.u_macro: clock from" build/final/moved_clock.rpt
+	  DEF_FILE=$(FINAL_DIR)/moved_clock.def SDC_FILE=$(FUNC_SDC) REPORT_FILE=$(FINAL_DIR)/moved_clock.rpt \
+	  openroad -exit -no_init scripts/clock_report.tcl > $(FINAL_DIR)/moved_clock.log 2>&1; then exit 1; fi
+	grep "FAIL  u_sweep_store.u_sweep1.u_macro: clock from" $(FINAL_DIR)/moved_clock.rpt
 
 # depth, insertion delay, skew, slew and power of the clock trees on the
 # tree step's database, at both corners and, for power, the typical one
@@ -361,37 +372,37 @@ test-clock-tree-report: $(CLOCK_TREE_DB) $(SLOW_LIBS)
 # from the segment currents of sign-off's drop analysis
 IR_DIR ?= build/signoff/mti/ir
 CURRENT_DENSITY = $(PYTHON) scripts/current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-  --macro-lef $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef) --def build/final/mti.def
+  --macro-lef $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef) --def $(FINAL_DIR)/mti.def
 
-current-density: build/final/mti.def
+current-density: $(FINAL_DIR)/mti.def
 	$(CURRENT_DENSITY) --ir $(IR_DIR)
 
 # the check must refuse currents twenty times those of the analysis
-test-current-density: build/final/mti.def
-	mkdir -p build/final/scaled_ir
+test-current-density: $(FINAL_DIR)/mti.def
+	mkdir -p $(FINAL_DIR)/scaled_ir
 	for net in VDD VSS; do \
-	  $(PYTHON) tests/cases/scale_current.py $(IR_DIR)/$$net.current.csv build/final/scaled_ir/$$net.current.csv 20; \
+	  $(PYTHON) tests/cases/scale_current.py $(IR_DIR)/$$net.current.csv $(FINAL_DIR)/scaled_ir/$$net.current.csv 20; \
 	done
-	if $(CURRENT_DENSITY) --ir build/final/scaled_ir > build/final/scaled_ir.log 2>&1; then exit 1; fi
-	grep "FAIL  VDD Metal5" build/final/scaled_ir.log
+	if $(CURRENT_DENSITY) --ir $(FINAL_DIR)/scaled_ir > $(FINAL_DIR)/scaled_ir.log 2>&1; then exit 1; fi
+	grep "FAIL  VDD Metal5" $(FINAL_DIR)/scaled_ir.log
 
 # slack of the range recursion's loop at each corner from that corner's
 # extraction, with the worst setup and hold path stage by stage
-recursion-slack: build/final/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST_LIBS)
+recursion-slack: $(FINAL_DIR)/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST_LIBS)
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(SLOW_SPEF); else libs="$(FAST_LIBS)"; spef=$(FAST_SPEF); fi; \
 	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" CORNER=$$corner \
-	  DEF_FILE=build/final/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
-	  REPORT_FILE=build/final/recursion_$$corner.rpt openroad -exit -no_init -threads 4 scripts/recursion_slack.tcl \
-	    > build/final/recursion_$$corner.log 2>&1 || { tail -20 build/final/recursion_$$corner.log; exit 1; }; \
-	  head -3 build/final/recursion_$$corner.rpt; \
+	  DEF_FILE=$(FINAL_DIR)/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
+	  REPORT_FILE=$(FINAL_DIR)/recursion_$$corner.rpt openroad -exit -no_init -threads 4 scripts/recursion_slack.tcl \
+	    > $(FINAL_DIR)/recursion_$$corner.log 2>&1 || { tail -20 $(FINAL_DIR)/recursion_$$corner.log; exit 1; }; \
+	  head -3 $(FINAL_DIR)/recursion_$$corner.rpt; \
 	done
 
 picture: build/place/mti.png
 
-picture-final: build/final/mti.png
+picture-final: $(FINAL_DIR)/mti.png
 
-build/final/mti.png: build/final/mti.def
+$(FINAL_DIR)/mti.png: $(FINAL_DIR)/mti.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PNG_FILE=$@ \
 	  openroad -exit -no_init scripts/layout_picture.tcl
 
@@ -423,11 +434,79 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
 
 eco-sources: $(ECO_DIR)/design.json
 
+# the patched RTL synthesized again, the reference for equivalence
+ECO_NETLIST = $(ECO_DIR)/synth/mti.v
+
+eco-synth: $(ECO_DIR)/design.json
+	$(MAKE) --no-print-directory $(ECO_NETLIST) DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth
+
+# The ECO script edits the routed database of release 1.0 in a variant of
+# the flow of its own, whose final report and GDS merge then run as usual.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mti/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mti/eco
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/mti/eco
+ECO_LAYOUT_INPUTS = build/final/6_final.odb build/final/6_final.sdc flow/eco.tcl flow/fastroute.tcl flow/config.mk \
+  tools/pnr.mk
+
+$(ECO_DIR)/final/inputs.sha256: $(ECO_LAYOUT_INPUTS) FORCE
+	$(checksum)
+
+$(ECO_DIR)/final/mti.gds: $(ECO_DIR)/final/inputs.sha256
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp build/final/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	DB_FILE=$(CURDIR)/build/final/6_final.odb ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT=$(ECO_REPORTS)/6_0_eco \
+	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=eco do-6_report
+	$(FLOW) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_REPORTS)/6_0_eco* \
+	  $(ECO_REPORTS)/6_finish.rpt $(ECO_LOGS)/6_*.log $(@D)/
+	cp build/final/6_final.sdc $(@D)/6_final.sdc
+	cp $(ECO_RESULTS)/6_final.def $(@D)/mti.def
+	cp $(ECO_RESULTS)/6_final.v $(@D)/mti.v
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(ECO_DIR)/final/mti.def $(ECO_DIR)/final/mti.v $(ECO_DIR)/final/6_final.odb: $(ECO_DIR)/final/mti.gds
+
+eco-layout: $(ECO_DIR)/final/mti.gds
+
+# the hand-off views of release 1.1, made as those of release 1.0
+eco-views: eco-layout
+	$(MAKE) --no-print-directory views FINAL_DIR=$(ECO_DIR)/final VIEW_DIR=$(ECO_DIR)/views
+
+eco-views-commit: eco-layout
+	$(MAKE) --no-print-directory views-commit FINAL_DIR=$(ECO_DIR)/final VIEW_DIR=$(ECO_DIR)/views COMMITTED_VIEWS=views
+
+# the project's checks on the ECO's layout and sources, as on release 1.0
+ECO_RESET_NETLIST ?= $(ECO_DIR)/final/mti.v
+ECO_VIEW_VARIABLES = FINAL_DIR=$(ECO_DIR)/final VIEW_DIR=$(ECO_DIR)/views
+ECO_CHECKS = eco-check-floorplan eco-check-gds eco-check-lef eco-current-density eco-clock-report \
+  eco-recursion-slack eco-scan-sim eco-reset-sim
+.PHONY: $(ECO_CHECKS)
+
+eco-reset-sim: $(ECO_DIR)/design.json
+	$(MAKE) --no-print-directory reset-sim DESIGN_JSON=$(ECO_DIR)/design.json RESET_BENCH=$(ECO_SRC)/tb/mti_reset_tb.sv \
+	  RESET_NETLIST=$(ECO_RESET_NETLIST) RESET_SIM_DIR=build/sim/eco_reset
+
+eco-scan-sim: eco-layout
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/final/mti.v SCAN_SIM_DIR=build/sim/eco_scan
+
+eco-check-floorplan: eco-layout
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(ECO_DIR)/final/mti.def FLOORPLAN_ARGS=--routed
+
+eco-check-gds eco-check-lef eco-clock-report eco-recursion-slack: eco-%: eco-layout
+	$(MAKE) --no-print-directory $* $(ECO_VIEW_VARIABLES)
+
+eco-current-density: eco-layout
+	$(MAKE) --no-print-directory current-density $(ECO_VIEW_VARIABLES) IR_DIR=build/signoff/mti_eco/ir
+
 # sign-off, rerun when any of its inputs changes; the placed DEF is one,
 # because the floorplan check's fault damages a copy of it
-SIGNOFF_INPUTS = build/place/mti.def build/final/mti.def build/final/mti.gds build/final/mti.v $(NETLIST) design.json \
-  $(wildcard runs/signoff.csv) \
-  $(shell find signoff constraints rtl tb tests/cases model doc -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+SIGNOFF_SOURCES = design.json $(wildcard runs/signoff.csv) \
+  $(shell find signoff constraints rtl tb tests/cases model doc eco -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+SIGNOFF_INPUTS = build/place/mti.def build/final/mti.def build/final/mti.gds build/final/mti.v $(NETLIST) \
+  $(SIGNOFF_SOURCES)
 
 build/signoff/inputs.sha256: $(SIGNOFF_INPUTS) build/final/feed.toml $(VIEWS) FORCE
 	$(checksum)
@@ -436,11 +515,29 @@ build/signoff/inputs.sha256: $(SIGNOFF_INPUTS) build/final/feed.toml $(VIEWS) FO
 build/signoff/mti/report.json: build/signoff/inputs.sha256
 	signoff run signoff/mti.toml -j 4 --out build/signoff/mti || { rm -f $<; exit 1; }
 
+# The ECO's sign-off reads the patched copy, its new synthesis, its layout
+# and its views, which sub-makes build, and release 1.0's routed DEF as the
+# start of its frozen table.
+ECO_SIGNOFF_FILES = build/final/mti.def $(ECO_DIR)/design.json $(ECO_NETLIST) $(ECO_DIR)/final/mti.def \
+  $(ECO_DIR)/final/mti.gds $(ECO_DIR)/final/mti.v $(ECO_DIR)/final/feed.toml build/place/3_scan_chains.rpt \
+  $(patsubst $(VIEW_DIR)/%,$(ECO_DIR)/views/%,$(VIEWS)) $(SIGNOFF_SOURCES)
+
+build/signoff/eco_inputs.sha256: FORCE
+	@$(MAKE) --no-print-directory eco-synth eco-views
+	@$(MAKE) --no-print-directory $(ECO_DIR)/final/feed.toml FINAL_DIR=$(ECO_DIR)/final
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SIGNOFF_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/signoff/mti_eco/report.json: build/signoff/eco_inputs.sha256
+	signoff run signoff/mti_eco.toml -j 4 --out build/signoff/mti_eco || { rm -f $<; exit 1; }
+
 # The simulations of the scan chains and of the reset run where the
 # Makefile has them. One that is missing fails the sign-off all the same.
 SIMULATIONS = scan-sim reset-sim
 
-# the scan simulation flushes the chains of the routed netlist
+# Release 1.0 and the ECO, each signed off with the project's checks on its
+# layout; the scan simulation flushes the chains of each routed netlist.
 signoff: export SCAN_NETLIST = build/final/mti.v
 signoff:
 	@failed=""; \
@@ -455,8 +552,12 @@ signoff:
 	    echo "$$target: no such target, not run"; failed="$$failed $$target"; \
 	  fi; \
 	done; \
+	$(MAKE) --no-print-directory build/signoff/mti_eco/report.json || failed="$$failed eco-sign-off"; \
+	for target in $(ECO_CHECKS) eco-equivalence; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "sign-off and project checks passed"
+	echo "sign-off and project checks passed on release 1.0 and on the ECO"
 
 clean:
 	rm -rf build/flow build/lib build/floorplan build/place build/cts build/route build/final build/views build/signoff

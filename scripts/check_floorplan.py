@@ -4,10 +4,11 @@ import os
 import subprocess
 import sys
 
+import odb
 from openroad import Design, Tech
 
 SETTINGS = [
-    "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "FILL_CELLS",
+    "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "FILL_CELLS", "DECAP_CELLS",
     "FLOORPLAN_UTILIZATION", "FLOORPLAN_ASPECT_RATIO", "MACRO_HALO",
     "KEEPOUT_SIZE", "KEEPOUT_CENTER", "SCAN_CHAINS", "SCAN_DOMAINS",
     "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
@@ -187,6 +188,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout, whose blockages the final report has removed")
     args = parser.parse_args()
     if not os.path.isfile(args.def_file):
         sys.exit("no layout " + args.def_file)
@@ -236,32 +239,54 @@ def main():
                     shapes += 1
     report.check(shapes == 0, f"no Metal1 to Metal4 supply shape in the keep-out ({shapes} found)")
 
-    hard = [box_of(blockage.getBBox()) for blockage in block.getBlockages()
-            if blockage.getInstance() is None and not blockage.isSoft() and blockage.getMaxDensity() == 0]
-    covered = any(b[0] <= keepout[0] and b[1] <= keepout[1] and b[2] >= keepout[2] and b[3] >= keepout[3]
-                  for b in hard)
-    report.check(covered, "a hard placement blockage covers the keep-out")
-    for layer in KEEPOUT_LAYERS:
-        covered = False
-        for obstruction in block.getObstructions():
-            shape = obstruction.getBBox()
-            b = box_of(shape)
-            if shape.getTechLayer().getName() == layer and b[0] <= keepout[0] and b[1] <= keepout[1] \
-                    and b[2] >= keepout[2] and b[3] >= keepout[3]:
-                covered = True
-        report.check(covered, f"a routing blockage on {layer} covers the keep-out")
+    if args.routed:
+        # the router kept to the blockages if no signal wire or via lies on
+        # Metal1 to Metal4 inside the keep-out
+        wires = 0
+        for net in block.getNets():
+            wire = net.getWire()
+            if net.getSigType() in ("POWER", "GROUND") or wire is None \
+                    or not overlap(box_of(wire.getBBox()), keepout):
+                continue
+            for index in range(wire.count()):
+                shape = odb.dbShape()
+                wire.getShape(index, shape)
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                else:
+                    layers = {shape.getTechLayer().getName()}
+                if layers & set(KEEPOUT_LAYERS) and overlap(box_of(shape), keepout):
+                    wires += 1
+        report.check(wires == 0, f"no signal wire on Metal1 to Metal4 in the keep-out ({wires} found)")
+    else:
+        hard = [box_of(blockage.getBBox()) for blockage in block.getBlockages()
+                if blockage.getInstance() is None and not blockage.isSoft() and blockage.getMaxDensity() == 0]
+        covered = any(b[0] <= keepout[0] and b[1] <= keepout[1] and b[2] >= keepout[2] and b[3] >= keepout[3]
+                      for b in hard)
+        report.check(covered, "a hard placement blockage covers the keep-out")
+        for layer in KEEPOUT_LAYERS:
+            covered = False
+            for obstruction in block.getObstructions():
+                shape = obstruction.getBBox()
+                b = box_of(shape)
+                if shape.getTechLayer().getName() == layer and b[0] <= keepout[0] and b[1] <= keepout[1] \
+                        and b[2] >= keepout[2] and b[3] >= keepout[3]:
+                    covered = True
+            report.check(covered, f"a routing blockage on {layer} covers the keep-out")
 
     # utilization as planned: the netlist's cells, after scan replacement,
     # and the macros over the core less the keep-out; cells that placement
     # added are shown apart
     fill = tuple(settings["FILL_CELLS"].split())
+    decap = tuple(settings["DECAP_CELLS"].split()[0::2])
     netlist_area = added_area = macro_area = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight()
         if master.isBlock():
             macro_area += area
-        elif master.getName() in fill:
+        elif master.getName() in fill or (args.routed and master.getName() in decap):
             continue
         elif inst.getSourceType() == "TIMING":
             added_area += area

@@ -104,17 +104,17 @@ committed = "signoff/mti.feed.toml"
 built = "build/final/feed.toml"
 
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/1.0/*.lef"
 built = "build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/1.0/*.lib"
 built = "build/views/*.lib"
 
 [[rebuilt]]
-committed = "views/mti_func.sdc"
+committed = "views/1.0/mti_func.sdc"
 built = "build/views/mti_func.sdc"
 
 [[rebuilt]]
-committed = "views/mti_shift.sdc"
+committed = "views/1.0/mti_shift.sdc"
 built = "build/views/mti_shift.sdc"
