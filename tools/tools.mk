@@ -17,7 +17,9 @@ endif
 
 # CORDIC_STAGES=N builds another stage count into a folder of its own
 CORDIC_STAGES ?=
-SYNTH_DIR ?= build/synth$(if $(CORDIC_STAGES),_cordic$(CORDIC_STAGES))
+# Another design file, such as the ECO's patched copy, synthesizes beside
+# that file, so that it never overwrites the netlist of design.json.
+SYNTH_DIR ?= $(if $(filter-out design.json,$(DESIGN_JSON)),$(dir $(DESIGN_JSON))synth,build/synth$(if $(CORDIC_STAGES),_cordic$(CORDIC_STAGES)))
 SYNTH_SDC ?= constraints/mti_func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
