@@ -486,7 +486,8 @@ ECO_CHECKS = eco-check-floorplan eco-check-gds eco-check-lef eco-current-density
 .PHONY: $(ECO_CHECKS)
 
 eco-reset-sim: $(ECO_DIR)/design.json
-	$(MAKE) --no-print-directory reset-sim DESIGN_JSON=$(ECO_DIR)/design.json RESET_BENCH=$(ECO_SRC)/tb/mti_reset_tb.sv \
+	$(MAKE) --no-print-directory reset-sim DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth \
+	  RESET_BENCH=$(ECO_SRC)/tb/mti_reset_tb.sv \
 	  RESET_NETLIST=$(ECO_RESET_NETLIST) RESET_SIM_DIR=build/sim/eco_reset
 
 eco-scan-sim: eco-layout
