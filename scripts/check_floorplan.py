@@ -245,19 +245,22 @@ def main():
         wires = 0
         for net in block.getNets():
             wire = net.getWire()
-            if net.getSigType() in ("POWER", "GROUND") or wire is None \
-                    or not overlap(box_of(wire.getBBox()), keepout):
+            if net.getSigType() in ("POWER", "GROUND") or wire is None:
                 continue
-            for index in range(wire.count()):
-                shape = odb.dbShape()
-                wire.getShape(index, shape)
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
-                else:
-                    layers = {shape.getTechLayer().getName()}
-                if layers & set(KEEPOUT_LAYERS) and overlap(box_of(shape), keepout):
-                    wires += 1
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            piece = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(piece):
+                    shape = piece.shape
+                    if shape.isVia():
+                        via = shape.getTechVia() or shape.getVia()
+                        layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                    else:
+                        layers = {piece.layer.getName()}
+                    if layers & set(KEEPOUT_LAYERS) and overlap(box_of(shape.getBox()), keepout):
+                        wires += 1
         report.check(wires == 0, f"no signal wire on Metal1 to Metal4 in the keep-out ({wires} found)")
     else:
         hard = [box_of(blockage.getBBox()) for blockage in block.getBlockages()

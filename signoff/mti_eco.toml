@@ -106,6 +106,13 @@ says = "FAIL  u_sweep2: MX, pins face north"
 needs = ["build/eco/final/mti.def"]
 
 [[fault]]
+name = "wire_in_keepout"
+build = "python3 tests/cases/wire_in_keepout.py build/eco/final/mti.def build/eco/final/mti.def 0.40 0.55"
+command = "openroad -python -exit scripts/check_floorplan.py --routed --def build/eco/final/mti.def --config flow/config.mk"
+says = "FAIL  no signal wire on Metal1 to Metal4 in the keep-out (1 found)"
+needs = ["build/eco/final/mti.def"]
+
+[[fault]]
 name = "topmetal2_shape"
 build = "python3 tests/cases/topmetal2_shape.py build/eco/final/mti.gds build/eco/final/mti.gds"
 command = "python3 scripts/check_gds.py --gds build/eco/final/mti.gds --def build/eco/final/mti.def --config flow/config.mk"
