@@ -37,7 +37,7 @@ FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk to
   eco-views-commit views views-commit test-views-sdc model-report signoff \
   check-floorplan test-check-floorplan check-gds test-check-gds feed-points decap-capacitance check-lef \
   test-check-lef current-density test-current-density clock-report test-clock-report clock-tree-report \
-  test-clock-tree-report recursion-slack picture picture-final clean FORCE
+  test-clock-tree-report recursion-slack read-data-slack eco-picture picture picture-final clean FORCE
 
 synth: $(NETLIST)
 
@@ -398,6 +398,23 @@ recursion-slack: $(FINAL_DIR)/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(F
 	  head -3 $(FINAL_DIR)/recursion_$$corner.rpt; \
 	done
 
+# worst setup and hold slack at the APB read data registers, release 1.0
+# against the ECO, each at both corners from its own extraction
+read-data-slack: build/final/mti.def build/views/mti_max.spef build/views/mti_min.spef eco-views
+	@for release in 1.0 1.1; do \
+	  if [ $$release = 1.0 ]; then def=build/final/mti.def; views=build/views; \
+	  else def=$(ECO_DIR)/final/mti.def; views=$(ECO_DIR)/views; fi; \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$$views/mti_max.spef; \
+	    else libs="$(FAST_LIBS)"; spef=$$views/mti_min.spef; fi; \
+	    LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" DEF_FILE=$$def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
+	    LABEL=$$release CORNER=$$corner REPORT_FILE=$(ECO_DIR)/read_data_$${release}_$$corner.rpt \
+	    openroad -exit -no_init -threads 4 scripts/read_data_slack.tcl > $(ECO_DIR)/read_data_$${release}_$$corner.log 2>&1 \
+	      || { tail -5 $(ECO_DIR)/read_data_$${release}_$$corner.log; exit 1; }; \
+	    cat $(ECO_DIR)/read_data_$${release}_$$corner.rpt; \
+	  done; \
+	done
+
 picture: build/place/mti.png
 
 picture-final: $(FINAL_DIR)/mti.png
@@ -477,6 +494,13 @@ eco-views: eco-layout
 
 eco-views-commit: eco-layout
 	$(MAKE) --no-print-directory views-commit FINAL_DIR=$(ECO_DIR)/final VIEW_DIR=$(ECO_DIR)/views COMMITTED_VIEWS=views
+
+# the ECO's cells highlighted in the area that they take
+eco-picture: $(ECO_DIR)/final/eco_area.png
+
+$(ECO_DIR)/final/eco_area.png: $(ECO_DIR)/final/mti.def scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PNG_FILE=$@ \
+	  openroad -exit -no_init scripts/eco_picture.tcl
 
 # the project's checks on the ECO's layout and sources, as on release 1.0
 ECO_RESET_NETLIST ?= $(ECO_DIR)/final/mti.v

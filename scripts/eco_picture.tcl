@@ -34,7 +34,7 @@ gui::show {
   foreach name $::eco_names {
     gui::highlight_inst $name 0
   }
-  save_image -area $::eco_area -width 1600 \
+  save_image -area $::eco_area -width 1000 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \
