@@ -38,7 +38,7 @@
      if (script[0][127:120] !== KIND_HEADER) begin
        $display("BENCH FAIL %s: script has no header", case_name);
        $finish;
-@@ -366,12 +375,37 @@
+@@ -366,12 +375,58 @@
    bit edge_in_reset = 1'b1;
    int presetn_falls = 0;
  
@@ -51,11 +51,29 @@
 +  int         first_status_reads = 0;
 +  int         first_count_reads = 0;
 +
++  // the core counts nothing from its reset to the next sweep start, so 0x01C to 0x034 read zero from
++  // the first cycle in which CORE_RESET reads 1 until then, whenever the status updates come
++  bit         core_cleared = 1'b0;
++  bit         counts_cleared = 1'b0;
++  bit         decoded_cleared = 1'b0;
++  bit         decoded_released = 1'b0;
++  int         released_status_reads = 0;
++  int         released_count_reads = 0;
++  int         cleared_count_reads = 0;
++
 +  always @(posedge clk_core or negedge rst_core_n) begin
 +    if (!rst_core_n) begin
 +      core_edges = 0;
-+    end else if (core_edges < 2) begin
-+      core_edges++;
++      core_cleared = 1'b1;
++    end else begin
++      if (core_edges < 2) begin
++        core_edges++;
++      end
++
++      // any sweep start ends it, taken or not
++      if (echo_sweep !== 1'b0) begin
++        core_cleared = 1'b0;
++      end
 +    end
 +  end
 +
@@ -71,12 +89,15 @@
 +      if (!edge_in_reset && apb_psel === 1'b1 && apb_pready !== 1'b1) begin
 +        decoded_in_core_reset = !core_seen[1];
 +        decoded_first = core_seen[2:1] == 2'b10;
++        decoded_released = core_seen[2:1] == 2'b01;
++        decoded_cleared = counts_cleared;
 +      end
++      counts_cleared = core_cleared && (counts_cleared || !core_seen[1]);
 +      core_seen = edge_in_reset ? 3'b000 : {core_seen[1:0], core_edges == 2};
        if (pclk_edges < 8) begin
          pclk_edges++;
        end
-@@ -532,6 +566,36 @@
+@@ -532,6 +587,55 @@
          fail($sformatf("cycle %0d: %s %03h gave PRDATA %08h, expected %08h under mask %08h", cycle,
                         kind == KIND_WRITE ? "write" : "read", entry[107:96], data_seen, want, mask));
        end
@@ -97,6 +118,10 @@
 +            data_seen !== 32'd0) begin
 +          fail($sformatf("cycle %0d: read %03h gave PRDATA %08h while CORE_RESET reads 1", cycle, entry[107:96],
 +                         data_seen));
++        end else if (entry[107:98] >= WORD_SWEEPS && entry[107:98] <= WORD_PHASOR && decoded_cleared &&
++                     data_seen !== 32'd0) begin
++          fail($sformatf("cycle %0d: read %03h gave PRDATA %08h after a core reset and before any sweep start",
++                         cycle, entry[107:96], data_seen));
 +        end
 +        if (decoded_first) begin
 +          if (entry[107:98] == WORD_STATUS) begin
@@ -105,20 +130,38 @@
 +            first_count_reads++;
 +          end
 +        end
++        if (decoded_released) begin
++          if (entry[107:98] == WORD_STATUS) begin
++            released_status_reads++;
++          end else if (entry[107:98] >= WORD_SWEEPS && entry[107:98] <= WORD_PHASOR) begin
++            released_count_reads++;
++          end
++        end
++        if (decoded_cleared && !decoded_in_core_reset && entry[107:98] >= WORD_SWEEPS &&
++            entry[107:98] <= WORD_PHASOR) begin
++          cleared_count_reads++;
++        end
 +      end
 +      if (entry[118] && !decoded_first) begin
 +        fail($sformatf("cycle %0d: read %03h was not decoded in the first cycle in which CORE_RESET reads 1", cycle,
 +                       entry[107:96]));
 +      end
++      if (entry[119] && !decoded_released) begin
++        fail($sformatf("cycle %0d: read %03h was not decoded in the first cycle in which CORE_RESET reads 0 again",
++                       cycle, entry[107:96]));
++      end
        @(negedge pclk);
        apb_penable = 1'b0;
        if (!(index + 1 < op_count && script[index + 1][116])) begin
-@@ -556,6 +620,8 @@
+@@ -556,6 +660,11 @@
        chained_entries += int'(script[index][116]);
      end
      $display("APB transfers %0d, back to back %0d, wait states %0d", transfers, back_to_back, wait_states);
 +    $display("reads in the first cycle of CORE_RESET: STATUS %0d, 0x01C to 0x034 %0d", first_status_reads,
 +             first_count_reads);
++    $display("reads in the first cycle after CORE_RESET: STATUS %0d, 0x01C to 0x034 %0d", released_status_reads,
++             released_count_reads);
++    $display("reads of 0x01C to 0x034 after a core reset and before any sweep start: %0d", cleared_count_reads);
      if (back_to_back != chained_entries) begin
        fail($sformatf("%0d transfers ran back to back, the script chains %0d", back_to_back, chained_entries));
      end
@@ -142,7 +185,7 @@
  STICKY = {"missed": 8, "gaps": 9, "early": 10, "unready": 11}
  
  MODE_EXACT, MODE_SKIP, MODE_FLOAT, MODE_TAIL, MODE_BRANCH = 0, 1, 2, 3, 4
-@@ -179,6 +179,15 @@
+@@ -179,6 +179,25 @@
      return captures, loads
  
  
@@ -155,27 +198,39 @@
 +    return sample, sample + 2 * PCLK_PS
 +
 +
++def core_release_seen(end, phase_ps=PCLK_PHASE_PS):
++    """Times in ps of a core reset whose pin rises at cycle end: the core leaving reset at the second
++    rising clk_core edge, the pclk edge that first samples it running, and the edge that ends the first
++    cycle in which CORE_RESET reads 0 again."""
++    running = CORE_PS * (end + 2) + CORE_PS // 2
++    first = phase_ps + PCLK_PS // 2
++    sample = first + ((running - first) // PCLK_PS + 1) * PCLK_PS
++    return running, sample, sample + 2 * PCLK_PS
++
++
  def encode_settings(settings):
      return [
          ("NCELLS", settings.ncells),
-@@ -204,6 +213,7 @@
+@@ -204,6 +223,8 @@
      setup_ps: int = 0
      chained: bool = False
      in_reset: bool = False
 +    first_core_reset: bool = False
++    first_core_release: bool = False
  
  
  @dataclass
-@@ -740,7 +750,7 @@
+@@ -740,7 +761,8 @@
          entries = []
          for op in self.ops:
              flags = (int(op.error) | ({0: 0, 1: 1, -1: 2}[op.coefficient] << 1) | (int(op.after_reset) << 3)
 -                     | (int(op.chained) << 4) | (int(op.in_reset) << 5))
-+                     | (int(op.chained) << 4) | (int(op.in_reset) << 5) | (int(op.first_core_reset) << 6))
++                     | (int(op.chained) << 4) | (int(op.in_reset) << 5) | (int(op.first_core_reset) << 6)
++                     | (int(op.first_core_release) << 7))
              expect, mask = (op.expect, op.mask) if op.kind == KIND_READ else (0, 0xFFFFFFFF)
              entries.append((op.stamp, op.kind, flags, op.address, op.data, expect & 0xFFFFFFFF, mask))
          for sweep in self.measured_sweeps():
-@@ -1683,7 +1693,42 @@
+@@ -1683,7 +1705,42 @@
      case.read_status()
      for name in ("SWEEPS", "RANGE_ZERO", "PHASOR"):
          case.read_counter(name)
@@ -218,7 +273,7 @@
      return case
  
  
-@@ -1729,6 +1774,99 @@
+@@ -1729,6 +1786,146 @@
      return case
  
  
@@ -233,9 +288,10 @@
 +    targets = len(chain) - 1
 +    quiet = mti_model.PHASOR_CYCLE + STATUS_LAG
 +
-+    # the reset is held for 50 cycles, so that the reads after the first cycle of CORE_RESET, up to
-+    # 400 ns of the chain, are all decoded before the core leaves reset
-+    reset_length = 50
++    # the reset is held for 60 cycles, so that the chain at its start ends before the chain at its end
++    # begins. 600 ns is a whole number of pclk cycles, so the core leaves reset at as many places as
++    # the pin falls at.
++    reset_length = 60
 +
 +    def expect_at(name, reset_at, in_reset):
 +        def expect(case, op):
@@ -251,11 +307,25 @@
 +
 +        return expect
 +
++    # after the reset the core counts nothing until the next sweep start, which comes after the chain
++    def expect_cleared(name, reset_at, in_reset):
++        def expect(case, op):
++            if name == "STATUS":
++                return (0x3 if in_reset else 0x2), 0xFFFFF0FF, 0
++            for first, last, kind, _ in case.model.events:
++                if kind != "reset" and reset_at < last and first < op.end:
++                    raise AssertionError(f"{case.name}: read at {op.stamp} after a {kind} change at {first}")
++            return 0, 0xFFFFFFFF, 0
++
++        return expect
++
 +    # each register of the chain but the last is decoded in the first cycle in which CORE_RESET reads 1,
-+    # with the pin falling at each of the five places of a clk_core falling edge in two pclk cycles
++    # with the pin falling at each of the five places of a clk_core falling edge in two pclk cycles, and
++    # again in the first cycle in which CORE_RESET reads 0
 +    release = case.core_reset(CORE_RESET_MIN)
 +    index = 0
 +    resets = []
++    releases = []
 +    plan = []
 +    for turn in range(5 * targets):
 +        target = turn % targets
@@ -291,6 +361,24 @@
 +        if decode >= CORE_PS * (release + 1):
 +            raise AssertionError(f"{case.name}: the chain at {stamp} outlasts the core reset")
 +        resets.append((reset_at, target, place))
++
++        running, sample, edge = core_release_seen(release)
++        setup = edge - 2 * PCLK_PS * target - PCLK_PS // 2
++        stamp = (setup - CORE_PS // 2) // CORE_PS
++        if stamp < case.apb_free:
++            raise AssertionError(f"{case.name}: the chain at the end of the core reset at {reset_at} starts at "
++                                 f"{stamp}, inside the chain before it")
++        case.idle_until(stamp)
++        for position, name in enumerate(chain[:-1]):
++            decode = edge + 2 * PCLK_PS * (position - target)
++            case.read(name, expect_cleared(name, reset_at, decode < edge), chained=position > 0)
++            case.ops[-1].first_core_release = decode == edge
++        releases.append((release, edge, target, (sample - running - 1) // (PCLK_PS // 5)))
++
++        # the next unready start follows a short core reset of its own, since the set sent after the
++        # long reset arrives before that chain ends
++        case.idle_until(max(case.apb_free, release + ARRIVAL + 1))
++        release = case.core_reset(CORE_RESET_MIN)
 +    case.idle_until(release + 4)
 +    case.settle()
 +    case.finish()
@@ -310,15 +398,29 @@
 +    covered = {(target, place) for _, target, place in resets}
 +    if len(covered) != 5 * targets:
 +        raise AssertionError(f"{case.name}: only {len(covered)} pairs of register and place")
++
++    # the read in the first cycle after each long reset must come before the first status update
++    _, loads = status_transfers(case.core_low, case.apb_low, case.length)
++    ahead = set()
++    for release, edge, _, _ in releases:
++        update = min(time for time, _ in loads if time > CORE_PS * (release + 1))
++        if update < edge:
++            raise AssertionError(f"{case.name}: the status update at {update} ps comes before the read at {edge} ps")
++        ahead.add((update - edge) // PCLK_PS)
++    covered = {(target, place) for _, _, target, place in releases}
++    if len(covered) != 5 * targets:
++        raise AssertionError(f"{case.name}: only {len(covered)} pairs of register and place at the release")
 +    case.notes = (f"{len(resets)} core resets, each register of 0x018 to 0x034 read in the first cycle of "
-+                  f"CORE_RESET with the pin falling at each of five places")
++                  f"CORE_RESET with the pin falling at each of five places, and in the first cycle after it "
++                  f"with the core leaving reset at each of five places, {min(ahead)} to {max(ahead)} pclk cycles "
++                  f"before the first status update")
 +    return case
 +
 +
  RUNS = {
      "workload": run_workload,
      "dr_align": run_dr_align,
-@@ -1741,6 +1879,7 @@
+@@ -1741,6 +1938,7 @@
      "dr_reset_core": lambda stages: run_reset_cdc(stages, "core", 901),
      "dr_reset_apb": lambda stages: run_reset_cdc(stages, "apb", 902),
      "dr_reset_both": lambda stages: run_reset_cdc(stages, "both", 903),
