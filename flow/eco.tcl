@@ -1,12 +1,9 @@
-# Functional ECO of release 1.1 on the routed database of release 1.0: READY
-# and the words 0x01C to 0x034 read zero while CORE_RESET reads 1, and ID
-# reads 0x4D544902. Each read data register gets a gate on its D pin, so no
-# cell of the start database is moved, swapped or removed but fill cells.
+# Each read data register gets a gate on its D pin, so that no cell of
+# release 1.0's database is moved, swapped or removed. Only fill gives way.
 
 read_db $::env(DB_FILE)
 source $::env(FLOW_DIR)/fastroute.tcl
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set db [ord::get_db]
 
 # nets of the read path
