@@ -6,8 +6,9 @@ concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each finding below was shown with a failing case, and
 the design was corrected before the RTL was written. A second reading of the
-plan added DR20 to DR24, and a reading of the first signed-off layout and its
-hand-off views added DR25 to DR38. The last column names the testbench run
+plan added DR20 to DR24, a reading of the first signed-off layout and its
+hand-off views added DR25 to DR38, and a reading of release 1.0's RTL against
+the interface description added DR39 and DR40. The last column names the testbench run
 (see the verification plan), the layout run or the check that covers the
 finding.
 
@@ -250,3 +251,13 @@ finding.
      - minor
      - The notes say so, and what the chip's fill must respect.
      - none, a statement
+   * - DR39
+     - With the core running, READY = 1 and SWEEPS not zero, a read of STATUS or of 0x01C to 0x034 decoded in the first ``pclk`` cycle in which CORE_RESET reads 1 returned READY = 1 and the old counts, because the read multiplexer took CORE_RESET from the synchronizer while the registers were cleared only at the next edge. No run decoded a read in that cycle.
+     - serious
+     - Release 1.1, a functional ECO on release 1.0's routed database: READY and 0x01C to 0x034 read zero while CORE_RESET reads 1, and ID reads 0x4D544902. The patched bench and reset simulation fail on release 1.0 and pass on 1.1.
+     - run ``dr_reset_status``, ``make eco-reset-sim``, run record "Functional ECO for the reset window"
+   * - DR40
+     - The interface description said that a ``pclk`` reset alone leaves the core's applied settings in place, while the specification and the RTL send the reset values to the core, which applies them at its next accepted sweep start.
+     - minor
+     - The interface description's Resets section and its table of concurrent requests give the behaviour of the RTL.
+     - run ``dr_reset`` of the ECO's bench

@@ -137,7 +137,7 @@ read as zero and ignore writes.
    * - 0x000
      - ID
      - read
-     - identifier 0x4D544901
+     - identifier 0x4D544902 (0x4D544901 in release 1.0)
    * - 0x004
      - CONTROL
      - read, write
@@ -331,8 +331,9 @@ from at most 500 ns earlier.
      - when the burst phasor of every accepted sweep is ready
 
 The core reset clears the counts and the last sweep. While CORE_RESET is 1 the
-registers 0x01C to 0x034 read zero, so the restart of the core's counts sets
-no sticky bit. After a ``pclk`` reset alone they read zero until the first
+registers 0x01C to 0x034 read zero, from the first cycle in which it reads 1,
+so the restart of the core's counts sets no sticky bit. Release 1.0 returns
+the old values of READY and of 0x01C to 0x034 in that first cycle. After a ``pclk`` reset alone they read zero until the first
 status update, which sets the sticky bit of every count that is not zero.
 
 Resets
@@ -343,7 +344,11 @@ minimum length given in the Resets section of the Titicaca-MTI
 specification. A core reset alone ignores the echo input and holds
 ``video_valid`` low, while the APB port stays available. A ``pclk`` reset
 alone holds PREADY low and returns the register file to its reset values,
-while the core goes on with the settings it has applied.
+the commit snapshot included, which is marked pending. The core goes on with
+the set it has applied until the ``pclk`` side has seen it running and has
+sent the snapshot with the reset values, and applies that set at its next
+accepted sweep start. Software that wants to keep its settings writes and
+commits them again after the reset.
 
 Concurrent requests
 -------------------
@@ -402,6 +407,10 @@ Concurrent requests
    * - an APB access in the first cycle after the ``pclk`` reset ends
      - Served without a wait state. A commit then replaces the reset values
        before they are sent.
+   * - a ``pclk`` reset alone, with the core running
+     - The running sweep and any sweep accepted before the snapshot with the
+       reset values arrives keep the applied set. The core applies the reset
+       values at the next accepted sweep start after their arrival.
    * - a ``pclk`` reset while a set is in transfer
      - The set may still reach the core. The snapshot with the reset values
        is then sent, and the core applies it at its next accepted sweep

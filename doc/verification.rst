@@ -511,6 +511,102 @@ when the RTL run fails on ``apb_prdata``.
      - fails from the first STATUS read (``apb_prdata`` 0x00000x00 at
        528.3 ns)
 
+Bench of the ECO
+----------------
+
+Release 1.1's bench is release 1.0's with the patches ``eco/bench.patch``
+and ``eco/reset_bench.patch``, which ``make eco-sources`` applies to a copy
+of the sources in ``build/eco/src``. The cases are written again there by
+the patched generator, and the bench reads them from the ``tests/cases``
+folder beside its own file. ID is expected as 0x4D544902.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Plusargs
+     - Covers
+     - Content
+   * - ``+case=dr_reset_status +verilator+rand+reset+2 +verilator+seed+14``
+     - DR39
+     - 40 core resets of 60 cycles, each in the middle of a sweep's video
+       with READY at 1 and every count not zero. Around the fall, STATUS,
+       the words 0x01C to 0x034 and STATUS again are read back to back with
+       PSEL held high, and each of the eight words from 0x018 to 0x034 is
+       decoded in the first cycle in which CORE_RESET reads 1, once for each
+       of the five places of the fall before the ``pclk`` edge that first
+       samples it (0.8, 5.8, 10.8, 15.8 and 20.8 ns). Around the release a
+       second chain decodes each word in the first cycle in which
+       CORE_RESET reads 0 again, at each of the five places, before the
+       first status update after the reset, and expects zero there (STATUS
+       0x2). The generator refuses the case if a pair is missing, a count is
+       zero before a reset, a reset is not inside a sweep's video or a
+       status update comes before a read of the second chain.
+   * - ``+case=dr_reset +pclk_phase_ns=7.9``
+     - DR40
+     - Extended at its end by a ``pclk`` reset alone in the middle of a
+       sweep's video, with a set of 128 cells applied. The running sweep and
+       one accepted during the reset keep that set, and from the next
+       accepted sweep the core runs the reset values (2,048 cells, RANGE_ZERO
+       8 and 9 where the old set gave 8 and 27, K = 224). A core that kept
+       its set would change 6,292 video cycles.
+
+Besides the comparison with the model, the patched bench follows CORE_RESET
+itself, from the core reset pin through the two ``pclk`` stages, and checks
+every read of every run: STATUS bit 0 equals that view, READY reads 0 and
+COMMIT_BUSY 1 while CORE_RESET reads 1, and every read of 0x01C to 0x034
+decoded while CORE_RESET reads 1 returns zero. From the first cycle in which
+CORE_RESET reads 1 until the next sweep start after the reset, every read of
+0x01C to 0x034 must return zero, whenever the status updates come. Script
+flags mark the reads meant for the first cycle of CORE_RESET and for the
+first cycle after it, and the bench fails any that lands elsewhere.
+
+The second chain was added when sign-off's mutant check on the patched RTL
+left one mutant alive that release 1.0's bench had caught: ``range_mu``
+cleared to 32 in place of 0 during a core reset, which the fix hides while
+CORE_RESET reads 1. The run now fails on it (RANGE_ZERO reads 0x00002000
+after the reset), and on the patched RTL 29 of 30 mutants of the draw and
+18 of 20 in control logic are caught. The three survivors are those of
+release 1.0, under Mutants that the ports cannot show.
+
+The patched reset simulation asserts ``rst_core_n`` four more times after
+its sweeps, each during a train of eight back-to-back reads of STATUS and
+SWEEPS, at four offsets, so that each offset from the fall is decoded once
+as STATUS and once as SWEEPS. From the first edge at which a STATUS read
+shows CORE_RESET, READY must read 0, COMMIT_BUSY 1 and SWEEPS 0, and an
+unknown bit in any read of the window fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.0 RTL, patched bench
+     - Release 1.1 RTL
+   * - bench, 12 runs
+     - ``dr_reset_status`` fails on every word of 0x018 to 0x034 read in the
+       first cycle of CORE_RESET; ``apb`` and ``dr_reset`` fail on ID
+     - all 12 pass, 1.3 s in Verilator
+   * - reset simulation
+     - fails: SWEEPS reads 4 and STATUS 0x7 (READY 1) at the third ``pclk``
+       edge after the fall, and ID reads 0x4D544901
+     - passes on the RTL, on its new synthesis and on the ECO's routed
+       netlist
+
+The failing lines are kept in the run record "Functional ECO for the reset
+window". What the patched bench leaves out: every directed reset falls at
+one ``pclk`` phase (3.3 ns) on a falling edge of ``clk_core``, and zero-delay
+simulation has no metastability. Back-to-back reads land on every other
+cycle, so the second cycle after CORE_RESET falls is never read, and the
+third only at one of the five places. The first-cycle flags rest on the
+bench's and the generator's own copies of the synchronizers and of the
+status handshake. The bench's view
+of CORE_RESET is the exact two-stage timing, stricter than the at most 4
+``pclk`` cycles that the interface description gives. The sticky bits are
+masked in the directed reads, and in ``dr_reset`` the reset values of
+AVG_SHIFT and FALLBACK are not shown to take effect. The reset simulation
+reads only STATUS and SWEEPS in the window, and checks the reads before
+CORE_RESET rises only for unknown bits, since either value is allowed there.
+
 Mutants that the ports cannot show
 ----------------------------------
 

@@ -2,7 +2,7 @@ Release 1.0 from a clean checkout
 =================================
 
 ``make signoff`` was run with an empty home folder in a fresh clone of the
-commit tagged ``v1.0`` (01fcd9d), under ``/var/cache``. It synthesized the
+commit 01fcd9d, which release 1.0 is, under ``/var/cache``. It synthesized the
 netlist, built the layout, the hand-off views and the feed points, ran
 ``signoff run signoff/mti.toml`` and then the project's own checks. It took
 28 minutes and passed:
@@ -39,6 +39,6 @@ checkout wrote only in the floorplan check after the sign-off command:
            error flipped_macro: the command fails without the fault: no layout
            build/place/mti.def
 
-The sign-off target now waits for the placed DEF (01fcd9d), and the tag was
-moved to that commit before this run. The layout and every other check were
+The sign-off target now waits for the placed DEF (01fcd9d), and release 1.0
+was named by that commit before this run. The layout and every other check were
 the same in both runs.

@@ -20,3 +20,8 @@ clock_tree,837622a,global route (stock tree),clk_core,1.482,0,0.101,0,,,
 clock_tree,837622a,global route (trunk; not kept),clk_core,1.485,0,0.100,0,,,
 chip_signoff,9aa66b7,sign-off (extracted; decap 1 nF; chip feed points),clk_core,1.610,0,0.041,0,0,52870,773219
 release,01fcd9d,make signoff from a clean checkout (layout of 9aa66b7 rebuilt),clk_core,1.610,0,0.041,0,0,52870,773219
+eco_try,8147d99,ECO layout 1: loads on the APB port nets (working copy; not kept),clk_core,1.610,0,-0.596,0,0,52915,
+eco_try,8147d99,ECO layout 2: loads behind the input buffers (working copy; not kept),clk_core,1.610,0,-0.408,0,0,52915,
+eco_try,8147d99,ECO layout 3: two delays on the transfer decode (working copy; not kept),clk_core,1.610,0,-0.256,0,0,52918,
+eco_try,8147d99,ECO layout 4: one delay on CORE_RESET (working copy; not kept),clk_core,1.610,0,-0.004,0,0,52920,
+eco,e1011c2,functional ECO on release 1.0's routed database (sign-off --release),clk_core,1.610,0,0.041,0,0,52923,773785
