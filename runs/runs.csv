@@ -25,3 +25,4 @@ eco_try,8147d99,ECO layout 2: loads behind the input buffers (working copy; not 
 eco_try,8147d99,ECO layout 3: two delays on the transfer decode (working copy; not kept),clk_core,1.610,0,-0.256,0,0,52918,
 eco_try,8147d99,ECO layout 4: one delay on CORE_RESET (working copy; not kept),clk_core,1.610,0,-0.004,0,0,52920,
 eco,e1011c2,functional ECO on release 1.0's routed database (sign-off --release),clk_core,1.610,0,0.041,0,0,52923,773785
+release_1_1,72f785d,make signoff from a clean checkout (both releases rebuilt),clk_core,1.610,0,0.041,0,0,52923,773785
