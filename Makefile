@@ -5,7 +5,7 @@ MACRO_CELLS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef)
 NETLIST ?= build/synth/mti.v
-# the routed design whose views and checks are made: release 1.0's, or the ECO's
+# the routed layout and its hand-off views
 FINAL_DIR ?= build/final
 VIEW_DIR ?= build/views
 FUNC_SDC ?= constraints/mti_func.sdc
@@ -33,11 +33,11 @@ ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc flow/config.mk tools/pnr.
   $(addprefix flow/,fastroute.tcl)
 FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
 
-.PHONY: all synth floorplan place cts route final eco-sources eco-synth eco-equivalence eco-layout eco-views \
-  eco-views-commit views views-commit test-views-sdc model-report signoff \
-  check-floorplan test-check-floorplan check-gds test-check-gds feed-points decap-capacitance check-lef \
-  test-check-lef current-density test-current-density clock-report test-clock-report clock-tree-report \
-  test-clock-tree-report recursion-slack read-data-slack eco-picture picture picture-final clean FORCE
+.PHONY: all synth floorplan place cts route final views views-commit test-views-sdc model-report signoff \
+  check-floorplan check-floorplan-routed test-check-floorplan check-gds test-check-gds feed-points \
+  decap-capacitance check-lef test-check-lef current-density test-current-density clock-report \
+  test-clock-report clock-tree-report test-clock-tree-report recursion-slack read-data-slack picture \
+  picture-final clean FORCE
 
 synth: $(NETLIST)
 
@@ -59,12 +59,9 @@ views: $(VIEWS)
 # just built. The netlist, parasitics and GDS are not committed.
 SMALL_VIEWS = $(addprefix $(VIEW_DIR)/,mti.lef mti_slow.lib mti_fast.lib mti_func.sdc mti_shift.sdc)
 
-# views/ holds the views of the latest release, views/1.0/ those of release 1.0
-COMMITTED_VIEWS ?= views/1.0
-
 views-commit: $(SMALL_VIEWS)
-	@mkdir -p $(COMMITTED_VIEWS)
-	cp $^ $(COMMITTED_VIEWS)/
+	@mkdir -p views
+	cp $^ views/
 
 # A stage's checksum file is rewritten only when the contents of its inputs
 # change, so that a stage reruns on content and never on dates alone.
@@ -296,12 +293,13 @@ decap-capacitance:
 	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit build/decap/
 	cd build/decap && PDK=ihp-sg13g2 ngspice -b $(CURDIR)/scripts/decap_capacitance.spice 2>&1 | grep "_ff ="
 
-# the placed layout, or with FLOORPLAN_ARGS=--routed a routed one
-FLOORPLAN_DEF ?= build/place/mti.def
-FLOORPLAN_ARGS ?=
+# the placed layout
+check-floorplan: build/place/mti.def
+	openroad -python -exit scripts/check_floorplan.py --def $< --config flow/config.mk
 
-check-floorplan: $(FLOORPLAN_DEF)
-	openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN_ARGS) --def $< --config flow/config.mk
+# the routed layout, whose signal wires are also searched for the keep-out
+check-floorplan-routed: $(FINAL_DIR)/mti.def
+	openroad -python -exit scripts/check_floorplan.py --routed --def $< --config flow/config.mk
 
 # the check must refuse a layout with the north row's west macro flipped
 test-check-floorplan: build/place/mti.def
@@ -398,21 +396,16 @@ recursion-slack: $(FINAL_DIR)/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(F
 	  head -3 $(FINAL_DIR)/recursion_$$corner.rpt; \
 	done
 
-# worst setup and hold slack at the APB read data registers, release 1.0
-# against the ECO, each at both corners from its own extraction
-read-data-slack: build/final/mti.def build/views/mti_max.spef build/views/mti_min.spef eco-views
-	@for release in 1.0 1.1; do \
-	  if [ $$release = 1.0 ]; then def=build/final/mti.def; views=build/views; \
-	  else def=$(ECO_DIR)/final/mti.def; views=$(ECO_DIR)/views; fi; \
-	  for corner in slow fast; do \
-	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$$views/mti_max.spef; \
-	    else libs="$(FAST_LIBS)"; spef=$$views/mti_min.spef; fi; \
-	    LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" DEF_FILE=$$def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
-	    LABEL=$$release CORNER=$$corner REPORT_FILE=$(ECO_DIR)/read_data_$${release}_$$corner.rpt \
-	    openroad -exit -no_init -threads 4 scripts/read_data_slack.tcl > $(ECO_DIR)/read_data_$${release}_$$corner.log 2>&1 \
-	      || { tail -5 $(ECO_DIR)/read_data_$${release}_$$corner.log; exit 1; }; \
-	    cat $(ECO_DIR)/read_data_$${release}_$$corner.rpt; \
-	  done; \
+# worst setup and hold slack at the APB read data registers, at each corner
+# from that corner's extraction
+read-data-slack: $(FINAL_DIR)/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST_LIBS)
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(SLOW_SPEF); else libs="$(FAST_LIBS)"; spef=$(FAST_SPEF); fi; \
+	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" CORNER=$$corner \
+	  DEF_FILE=$(FINAL_DIR)/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
+	  REPORT_FILE=$(FINAL_DIR)/read_data_$$corner.rpt openroad -exit -no_init -threads 4 scripts/read_data_slack.tcl \
+	    > $(FINAL_DIR)/read_data_$$corner.log 2>&1 || { tail -5 $(FINAL_DIR)/read_data_$$corner.log; exit 1; }; \
+	  cat $(FINAL_DIR)/read_data_$$corner.rpt; \
 	done
 
 picture: build/place/mti.png
@@ -427,109 +420,10 @@ build/place/mti.png: build/place/mti.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PNG_FILE=$@ \
 	  openroad -exit -no_init scripts/layout_picture.tcl
 
-# Functional ECO of release 1.1. The patches in eco/ are applied to a copy of
-# the sources, never to rtl/ or tb/, and the cases are written again from the
-# patched generator. Synthesis and the bench of the ECO read that copy.
-ECO_DIR ?= build/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = design.json scripts/eco_design.py $(ECO_PATCHES) \
-  $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
-
-$(ECO_DIR)/sources.sha256: $(ECO_SOURCES) FORCE
-	$(checksum)
-
-$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
-	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --output $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/cases.log; exit 1; }
-	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC) --output $@
-
-eco-sources: $(ECO_DIR)/design.json
-
-# the patched RTL synthesized again, the reference for equivalence
-ECO_NETLIST = $(ECO_DIR)/synth/mti.v
-
-eco-synth: $(ECO_DIR)/design.json
-	$(MAKE) --no-print-directory $(ECO_NETLIST) DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth
-
-# The ECO script edits the routed database of release 1.0 in a variant of
-# the flow of its own, whose final report and GDS merge then run as usual.
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mti/eco
-ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mti/eco
-ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/mti/eco
-ECO_LAYOUT_INPUTS = build/final/6_final.odb build/final/6_final.sdc flow/eco.tcl flow/fastroute.tcl flow/config.mk \
-  tools/pnr.mk
-
-$(ECO_DIR)/final/inputs.sha256: $(ECO_LAYOUT_INPUTS) FORCE
-	$(checksum)
-
-$(ECO_DIR)/final/mti.gds: $(ECO_DIR)/final/inputs.sha256
-	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	cp build/final/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	DB_FILE=$(CURDIR)/build/final/6_final.odb ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT=$(ECO_REPORTS)/6_0_eco \
-	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW) FLOW_VARIANT=eco do-6_report
-	$(FLOW) FLOW_VARIANT=eco do-gds
-	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_REPORTS)/6_0_eco* \
-	  $(ECO_REPORTS)/6_finish.rpt $(ECO_LOGS)/6_*.log $(@D)/
-	cp build/final/6_final.sdc $(@D)/6_final.sdc
-	cp $(ECO_RESULTS)/6_final.def $(@D)/mti.def
-	cp $(ECO_RESULTS)/6_final.v $(@D)/mti.v
-	cp $(ECO_RESULTS)/6_final.gds $@
-
-$(ECO_DIR)/final/mti.def $(ECO_DIR)/final/mti.v $(ECO_DIR)/final/6_final.odb: $(ECO_DIR)/final/mti.gds
-
-eco-layout: $(ECO_DIR)/final/mti.gds
-
-# the hand-off views of release 1.1, made as those of release 1.0
-eco-views: eco-layout
-	$(MAKE) --no-print-directory views FINAL_DIR=$(ECO_DIR)/final VIEW_DIR=$(ECO_DIR)/views
-
-eco-views-commit: eco-layout
-	$(MAKE) --no-print-directory views-commit FINAL_DIR=$(ECO_DIR)/final VIEW_DIR=$(ECO_DIR)/views COMMITTED_VIEWS=views
-
-# the ECO's cells highlighted in the area that they take
-eco-picture: $(ECO_DIR)/final/eco_area.png
-
-$(ECO_DIR)/final/eco_area.png: $(ECO_DIR)/final/mti.def scripts/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PNG_FILE=$@ \
-	  openroad -exit -no_init scripts/eco_picture.tcl
-
-# the project's checks on the ECO's layout and sources, as on release 1.0
-ECO_RESET_NETLIST ?= $(ECO_DIR)/final/mti.v
-ECO_VIEW_VARIABLES = FINAL_DIR=$(ECO_DIR)/final VIEW_DIR=$(ECO_DIR)/views
-ECO_CHECKS = eco-check-floorplan eco-check-gds eco-check-lef eco-current-density eco-clock-report \
-  eco-recursion-slack eco-scan-sim eco-reset-sim
-.PHONY: $(ECO_CHECKS)
-
-eco-reset-sim: $(ECO_DIR)/design.json
-	$(MAKE) --no-print-directory reset-sim DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth \
-	  RESET_BENCH=$(ECO_SRC)/tb/mti_reset_tb.sv \
-	  RESET_NETLIST=$(ECO_RESET_NETLIST) RESET_SIM_DIR=build/sim/eco_reset
-
-eco-scan-sim: eco-layout
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/final/mti.v SCAN_SIM_DIR=build/sim/eco_scan
-
-eco-check-floorplan: eco-layout
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(ECO_DIR)/final/mti.def FLOORPLAN_ARGS=--routed
-
-eco-check-gds eco-check-lef eco-clock-report eco-recursion-slack: eco-%: eco-layout
-	$(MAKE) --no-print-directory $* $(ECO_VIEW_VARIABLES)
-
-eco-current-density: eco-layout
-	$(MAKE) --no-print-directory current-density $(ECO_VIEW_VARIABLES) IR_DIR=build/signoff/mti_eco/ir
-
 # sign-off, rerun when any of its inputs changes; the placed DEF is one,
 # because the floorplan check's fault damages a copy of it
 SIGNOFF_SOURCES = design.json $(wildcard runs/signoff.csv) \
-  $(shell find signoff constraints rtl tb tests/cases model doc eco -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+  $(shell find signoff constraints rtl tb tests/cases model doc -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 SIGNOFF_INPUTS = build/place/mti.def build/final/mti.def build/final/mti.gds build/final/mti.v $(NETLIST) \
   $(SIGNOFF_SOURCES)
 
@@ -540,34 +434,21 @@ build/signoff/inputs.sha256: $(SIGNOFF_INPUTS) build/final/feed.toml $(VIEWS) FO
 build/signoff/mti/report.json: build/signoff/inputs.sha256
 	signoff run signoff/mti.toml -j 4 --out build/signoff/mti || { rm -f $<; exit 1; }
 
-# The ECO's sign-off reads the patched copy, its new synthesis, its layout
-# and its views, which sub-makes build, and release 1.0's routed DEF as the
-# start of its frozen table.
-ECO_SIGNOFF_FILES = build/final/mti.def $(ECO_DIR)/design.json $(ECO_NETLIST) $(ECO_DIR)/final/mti.def \
-  $(ECO_DIR)/final/mti.gds $(ECO_DIR)/final/mti.v $(ECO_DIR)/final/feed.toml build/place/3_scan_chains.rpt \
-  $(patsubst $(VIEW_DIR)/%,$(ECO_DIR)/views/%,$(VIEWS)) $(SIGNOFF_SOURCES)
-
-build/signoff/eco_inputs.sha256: FORCE
-	@$(MAKE) --no-print-directory eco-synth eco-views
-	@$(MAKE) --no-print-directory $(ECO_DIR)/final/feed.toml FINAL_DIR=$(ECO_DIR)/final
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_SIGNOFF_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-build/signoff/mti_eco/report.json: build/signoff/eco_inputs.sha256
-	signoff run signoff/mti_eco.toml -j 4 --out build/signoff/mti_eco || { rm -f $<; exit 1; }
-
 # The simulations of the scan chains and of the reset run where the
 # Makefile has them. One that is missing fails the sign-off all the same.
 SIMULATIONS = scan-sim reset-sim
 
-# Release 1.0 and the ECO, each signed off with the project's checks on its
-# layout; the scan simulation flushes the chains of each routed netlist.
+# The sign-off and the project's checks on the routed layout. The scan and
+# reset simulations run the routed netlist, with scan stitched.
+PROJECT_CHECKS = check-floorplan check-floorplan-routed check-gds check-lef current-density clock-report \
+  recursion-slack read-data-slack
+
 signoff: export SCAN_NETLIST = build/final/mti.v
+signoff: export RESET_NETLIST = build/final/mti.v
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory build/signoff/mti/report.json || failed="$$failed sign-off"; \
-	for target in check-floorplan check-gds check-lef current-density clock-report recursion-slack; do \
+	for target in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	for target in $(SIMULATIONS); do \
@@ -577,12 +458,8 @@ signoff:
 	    echo "$$target: no such target, not run"; failed="$$failed $$target"; \
 	  fi; \
 	done; \
-	$(MAKE) --no-print-directory build/signoff/mti_eco/report.json || failed="$$failed eco-sign-off"; \
-	for target in $(ECO_CHECKS) eco-equivalence; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "sign-off and project checks passed on release 1.0 and on the ECO"
+	echo "sign-off and project checks passed"
 
 clean:
 	rm -rf build/flow build/lib build/floorplan build/place build/cts build/route build/final build/views build/signoff

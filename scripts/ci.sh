@@ -18,17 +18,12 @@ step() {
 }
 
 # function: bench on the RTL, mutants and coverage
-step function signoff run signoff/mti.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
-
-# the ECO's patches on a copy of the sources, its bench and its reset simulation
-step eco-sources make eco-sources
-step eco-bench signoff run signoff/mti_eco.toml -j 8 --only lock,design,bench --out build/signoff/ci_eco_bench
-step eco-reset make eco-reset-sim ECO_RESET_NETLIST=
+step function signoff run signoff/mti.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # flow through placement, its netlist against the RTL, constraints on the placed layout
 step place make place
 step equivalence make equivalence
-step early signoff run signoff/mti.toml -j 8 --early build/place/mti.def --out build/signoff/ci_early
+step early signoff run signoff/mti.toml -j 4 --early build/place/mti.def --out build/signoff/ci_early
 
 # scan chains and reset, with each check's refusal of a bad input
 step scan make scan-sim

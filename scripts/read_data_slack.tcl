@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# the data pins of the APB read data registers, where the ECO changed the logic
+# data pins of the APB read data registers
 set data_pins [get_pins {u_regs.apb_prdata*/D}]
 if { [llength $data_pins] != 32 } {
   puts "[llength $data_pins] read data pins match u_regs.apb_prdata*/D, not 32"
@@ -27,7 +27,7 @@ foreach delay {max min} {
   set worst [lindex [lsort -real -index 0 [lmap path $paths {
     list [get_property $path slack] [get_full_name [get_property $path startpoint]]
   }]] 0]
-  puts $report [format "%s %s %s: worst slack %.3f ns, from %s" $::env(LABEL) $::env(CORNER) \
+  puts $report [format "%s %s: worst slack %.3f ns, from %s" $::env(CORNER) \
     [expr { $delay == "max" ? "setup" : "hold" }] [lindex $worst 0] [lindex $worst 1]]
 }
 close $report

@@ -72,6 +72,13 @@ says = "FAIL  u_sweep2: MX, pins face north"
 needs = ["build/place/mti.def"]
 
 [[fault]]
+name = "wire_in_keepout"
+build = "python3 tests/cases/wire_in_keepout.py build/final/mti.def build/final/mti.def 0.40 0.55"
+command = "openroad -python -exit scripts/check_floorplan.py --routed --def build/final/mti.def --config flow/config.mk"
+says = "FAIL  no signal wire on Metal1 to Metal4 in the keep-out (1 found)"
+needs = ["build/final/mti.def"]
+
+[[fault]]
 name = "topmetal2_shape"
 build = "python3 tests/cases/topmetal2_shape.py build/final/mti.gds build/final/mti.gds"
 command = "python3 scripts/check_gds.py --gds build/final/mti.gds --def build/final/mti.def --config flow/config.mk"
@@ -104,17 +111,17 @@ committed = "signoff/mti.feed.toml"
 built = "build/final/feed.toml"
 
 [[rebuilt]]
-committed = "views/1.0/*.lef"
+committed = "views/*.lef"
 built = "build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/1.0/*.lib"
+committed = "views/*.lib"
 built = "build/views/*.lib"
 
 [[rebuilt]]
-committed = "views/1.0/mti_func.sdc"
+committed = "views/mti_func.sdc"
 built = "build/views/mti_func.sdc"
 
 [[rebuilt]]
-committed = "views/1.0/mti_shift.sdc"
+committed = "views/mti_shift.sdc"
 built = "build/views/mti_shift.sdc"
