@@ -19,7 +19,6 @@ SCAN_SIM_DIR ?= $(SIM_DIR)/scan
 SCAN_CUT_CHAIN ?= 3
 
 RESET_RTL ?= $(SYNTH_RTL)
-RESET_BENCH ?= tb/mti_reset_tb.sv
 RESET_NETLIST ?= $(NETLIST)
 RESET_SIM_DIR ?= $(SIM_DIR)/reset
 RESET_DROP_FILE ?= rtl/mti_regs.sv
@@ -67,7 +66,7 @@ test-scan-sim: $(SCAN_NETLIST)
 # four-state reset: label $(1), design files $(2), run folder $(3)
 define reset_run
 	@mkdir -p $(3)
-	@$(POPPY_SIM) $(addprefix -I,$(SYNTH_INCLUDE)) $(2) $(RESET_BENCH) --top mti_reset_tb +design=$(1) \
+	@$(POPPY_SIM) $(addprefix -I,$(SYNTH_INCLUDE)) $(2) tb/mti_reset_tb.sv --top mti_reset_tb +design=$(1) \
 	  > $(3)/$(1).log 2>&1; echo $$? > $(3)/$(1).log.status
 	$(call sim_verdict,$(3)/$(1).log,RESET)
 endef

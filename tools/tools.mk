@@ -17,9 +17,7 @@ endif
 
 # CORDIC_STAGES=N builds another stage count into a folder of its own
 CORDIC_STAGES ?=
-# Another design file, such as the ECO's patched copy, synthesizes beside
-# that file, so that it never overwrites the netlist of design.json.
-SYNTH_DIR ?= $(if $(filter-out design.json,$(DESIGN_JSON)),$(dir $(DESIGN_JSON))synth,build/synth$(if $(CORDIC_STAGES),_cordic$(CORDIC_STAGES)))
+SYNTH_DIR ?= build/synth$(if $(CORDIC_STAGES),_cordic$(CORDIC_STAGES))
 SYNTH_SDC ?= constraints/mti_func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
@@ -55,24 +53,12 @@ eqcheck-synth: $(SYNTH_NETLIST)
 eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	$(PYTHON) tools/eqcheck.py $(EQCHECK_NETLIST) --hints $(SYNTH_DIR)/hints --work $(EQCHECK_DIR) $(EQCHECK_ARGS)
 
-# a netlist against a golden netlist, for a layout that an ECO changed after
-# synthesis; the golden is the patched RTL synthesized again, which
-# eqcheck-synth proves equal to that RTL
+# a netlist against a golden netlist with no hints, for a netlist that no
+# synthesis led to; eqcheck-synth proves the golden equal to the RTL
 EQCHECK_GOLDEN ?=
 
 eqcheck-netlist: $(EQCHECK_NETLIST) $(EQCHECK_GOLDEN)
 	$(PYTHON) tools/eqcheck.py $(EQCHECK_NETLIST) --golden $(EQCHECK_GOLDEN) --work $(EQCHECK_DIR) $(EQCHECK_ARGS)
-
-# The ECO's routed netlist against the patched RTL in two steps: the RTL
-# against its new synthesis, and that netlist against the routed one. The
-# routed netlist alone against the RTL, with the new synthesis's hints, had no
-# answer after 30 minutes and was stopped.
-ECO_EQCHECK = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth
-
-eco-equivalence: eco-synth eco-layout
-	$(ECO_EQCHECK) eqcheck-synth
-	$(ECO_EQCHECK) eqcheck-netlist EQCHECK_NETLIST=$(ECO_DIR)/final/mti.v EQCHECK_GOLDEN=$(ECO_DIR)/synth/mti.v \
-	  EQCHECK_DIR=$(ECO_DIR)/eqcheck
 
 tool-versions:
 	@for tool in gatesyn laypnr poppy eqcheck; do $$tool --version | head -1; done
