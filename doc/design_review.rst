@@ -255,9 +255,9 @@ finding.
      - With the core running, READY = 1 and SWEEPS not zero, a read of STATUS or of 0x01C to 0x034 decoded in the first ``pclk`` cycle in which CORE_RESET reads 1 returned READY = 1 and the old counts, because the read multiplexer took CORE_RESET from the synchronizer while the registers were cleared only at the next edge. No run decoded a read in that cycle.
      - serious
      - Release 1.1, a functional ECO on release 1.0's routed database: READY and 0x01C to 0x034 read zero while CORE_RESET reads 1, and ID reads 0x4D544902. The patched bench and reset simulation fail on release 1.0 and pass on 1.1.
-     - run ``dr_reset_status``, ``make eco-reset-sim``, run record "Functional ECO for the reset window"
+     - run ``dr_reset_status``, ``make reset-sim``, run record "Functional ECO for the reset window"
    * - DR40
      - The interface description said that a ``pclk`` reset alone leaves the core's applied settings in place, while the specification and the RTL send the reset values to the core, which applies them at its next accepted sweep start.
      - minor
      - The interface description's Resets section and its table of concurrent requests give the behaviour of the RTL.
-     - run ``dr_reset`` of the ECO's bench
+     - run ``dr_reset``

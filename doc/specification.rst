@@ -550,8 +550,9 @@ transfer, at most 500 ns.
 READY are cleared at the ``pclk`` edge after CORE_RESET first reads 1, so the
 read multiplexer itself returns zero for READY and for the words 0x01C to
 0x034 while CORE_RESET reads 1. Release 1.0 lacked this gate and returned the
-old values in the first cycle of CORE_RESET. Release 1.1 adds it by a
-functional ECO on the routed database of release 1.0.
+old values in the first cycle of CORE_RESET. Release 1.1 added it by a
+functional ECO on the routed database of release 1.0, and the RTL now holds
+it.
 
 **Identifier.** ID holds "MTI" in ASCII in bits 31:8 and the revision of the
 register behaviour in bits 7:0: 0x01 in release 1.0 and 0x02 in release 1.1.

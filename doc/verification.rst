@@ -297,7 +297,7 @@ Runs
        ``pclk`` reset and meets the one wait state, with address, control and
        data held until PREADY.
    * - ``+case=dr_reset +pclk_phase_ns=7.9``
-     - DR5, DR21, DR23
+     - DR5, DR21, DR23, DR40
      - A core reset alone in the middle of a sweep's video. Sweep starts held
        in every cycle from the first cycle after a core reset (float window).
        A core reset while the master copy differs from the last commit. A
@@ -305,6 +305,12 @@ Runs
        first cycle after it. A ``pclk`` reset alone during a sweep with an
        access in the first cycle after it ends. A read and a write whose
        setup phases fall in the ``pclk`` reset.
+       Last, a ``pclk`` reset alone in the middle of a sweep's video, with a
+       set of 128 cells applied. The running sweep and one accepted during
+       the reset keep that set, and from the next accepted sweep the core
+       runs the reset values (2,048 cells, RANGE_ZERO 8 and 9 where the old
+       set gave 8 and 27, K = 224). A core that kept its set would change
+       6,292 video cycles.
    * - ``+case=dr_reset_core +verilator+rand+reset+2 +verilator+seed+11``
      - DR6
      - 53 iterations from a random start state. Each commits a new set at the
@@ -324,8 +330,23 @@ Runs
        In one iteration ``presetn`` falls after PREADY rose for the commit
        and before the edge that would end it, so the bench holds the commit
        and the slave serves it again after the reset.
+   * - ``+case=dr_reset_status +verilator+rand+reset+2 +verilator+seed+14``
+     - DR39
+     - 40 core resets of 60 cycles, each in the middle of a sweep's video
+       with READY at 1 and every count not zero. Around the fall, STATUS,
+       the words 0x01C to 0x034 and STATUS again are read back to back with
+       PSEL held high, and each of the eight words from 0x018 to 0x034 is
+       decoded in the first cycle in which CORE_RESET reads 1, once for each
+       of the five places of the fall before the ``pclk`` edge that first
+       samples it (0.8, 5.8, 10.8, 15.8 and 20.8 ns). Around the release a
+       second chain decodes each word in the first cycle in which
+       CORE_RESET reads 0 again, at each of the five places, before the
+       first status update after the reset, and expects zero there (STATUS
+       0x2). The generator refuses the case if a pair is missing, a count is
+       zero before a reset, a reset is not inside a sweep's video or a
+       status update comes before a read of the second chain.
 
-All eleven runs take about 339,000 core cycles and 2 s in Verilator.
+All twelve runs take about 397,000 core cycles.
 
 Running
 -------
@@ -439,14 +460,18 @@ Reset
 ~~~~~
 
 ``make reset-sim`` runs the reset testbench on the RTL and on the synthesized
-netlist (``build/synth/mti.v``, or ``RESET_NETLIST``). Both clocks run from
-time 0, ``clk_core`` at 10 ns and ``pclk`` at 25 ns with a phase of 3.3 ns.
+netlist (``build/synth/mti.v``, or ``RESET_NETLIST``), and ``make signoff``
+runs it on the routed netlist, with scan. Both clocks run from time 0,
+``clk_core`` at 10 ns and ``pclk`` at 25 ns with a phase of 3.3 ns.
 Both resets fall together at 81.7 ns and are held for exactly their minimum
 lengths, 120 ns for ``rst_core_n`` and 50 ns for ``presetn``. Every register
 from 0x000 to 0x034 is then read, NCELLS is set to 64 and committed, STATUS
 is read until READY is 1 and COMMIT_BUSY is 0, and four sweeps with a burst
 at sample 4 start at the minimum spacing of 192 cycles. Every register is
 read again after the last cell has left, about 10.5 us after the start.
+Then ``rst_core_n`` is asserted four more times, each during a train of
+eight back-to-back reads of STATUS and SWEEPS, at four offsets, so that each
+offset from the fall is decoded once as STATUS and once as SWEEPS.
 
 .. list-table::
    :header-rows: 1
@@ -470,8 +495,12 @@ read again after the last cell has left, about 10.5 us after the start.
      - the output of every ``sg13g2_slgcp_1`` is known from the end of the
        core reset
    * - activity
-     - ID reads 0x4D544901, PREADY comes within 16 ``pclk`` cycles, 256
+     - ID reads 0x4D544902, PREADY comes within 16 ``pclk`` cycles, 256
        video cells leave and at least one of them is not zero
+   * - core reset window
+     - from the first edge at which a STATUS read of the trains shows
+       CORE_RESET, READY reads 0, COMMIT_BUSY 1 and SWEEPS 0, and no bit of
+       any read of the trains is unknown
 
 The SRAM pins are watched because the kit's model neither writes nor reads
 on an unknown enable, so an unknown control would stay hidden in the video.
@@ -484,8 +513,7 @@ full sweeps with their clock gate windows. It covers one start and one clock
 phase, both resets together, and no reset alone or in mid-traffic, which the
 bench's reset runs cover from random start states. An unknown that stays
 inside the design without reaching an output or a watched pin is not seen,
-the video is not compared with the model, and the netlist after scan and
-layout is not run.
+and the video is not compared with the model.
 
 ``make test-reset-sim`` removes the reset of the sticky STATUS bits from a
 copy of the register file (``tests/cases/drop_reset.py``) and passes only
@@ -504,56 +532,25 @@ when the RTL run fails on ``apb_prdata``.
      - 2.5 s
      - chain 3 fails with 323 of its bits wrong, first after shift 646
    * - ``make reset-sim``, RTL and synthesized netlist
-     - 1.3 s
-     - PASS, 1,047 ``clk_core`` and 418 ``pclk`` cycles checked, 256 cells
+     - 2.0 s
+     - PASS, 1,432 ``clk_core`` and 573 ``pclk`` cycles checked, 256 cells,
+       24 reads of the trains from the third ``pclk`` edge after the fall
    * - ``make test-reset-sim``
      - 1.3 s
      - fails from the first STATUS read (``apb_prdata`` 0x00000x00 at
        528.3 ns)
 
-Bench of the ECO
-----------------
+Reads across a core reset
+-------------------------
 
-Release 1.1's bench is release 1.0's with the patches ``eco/bench.patch``
-and ``eco/reset_bench.patch``, which ``make eco-sources`` applies to a copy
-of the sources in ``build/eco/src``. The cases are written again there by
-the patched generator, and the bench reads them from the ``tests/cases``
-folder beside its own file. ID is expected as 0x4D544902.
+The runs ``dr_reset_status`` and ``dr_reset`` (from its ``pclk`` reset
+alone), and the trains of reads across a core reset in the reset
+simulation, were added with release 1.1, whose fix makes READY and the words
+0x01C to 0x034 read zero from the first cycle in which CORE_RESET reads 1.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 68
-
-   * - Plusargs
-     - Covers
-     - Content
-   * - ``+case=dr_reset_status +verilator+rand+reset+2 +verilator+seed+14``
-     - DR39
-     - 40 core resets of 60 cycles, each in the middle of a sweep's video
-       with READY at 1 and every count not zero. Around the fall, STATUS,
-       the words 0x01C to 0x034 and STATUS again are read back to back with
-       PSEL held high, and each of the eight words from 0x018 to 0x034 is
-       decoded in the first cycle in which CORE_RESET reads 1, once for each
-       of the five places of the fall before the ``pclk`` edge that first
-       samples it (0.8, 5.8, 10.8, 15.8 and 20.8 ns). Around the release a
-       second chain decodes each word in the first cycle in which
-       CORE_RESET reads 0 again, at each of the five places, before the
-       first status update after the reset, and expects zero there (STATUS
-       0x2). The generator refuses the case if a pair is missing, a count is
-       zero before a reset, a reset is not inside a sweep's video or a
-       status update comes before a read of the second chain.
-   * - ``+case=dr_reset +pclk_phase_ns=7.9``
-     - DR40
-     - Extended at its end by a ``pclk`` reset alone in the middle of a
-       sweep's video, with a set of 128 cells applied. The running sweep and
-       one accepted during the reset keep that set, and from the next
-       accepted sweep the core runs the reset values (2,048 cells, RANGE_ZERO
-       8 and 9 where the old set gave 8 and 27, K = 224). A core that kept
-       its set would change 6,292 video cycles.
-
-Besides the comparison with the model, the patched bench follows CORE_RESET
-itself, from the core reset pin through the two ``pclk`` stages, and checks
-every read of every run: STATUS bit 0 equals that view, READY reads 0 and
+Besides the comparison with the model, the bench follows CORE_RESET itself,
+from the core reset pin through the two ``pclk`` stages, and checks every
+read of every run: STATUS bit 0 equals that view, READY reads 0 and
 COMMIT_BUSY 1 while CORE_RESET reads 1, and every read of 0x01C to 0x034
 decoded while CORE_RESET reads 1 returns zero. From the first cycle in which
 CORE_RESET reads 1 until the next sweep start after the reset, every read of
@@ -561,27 +558,21 @@ CORE_RESET reads 1 until the next sweep start after the reset, every read of
 flags mark the reads meant for the first cycle of CORE_RESET and for the
 first cycle after it, and the bench fails any that lands elsewhere.
 
-The second chain was added when sign-off's mutant check on the patched RTL
-left one mutant alive that release 1.0's bench had caught: ``range_mu``
-cleared to 32 in place of 0 during a core reset, which the fix hides while
-CORE_RESET reads 1. The run now fails on it (RANGE_ZERO reads 0x00002000
-after the reset), and on the patched RTL 29 of 30 mutants of the draw and
-18 of 20 in control logic are caught. The three survivors are those of
-release 1.0, under Mutants that the ports cannot show.
-
-The patched reset simulation asserts ``rst_core_n`` four more times after
-its sweeps, each during a train of eight back-to-back reads of STATUS and
-SWEEPS, at four offsets, so that each offset from the fall is decoded once
-as STATUS and once as SWEEPS. From the first edge at which a STATUS read
-shows CORE_RESET, READY must read 0, COMMIT_BUSY 1 and SWEEPS 0, and an
-unknown bit in any read of the window fails.
+The second chain of ``dr_reset_status`` was added when sign-off's mutant
+check on the fixed RTL left one mutant alive that release 1.0's bench had
+caught: ``range_mu`` cleared to 32 in place of 0 during a core reset, which
+the fix hides while CORE_RESET reads 1. The run now fails on it
+(RANGE_ZERO reads 0x00002000 after the reset), and on the fixed RTL 29 of
+30 mutants of the draw and 18 of 20 in control logic are caught. The three
+survivors are those of release 1.0, under Mutants that the ports cannot
+show.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Release 1.0 RTL, patched bench
-     - Release 1.1 RTL
+     - RTL of release 1.0
+     - RTL of release 1.1, now in ``rtl/``
    * - bench, 12 runs
      - ``dr_reset_status`` fails on every word of 0x018 to 0x034 read in the
        first cycle of CORE_RESET; ``apb`` and ``dr_reset`` fail on ID
@@ -593,15 +584,15 @@ unknown bit in any read of the window fails.
        netlist
 
 The failing lines are kept in the run record "Functional ECO for the reset
-window". What the patched bench leaves out: every directed reset falls at
-one ``pclk`` phase (3.3 ns) on a falling edge of ``clk_core``, and zero-delay
+window". What these runs leave out: every directed reset falls at one
+``pclk`` phase (3.3 ns) on a falling edge of ``clk_core``, and zero-delay
 simulation has no metastability. Back-to-back reads land on every other
 cycle, so the second cycle after CORE_RESET falls is never read, and the
 third only at one of the five places. The first-cycle flags rest on the
 bench's and the generator's own copies of the synchronizers and of the
-status handshake. The bench's view
-of CORE_RESET is the exact two-stage timing, stricter than the at most 4
-``pclk`` cycles that the interface description gives. The sticky bits are
+status handshake. The bench's view of CORE_RESET is the exact two-stage
+timing, stricter than the at most 4 ``pclk`` cycles that the interface
+description gives. The sticky bits are
 masked in the directed reads, and in ``dr_reset`` the reset values of
 AVG_SHIFT and FALLBACK are not shown to take effect. The reset simulation
 reads only STATUS and SWEEPS in the window, and checks the reads before
