@@ -253,7 +253,7 @@ $(FINAL_DIR)/abstract.lef: $(FINAL_DIR)/mti.gds flow/abstract.tcl
 	  > $(FINAL_DIR)/abstract.log 2>&1 || { tail -20 $(FINAL_DIR)/abstract.log; exit 1; }
 
 $(VIEW_DIR)/raw/mti.lef: $(FINAL_DIR)/abstract.lef $(FINAL_DIR)/mti.gds flow/config.mk scripts/abstract_lef.py \
-  scripts/check_gds.py
+  scripts/check_gds.py scripts/keepout.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/abstract_lef.py --abstract $< --gds $(FINAL_DIR)/mti.gds --config flow/config.mk --output $@
 
@@ -303,12 +303,17 @@ FLOORPLAN_ARGS ?=
 check-floorplan: $(FLOORPLAN_DEF)
 	openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN_ARGS) --def $< --config flow/config.mk
 
-# the check must refuse a layout with the north row's west macro flipped
+# the check must refuse a layout with the north row's west macro flipped,
+# and one with the keep-out's Metal1 blockage moved 1 nm off the grid
 test-check-floorplan: build/place/mti.def
 	$(PYTHON) tests/cases/rotate_macro.py $< build/place/rotated.def u_sweep2 FS
 	if openroad -python -exit scripts/check_floorplan.py --def build/place/rotated.def --config flow/config.mk \
 	  > build/place/rotated.log 2>&1; then exit 1; fi
 	grep "FAIL  u_sweep2: MX, pins face north" build/place/rotated.log
+	$(PYTHON) tests/cases/move_blockage.py $< build/place/off_grid.def Metal1 1
+	if openroad -python -exit scripts/check_floorplan.py --def build/place/off_grid.def --config flow/config.mk \
+	  > build/place/off_grid.log 2>&1; then exit 1; fi
+	grep "FAIL  Metal1 blockage .* on the 5 nm manufacturing grid" build/place/off_grid.log
 
 # no block shape on TopMetal2, and no Metal1 to Metal4 shape in the keep-out
 check-gds: $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.def

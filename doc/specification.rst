@@ -771,7 +771,14 @@ script before global placement and stay fixed.
 
 **Keep-out.** A square of 180 x 180 um for the chip's process monitor is
 centred at 40% of the die width from the west edge and 55% of its height
-from the south edge (932.16, 854.47 um). It holds no cell and no row, and
+from the south edge (932.160, 854.469 um). Its centre is rounded to the
+nearest point of the kit's 5 nm manufacturing grid before the half size is
+added, so that all four edges lie on the grid. The square therefore spans
+842.16 to 1,022.16 um in x and 764.47 to 944.47 um in y, and its centre lies
+1 nm north of the specified point. The floorplan script, the abstract and the
+layout checks all derive it by this rule, and the floorplan check requires
+each routing blockage of the keep-out to lie on the grid with its centre
+within 5 nm of the specified point. The keep-out holds no cell and no row, and
 routing blockages cover Metal1 to Metal4 over exactly its outline. Rows stop
 at least 1 um outside it so that the Metal1 rails of the cells beside it stay
 whole. Metal5 and TopMetal1 may cross it.

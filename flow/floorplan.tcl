@@ -141,18 +141,24 @@ utl::info FLW 913 [format "channels beside the ring: %.2f um south for %d signal
   [microns [expr { $ring_y - $core_y0 - $height }]] $signals [microns [expr { $ring_x - $core_x0 }]] \
   [llength $west_ports]]
 
-# The keep-out's routing blockages take its own outline. Its placement
-# blockage, and so the cut rows, reach at least 1 um further out to whole
-# sites and rows, so that the rails along its edges stay outside.
+# The keep-out's routing blockages take its own outline. Its centre is
+# rounded to the manufacturing grid before the half size is added, so that
+# all four edges lie on the grid, and the checks and the abstract use the
+# same rule. Its placement blockage, and so the cut rows, reach at least 1 um
+# further out to whole sites and rows, so that the rails along its edges
+# stay outside.
 set grid [$tech getManufacturingGrid]
-set keepout [expr { $::env(KEEPOUT_SIZE) * $dbu }]
+set keepout [expr { round($::env(KEEPOUT_SIZE) * $dbu) }]
+if { $keepout % (2 * $grid) } {
+  utl::error FLW 914 "keep-out of $::env(KEEPOUT_SIZE) um has no half size on the manufacturing grid"
+}
 lassign $::env(KEEPOUT_CENTER) share_x share_y
-set center_x [expr { [$die xMin] + $share_x * [$die dx] }]
-set center_y [expr { [$die yMin] + $share_y * [$die dy] }]
-set x0 [expr { int(floor(($center_x - $keepout / 2) / $grid)) * $grid }]
-set y0 [expr { int(floor(($center_y - $keepout / 2) / $grid)) * $grid }]
-set x1 [expr { int(ceil(($center_x + $keepout / 2) / $grid)) * $grid }]
-set y1 [expr { int(ceil(($center_y + $keepout / 2) / $grid)) * $grid }]
+set center_x [expr { int(floor(([$die xMin] + $share_x * [$die dx]) / $grid + 0.5)) * $grid }]
+set center_y [expr { int(floor(([$die yMin] + $share_y * [$die dy]) / $grid + 0.5)) * $grid }]
+set x0 [expr { $center_x - $keepout / 2 }]
+set y0 [expr { $center_y - $keepout / 2 }]
+set x1 [expr { $center_x + $keepout / 2 }]
+set y1 [expr { $center_y + $keepout / 2 }]
 foreach name {Metal1 Metal2 Metal3 Metal4} {
   odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1
 }

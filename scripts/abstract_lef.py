@@ -5,6 +5,7 @@ import sys
 import klayout.db as db
 
 from check_gds import flow_settings
+from keepout import keepout_box
 
 LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 
@@ -111,11 +112,7 @@ def main():
 
     # keep-out as the floorplan places it on the die
     settings = flow_settings(args.config)
-    size = round(float(settings["KEEPOUT_SIZE"]) * 1000)
-    share_x, share_y = (float(value) for value in settings["KEEPOUT_CENTER"].split())
-    center_x = round(share_x * die.width())
-    center_y = round(share_y * die.height())
-    keepout = db.Box(center_x - size // 2, center_y - size // 2, center_x + size // 2, center_y + size // 2)
+    keepout = db.Box(*keepout_box(settings, (die.left, die.bottom, die.right, die.top)))
     outside = db.Region(die) - db.Region(keepout)
 
     layout = db.Layout()

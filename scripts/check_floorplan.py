@@ -7,6 +7,8 @@ import sys
 import odb
 from openroad import Design, Tech
 
+from keepout import keepout_box, specified_center
+
 SETTINGS = [
     "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "FILL_CELLS", "DECAP_CELLS",
     "FLOORPLAN_UTILIZATION", "FLOORPLAN_ASPECT_RATIO", "MACRO_HALO",
@@ -18,6 +20,7 @@ RATIO_TOLERANCE = 0.005
 CHANNEL_UNDER_RING = 120.0
 RING_STANDOFF = 60.0
 SCAN_ENABLE_FANOUT = 8
+CENTER_TOLERANCE = 0.005
 BUFFERS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")
 TIES = ("sg13g2_tiehi", "sg13g2_tielo")
 KEEPOUT_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
@@ -69,6 +72,10 @@ def overlap(a, b):
 
 def box_of(rect):
     return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+
+def microns(box, dbu):
+    return "({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um".format(*(edge / dbu for edge in box))
 
 
 def driver(net):
@@ -216,10 +223,9 @@ def main():
                  f"outline {width / dbu:.2f} x {height / dbu:.2f} um, ratio {ratio:.4f} (target {target_ratio})")
 
     # keep-out
-    size = float(settings["KEEPOUT_SIZE"]) * dbu
-    share_x, share_y = (float(value) for value in settings["KEEPOUT_CENTER"].split())
-    center_x, center_y = die[0] + share_x * width, die[1] + share_y * height
-    keepout = (center_x - size / 2, center_y - size / 2, center_x + size / 2, center_y + size / 2)
+    keepout = keepout_box(settings, die, dbu)
+    size = keepout[2] - keepout[0]
+    print(f"keep-out {microns(keepout, dbu)}")
 
     inside = [inst.getName() for inst in block.getInsts() if overlap(box_of(inst.getBBox()), keepout)]
     report.check(not inside, f"no instance in the keep-out ({len(inside)} found{': ' + inside[0] if inside else ''})")
@@ -268,15 +274,23 @@ def main():
         covered = any(b[0] <= keepout[0] and b[1] <= keepout[1] and b[2] >= keepout[2] and b[3] >= keepout[3]
                       for b in hard)
         report.check(covered, "a hard placement blockage covers the keep-out")
+        specified = specified_center(settings, die)
+        grid_nm = 1000 * grid / dbu
         for layer in KEEPOUT_LAYERS:
-            covered = False
-            for obstruction in block.getObstructions():
-                shape = obstruction.getBBox()
-                b = box_of(shape)
-                if shape.getTechLayer().getName() == layer and b[0] <= keepout[0] and b[1] <= keepout[1] \
-                        and b[2] >= keepout[2] and b[3] >= keepout[3]:
-                    covered = True
-            report.check(covered, f"a routing blockage on {layer} covers the keep-out")
+            found = [box_of(obstruction.getBBox()) for obstruction in block.getObstructions()
+                     if obstruction.getBBox().getTechLayer().getName() == layer
+                     and overlap(box_of(obstruction.getBBox()), keepout)]
+            report.check(len(found) == 1, f"one routing blockage on {layer} in the keep-out ({len(found)} found)")
+            if len(found) != 1:
+                continue
+            b = found[0]
+            report.check(all(edge % grid == 0 for edge in b),
+                         f"{layer} blockage {microns(b, dbu)} on the {grid_nm:g} nm manufacturing grid")
+            offset = ((b[0] + b[2]) / 2 - specified[0], (b[1] + b[3]) / 2 - specified[1])
+            report.check(max(abs(value) for value in offset) <= CENTER_TOLERANCE * dbu + 1e-6,
+                         f"{layer} blockage centred within {1000 * CENTER_TOLERANCE:g} nm of the specified point "
+                         f"({1000 * offset[0] / dbu:+.1f}, {1000 * offset[1] / dbu:+.1f} nm)")
+            report.check(b == keepout, f"{layer} blockage is the keep-out exactly")
 
     # utilization as planned: the netlist's cells, after scan replacement,
     # and the macros over the core less the keep-out; cells that placement

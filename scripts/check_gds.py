@@ -6,6 +6,8 @@ import sys
 
 import klayout.db as db
 
+from keepout import keepout_box
+
 SETTINGS = ["KEEPOUT_SIZE", "KEEPOUT_CENTER"]
 TOP_METAL2 = 134
 KEEPOUT_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50}
@@ -79,12 +81,8 @@ def main():
 
     # The keep-out is the planned square on the die, as the floorplan
     # derives it. A shape that only touches its edge stays outside.
-    x0, y0, x1, y1 = die_area(args.def_file)
-    size = float(settings["KEEPOUT_SIZE"])
-    share_x, share_y = (float(value) for value in settings["KEEPOUT_CENTER"].split())
-    center_x = x0 + share_x * (x1 - x0)
-    center_y = y0 + share_y * (y1 - y0)
-    keepout = db.DBox(center_x - size / 2, center_y - size / 2, center_x + size / 2, center_y + size / 2)
+    die = [round(value * 1000) for value in die_area(args.def_file)]
+    keepout = db.DBox(*(edge / 1000 for edge in keepout_box(settings, die)))
     box = keepout.to_itype(layout.dbu)
     print(f"keep-out {keepout}")
     for name, layer in KEEPOUT_LAYERS.items():

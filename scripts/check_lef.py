@@ -6,6 +6,7 @@ import sys
 import klayout.db as db
 
 from check_gds import flow_settings
+from keepout import keepout_box
 
 LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
@@ -168,11 +169,7 @@ def check(args):
     failures += verdict(lef["class"] == "BLOCK", f"CLASS BLOCK (found {lef['class']})")
     failures += verdict(top.bbox() == die, f"SIZE {micron_box(die)} equals the GDS outline {micron_box(top.bbox())}")
 
-    size = round(float(settings["KEEPOUT_SIZE"]) * 1000)
-    share_x, share_y = (float(value) for value in settings["KEEPOUT_CENTER"].split())
-    center_x = round(share_x * die.width())
-    center_y = round(share_y * die.height())
-    keepout = db.Box(center_x - size // 2, center_y - size // 2, center_x + size // 2, center_y + size // 2)
+    keepout = db.Box(*keepout_box(settings, (die.left, die.bottom, die.right, die.top)))
     print(f"keep-out {micron_box(keepout)}")
     for name in KEEPOUT_LAYERS:
         blocked = [rect for rect in lef["obstructions"].get(name, []) if (rect & keepout).area() > 0]
