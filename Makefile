@@ -28,9 +28,9 @@ FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) $(MACRO_LIBS) flow/config.mk tools/pnr
 PLACE_INPUTS = build/floorplan/2_floorplan.odb build/floorplan/2_floorplan.sdc flow/config.mk tools/pnr.mk \
   $(addprefix flow/,fastroute.tcl capture_place.tcl scan_stitch.tcl)
 CTS_INPUTS = build/place/3_place.odb build/place/3_place.sdc $(FUNC_SDC) flow/config.mk tools/pnr.mk \
-  $(addprefix flow/,clock_plan.tcl cts.tcl)
-ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc flow/config.mk tools/pnr.mk \
-  $(addprefix flow/,fastroute.tcl)
+  $(addprefix flow/,clock_plan.tcl clock_tree.tcl cts.tcl fastroute.tcl)
+ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc build/cts/4_clock_taps.rpt flow/config.mk tools/pnr.mk \
+  $(addprefix flow/,fastroute.tcl clock_balance.tcl)
 FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
 
 .PHONY: all synth floorplan place cts route final eco-sources eco-synth eco-equivalence eco-layout eco-views \
@@ -119,7 +119,7 @@ build/cts/4_cts.odb: build/cts/inputs.sha256
 	$(FLOW) do-cts
 	cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(REPORTS)/4_*.rpt $(LOGS)/4_*.log $(@D)/
 
-build/cts/4_cts.sdc: build/cts/4_cts.odb
+build/cts/4_cts.sdc build/cts/4_clock_taps.rpt: build/cts/4_cts.odb
 
 # global routing, antenna repair, detailed routing and fill cells
 build/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
@@ -128,6 +128,8 @@ build/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
 build/route/5_route.odb: build/route/inputs.sha256
 	mkdir -p $(RESULTS)
 	cp build/cts/4_cts.odb build/cts/4_cts.sdc $(RESULTS)/
+	mkdir -p $(REPORTS)
+	cp build/cts/4_clock_taps.rpt $(REPORTS)/
 	$(FLOW) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $(REPORTS)/5_global_route.rpt $(LOGS)/5_1_grt.log $(@D)/
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

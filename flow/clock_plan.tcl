@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 
 # Each macro shares the clock net of the registers that capture its read
-# data at its pins, so that the tree builder puts both on one branch.
+# data at its pins, so that both hang behind the same gate.
 set macros 0
 foreach macro [$block getInsts] {
   if { ![[$macro getMaster] isBlock] } {
@@ -63,3 +63,23 @@ foreach inst [$block getInsts] {
   incr gates
 }
 utl::info FLW 953 "$gates clock gates on scan_en, $macros macros on the clock nets of their capture registers"
+
+# pclk's tree first, by the tree builder alone, with clusters no wider than
+# the register file's gates stand apart; the constraints read again give
+# clk_core back for its own tree
+delete_clock [get_clocks clk_core]
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(PCLK_CLUSTER_DIAMETER)
+read_sdc $::env(RESULTS_DIR)/3_place.sdc
+source $::env(FLOW_DIR)/clock_tree.tcl
+
+# Both trees stand before the stock step, which keeps them. Its inverter
+# repair would copy every leaf inverter beside each register it drives, so
+# the trees' cells are left untouched.
+foreach inst [$block getInsts] {
+  set output [lindex [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0]
+  if { $output != "" && [$output getNet] != "NULL" && [[$output getNet] getSigType] == "CLOCK"
+       && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}

@@ -59,9 +59,36 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_DOMAINS = pclk 1 clk_core 7
 
-# clock tree
+# clock trees, both built in flow/clock_plan.tcl (specification, "Clock
+# distribution"): pclk by the tree builder, clk_core by flow/clock_tree.tcl;
+# the stock step then keeps them
+export CTS_ARGS = -keep_tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export PCLK_CLUSTER_DIAMETER = 100
+export CLOCK_TRUNK_Y = 0.45
+export CLOCK_REPEATER_UM = 550
+export CLOCK_ROOT_CELL = sg13g2_inv_8
+export CLOCK_TRUNK_CELL = sg13g2_inv_16
+export CLOCK_BRANCH_CELL = sg13g2_inv_2
+export CLOCK_RIB_CELL = sg13g2_inv_8
+export CLOCK_NODE_CELL = sg13g2_inv_8
+export CLOCK_INVERT_CELL = sg13g2_inv_8
+export CLOCK_GATE_DRIVER = sg13g2_inv_4 sg13g2_inv_16
+export CLOCK_TAP_SINKS = 400
+export CLOCK_TAP_SPAN_UM = 600
+export CLOCK_NODE_FANOUT = 4
+export CLOCK_LEAF_FANOUT = 6
+export CLOCK_LEAF_CELLS = sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
+export CLOCK_TAP_BUFFER = sg13g2_buf_16
+export CLOCK_PAD_CELL = sg13g2_buf_8
+export CLOCK_PAD_NS = 0.1
+export CLOCK_PAD_FIRST_NS = 0.12
+# the routed block's balance: taps early by more than CLOCK_TRIM_NS get pads
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_balance.tcl
+export CLOCK_TRIM_NS = 0.05
+export CLOCK_BALANCE_ROUNDS = 2
+export CLOCK_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export CLOCK_MACRO_OFFSET = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_plan.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
@@ -76,6 +103,9 @@ export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# the same for the router's settings, which the clock step reads too
+export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_LAYERS = Metal4-$(MAX_ROUTING_LAYER)
 
 # decap is placed with the clock tree, so fill takes only what is left
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
