@@ -312,17 +312,24 @@ set trunk_y [expr { [$core yMin] + $::env(CLOCK_TRUNK_Y) * [$core dy] }]
 set root [ct_cell $::ct_root_cell clk_root [$core xMin] $pin_y $root_net]
 set ::ct_trunk [list $root]
 
-# the trunk's net whose driver lies nearest to x, y
+# the trunk's net whose driver lies nearest to x, y, of those that drive
+# fewer pins than the kit's fanout limit of 8
 proc ct_nearest { x y } {
   set best ""
   set best_distance 1e18
   foreach net $::ct_trunk {
+    if { [llength [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]] >= 8 } {
+      continue
+    }
     lassign [ct_driver_xy $net] nx ny
     set distance [expr { abs($nx - $x) + abs($ny - $y) }]
     if { $distance < $best_distance } {
       set best $net
       set best_distance $distance
     }
+  }
+  if { $best == "" } {
+    utl::error FLW 963 "no trunk net with room for a branch"
   }
   return $best
 }
