@@ -37,7 +37,7 @@ FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk to
   check-floorplan check-floorplan-routed test-check-floorplan check-gds test-check-gds feed-points \
   decap-capacitance check-lef test-check-lef current-density test-current-density clock-report \
   test-clock-report clock-tree-report test-clock-tree-report recursion-slack read-data-slack picture \
-  picture-final clean FORCE
+  picture-final extra-drc clean FORCE
 
 synth: $(NETLIST)
 
@@ -328,9 +328,18 @@ test-check-gds: $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.def
 
 # insertion delay and skew of each clock, the macros' trees and the hold
 # cells, at each corner from that corner's extraction
+# The specification's targets of the trees (section "Clock distribution"):
+# clk_core's mean insertion and skew at the registers, and pclk no worse
+# than in release 1.0. CLOCK_MISSES lists the targets missed after three
+# tree designs (run record "Designed clock distribution").
+CLOCK_TARGETS = clk_core:mean:slow:1.6 clk_core:skew:slow:0.15 clk_core:skew:fast:0.10 \
+  pclk:mean:slow:0.78 pclk:skew:slow:0.06
+CLOCK_MISSES ?= clk_core:skew:slow clk_core:skew:fast
+
 clock-report: $(FINAL_DIR)/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST_LIBS)
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(SLOW_SPEF); else libs="$(FAST_LIBS)"; spef=$(FAST_SPEF); fi; \
+	  CLOCK_TARGETS="$(CLOCK_TARGETS)" CLOCK_MISSES="$(CLOCK_MISSES)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" CORNER=$$corner \
 	  DEF_FILE=$(FINAL_DIR)/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
 	  REPORT_FILE=$(FINAL_DIR)/clock_$$corner.rpt openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
@@ -338,8 +347,14 @@ clock-report: $(FINAL_DIR)/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST
 	  cat $(FINAL_DIR)/clock_$$corner.rpt; \
 	done
 
-# the report must refuse a macro clocked from another tree than its registers
-test-clock-report: $(FINAL_DIR)/mti.def
+# the report must refuse a macro clocked from another tree than its registers,
+# and a missed target that is not listed
+test-clock-report: $(FINAL_DIR)/mti.def $(SLOW_SPEF)
+	if CLOCK_TARGETS="clk_core:mean:slow:1.0" PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" \
+	  LIB_FILES="$(SLOW_LIBS)" CORNER=slow DEF_FILE=$< SPEF_FILE=$(SLOW_SPEF) SDC_FILE=$(FUNC_SDC) \
+	  REPORT_FILE=$(FINAL_DIR)/tight_clock.rpt openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
+	  > $(FINAL_DIR)/tight_clock.log 2>&1; then exit 1; fi
+	grep "FAIL  clk_core:mean:slow" $(FINAL_DIR)/tight_clock.rpt
 	$(PYTHON) tests/cases/move_macro_clock.py $< $(FINAL_DIR)/moved_clock.def u_sweep1 pclk
 	if PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" CORNER=slow \
 	  DEF_FILE=$(FINAL_DIR)/moved_clock.def SDC_FILE=$(FUNC_SDC) REPORT_FILE=$(FINAL_DIR)/moved_clock.rpt \
@@ -467,6 +482,12 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and project checks passed"
+
+# The kit's extra DRC rules on the layout in build/final, once a release.
+# They take over an hour on this die, so start the target in the
+# background; it builds nothing and fails where a file is missing.
+extra-drc:
+	signoff run signoff/mti_extra.toml --only drc -j 4 --out build/signoff/extra_drc
 
 clean:
 	rm -rf build/flow build/lib build/floorplan build/place build/cts build/route build/final build/views build/signoff

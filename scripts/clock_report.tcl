@@ -89,6 +89,42 @@ foreach clock [all_clocks] {
   set high [tcl::mathfunc::max {*}$latencies]
   puts $report [format "%-10s %9d %9.3f %9.3f %9.3f %9.3f" $name [llength $latencies] $low [mean $latencies] $high \
     [expr { $high - $low }]]
+  set figure($name:mean) [mean $latencies]
+  set figure($name:skew) [expr { $high - $low }]
+}
+
+# The specification's targets at this corner, each CLOCK:FIGURE:CORNER:MAX.
+# A miss listed in CLOCK_MISSES is printed and does not fail; a listed
+# target that is met fails, so that the list follows the layout.
+if { [info exists ::env(CLOCK_TARGETS)] } {
+  puts $report ""
+  puts $report [format "%-22s %9s %9s" target "max (ns)" "now (ns)"]
+  set listed [expr { [info exists ::env(CLOCK_MISSES)] ? $::env(CLOCK_MISSES) : {} }]
+  foreach target $::env(CLOCK_TARGETS) {
+    lassign [split $target :] name kind corner limit
+    if { $corner != $::env(CORNER) } {
+      continue
+    }
+    set key "$name:$kind:$corner"
+    if { ![info exists figure($name:$kind)] } {
+      puts $report "FAIL  $key: no figure"
+      incr failures
+      continue
+    }
+    set met [expr { $figure($name:$kind) <= $limit }]
+    set line [format "%-22s %9.3f %9.3f" $key $limit $figure($name:$kind)]
+    if { $met && [lsearch -exact $listed $key] >= 0 } {
+      puts $report "FAIL  $line  met, but listed as a miss"
+      incr failures
+    } elseif { $met } {
+      puts $report "pass  $line"
+    } elseif { [lsearch -exact $listed $key] >= 0 } {
+      puts $report "MISS  $line  listed"
+    } else {
+      puts $report "FAIL  $line"
+      incr failures
+    }
+  }
 }
 
 # Each macro hangs on the tree of the registers that capture its read

@@ -26,6 +26,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan and the first global placement"
 
+# workload power at the typical corner no higher than release 1.0's (66.64 mW,
+# of it 8.82 mW in the clock network), now that clk_core's tree is designed
+[[goal]]
+figure = "power_mw"
+max = 66.6
+
+[[goal]]
+figure = "clock_power_mw"
+max = 8.8
+
 # The kit's extra rules run on one core, and a release of over 10,000 cells
 # leaves them out as well.
 [decks]
