@@ -1,16 +1,16 @@
 name,figure,value
 mti,bench_cells_per_cycle,1
 mti,bench_latency_cycles,80
-mti,cell_area_um2,773219
+mti,cell_area_um2,773798
 mti,core_area_um2,3.53675e+06
 mti,die_area_um2,3.62046e+06
 mti,excepted_endpoints,10056
 mti,exceptions,24
-mti,hold_slack_ns,0.041042
+mti,hold_slack_ns,0.023963
 mti,max_delays_ns,10
 mti,period_ns,10
-mti,power_mw,66.6366
-mti,setup_slack_ns,1.60992
-mti,synth_cells,45753
+mti,power_mw,65.8137
+mti,setup_slack_ns,1.90457
+mti,synth_cells,45694
 mti,timed_endpoints,29576
-mti,wire_length_um,2.07063e+06
+mti,wire_length_um,2.08313e+06
