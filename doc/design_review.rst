@@ -261,3 +261,18 @@ finding.
      - minor
      - The interface description's Resets section and its table of concurrent requests give the behaviour of the RTL.
      - run ``dr_reset``
+   * - DR41
+     - ``clk_core``'s tree was the tree builder's stock result: 27 to 29 cells deep, 2.43 ns from the pin at the slow corner, because it reached the east end with short repeaters and delayed every nearer branch to match (review findings L6 and R7). The one planned trunk that was tried lost its balance between separately built trees.
+     - serious
+     - Release 1.2 builds ``clk_core`` by its own script from the data flow: a trunk and spine on the upper layers under a double-width rule, branches to the gates, taps, leaf clusters built bottom up, the SRAM pins 0.3 ns ahead, and every tap delayed to the latest, again after routing. Mean insertion 1.51 ns at the slow corner, 11 to 15 cells deep. Its skew misses the specification's targets and is listed.
+     - ``make clock-report``, run record "Designed clock distribution"
+   * - DR42
+     - The keep-out's north and south edges lay 1 nm off the kit's 5 nm manufacturing grid in the abstract and the checks, and the floorplan's rounding made the square 180.005 um tall.
+     - minor
+     - The centre is rounded to the grid before the half size is added, by one rule in the floorplan, the abstract and every check. All four edges lie on the grid, 1 nm from the specified centre, and the floorplan check refuses a blockage moved by 1 nm.
+     - ``make check-floorplan``, ``make test-check-floorplan``, ``make check-gds``, ``make check-lef``
+   * - DR43
+     - The kit's extra DRC rules had never run on any GDS of the block, since a release run of over 10,000 cells leaves them out and the configuration turned them off.
+     - minor
+     - ``signoff/mti_extra.toml`` keeps them, and ``make extra-drc`` runs them with ``--only drc`` on the layout in ``build/final``. They ran once on release 1.2's GDS.
+     - ``make extra-drc``, run record "Extra DRC rules"

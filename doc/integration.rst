@@ -10,6 +10,155 @@ Liberty models. The block has no hardened partition inside it, so no timing
 across partition levels is reported, and the block's own sign-off covers
 every path inside it.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the same outline and floorplan, made from the
+RTL with release 1.1's fix of the reset window, so it behaves at its ports as
+release 1.1 does and ID reads 0x4D544902. ``clk_core`` is now distributed by
+the designed tree of the specification's section "Clock distribution" in
+place of the tree builder's own, and the keep-out's edges lie on the 5 nm
+manufacturing grid. The figures in these notes are those of release 1.2
+unless they name another release.
+
+The chip sees the new tree first in the insertion delay of ``clk_core``
+(``make clock-report`` on release 1.2, and on release 1.0's layout of commit
+9aa66b7, whose trees release 1.1 kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.2, slow corner, mean (skew)
+     - Release 1.2, fast corner, mean (skew)
+     - Releases 1.0 and 1.1, slow corner
+     - Releases 1.0 and 1.1, fast corner
+   * - ``clk_core``
+     - 1.515 ns (0.193 ns)
+     - 0.674 ns (0.160 ns)
+     - 2.431 ns (0.155 ns)
+     - 1.033 ns (0.096 ns)
+   * - ``pclk``
+     - 0.759 ns (0.037 ns)
+     - 0.325 ns (0.019 ns)
+     - 0.822 ns (0.060 ns)
+     - 0.361 ns (0.032 ns)
+
+The block's registers on ``clk_core`` are therefore clocked 0.92 ns earlier
+at the slow corner and 0.36 ns earlier at the fast one, relative to the
+``clk_core`` pin. The chip must balance its clock again so that the front
+end's registers that launch ``echo_*`` and the plot extractor's registers
+that capture ``video_*`` see the edge at the block's new mean arrival. A
+chip balanced for release 1.1 and left as it is would lose that time in setup
+at the echo input and in hold at the video output. The larger skew at the
+block's registers is held inside the block's own timing and its Liberty arcs.
+
+The Liberty models and the SDC views move accordingly. The table compares the
+views of both releases in ``views/`` (release 1.1's at commit a00d1db), as
+``make views`` wrote them. The arcs were read at 0.1 ns edges on the clock
+and data pins and a 20 fF load, over every bit of each group, and a positive
+change is a later clock-to-output or a larger setup or hold constraint.
+
+.. list-table:: What moved against release 1.1
+   :header-rows: 1
+
+   * - Ports or view
+     - Figure
+     - Change, slow corner (ns)
+     - Change, fast corner (ns)
+   * - ``echo_*`` inputs
+     - setup constraint
+     - +0.15 to +0.84
+     - +0.16 to +0.40
+   * - ``echo_*`` inputs
+     - hold constraint
+     - -0.97 to -0.51
+     - -0.45 to -0.24
+   * - ``video_*`` outputs
+     - clock-to-output
+     - -1.24 to -0.94
+     - -0.44 to -0.36
+   * - ``apb_*`` inputs
+     - setup constraint
+     - -1.06 to +0.02
+     - -0.35 to +0.02
+   * - ``apb_*`` inputs
+     - hold constraint
+     - -0.86 to +0.26
+     - -0.34 to +0.11
+   * - ``apb_*`` outputs
+     - clock-to-output
+     - -0.11 to +1.06
+     - -0.05 to +0.40
+   * - ``mti_func.sdc``, ``mti_shift.sdc``
+     - ``clk_core`` arrival at the reference pin, late / early
+     - -0.962 / -0.870 (now 1.591 / 1.439)
+     - not in the views
+   * - ``mti_func.sdc``, ``mti_shift.sdc``
+     - ``pclk`` arrival at the reference pin, late / early
+     - -0.068 / -0.061 (now 0.797 / 0.721)
+     - not in the views
+
+The largest APB changes are at ``apb_paddr[6]``, whose setup constraint fell
+by 1.06 ns and hold constraint by 0.86 ns at the slow corner, and at
+``apb_pready``, whose falling clock-to-output rose from 3.59 to 4.65 ns
+because a hold cell now drives it (see below). Every port delay of both SDC
+views moves with its clock's arrival, and the views hold no other changed
+number.
+
+The outline, the supply pins, the feed points of the chip grid and the scan
+chains' lengths are those of release 1.1. The keep-out has the same place,
+with its edges now on the grid at 842.16 to 1,022.16 um by 764.47 to
+944.47 um, where release 1.1's abstract had its south and north edges at
+764.469 and 944.469 um. Every signal pin keeps its edge, layer and shape and
+stays in the part of the edge given under Outline and pins, but the pins were
+placed again with the new netlist. Against release 1.1's abstract, 106 of the
+171 moved along their edge, and their order changed on the north, east and
+south edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Moved
+     - Largest move
+   * - west
+     - 36
+     - 1 (``clk_core``)
+     - 26.9 um
+   * - east
+     - 34
+     - 34
+     - 100.8 um (``video_valid``)
+   * - north
+     - 83
+     - 65, ``pclk`` and ``presetn`` among them
+     - 80.6 um (``apb_pready``)
+   * - south
+     - 18
+     - 6 (``scan_out`` and ``test_mode``)
+     - 5.8 um
+
+Hold repair placed 1,408 delay cells (1,074 on ``pclk`` paths, 325 at the
+SRAM inputs, 8 on ``clk_core`` paths and 1 at an output port, as ``make
+clock-report`` counts them), where release 1.0 had 1,383 with 68 at output
+ports. The one at an output port (``hold8772`` in the routed netlist) drives
+``apb_pready``. No ``video_*`` output passes a hold cell. At the 32 APB
+read data registers, whose inputs release 1.1's ECO had changed, the worst
+setup slack is 7.184 ns at the slow corner and 10.844 ns at the fast one, and
+the worst hold slack 1.369 ns and 0.107 ns (``make read-data-slack``).
+
+A chip that used release 1.1 takes release 1.2 by swapping every view, the
+LEF included, routing again to the moved pins, balancing its clock again and
+timing all three interfaces again.
+
+Sign-off's run on release 1.2 passed 30 checks and failed two, neither of
+them on the layout. The setup slack recorded in the sign-off configuration
+(1.610 ns) no longer matches the new 1.905 ns, and one fault run of the
+project's floorplan check (``flipped_macro``) failed already on its copy
+without the fault, because it read a placed DEF older than release 1.2.
+
 Release 1.1
 -----------
 
@@ -88,9 +237,11 @@ derates, but their clock-to-output arcs hold none, so the top level must
 apply its own cell derates to the block as to any cell. ``make
 model-report`` times each model in this way against flat timing of the
 routed netlist at the same corner, with the functional constraints,
-propagated clocks and that corner's SPEF. At 13 ports of the echo, video and
-APB interfaces, the models' setup and hold constraints and clock-to-output
-delays came within 6 ps of the flat figures at both corners.
+propagated clocks and that corner's SPEF. On release 1.2, at 13 ports of
+the echo, video and APB interfaces, the models' setup and hold constraints
+and clock-to-output delays came within 8 ps of the flat figures at both
+corners, except the hold constraint of ``apb_paddr[2]``, which the models
+give 34 ps (slow) and 15 ps (fast) above the flat figure, on the safe side.
 
 Parasitics at the sign-off corners
 ----------------------------------
@@ -159,9 +310,8 @@ and 2.2 ohm for TopVia2, as sign-off takes them. The platform's
 them from the flow, so the extraction reads the DEF with the technology LEF
 and sources no ``setRC.tcl``.
 
-On the signed-off layout (commit 9aa66b7), against the same
-extraction with the kit's nominal rules (``make build/views/mti_nom.spef``),
-the corner files sum to:
+On release 1.2 the corner files sum to (``make views``, which prints the
+totals of each extraction):
 
 .. list-table::
    :header-rows: 1
@@ -171,28 +321,28 @@ the corner files sum to:
      - Coupling (pF)
      - Total (pF)
      - Resistance (kohm)
-   * - nominal
-     - 209.73
-     - 65.75
-     - 275.48
-     - 8,047
    * - maximum RC
-     - 240.15
-     - 72.74
-     - 312.89 (+13.6%)
-     - 8,207 (+2.0%)
+     - 242.94
+     - 67.85
+     - 310.80
+     - 8,254
    * - minimum RC
-     - 180.36
-     - 58.46
-     - 238.82 (-13.3%)
-     - 7,888 (-2.0%)
+     - 182.42
+     - 54.58
+     - 237.00
+     - 7,934
 
-Each coupling capacitance is counted once in each of its two nets. Vias make
-up most of the summed resistance, so the resistance moves by 2% only. The
-sign-off's own corners lie about 11% from nominal, so these files are a
-little more pessimistic. With ``mti_max.spef`` the functional mode has 1.609
-ns of setup slack at the slow corner, against 1.610 ns in the sign-off (run
-record "Sign-off at the chip's conditions").
+Each coupling capacitance is counted once in each of its two nets. The
+extraction with the kit's nominal rules (``make build/views/mti_nom.spef``)
+was not run on release 1.2, so no nominal total is given for it. The two
+corners lie 31% apart in capacitance and 4% in resistance, as on release 1.0,
+whose corner files came out 13.6% above and 13.3% below its nominal
+extraction. Vias make up most of the summed resistance, which is why the
+resistance differs by 4% only. The sign-off's own corners scale the nominal
+capacitance by 1.12 and 0.88, a little less than these files did on release
+1.0. With ``mti_max.spef`` the functional mode has 1.903 ns of setup slack at
+the slow corner (``make views``), against 1.905 ns in sign-off's run on
+release 1.2.
 
 Constraint views
 ----------------
@@ -211,8 +361,8 @@ pin, the clock pin of a register whose arrival lies at the mean. The
 view turns each such delay into a number against the clock port. A ``-max``
 delay gains the reference pin's late clock arrival and a ``-min`` delay its
 early arrival, as the timer reads a reference pin. Output delays are
-required times, so the arrival is subtracted from them. On the signed-off
-layout the functional view holds:
+required times, so the arrival is subtracted from them. On release 1.2 the
+functional view holds (``make views``):
 
 .. list-table::
    :header-rows: 1
@@ -223,24 +373,24 @@ layout the functional view holds:
      - In the view, max / min (ns)
    * - ``echo_*`` inputs
      - 4.0 / 0.0
-     - 2.553 / 2.309
-     - 6.553 / 2.309
+     - 1.591 / 1.439
+     - 5.591 / 1.439
    * - ``video_*`` outputs
      - 5.0 / 0.0
-     - 2.553 / 2.309
-     - 2.448 / -2.309
+     - 1.591 / 1.439
+     - 3.410 / -1.439
    * - APB inputs
      - 11.0 / 0.0
-     - 0.864 / 0.781
-     - 11.864 / 0.781
+     - 0.797 / 0.721
+     - 11.797 / 0.721
    * - APB outputs
      - 11.0 / 0.0
-     - 0.864 / 0.781
-     - 10.137 / -0.781
+     - 0.797 / 0.721
+     - 10.203 / -0.721
 
 The shift view adds the same arrivals to the shift mode's budgets. The
 numbers belong to the slow corner with maximum RC. At the fast corner the
-trees are faster (``clk_core`` 1.03 ns), and the modes' budgets follow them,
+trees are faster (``clk_core`` 0.67 ns), and the modes' budgets follow them,
 so the views are not meant for timing the block alone at the fast corner.
 There the top level times it through ``mti_fast.lib``.
 
@@ -281,9 +431,14 @@ The keep-out belongs to the chip, which places its process monitor there.
 Its edges, as given above, lie on the kit's 5 nm manufacturing grid, in the
 abstract as in the layout.
 The chip's own cells and its routing on Metal1 to Metal4 may use all of it.
-On Metal5 and TopMetal1 the block's shapes cross it (two Metal5 wires, two
-short Metal5 pieces at its south-east corner and five supply straps), and the
-chip may use the room between them.
+On Metal5 and TopMetal1 the block's shapes cross it, and the chip may use
+the room between them. In release 1.2 these are one Metal5 wire across the
+whole keep-out from west to east (at y = 844.52 um), three Metal5 pieces
+along its south edge between x = 965.66 um and the east edge that reach at
+most 3.4 um in, one Metal5 piece 0.4 um deep at its north-east corner, a
+0.34 x 0.03 um corner of a Metal5 wire at its south-west corner, and five
+TopMetal1 supply straps. The Metal5 shapes are those that the abstract of
+``make views`` draws inside the keep-out.
 
 Abstract
 --------
@@ -340,7 +495,8 @@ TopMetal1.
 netlist: no obstruction or pin in the keep-out on Metal1 to Metal4, the
 OVERLAP cut-out, the pins' names, directions and use, the supply pins, every
 pin on metal of the GDS, the clearance at each pin, and no metal of the GDS
-left open outside the pins.
+left open outside the pins. Release 1.2's abstract passes every one of these
+checks.
 
 Clocks and constraints
 ----------------------
@@ -368,8 +524,8 @@ are:
 
 Budgets count from the mean clock arrival at the block's registers. For the
 top level's clock balancing, the block's trees have these insertion delays
-(``make clock-report`` on the layout of commit 9aa66b7, which reads
-``mti_max.spef`` at the slow corner and ``mti_min.spef`` at the fast one):
+(``make clock-report`` on release 1.2, which reads ``mti_max.spef`` at the
+slow corner and ``mti_min.spef`` at the fast one):
 
 .. list-table::
    :header-rows: 1
@@ -378,11 +534,15 @@ top level's clock balancing, the block's trees have these insertion delays
      - Slow corner, mean (skew)
      - Fast corner, mean (skew)
    * - ``clk_core``
-     - 2.431 ns (0.155 ns)
-     - 1.033 ns (0.096 ns)
+     - 1.515 ns (0.193 ns)
+     - 0.674 ns (0.160 ns)
    * - ``pclk``
-     - 0.822 ns (0.060 ns)
-     - 0.361 ns (0.032 ns)
+     - 0.759 ns (0.037 ns)
+     - 0.325 ns (0.019 ns)
+
+The five SRAM clock pins are not among the registers. Their taps are aimed
+ahead of the registers to give the read paths time, and at the slow corner
+they arrive 0.24 to 0.32 ns before the registers' mean (1.19 to 1.28 ns).
 
 Range recursion
 ---------------
@@ -390,14 +550,14 @@ Range recursion
 The one-cycle range recursion (``u_estimate.u_smooth_i`` and
 ``u_estimate.u_smooth_q``) closes with no register added to its loop. Over its
 66 register-to-register paths, which end at the registers' data pins, it has
-2.228 ns of setup and 1.375 ns of hold slack at the slow corner with maximum
-RC, and 6.683 ns and 0.512 ns at the fast corner with minimum RC (``make
-recursion-slack`` on the layout of commit 9aa66b7, with ``mti_max.spef``
-and ``mti_min.spef``). The registers' scan inputs carry the chain from one
+2.361 ns of setup and 1.309 ns of hold slack at the slow corner with maximum
+RC, and 6.736 ns and 0.479 ns at the fast corner with minimum RC (``make
+recursion-slack`` on release 1.2, with ``mti_max.spef`` and
+``mti_min.spef``). The registers' scan inputs carry the chain from one
 register to the next and are timed with the rest of the chain.
 
 The worst setup path is the same at both corners, from
-``u_smooth_i.smooth[5]`` to ``u_smooth_i.smooth[32]`` through the coefficient
+``u_smooth_i.smooth[2]`` to ``u_smooth_i.smooth[32]`` through the coefficient
 multiply and the rounding adder:
 
 .. list-table::
@@ -407,154 +567,142 @@ multiply and the rounding adder:
      - Cell
      - Slow (ns)
      - Fast (ns)
-   * - ``u_estimate.u_smooth_i.smooth[5]/Q``
-     - sdfrbpq_1
-     - 0.483
-     - 0.195
-   * - ``fanout6984/X``
-     - buf_2
-     - 0.280
-     - 0.108
-   * - ``_51737_/Y``
+   * - ``u_estimate.u_smooth_i.smooth[2]/Q``
+     - sdfrbpq_2
+     - 0.468
+     - 0.190
+   * - ``rebuffer2563/X``
+     - buf_1
+     - 0.289
+     - 0.113
+   * - ``_47033_/Y``
      - nand2_1
-     - 0.237
-     - 0.095
-   * - ``_51739_/Y``
-     - nor2_1
-     - 0.169
-     - 0.067
-   * - ``_59728_/Y``
-     - nand2b_1
-     - 0.163
-     - 0.063
-   * - ``_59729_/X``
-     - xor2_1
-     - 0.293
-     - 0.117
-   * - ``_59730_/X``
+     - 0.289
+     - 0.121
+   * - ``_47035_/X``
      - a21o_1
-     - 0.251
-     - 0.101
-   * - ``_59732_/Y``
+     - 0.247
+     - 0.095
+   * - ``_47036_/Y``
      - o21ai_1
-     - 0.099
-     - 0.042
-   * - ``_59735_/X``
-     - and2_1
-     - 0.162
-     - 0.064
-   * - ``_60574_/Y``
-     - a21oi_1
-     - 0.130
-     - 0.054
-   * - ``_66807_/Y``
-     - xnor2_1
-     - 0.184
-     - 0.075
-   * - ``_66809_/Y``
-     - nor2b_1
-     - 0.101
-     - 0.039
-   * - ``_66810_/Y``
-     - nand2b_1
-     - 0.154
-     - 0.064
-   * - ``_67086_/Y``
-     - xnor2_1
-     - 0.212
-     - 0.089
-   * - ``_71464_/Y``
-     - nor2_1
-     - 0.202
-     - 0.083
-   * - ``_77666_/Y``
-     - nand2_1
-     - 0.151
-     - 0.062
-   * - ``_77667_/Y``
-     - o21ai_1
-     - 0.108
-     - 0.045
-   * - ``_77668_/Y``
-     - o21ai_1
-     - 0.225
-     - 0.092
-   * - ``_77672_/Y``
-     - a21oi_1
-     - 0.262
-     - 0.106
-   * - ``_77769_/Y``
-     - nor2_1
-     - 0.102
-     - 0.039
-   * - ``_77785_/X``
-     - a21o_2
-     - 0.283
      - 0.112
-   * - ``_77786_/Y``
-     - a21oi_2
-     - 0.238
-     - 0.091
-   * - ``_78105_/Y``
-     - nor3_1
-     - 0.107
-     - 0.040
-   * - ``_78106_/X``
-     - or2_2
-     - 0.258
-     - 0.104
-   * - ``remap8078/Y``
-     - a21oi_1
-     - 0.126
-     - 0.049
-   * - ``remap8079/Y``
+     - 0.050
+   * - ``_47046_/Y``
+     - xnor2_1
+     - 0.223
+     - 0.092
+   * - ``_54810_/Y``
+     - xnor2_1
+     - 0.224
+     - 0.092
+   * - ``_54812_/X``
+     - xor2_1
+     - 0.205
+     - 0.085
+   * - ``_54813_/Y``
      - nand2_1
+     - 0.119
+     - 0.046
+   * - ``_54816_/Y``
+     - nand2_1
+     - 0.141
+     - 0.057
+   * - ``_54817_/X``
+     - or2_1
+     - 0.202
+     - 0.082
+   * - ``_54818_/Y``
+     - nor3_1
+     - 0.281
+     - 0.118
+   * - ``_54819_/Y``
+     - nor2b_1
+     - 0.120
+     - 0.043
+   * - ``_61139_/X``
+     - or2_1
+     - 0.197
+     - 0.079
+   * - ``_76075_/Y``
+     - a21oi_1
+     - 0.223
+     - 0.095
+   * - ``_80604_/Y``
+     - o21ai_1
+     - 0.212
+     - 0.083
+   * - ``_81593_/Y``
+     - o21ai_1
+     - 0.242
+     - 0.103
+   * - ``_81644_/Y``
+     - a21oi_1
+     - 0.236
+     - 0.098
+   * - ``_81956_/Y``
+     - a22oi_1
+     - 0.231
+     - 0.090
+   * - ``_81958_/X``
+     - a21o_1
+     - 0.317
+     - 0.127
+   * - ``_81959_/Y``
+     - nand2_1
+     - 0.109
+     - 0.043
+   * - ``_81960_/X``
+     - and2_1
+     - 0.217
+     - 0.084
+   * - ``_81993_/X``
+     - or3_1
+     - 0.295
+     - 0.115
+   * - ``remap8377/Y``
+     - a21oi_1
+     - 0.139
+     - 0.052
+   * - ``_82001_/Y``
+     - nor2b_1
+     - 0.110
+     - 0.042
+   * - ``_82006_/Y``
+     - a21oi_1
+     - 0.154
+     - 0.061
+   * - ``_82011_/X``
+     - a21o_1
+     - 0.248
+     - 0.101
+   * - ``_82013_/Y``
+     - a21oi_1
+     - 0.139
+     - 0.058
+   * - ``_82014_/Y``
+     - inv_1
      - 0.113
      - 0.044
-   * - ``_78120_/Y``
-     - a22oi_1
-     - 0.192
-     - 0.079
-   * - ``_80085_/Y``
-     - o21ai_1
-     - 0.163
-     - 0.064
-   * - ``_80090_/Y``
-     - a22oi_1
-     - 0.198
+   * - ``_82019_/Y``
+     - a21oi_1
+     - 0.158
+     - 0.067
+   * - ``_82022_/Y``
+     - a21oi_1
+     - 0.203
      - 0.081
-   * - ``remap8103/Y``
-     - nand2_1
-     - 0.117
-     - 0.046
-   * - ``remap8104/Y``
-     - nand2_1
-     - 0.117
-     - 0.047
-   * - ``_80103_/Y``
-     - a21oi_2
-     - 0.131
-     - 0.054
-   * - ``remap8130/Y``
-     - o21ai_1
-     - 0.227
-     - 0.097
-   * - ``_80108_/Y``
+   * - ``_82024_/Y``
      - a21oi_1
-     - 0.197
-     - 0.084
-   * - ``_80110_/Y``
-     - a21oi_1
-     - 0.206
+     - 0.199
      - 0.082
-   * - ``_80112_/Y``
+   * - ``_82026_/Y``
      - a21oi_1
-     - 0.157
-     - 0.064
-   * - ``_80113_/Y``
-     - xnor2_1
      - 0.170
-     - 0.069
+     - 0.066
+   * - ``_82027_/Y``
+     - xnor2_1
+     - 0.168
+     - 0.067
    * - ``u_estimate.u_smooth_i.smooth[32]/D``
      - sdfrbpq_1
      - 0.000
@@ -568,26 +716,26 @@ multiply and the rounding adder:
      - Slow (ns)
      - Fast (ns)
    * - clock at the launching register
-     - 2.562
-     - 1.080
+     - 1.625
+     - 0.735
    * - data arrival
-     - 9.531
-     - 3.886
+     - 8.621
+     - 3.559
    * - clock at the capturing register, next edge
-     - 12.292
-     - 10.952
+     - 11.519
+     - 10.684
    * - uncertainty, reconvergence credit, setup time
-     - -0.300, +0.115, -0.348
-     - -0.300, +0.051, -0.134
+     - -0.300, +0.092, -0.329
+     - -0.300, +0.043, -0.132
    * - required
-     - 11.760
-     - 10.569
+     - 10.982
+     - 10.295
    * - slack
-     - 2.228
-     - 6.683
+     - 2.361
+     - 6.736
 
 The worst hold path is also the same at both corners, from
-``u_smooth_i.smooth[0]`` to itself:
+``u_smooth_q.smooth[0]`` to itself:
 
 .. list-table::
    :header-rows: 1
@@ -596,35 +744,39 @@ The worst hold path is also the same at both corners, from
      - Cell
      - Slow (ns)
      - Fast (ns)
-   * - ``u_estimate.u_smooth_i.smooth[0]/Q``
+   * - ``u_estimate.u_smooth_q.smooth[0]/Q``
      - sdfrbpq_2
-     - 0.398
-     - 0.165
-   * - ``fanout7486/X``
-     - buf_1
-     - 0.257
+     - 0.434
+     - 0.172
+   * - ``_47689_/Y``
+     - inv_2
+     - 0.140
+     - 0.049
+   * - ``_56518_/Y``
+     - nor2b_1
      - 0.096
-   * - ``_51912_/Y``
-     - nand3_1
-     - 0.128
-     - 0.046
-   * - ``_51913_/Y``
-     - nor4_1
-     - 0.116
-     - 0.047
-   * - ``_51915_/Y``
-     - a21oi_1
-     - 0.100
      - 0.037
-   * - ``_71682_/Y``
-     - nor4_1
-     - 0.084
-     - 0.031
-   * - ``_77671_/Y``
+   * - ``_69534_/Y``
+     - nand4_1
+     - 0.073
+     - 0.030
+   * - ``_74711_/Y``
+     - nor2b_1
+     - 0.064
+     - 0.026
+   * - ``_74714_/Y``
      - a21oi_1
-     - 0.093
-     - 0.039
-   * - ``u_estimate.u_smooth_i.smooth[0]/D``
+     - 0.099
+     - 0.037
+   * - ``_80848_/Y``
+     - nor4_1
+     - 0.106
+     - 0.037
+   * - ``_80849_/Y``
+     - a21oi_1
+     - 0.106
+     - 0.042
+   * - ``u_estimate.u_smooth_q.smooth[0]/D``
      - sdfrbpq_2
      - 0.000
      - 0.000
@@ -637,17 +789,17 @@ The worst hold path is also the same at both corners, from
      - Slow (ns)
      - Fast (ns)
    * - clock at the launching register
-     - 2.296
-     - 0.965
+     - 1.511
+     - 0.689
    * - data arrival
-     - 3.472
-     - 1.427
+     - 2.629
+     - 1.118
    * - required
-     - 2.097
-     - 0.915
+     - 1.320
+     - 0.639
    * - slack
-     - 1.375
-     - 0.512
+     - 1.309
+     - 0.479
 
 APB
 ---
@@ -678,8 +830,9 @@ Latency
 -------
 
 Each range cell leaves ``video_*`` exactly 80 cycles after the sample at its
-range entered ``echo_*``, at one cell a cycle with no gap. The plot extractor
-removes the 80 cycles as a constant range offset.
+range entered ``echo_*``, at one cell a cycle with no gap (the workload run of
+the bench in sign-off's run on release 1.2). The plot extractor removes the 80
+cycles as a constant range offset.
 
 Test
 ----
@@ -714,12 +867,13 @@ held at 0.
 
 No ATPG has been run on the block, because no ATPG tool is installed with the
 flow, so no stuck-at or transition fault coverage is known. The chip's test
-team must generate the patterns from the routed netlist. What the block's
-own checks show is that every chain shifts. ``make scan-sim`` simulates the
-routed netlist in shift mode and passes a pattern through all 4,835 flops of
-the eight chains, and it fails on a netlist with one chain cut. The SRAM
-macros are not in the chains, and their built-in self-test ports are tied
-inactive, so they are tested only through the logic around them.
+team must generate the patterns from the routed netlist. What the block's own
+checks show is that every chain shifts. ``make scan-sim`` simulates the routed
+netlist in shift mode and passes a pattern through all 4,835 flops of the
+eight chains, as it did on release 1.2's netlist
+(``SCAN_NETLIST=build/final/mti.v``), and it fails on a netlist with one chain
+cut. The SRAM macros are not in the chains, and their built-in self-test ports
+are tied inactive, so they are tested only through the logic around them.
 
 Supply and decoupling
 ---------------------
@@ -727,26 +881,28 @@ Supply and decoupling
 The block is fed only through its TopMetal1 straps. The specification's
 section on the power grid gives the chip grid that the drop was judged with:
 TopMetal2 straps 10 um wide, one VDD and one VSS in every 200 um, fed where
-they cross a TopMetal1 strap of their net (240 points on VDD, 217 on VSS).
-At that feed the block's static drop is 0.074% on VDD (0.88 mV) and 0.063%
-on VSS (0.76 mV) in the workload at the typical corner (run record "Supply at
-the chip's conditions"). The specification allows 3% per rail across both
-levels, so 2.93% are left to the chip's grid and package. A coarser chip
-grid raises the block's share, since each TopMetal1 strap then has fewer
-feed points.
+they cross a TopMetal1 strap of their net (240 points on VDD, 217 on VSS). At
+that feed the block's static drop is 0.095% on VDD (1.14 mV) and 0.060% on VSS
+(0.72 mV) in the workload at the typical corner (sign-off's run on release
+1.2). The specification allows 3% per rail across both levels, so 2.90% are
+left to the chip's grid and package. A coarser chip grid raises the block's
+share, since each TopMetal1 strap then has fewer feed points.
 
-The largest current of any segment of the block's grid is 0.29 mA on a
+The largest current of any segment of the block's grid is 0.31 mA on a
 TopMetal1 strap, which is 0.9% of its limit. Relative to its limit the
-largest is on Metal5, 10.4% of the limit of its narrowest wire. ``make
-current-density`` holds every layer and via to the DC limits of the kit's
+largest is on the Metal1 rails, 11.7% of the limit of a 0.44 um rail, and
+Metal5 follows with 10.4% of the limit of its narrowest wire (``make
+current-density`` with the segment currents of sign-off's run on release
+1.2). The target holds every layer and via to the DC limits of the kit's
 technology LEF, which are those of the SG13G2 Process Specification, section
 Maximum Current Densities (11 years at 105 C).
 
-The block carries 1.0 nF of decap cells (29,738 cells, 0.36 mm2), placed
-before routing near the sites of highest static drop, and no other
-decoupling. The chip must plan for the dynamic drop of the block itself,
-which no analysis here covers. The workload's charge per cycle is about
-0.55 nC (66.6 mW at 1.2 V and 100 MHz).
+The block carries 1.0 nF of decap cells (29,702 cells, 0.36 mm2, counted in
+the routed DEF of ``make final``), placed before routing near the sites of
+highest static drop, and no other decoupling. The chip must plan for the
+dynamic drop of the block itself, which no analysis here covers. The
+workload's charge per cycle is about 0.55 nC (65.8 mW at 1.2 V and
+100 MHz).
 
 Fill
 ----
@@ -764,8 +920,7 @@ Power
 -----
 
 The sign-off's power figure of the workload (back-to-back 2,048-cell sweeps)
-at the typical corner is 66.6 mW (run record "Supply at the chip's
-conditions"):
+at the typical corner is 65.8 mW (sign-off's run on release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -773,17 +928,19 @@ conditions"):
    * - Group
      - Power (mW)
    * - clock network
-     - 8.8
+     - 7.9
    * - registers
-     - 22.8
+     - 22.9
    * - logic
      - 10.1
    * - SRAM macros
      - 24.9
    * - total
-     - 66.6
+     - 65.8
 
 The macros' power comes from the access energy and leakage in their
 Liberty, which equal the figures of their datasheets (section Power
 Characteristics). The macros' internal power follows their typical model
-only, so that share is an estimate. Leakage is 0.036 mW at 25 C.
+only, so that share is an estimate. Leakage is 0.036 mW at 25 C. Against
+release 1.0's 66.6 mW, the designed ``clk_core`` tree takes 0.9 mW less in
+the clock network.

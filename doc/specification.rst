@@ -689,6 +689,123 @@ the ``clk_core`` flops. They are stitched by location after the first global
 placement, and no chain ends on the first stage of a synchronizer. In the RTL
 ``scan_in`` is left open and ``scan_out`` is tied low.
 
+Clock distribution
+------------------
+
+``clk_core`` enters on the west edge at the ring's height and must reach
+4,519 registers, five SRAM clock pins and four clock gates spread over the
+whole 2,330 um width. Its tree is designed from the data flow and built by
+``flow/clock_tree.tcl``, which finds the pin, the gates, the macros and the
+sinks by query. ``pclk`` reaches 316 registers and 22 inferred gates in the
+north-west corner under the APB pins and keeps a small tree of its own, built
+by the tree builder with clusters at most 100 um wide.
+
+**Sinks.** Behind the back-end gate lie 2,916 registers and four SRAMs, from
+x = 742 um to the east core edge and over most of the height; behind the
+front-end gate 1,202 registers and the ring around the ring memory; behind
+the two settings gates 49 registers each; and 308 registers are free, most of
+them in the north-west, a few scattered.
+
+**Root and trunk.** An ``sg13g2_inv_8`` at the pin (a small load for the
+port) drives a trunk of ``sg13g2_inv_16`` repeaters along a line at 45% of
+the core height, the middle band's centre, east to the back-end gate. The
+repeaters stand at most 550 um apart. At the slow corner one such stage,
+with 550 um of wire and the next repeater's 41 fF, takes about 0.1 ns and
+keeps its edge under 0.1 ns; a shorter spacing adds about 0.07 ns of cell
+delay for each repeater it adds, a longer one lets the wire and the edge
+grow. The farthest registers lie about 2.3 mm from the pin along the trunk
+and spine, so six stages carry the clock across the die in about 0.5 ns.
+
+**Back-end gate and spine.** The back-end gate stands on the trunk's line at
+the centre of the westmost column of its sinks, driving an ``sg13g2_inv_4``
+and the first spine repeater beside it. The spine runs on east, one repeater
+for each column of sinks at most 550 um wide. At each repeater a rib
+inverter (``sg13g2_inv_8``) sends the clock north and south to the centroid
+of the column's northern and southern sinks, where a tap drives them, or,
+for a half too large for one tap, a node and its taps.
+
+**Other gates and free registers.** The front-end and settings gates stand at
+their registers' centroid and are reached by branches from the nearest
+trunk repeater, each starting with an ``sg13g2_inv_2`` so that the trunk
+sees small loads, with repeaters every 550 um. Each gate drives an
+``sg13g2_inv_4`` and an ``sg13g2_inv_16``, and behind them the sinks are
+split at the median of their longer side into quarters until a part holds
+at most 400 registers within 600 um; each part gets a node at its centroid
+and a tap. The free registers are split the same way into clusters, each on
+a branch of its own from the trunk, so that stray registers do not lengthen
+a shared branch. No trunk repeater drives more than the kit's fanout limit
+of eight pins.
+
+**Leaf clusters.** Under each tap the registers are grouped by halving into
+groups of at most eight, the kit's fanout limit, each under an
+``sg13g2_inv_4`` at its centroid; the leaf inverters are grouped the same
+way under ``sg13g2_inv_8``, and so on up to one cell, ``sg13g2_inv_16`` above
+the second level, which the tap net drives. The small leaf cells keep the
+clock's load low: with ``sg13g2_inv_8`` leaves in groups of six the clock
+network took 12.1 mW in the workload, with these 7.9 mW. The leaf edge
+reaches 0.26 ns at the slow corner. The top cell is an ``sg13g2_buf_16``
+where the levels would leave the registers on the falling edge.
+
+**SRAM clock pins.** The macros' Liberty models carry no clock-tree path, so
+the tree treats ``A_CLK`` as a plain sink, and the SRAMs' clock-to-output
+and setup are timed as data. Each SRAM pin has a tap of its own, on a rib of
+its column (the ring on the front-end gate's driver), aimed 0.3 ns ahead of
+the registers. The reason is the read path: the worst setup path of release
+1.0 was the read of ``u_sweep1`` into its capture registers, with the macro
+clocked 0.24 ns after them and its clock-to-output of 7.68 ns at the slow
+corner. The offset gives that path 0.3 ns and takes it from the paths into
+the SRAMs, whose address, data and enables have far more slack.
+
+**Balance.** The whole tree is balanced, not each branch on its own. With
+wires estimated from the placement, the tap whose registers arrive last at
+the slow corner sets the insertion delay. A gate whose taps all arrive early
+by more than a pad's delay is delayed ahead of its clock pin first, by
+chains of ``sg13g2_buf_8`` (about 0.1 ns each), and then each tap ahead of
+its top cell, never past its aim. After detailed routing the block is
+extracted, and taps still early by more than a pad get more pads in free
+sites, with every other cell held, and are routed again
+(``flow/clock_balance.tcl``). The nets above the leaf clusters take twice
+the width and spacing and are routed on Metal4 and Metal5.
+
+**Targets.** Measured by the project's clock report (``make clock-report``)
+on the routed layout with sign-off's extraction, the slow corner with
+maximum RC and the fast corner with minimum RC, at the registers (the SRAM
+offset aside); ``make signoff`` fails where one is missed and not listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+   * - ``clk_core`` mean insertion delay, slow corner
+     - 1.6 ns
+     - 2.431 ns
+   * - ``clk_core`` skew at the registers, slow corner
+     - 0.15 ns
+     - 0.155 ns
+   * - ``clk_core`` skew at the registers, fast corner
+     - 0.10 ns
+     - 0.096 ns
+   * - ``pclk`` mean insertion delay, slow corner
+     - 0.78 ns
+     - 0.822 ns
+   * - ``pclk`` skew at the registers, slow corner
+     - 0.06 ns
+     - 0.060 ns
+   * - clock network power in the workload, typical corner
+     - 8.8 mW
+     - 8.82 mW
+   * - workload power of the block, typical corner
+     - 66.6 mW
+     - 66.64 mW
+
+Release 1.0's figures are those of the same report on its rebuilt layout
+(run record "Designed clock distribution"); the flow's own extraction had
+given ``pclk`` 0.78 ns, which the target keeps. The power targets are goals
+in ``signoff/mti.toml``. The skew targets are missed by the tree of this
+release and listed as such.
+
 Floorplan and power grid
 ------------------------
 

@@ -26,3 +26,6 @@ eco_try,8147d99,ECO layout 3: two delays on the transfer decode (working copy; n
 eco_try,8147d99,ECO layout 4: one delay on CORE_RESET (working copy; not kept),clk_core,1.610,0,-0.004,0,0,52920,
 eco,e1011c2,functional ECO on release 1.0's routed database (sign-off --release),clk_core,1.610,0,0.041,0,0,52923,773785
 release_1_1,72f785d,make signoff from a clean checkout (both releases rebuilt),clk_core,1.610,0,0.041,0,0,52923,773785
+clock_distribution,working copy,tree 4 (leaf groups of six under inv_8) on release 1.2's netlist: sign-off refused the fanout of one trunk net and the power goals,clk_core,1.612,0,0.042,0,0,54030,795349
+release_1_2,11836b5,tree 5 released: sign-off --release (faults: stale placed DEF; record: setup moved),clk_core,1.905,0,0.024,0,0,52863,773798
+release_1_2,11836b5,sign-off --record (SIGNOFF PASS),clk_core,1.905,0,0.024,0,0,52863,773798
