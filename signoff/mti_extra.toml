@@ -1,6 +1,10 @@
 include = ["signoff/mti.limits.toml", "signoff/mti.feed.toml"]
 design = "design.json"
 
+# LU.c alone took 104 of its 180 minutes on release 1.1, so every time-out
+# is doubled to leave room for a larger layout or a busy machine.
+patience = 2
+
 [files]
 synth = "build/synth/mti.v"
 def = "build/final/mti.def"
