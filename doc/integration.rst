@@ -153,11 +153,9 @@ A chip that used release 1.1 takes release 1.2 by swapping every view, the
 LEF included, routing again to the moved pins, balancing its clock again and
 timing all three interfaces again.
 
-Sign-off's run on release 1.2 passed 30 checks and failed two, neither of
-them on the layout. The setup slack recorded in the sign-off configuration
-(1.610 ns) no longer matches the new 1.905 ns, and one fault run of the
-project's floorplan check (``flipped_macro``) failed already on its copy
-without the fault, because it read a placed DEF older than release 1.2.
+``signoff run signoff/mti.toml --release`` ends in SIGNOFF PASS on release
+1.2 with nothing pending (32 passed; run record "Release 1.2 from a clean
+checkout").
 
 Release 1.1
 -----------

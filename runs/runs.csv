@@ -29,3 +29,5 @@ release_1_1,72f785d,make signoff from a clean checkout (both releases rebuilt),c
 clock_distribution,working copy,tree 4 (leaf groups of six under inv_8) on release 1.2's netlist: sign-off refused the fanout of one trunk net and the power goals,clk_core,1.612,0,0.042,0,0,54030,795349
 release_1_2,11836b5,tree 5 released: sign-off --release (faults: stale placed DEF; record: setup moved),clk_core,1.905,0,0.024,0,0,52863,773798
 release_1_2,11836b5,sign-off --record (SIGNOFF PASS),clk_core,1.905,0,0.024,0,0,52863,773798
+release_1_2,2e9c82a,sign-off --release on the working copy (SIGNOFF PASS 32),clk_core,1.905,0,0.024,0,0,52863,773798
+release_1_2,2e9c82a,make signoff from a clean checkout (byte-identical DEF and views),clk_core,1.905,0,0.024,0,0,52863,773798
