@@ -72,7 +72,12 @@ routed DEF, the abstract, both timing models and both SDC views came out
 byte for byte those of the working copy, so the committed views match the
 rebuild.
 
-Not run here: the kit's extra DRC rules (run record "Extra DRC rules"), the
-equivalence of the routed netlist by the project's own target (sign-off's
-``equiv`` and ``rtl`` checks passed), and CI, which is recorded with the
-landing.
+The GDS differs from the working copy's only in the time stamps of its
+structure headers (1,638 bytes in place, same length).
+
+CI (``.ci/run`` with an empty home folder, in a fresh clone of commit
+3738bab) passed its 10 steps in 9.1 minutes.
+
+Not run in the clean checkout: the kit's extra DRC rules (run record "Extra
+DRC rules"), and the equivalence of the routed netlist by the project's own
+target (sign-off's ``equiv`` and ``rtl`` checks passed).

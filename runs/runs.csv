@@ -31,3 +31,4 @@ release_1_2,11836b5,tree 5 released: sign-off --release (faults: stale placed DE
 release_1_2,11836b5,sign-off --record (SIGNOFF PASS),clk_core,1.905,0,0.024,0,0,52863,773798
 release_1_2,2e9c82a,sign-off --release on the working copy (SIGNOFF PASS 32),clk_core,1.905,0,0.024,0,0,52863,773798
 release_1_2,2e9c82a,make signoff from a clean checkout (byte-identical DEF and views),clk_core,1.905,0,0.024,0,0,52863,773798
+extra_drc,11836b5,kit's extra DRC rules on release 1.2's GDS (862 rules; --only drc),clk_core,,,,,0,52863,
