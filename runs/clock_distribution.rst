@@ -84,44 +84,60 @@ clusters at most 80 um wide. The smaller leaf cells took the workload's
 clock power to 7.93 mW; the narrower ``pclk`` clusters took its skew from
 0.065 to 0.037 ns.
 
-.. list-table:: The trees on the routed block (``make clock-report``)
+.. list-table:: The trees on the routed block (``make clock-report``; sign-off where a run was made)
    :header-rows: 1
 
    * - Tree
-     - Netlist
-     - Mean, slow (ns)
-     - Skew, slow / fast (ns)
-     - ``pclk`` mean / skew, slow (ns)
-   * - release 1.0, stock
-     - 1.0
-     - 2.431
-     - 0.155 / 0.096
-     - 0.822 / 0.060
-   * - 2, inverter repair after the tree
-     - 1.0
-     - 2.221
-     - 0.943 / not measured
-     - 0.995 / 0.241
-   * - 2
-     - 1.0
-     - 1.433
-     - 0.202 / 0.150
-     - 0.738 / 0.034
-   * - 3
-     - 1.0
-     - 1.493
-     - 0.282 / 0.189
-     - 0.739 / 0.031
-   * - 4
-     - 1.2
-     - 1.488
-     - 0.177 / 0.151
-     - 0.757 / 0.058
-   * - 5, released
-     - 1.2
-     - 1.515
-     - 0.193 / 0.160
-     - 0.759 / 0.037
+     - ``clk_core`` slow (ns): min / mean / max, skew
+     - fast (ns): min / mean / max, skew
+     - ``pclk`` slow (ns): mean, skew
+     - hold cells: ``pclk``, ``clk_core``, SRAM inputs, output ports
+     - other figures
+   * - release 1.0, stock (1.0 netlist)
+     - 2.368 / 2.431 / 2.522, 0.155
+     - 0.991 / 1.033 / 1.086, 0.096
+     - 0.822, 0.060
+     - 1,052, 53, 210, 68
+     - depth 27 to 29; 1,064 buffers, 148 inverters; setup +1.610, hold
+       +0.041 ns; 66.64 mW, clock 8.82 mW
+   * - 2, inverter repair after the tree (1.0 netlist)
+     - 1.452 / 2.221 / 2.394, 0.943
+     - not measured
+     - 0.995, 0.241
+     - 1,081, 316, 216, 1
+     - 6,116 clock nets; no sign-off run
+   * - 2 (1.0 netlist)
+     - 1.300 / 1.433 / 1.502, 0.202
+     - 0.549 / 0.644 / 0.699, 0.150
+     - 0.738, 0.034
+     - 1,056, 10, 276, 0
+     - no sign-off run
+   * - 3 (1.0 netlist)
+     - 1.320 / 1.493 / 1.603, 0.282
+     - 0.553 / 0.669 / 0.742, 0.189
+     - 0.739, 0.031
+     - not counted
+     - no sign-off run
+   * - 4 (1.2 netlist)
+     - 1.392 / 1.488 / 1.569, 0.177
+     - 0.585 / 0.678 / 0.737, 0.151
+     - 0.757, 0.058
+     - 1,069, 24, 310, 1
+     - depth 11 to 15; 98 buffers, 1,355 inverters; clock power 9.81 mW
+       with the default activity; sign-off: setup +1.612, hold +0.042 ns;
+       70.11 mW, clock 12.06 mW; 54,030 placed cells
+   * - 5, released (1.2 netlist)
+     - 1.406 / 1.515 / 1.599, 0.193
+     - 0.574 / 0.674 / 0.734, 0.160
+     - 0.759, 0.037
+     - 1,074, 8, 325, 1
+     - depth 11 to 15; 115 buffers, 1,002 inverters; clock power 6.62 mW
+       with the default activity; sign-off: setup +1.905, hold +0.024 ns;
+       65.81 mW, clock 7.93 mW; 52,863 placed cells
+
+Tree 1 was judged only with placement estimates and never routed. The
+figures of trees 2 to 4 come from scratch layouts; where no sign-off run was
+made, setup, hold and workload power were not measured.
 
 Release 1.2 against release 1.0
 -------------------------------
