@@ -24,7 +24,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 MACRO_LIBS = $(foreach cell,$(MACRO_CELLS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,build/lib/$(cell)_$(corner).lib))
 
 FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) $(MACRO_LIBS) flow/config.mk tools/pnr.mk \
-  $(addprefix flow/,die_size.tcl floorplan.tcl tracks.tcl fastroute.tcl rows.tcl scan_replace.tcl pdn.tcl)
+  flow/pins.csv $(addprefix flow/,die_size.tcl floorplan.tcl tracks.tcl fastroute.tcl rows.tcl scan_replace.tcl pdn.tcl)
 PLACE_INPUTS = build/floorplan/2_floorplan.odb build/floorplan/2_floorplan.sdc flow/config.mk tools/pnr.mk \
   $(addprefix flow/,fastroute.tcl capture_place.tcl scan_stitch.tcl)
 CTS_INPUTS = build/place/3_place.odb build/place/3_place.sdc $(FUNC_SDC) flow/config.mk tools/pnr.mk \
@@ -272,7 +272,7 @@ check-lef: $(VIEW_DIR)/mti.lef $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.v
 	$(CHECK_LEF) --lef $(VIEW_DIR)/mti.lef
 
 # the check must refuse the abstract with Metal1 to Metal4 covered over the
-# whole die and no cut-out in the outline
+# whole die and no cut-out in the outline, and one with a pin moved by a track
 test-check-lef: $(VIEW_DIR)/mti.lef $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.v
 	@mkdir -p build/check_lef
 	$(PYTHON) tests/cases/cover_keepout.py $(VIEW_DIR)/mti.lef build/check_lef/covered.lef
@@ -280,6 +280,10 @@ test-check-lef: $(VIEW_DIR)/mti.lef $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.v
 	grep "FAIL  no Metal1 obstruction or pin in the keep-out" build/check_lef/covered.log
 	grep "FAIL  OVERLAP covers the die less the keep-out" build/check_lef/covered.log
 	grep "FAIL  Metal2 signal pins clear of obstructions" build/check_lef/covered.log
+	$(PYTHON) tests/cases/move_lef_pin.py $(VIEW_DIR)/mti.lef build/check_lef/moved_pin.lef "apb_psel" 0.48 0
+	if $(CHECK_LEF) --lef build/check_lef/moved_pin.lef > build/check_lef/moved_pin.log 2>&1; then exit 1; fi
+	grep "FAIL  171 signal pins .* first apb_psel north Metal2 at 264.480 um, planned north Metal2 at 264.000 um" \
+	  build/check_lef/moved_pin.log
 
 # feed points of the chip grid assumed in flow/config.mk, on the routed
 # straps; sign-off compares the committed copy with this one
@@ -304,7 +308,8 @@ check-floorplan-routed: $(FINAL_DIR)/mti.def
 	openroad -python -exit scripts/check_floorplan.py --routed --def $< --config flow/config.mk
 
 # the check must refuse a layout with the north row's west macro flipped,
-# and one with the keep-out's Metal1 blockage moved 1 nm off the grid
+# one with the keep-out's Metal1 blockage moved 1 nm off the grid, and one
+# with a pin moved by one track
 test-check-floorplan: build/place/mti.def
 	$(PYTHON) tests/cases/rotate_macro.py $< build/place/rotated.def u_sweep2 FS
 	if openroad -python -exit scripts/check_floorplan.py --def build/place/rotated.def --config flow/config.mk \
@@ -314,6 +319,11 @@ test-check-floorplan: build/place/mti.def
 	if openroad -python -exit scripts/check_floorplan.py --def build/place/off_grid.def --config flow/config.mk \
 	  > build/place/off_grid.log 2>&1; then exit 1; fi
 	grep "FAIL  Metal1 blockage .* on the 5 nm manufacturing grid" build/place/off_grid.log
+	$(PYTHON) tests/cases/move_pin.py $< build/place/moved_pin.def "echo_i[3]" 0 420
+	if openroad -python -exit scripts/check_floorplan.py --def build/place/moved_pin.def --config flow/config.mk \
+	  > build/place/moved_pin.log 2>&1; then exit 1; fi
+	grep "FAIL  echo: 35 pins .*echo_i\[3\] west Metal3 at 687.120 um, planned west Metal3 at 686.700 um" \
+	  build/place/moved_pin.log
 
 # no block shape on TopMetal2, and no Metal1 to Metal4 shape in the keep-out
 check-gds: $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.def

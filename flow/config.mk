@@ -40,6 +40,8 @@ export KEEPOUT_SIZE = 180
 export FROZEN_CORE_ROWS = 405
 export FROZEN_CORE_SITES = 4813
 export KEEPOUT_CENTER = 0.40 0.55
+# every port at its planned place (specification, "Pin plan")
+export PIN_PLAN = $(FLOW_DIR)/pins.csv
 export MACRO_HALO = 10
 # the stock macro step, which runs on placed macros too, takes the same halo
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)

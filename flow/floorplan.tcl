@@ -111,9 +111,10 @@ set channel [expr { $signals * [[$tech findLayer Metal3] getPitch] / (2 * 0.25) 
 set channel [expr { max($channel, 120 * $dbu) }]
 set ring_y [expr { $core_y0 + int(ceil(double($height + $channel) / $row_height)) * $row_height }]
 
-# The echo ports enter beside the ring, which stands off the core edge by
-# a channel for them, sized like the one under it: each port on Metal2 and
-# Metal4 at a quarter of their tracks.
+# The ring stands off the west core edge by a strip sized like the channel
+# under it, for the 36 west ports on Metal2 and Metal4 at a quarter of their
+# tracks. The ports now enter above the ring, at the front end, but the strip
+# is kept, so that the macros keep the places frozen with the outline.
 set west_ports [ports $block {echo_* clk_core rst_core_n}]
 set standoff [expr { [llength $west_ports] * [[$tech findLayer Metal2] getPitch] / (2 * 0.25) }]
 set ring_x [expr { $core_x0 + int(ceil(double($standoff) / $site_width)) * $site_width }]
@@ -170,20 +171,52 @@ set cut_x1 [expr { $core_x0 + int(ceil(double($x1 + $clear - $core_x0) / $site_w
 set cut_y1 [expr { $core_y0 + int(ceil(double($y1 + $clear - $core_y0) / $row_height)) * $row_height }]
 odb::dbBlockage_create $block $cut_x0 $cut_y0 $cut_x1 $cut_y1
 
-# pins by edge
-set ring_box [$ring getBBox]
-set band_y0 [expr { $core_y0 + $height }]
-set band_y1 [expr { $core_y1 - $height }]
-set band_third [expr { ($band_y1 - $band_y0) / 3 }]
-set south_row_x0 [[$sweep0 getBBox] xMin]
-set north_row_x0 [[$sweep2 getBBox] xMin]
+# Pins at their planned places (flow/pins.csv): each interface from its
+# first pin along the edge, south to north or west to east, at a pitch in
+# tracks of its layer. A port left out of the plan stops the floorplan.
+proc plan_ports { words } {
+  set names {}
+  foreach word $words {
+    if { [regexp {^(.*)\[(\d+):(\d+)\]$} $word -> base from to] } {
+      set step [expr { $to >= $from ? 1 : -1 }]
+      for { set bit $from } { $bit != $to + $step } { incr bit $step } {
+        lappend names "$base\[$bit\]"
+      }
+    } else {
+      lappend names $word
+    }
+  }
+  return $names
+}
 
-set_io_pin_constraint -pin_names $west_ports \
-  -region left:[microns [$ring_box yMin]]-[microns [$ring_box yMax]]
-set_io_pin_constraint -pin_names [ports $block {video_*}] \
-  -region right:[microns [expr { $band_y0 + $band_third }]]-[microns [expr { $band_y1 - $band_third }]]
-set_io_pin_constraint -pin_names [ports $block {apb_* pclk presetn}] \
-  -region top:[microns $core_x0]-[microns [expr { $north_row_x0 - $halo }]]
-set_io_pin_constraint -pin_names [ports $block {scan_* test_mode}] \
-  -region bottom:[microns $core_x0]-[microns [expr { $south_row_x0 - $halo }]]
-place_pins -hor_layers Metal3 -ver_layers Metal2
+set plan [open $::env(PIN_PLAN)]
+gets $plan
+set planned {}
+while { [gets $plan line] >= 0 } {
+  lassign [split $line ,] interface edge layer_name first pitch clear words
+  set step [expr { $pitch * [microns [[$tech findLayer $layer_name] getPitch]] }]
+  set index 0
+  foreach name [plan_ports $words] {
+    if { [$block findBTerm $name] == "NULL" } {
+      utl::error FLW 915 "planned port $name of $interface is not in the netlist"
+    }
+    set along [expr { $first + $index * $step }]
+    switch $edge {
+      west { set location [list [microns [$die xMin]] $along] }
+      east { set location [list [microns [$die xMax]] $along] }
+      south { set location [list $along [microns [$die yMin]]] }
+      north { set location [list $along [microns [$die yMax]]] }
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
+    lappend planned $name
+    incr index
+  }
+}
+close $plan
+
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $planned [$bterm getName]] < 0 } {
+    utl::error FLW 916 "port [$bterm getName] has no place in the pin plan"
+  }
+}
+utl::info FLW 917 "[llength $planned] pins placed as planned"

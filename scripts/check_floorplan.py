@@ -8,12 +8,13 @@ import odb
 from openroad import Design, Tech
 
 from keepout import keepout_box, specified_center
+from pin_plan import PlanError, compare, conflicts, read_plan
 
 SETTINGS = [
     "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "FILL_CELLS", "DECAP_CELLS",
     "FLOORPLAN_UTILIZATION", "FLOORPLAN_ASPECT_RATIO", "MACRO_HALO",
     "KEEPOUT_SIZE", "KEEPOUT_CENTER", "SCAN_CHAINS", "SCAN_DOMAINS",
-    "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+    "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIN_PLAN",
 ]
 UTILIZATION_TOLERANCE = 2.0
 RATIO_TOLERANCE = 0.005
@@ -25,12 +26,6 @@ BUFFERS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")
 TIES = ("sg13g2_tiehi", "sg13g2_tielo")
 KEEPOUT_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
 
-PORT_GROUPS = [
-    ("west", ["echo_*", "clk_core", "rst_core_n"]),
-    ("east", ["video_*"]),
-    ("north", ["apb_*", "pclk", "presetn"]),
-    ("south", ["scan_*", "test_mode"]),
-]
 MACROS = [
     ("u_sweep0", "*u_sweep0*", "north"),
     ("u_sweep1", "*u_sweep1*", "north"),
@@ -373,44 +368,42 @@ def main():
                 report.check(not walled, f"{names[first]} and {names[second]}: no channel walled on both long sides "
                              f"({across / dbu:.1f} um wide, {along / dbu:.1f} um long)")
 
-    # pins by edge
-    groups = {side: [] for side, _ in PORT_GROUPS}
-    for bterm in block.getBTerms():
-        if bterm.getSigType() in ("POWER", "GROUND"):
-            continue
-        side = next((side for side, patterns in PORT_GROUPS
-                     if any(fnmatch.fnmatchcase(bterm.getName(), p) for p in patterns)), None)
-        if side is None:
-            report.check(False, f"port {bterm.getName()} belongs to an edge")
-            continue
-        groups[side].append(bterm)
-    if len(placed) == len(MACROS):
-        spans = {
-            "west": (placed["u_ring"][1], placed["u_ring"][3]),
-            "east": (die[1] + height / 3, die[3] - height / 3),
-            "north": (die[0], placed["u_sweep2"][0]),
-            "south": (die[0], placed["u_sweep0"][0]),
-        }
-        for side, ports in groups.items():
-            report.check(bool(ports), f"{side} edge has its ports")
-            stray = []
-            for bterm in ports:
-                pins = bterm.getBPins()
-                if not pins or pins[0].getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "COVER"):
-                    stray.append(bterm.getName())
-                    continue
-                box = box_of(pins[0].getBBox())
-                on_edge, along = {
-                    "west": (box[0] == die[0], (box[1] + box[3]) / 2),
-                    "east": (box[2] == die[2], (box[1] + box[3]) / 2),
-                    "north": (box[3] == die[3], (box[0] + box[2]) / 2),
-                    "south": (box[1] == die[1], (box[0] + box[2]) / 2),
-                }[side]
-                low, high = spans[side]
-                if not (on_edge and low <= along <= high):
-                    stray.append(bterm.getName())
-            report.check(not stray, f"{len(ports)} ports on the {side} edge in their part"
-                         f"{' (' + ', '.join(stray[:4]) + ')' if stray else ''}")
+    # every pin at its planned place
+    pitches = {layer.getName(): layer.getPitch() for layer in block.getTech().getLayers()
+               if layer.getType() == "ROUTING" and layer.getPitch() > 0}
+    try:
+        plan = read_plan(settings["PIN_PLAN"], pitches)
+    except (PlanError, OSError, KeyError, ValueError) as error:
+        report.check(False, f"pin plan readable ({error})")
+        plan = None
+    if plan is not None:
+        pin_boxes = {}
+        unplaced = []
+        for bterm in block.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pins = bterm.getBPins()
+            boxes = [box for pin in pins for box in pin.getBoxes()]
+            if len(boxes) != 1 or pins[0].getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "COVER"):
+                unplaced.append(bterm.getName())
+                continue
+            pin_boxes[bterm.getName()] = (boxes[0].getTechLayer().getName(), box_of(boxes[0]))
+        report.check(not unplaced, f"every signal port has one placed pin ({len(unplaced)} without"
+                     f"{': ' + unplaced[0] if unplaced else ''})")
+        found = conflicts(plan)
+        clocks = ", ".join(f"{name} {pin['clear']}" for name, pin in plan.items() if pin["clear"] > 1)
+        report.check(not found, f"the plan's {len(plan)} pins keep their free tracks (clock pins: {clocks})"
+                     f"{' (' + found[0] + ')' if found else ''}")
+        differences = compare(plan, pin_boxes, die, dbu)
+        for interface in dict.fromkeys(pin["interface"] for pin in plan.values()):
+            members = [pin for pin in plan.values() if pin["interface"] == interface]
+            faults = differences.get(interface, [])
+            report.check(not faults, f"{interface}: {len(members)} pin{'s' if len(members) > 1 else ''} on the "
+                         f"{members[0]['edge']} edge, "
+                         f"{members[0]['layer']}, from {min(pin['along'] for pin in members) / 1000:.3f} um, "
+                         f"as planned{' (' + '; '.join(faults[:2]) + ')' if faults else ''}")
+        extra = differences.get("unplanned", [])
+        report.check(not extra, f"every pin is planned{' (' + extra[0] + ')' if extra else ''}")
 
     # scan chains
     scan_flops = [inst for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") is not None]

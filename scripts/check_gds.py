@@ -13,17 +13,17 @@ TOP_METAL2 = 134
 KEEPOUT_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50}
 
 
-def flow_settings(config):
+def flow_settings(config, names=SETTINGS):
     command = ["make", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
                "DESIGN_CONFIG=" + os.path.abspath(config), "WORK_HOME=/tmp"]
-    command += ["print-" + name for name in SETTINGS]
+    command += ["print-" + name for name in names]
     output = subprocess.run(command, capture_output=True, text=True, check=True).stdout
     settings = {}
     for line in output.splitlines():
         name, _, value = line.partition(": ")
-        if name in SETTINGS:
+        if name in names:
             settings[name] = value.strip()
-    missing = [name for name in SETTINGS if not settings.get(name)]
+    missing = [name for name in names if not settings.get(name)]
     if missing:
         sys.exit("flow settings missing: " + " ".join(missing))
     return settings

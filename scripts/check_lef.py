@@ -5,8 +5,9 @@ import sys
 
 import klayout.db as db
 
-from check_gds import flow_settings
+from check_gds import SETTINGS, flow_settings
 from keepout import keepout_box
+from pin_plan import PlanError, compare, read_plan
 
 LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
@@ -123,6 +124,15 @@ def min_spacing(tech_lef, layer):
     return round(min(values) * 1000)
 
 
+# track pitch of a layer in the technology LEF, in nm
+def layer_pitch(tech_lef, layer):
+    block = re.search(rf"^LAYER\s+{layer}\s*$(.*?)^END\s+{layer}\s*$", open(tech_lef).read(), re.M | re.S)
+    pitch = re.search(r"^\s*PITCH\s+([\d.]+)\s*;", block.group(1), re.M) if block else None
+    if not pitch:
+        raise Unparsed(f"{tech_lef}: no pitch on {layer}")
+    return round(float(pitch.group(1)) * 1000)
+
+
 # the pin's box stretched to the nearest die edge
 def approach(rect, die):
     gaps = {"west": rect.left - die.left, "east": die.right - rect.right,
@@ -153,7 +163,7 @@ def check(args):
     lef = read_lef(args.lef)
     ports = netlist_ports(args.netlist)
     spacing = {name: min_spacing(args.tech_lef, name) for name in LAYERS}
-    settings = flow_settings(args.config)
+    settings = flow_settings(args.config, SETTINGS + ["PIN_PLAN"])
     layout = db.Layout()
     layout.read(args.gds)
     if abs(layout.dbu - 0.001) > 1e-9 or len(layout.top_cells()) != 1:
@@ -198,6 +208,20 @@ def check(args):
     failures += verdict(not wrong, f"signal pins match the netlist's {len(ports)} ports ({len(missing)} missing, "
                         f"{len(extra)} extra, {len(turned)} with another direction, {len(misused)} with another use"
                         + (f", first {wrong[0]}" if wrong else "") + ")")
+
+    # every signal pin at its planned place
+    try:
+        plan = read_plan(settings["PIN_PLAN"], {name: layer_pitch(args.tech_lef, name) for name in ACCESS})
+    except (PlanError, OSError, ValueError) as error:
+        raise Unparsed(f"pin plan: {error}")
+    shapes = {name: (pin["rects"][0][0], (pin["rects"][0][1].left, pin["rects"][0][1].bottom,
+                                          pin["rects"][0][1].right, pin["rects"][0][1].top))
+              for name, pin in signals.items() if len(pin["rects"]) == 1}
+    several = sorted(name for name, pin in signals.items() if len(pin["rects"]) != 1)
+    differences = compare(plan, shapes, (die.left, die.bottom, die.right, die.top), 1000)
+    faults = several + [text for texts in differences.values() for text in texts]
+    failures += verdict(not faults, f"{len(shapes)} signal pins of one shape each at their planned places "
+                        f"({len(faults)} not" + (f", first {faults[0]}" if faults else "") + ")")
 
     supply_faults = []
     for name, use in SUPPLIES.items():
