@@ -1,12 +1,4 @@
-# Balance of clk_core on the routed block (specification, "Clock
-# distribution")
-#
-# The clock step balanced the taps with wires estimated from the placement,
-# and left each tap at or below its aim. Here the routed wires are
-# extracted, and a tap still early by more than CLOCK_TRIM_NS at the slow
-# corner gets more pads ahead of its first one. The pads go to free sites
-# near it, with every other cell held, and only the nets they touch are
-# routed again.
+# clk_core balance on the routed block (specification, "Clock distribution")
 
 set ::block [ord::get_db_block]
 set block $::block

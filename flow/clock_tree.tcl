@@ -1,14 +1,4 @@
-# clk_core distribution (specification, "Clock distribution")
-#
-# A root inverter at the pin drives a trunk of repeaters east along the
-# middle band to the back-end gate, whose spine runs on east with a rib
-# north and south at each repeater. Branches leave the trunk for the
-# front-end gate, the two settings gates and clusters of free registers.
-# Behind the other gates a tree follows the sinks, split at the median of
-# their longer side, down to taps of a few hundred registers. Each tap drives
-# a leaf cluster built bottom up from groups of six; the SRAM clock pins get
-# taps of their own. Every tap is then delayed to the latest one, branch by
-# branch first and tap by tap after, so that the whole tree is balanced.
+# clk_core tree (specification, "Clock distribution")
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -303,12 +293,12 @@ proc ct_leg { net x y prefix } {
   return $net
 }
 
-# root at the pin, then the trunk east along the band to the far gate
+# root at the pin, then the trunk east along the pin's line to the far gate
 foreach iterm [concat $free [lmap gate $gates { $gate findITerm CLK }]] {
   $iterm disconnect
 }
 set core [$block getCoreArea]
-set trunk_y [expr { [$core yMin] + $::env(CLOCK_TRUNK_Y) * [$core dy] }]
+set trunk_y $pin_y
 set root [ct_cell $::ct_root_cell clk_root [$core xMin] $pin_y $root_net]
 set ::ct_trunk [list $root]
 
@@ -396,9 +386,10 @@ proc ct_fishbone { net registers macros prefix trunk_y } {
   }
 }
 
-# The trunk runs from the root to the west end of the far gate's sinks on
-# the trunk's line, and the other gates and the free registers branch off it
-# through rib cells.
+# The trunk runs from the root on the pin's line to the far gate's first
+# column's centre, the hub. The other gates and the free registers branch off at the
+# hub, so that their taps carry about as much wire as the far gate's, and
+# their delay follows the wire from corner to corner as the far taps' does.
 foreach iterm [concat $free [lmap gate $gates { $gate findITerm CLK }]] {
   $iterm disconnect
 }
@@ -407,9 +398,10 @@ set far_x0 [tcl::mathfunc::min {*}$far_xs]
 set far_columns [expr { max(1, int(ceil(double([tcl::mathfunc::max {*}$far_xs] - $far_x0) / $::ct_repeat))) }]
 set far_x [expr { $far_x0 + ([tcl::mathfunc::max {*}$far_xs] - $far_x0) / (2.0 * $far_columns) }]
 set trunk_end [ct_leg $root $far_x $trunk_y clk_trunk]
+set ::ct_hub [list $far_x $trunk_y]
 
 proc ct_branch { x y prefix } {
-  set trunk [ct_nearest $x $y]
+  set trunk [ct_nearest {*}$::ct_hub]
   lassign [ct_driver_xy $trunk] tx ty
   set net [ct_cell $::ct_branch_cell $prefix $tx $ty $trunk]
   return [ct_true [ct_repeat_to $net $x $y $prefix] $x $y $prefix]
@@ -450,8 +442,7 @@ foreach gate $gates {
   }
 }
 
-# the free registers in clusters, each on a branch from the nearest point
-# of the trunk
+# the free registers in clusters, each on a branch from the hub
 proc ct_clusters { sinks } {
   if { [ct_fits $sinks] } {
     return [list $sinks]
