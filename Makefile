@@ -340,16 +340,15 @@ test-check-gds: $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.def
 # cells, at each corner from that corner's extraction
 # The specification's targets of the trees (section "Clock distribution"):
 # clk_core's mean insertion and skew at the registers, and pclk no worse
-# than in release 1.0. CLOCK_MISSES lists the targets missed after three
-# tree designs (run record "Designed clock distribution").
+# than in release 1.0. A missed target stands in signoff/pending under its
+# key, such as clk_core_skew_slow, with its figure and cause.
 CLOCK_TARGETS = clk_core:mean:slow:1.6 clk_core:skew:slow:0.15 clk_core:skew:fast:0.10 \
   pclk:mean:slow:0.78 pclk:skew:slow:0.06
-CLOCK_MISSES ?= clk_core:skew:slow clk_core:skew:fast
 
 clock-report: $(FINAL_DIR)/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST_LIBS)
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(SLOW_SPEF); else libs="$(FAST_LIBS)"; spef=$(FAST_SPEF); fi; \
-	  CLOCK_TARGETS="$(CLOCK_TARGETS)" CLOCK_MISSES="$(CLOCK_MISSES)" \
+	  CLOCK_TARGETS="$(CLOCK_TARGETS)" PENDING_FILE=signoff/pending \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" CORNER=$$corner \
 	  DEF_FILE=$(FINAL_DIR)/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
 	  REPORT_FILE=$(FINAL_DIR)/clock_$$corner.rpt openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
@@ -358,13 +357,19 @@ clock-report: $(FINAL_DIR)/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST
 	done
 
 # the report must refuse a macro clocked from another tree than its registers,
-# and a missed target that is not listed
+# a missed target that is not listed, and a met target that is
 test-clock-report: $(FINAL_DIR)/mti.def $(SLOW_SPEF)
 	if CLOCK_TARGETS="clk_core:mean:slow:1.0" PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" \
 	  LIB_FILES="$(SLOW_LIBS)" CORNER=slow DEF_FILE=$< SPEF_FILE=$(SLOW_SPEF) SDC_FILE=$(FUNC_SDC) \
 	  REPORT_FILE=$(FINAL_DIR)/tight_clock.rpt openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
 	  > $(FINAL_DIR)/tight_clock.log 2>&1; then exit 1; fi
-	grep "FAIL  clk_core:mean:slow" $(FINAL_DIR)/tight_clock.rpt
+	grep "FAIL  clk_core_mean_slow" $(FINAL_DIR)/tight_clock.rpt
+	echo "pclk_mean_slow  listed although met" > $(FINAL_DIR)/met_pending
+	if CLOCK_TARGETS="pclk:mean:slow:0.78" PENDING_FILE=$(FINAL_DIR)/met_pending PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" CORNER=slow DEF_FILE=$< SPEF_FILE=$(SLOW_SPEF) SDC_FILE=$(FUNC_SDC) \
+	  REPORT_FILE=$(FINAL_DIR)/met_pending.rpt openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
+	  > $(FINAL_DIR)/met_pending.log 2>&1; then exit 1; fi
+	grep "FAIL  pclk_mean_slow .* met, but listed as a miss" $(FINAL_DIR)/met_pending.rpt
 	$(PYTHON) tests/cases/move_macro_clock.py $< $(FINAL_DIR)/moved_clock.def u_sweep1 pclk
 	if PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" CORNER=slow \
 	  DEF_FILE=$(FINAL_DIR)/moved_clock.def SDC_FILE=$(FUNC_SDC) REPORT_FILE=$(FINAL_DIR)/moved_clock.rpt \

@@ -94,18 +94,28 @@ foreach clock [all_clocks] {
 }
 
 # The specification's targets at this corner, each CLOCK:FIGURE:CORNER:MAX.
-# A miss listed in CLOCK_MISSES is printed and does not fail; a listed
-# target that is met fails, so that the list follows the layout.
+# A miss whose key, CLOCK_FIGURE_CORNER, heads a row of PENDING_FILE is
+# printed and does not fail; a listed target that is met fails, so that the
+# list follows the layout.
 if { [info exists ::env(CLOCK_TARGETS)] } {
   puts $report ""
   puts $report [format "%-22s %9s %9s" target "max (ns)" "now (ns)"]
-  set listed [expr { [info exists ::env(CLOCK_MISSES)] ? $::env(CLOCK_MISSES) : {} }]
+  set listed {}
+  if { [info exists ::env(PENDING_FILE)] && [file exists $::env(PENDING_FILE)] } {
+    set pending [open $::env(PENDING_FILE)]
+    while { [gets $pending row] >= 0 } {
+      if { [regexp {^\s*(\S+)} $row -> key] } {
+        lappend listed $key
+      }
+    }
+    close $pending
+  }
   foreach target $::env(CLOCK_TARGETS) {
     lassign [split $target :] name kind corner limit
     if { $corner != $::env(CORNER) } {
       continue
     }
-    set key "$name:$kind:$corner"
+    set key "${name}_${kind}_${corner}"
     if { ![info exists figure($name:$kind)] } {
       puts $report "FAIL  $key: no figure"
       incr failures
@@ -119,7 +129,7 @@ if { [info exists ::env(CLOCK_TARGETS)] } {
     } elseif { $met } {
       puts $report "pass  $line"
     } elseif { [lsearch -exact $listed $key] >= 0 } {
-      puts $report "MISS  $line  listed"
+      puts $report "MISS  $line  listed in $::env(PENDING_FILE)"
     } else {
       puts $report "FAIL  $line"
       incr failures
