@@ -36,8 +36,8 @@ FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk to
 .PHONY: all synth floorplan place cts route final views views-commit test-views-sdc model-report signoff \
   check-floorplan check-floorplan-routed test-check-floorplan check-gds test-check-gds feed-points \
   decap-capacitance check-lef test-check-lef current-density test-current-density clock-report \
-  test-clock-report clock-tree-report test-clock-tree-report recursion-slack read-data-slack picture \
-  picture-final extra-drc clean FORCE
+  test-clock-report clock-tree-report test-clock-tree-report recursion-slack read-data-slack port-slack \
+  pin-pictures picture picture-final extra-drc clean FORCE
 
 synth: $(NETLIST)
 
@@ -444,6 +444,24 @@ read-data-slack: $(FINAL_DIR)/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(F
 	    > $(FINAL_DIR)/read_data_$$corner.log 2>&1 || { tail -5 $(FINAL_DIR)/read_data_$$corner.log; exit 1; }; \
 	  cat $(FINAL_DIR)/read_data_$$corner.rpt; \
 	done
+
+# worst setup and hold slack of each interface's ports, at each corner from
+# that corner's extraction
+port-slack: $(FINAL_DIR)/mti.def $(SLOW_SPEF) $(FAST_SPEF) $(SLOW_LIBS) $(FAST_LIBS)
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(SLOW_SPEF); else libs="$(FAST_LIBS)"; spef=$(FAST_SPEF); fi; \
+	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$$libs" CORNER=$$corner \
+	  DEF_FILE=$(FINAL_DIR)/mti.def SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) \
+	  REPORT_FILE=$(FINAL_DIR)/ports_$$corner.rpt openroad -exit -no_init -threads 4 scripts/port_slack.tcl \
+	    > $(FINAL_DIR)/ports_$$corner.log 2>&1 || { tail -5 $(FINAL_DIR)/ports_$$corner.log; exit 1; }; \
+	  cat $(FINAL_DIR)/ports_$$corner.rpt; \
+	done
+
+# the pins of each edge, run by run, on the routed layout
+pin-pictures: $(FINAL_DIR)/mti.def
+	@mkdir -p $(FINAL_DIR)/pins
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PNG_DIR=$(FINAL_DIR)/pins \
+	  openroad -exit -no_init scripts/pin_picture.tcl
 
 picture: build/place/mti.png
 
