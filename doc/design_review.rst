@@ -276,3 +276,18 @@ finding.
      - minor
      - ``signoff/mti_extra.toml`` keeps them, and ``make extra-drc`` runs them with ``--only drc`` on the layout in ``build/final``. They ran once on release 1.2's GDS.
      - ``make extra-drc``, run record "Extra DRC rules"
+   * - DR44
+     - The ports stood wherever the pin placer put them inside each edge's region, and moved at every layout: bus bits out of order on the west edge, two ``video_q`` bits on one place, ``apb_pwdata`` split into three groups, ``video_valid`` 170 um from its data, signal pins at the minimum pitch beside both clocks, and 106 of 171 pins moved between releases 1.1 and 1.2. The chip routes to the pins, so every release made it route again.
+     - serious
+     - Release 1.3 places every port by name from a plan designed from the data flow (specification, section "Pin plan"): buses in bit order with their controls beside them, signal pins on every second track, three free tracks on each side of a clock pin. The floorplan check compares every pin with the plan on the placed and on the routed layout, and the abstract check compares the LEF's pins; both refuse a pin moved by one track. The places are held from release 1.3 on.
+     - ``make check-floorplan``, ``make check-floorplan-routed``, ``make check-lef``, ``make test-check-floorplan``, ``make test-check-lef``, run record "Pin plan"
+   * - DR45
+     - The skew miss was put down to pad steps and estimates, but its corner part had another cause: the near branches left the trunk close to the pin and reached their aim through chains of buffer pads, whose delay shrinks with the cells at the fast corner, while the far taps' delay is mostly wire and shrinks less. A tree balanced at the slow corner could not hold at the fast one.
+     - minor
+     - Release 1.3 starts every branch at the trunk's end, among the sinks, so that each tap carries about as much wire as the far taps. On the released pins the fast-corner skew fell from 0.160 to 0.121 ns; the slow-corner skew, set by the pad steps and the spread inside taps, stayed at 0.20 ns. Both misses stay listed in ``signoff/pending``.
+     - ``make clock-report``, run record "Designed clock distribution"
+   * - DR46
+     - The missed skew targets stood in a Makefile variable, where the rule for the project's own misses asks for ``signoff/pending``, a row each with its figure and cause.
+     - minor
+     - The misses are rows of ``signoff/pending`` under keys without a colon (``clk_core_skew_slow``, ``clk_core_skew_fast``), and the clock report reads them from there. A listed target that is met fails the report, which its test shows.
+     - ``make clock-report``, ``make test-clock-report``

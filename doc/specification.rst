@@ -692,13 +692,13 @@ placement, and no chain ends on the first stage of a synchronizer. In the RTL
 Clock distribution
 ------------------
 
-``clk_core`` enters on the west edge at the ring's height and must reach
+``clk_core`` enters on the west edge on the trunk's line and must reach
 4,519 registers, five SRAM clock pins and four clock gates spread over the
 whole 2,330 um width. Its tree is designed from the data flow and built by
 ``flow/clock_tree.tcl``, which finds the pin, the gates, the macros and the
 sinks by query. ``pclk`` reaches 316 registers and 22 inferred gates in the
 north-west corner under the APB pins and keeps a small tree of its own, built
-by the tree builder with clusters at most 100 um wide.
+by the tree builder with clusters at most 80 um wide.
 
 **Sinks.** Behind the back-end gate lie 2,916 registers and four SRAMs, from
 x = 742 um to the east core edge and over most of the height; behind the
@@ -707,8 +707,9 @@ the two settings gates 49 registers each; and 308 registers are free, most of
 them in the north-west, a few scattered.
 
 **Root and trunk.** An ``sg13g2_inv_8`` at the pin (a small load for the
-port) drives a trunk of ``sg13g2_inv_16`` repeaters along a line at 45% of
-the core height, the middle band's centre, east to the back-end gate. The
+port) drives a trunk of ``sg13g2_inv_16`` repeaters along the pin's line,
+which the pin plan puts at 45% of the core height, the middle band's centre,
+east to the back-end gate. The
 repeaters stand at most 550 um apart. At the slow corner one such stage,
 with 550 um of wire and the next repeater's 41 fF, takes about 0.1 ns and
 keeps its edge under 0.1 ns; a shorter spacing adds about 0.07 ns of cell
@@ -725,14 +726,20 @@ of the column's northern and southern sinks, where a tap drives them, or,
 for a half too large for one tap, a node and its taps.
 
 **Other gates and free registers.** The front-end and settings gates stand at
-their registers' centroid and are reached by branches from the nearest
-trunk repeater, each starting with an ``sg13g2_inv_2`` so that the trunk
-sees small loads, with repeaters every 550 um. Each gate drives an
+their registers' centroid. Their branches leave the trunk at its end, the
+hub at the centre of the back-end gate's first column, each starting with an
+``sg13g2_inv_4``, with repeaters every 550 um. From the hub every tap has
+about as much wire ahead of it as the far taps of the spine. A branch that
+left the trunk near the pin reached its aim through chains of pads instead,
+whose delay shrinks with the cells at the fast corner while the far taps'
+wire delay shrinks less, so a tree balanced at the slow corner came out
+0.05 ns more skewed at the fast one (run record "Designed clock
+distribution"). Each gate drives an
 ``sg13g2_inv_4`` and an ``sg13g2_inv_16``, and behind them the sinks are
 split at the median of their longer side into quarters until a part holds
 at most 400 registers within 600 um; each part gets a node at its centroid
 and a tap. The free registers are split the same way into clusters, each on
-a branch of its own from the trunk, so that stray registers do not lengthen
+a branch of its own from the hub, so that stray registers do not lengthen
 a shared branch. No trunk repeater drives more than the kit's fanout limit
 of eight pins.
 
@@ -803,8 +810,9 @@ offset aside); ``make signoff`` fails where one is missed and not listed:
 Release 1.0's figures are those of the same report on its rebuilt layout
 (run record "Designed clock distribution"); the flow's own extraction had
 given ``pclk`` 0.78 ns, which the target keeps. The power targets are goals
-in ``signoff/mti.toml``. The skew targets are missed by the tree of this
-release and listed as such.
+in ``signoff/mti.toml``. A missed target stands in ``signoff/pending`` under
+its own key (for example ``clk_core_skew_fast``) with its figure and cause,
+and the report reads its listed misses from there.
 
 Floorplan and power grid
 ------------------------
@@ -878,8 +886,10 @@ routing tracks of two layers given to the signals that pass:
   channel is 120.92 um, the 120 um minimum rounded up to whole rows, so the
   ring's south edge is 120.92 um above the south row and no channel is
   walled on both long sides.
-* West of the ring, the 36 echo, clock and reset ports pass on Metal2 and
-  Metal4 (0.48 um pitch), which needs 34.56 um. That strip holds no cells.
+* West of the ring, a strip of 34.56 um holds no cells. It was sized for the
+  36 west ports passing on Metal2 and Metal4 (0.48 um pitch) at a quarter
+  of their tracks. The ports now enter above the ring (section "Pin plan"),
+  and the strip stays, so that the macros keep their places.
 * The corner under the ring, west of ``u_sweep0``, is kept free of cells
   during global placement, so that the interpolator does not settle below the
   ring and send the ring's data round through the west channel.
@@ -901,21 +911,8 @@ routing blockages cover Metal1 to Metal4 over exactly its outline. Rows stop
 at least 1 um outside it so that the Metal1 rails of the cells beside it stay
 whole. Metal5 and TopMetal1 may cross it.
 
-**Pins.**
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Edge
-   * - ``echo_*``, ``clk_core``, ``rst_core_n``
-     - west, at the ring's height
-   * - ``video_*``
-     - east, middle
-   * - ``apb_*``, ``pclk``, ``presetn``
-     - north, west part
-   * - ``scan_*``, ``scan_en``, ``test_mode``
-     - south, west part
+**Pins.** Every port has a planned place on its edge, given in section "Pin
+plan".
 
 **Power grid.** Metal1 rails follow the rows. TopMetal1 straps 2.2 um wide at
 a 75.6 um pitch run across the whole block and are its supply pins (VDD and
@@ -975,3 +972,139 @@ in a simulation with the kit's typical transistor models (``make
 decap-capacitance``). The 1 nF is about three times the capacitance that the
 logic switches in a cycle of the workload (about 290 pF from 42 mW at 1.2 V
 and 100 MHz).
+
+Pin plan
+--------
+
+The chip routes to the block's pins, so their places are part of the
+interface. They are planned from the data flow, kept in ``flow/pins.csv``
+and placed by name by the floorplan script, and they are held from release
+1.3 on: the floorplan check compares every placed pin with the plan on the
+placed and on the routed layout, and the abstract check compares the pins of
+the LEF view. A port missing from the plan stops the floorplan.
+
+**Layers and pitch.** The west and east pins are on Metal3, whose tracks run
+east to west at a pitch of 0.42 um, and the north and south pins on Metal2,
+whose tracks run north to south at 0.48 um. The abstract covers the layers
+above and below over the whole block, so a route of the chip reaches a pin
+along the pin's own track from outside the edge. Where it comes down from
+the layer above (Metal4 onto Metal3, Metal3 onto Metal2), the via stands on
+the pin's track just outside the block. The kit's Via2 and Via3 land on a pad
+of 0.29 x 0.21 um of the lower metal. A pad turned across the track reaches
+0.145 um from the track's centre, which leaves 0.42 - 0.145 - 0.10 = 0.175 um
+to a minimum wire on the next track, less than the 0.21 um spacing of Metal2
+and Metal3. Signal pins therefore stand on every second track, 0.84 um apart
+on Metal3 and 0.96 um on Metal2, so that every pin's route can take a via of
+either orientation at the edge, with a free track beside it. A pin is 0.20 um wide,
+the layer's minimum width, and 0.72 um deep, the least length that meets the
+minimum area of 0.144 um2.
+
+**Clock pins.** ``clk_core`` and ``pclk`` keep three free tracks on each
+side, so that the nearest signal pin lies four tracks away (1.68 um on
+Metal3, 1.92 um on Metal2). The chip's clock route is expected to take twice
+the width and spacing, as the block's own trunk does. A 0.40 um wire with
+0.42 um spacing blocks the first track on each side. The second track can
+take a grounded shield wire, and the third keeps the nearest signal's via pad
+clear of that shield.
+
+**Places.** Each place is the centre of the first pin along the edge,
+counted from the south end of the west and east edges and from the west end
+of the north and south edges. The pins follow in the order given, one pitch
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - First pin (um)
+     - Pitch (tracks)
+     - Ports in order
+   * - echo
+     - west
+     - Metal3
+     - 669.90
+     - 2
+     - ``rst_core_n``, ``echo_q[0]`` to ``echo_q[15]``, ``echo_i[0]`` to
+       ``echo_i[15]``, ``echo_valid``, ``echo_sweep``
+   * - core clock
+     - west
+     - Metal3
+     - 700.14
+     - alone
+     - ``clk_core``
+   * - video
+     - east
+     - Metal3
+     - 640.08
+     - 2
+     - ``video_q[0]`` to ``video_q[15]``, ``video_i[0]`` to ``video_i[15]``,
+       ``video_valid``, ``video_sweep``
+   * - APB clock
+     - north
+     - Metal2
+     - 261.12
+     - alone
+     - ``pclk``
+   * - APB
+     - north
+     - Metal2
+     - 263.04
+     - 2
+     - ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[0]`` to ``apb_paddr[11]``, ``apb_pwdata[0]`` to
+       ``apb_pwdata[31]``, ``apb_prdata[0]`` to ``apb_prdata[31]``,
+       ``apb_pready``, ``apb_pslverr``
+   * - scan, chains 1 and 2
+     - west
+     - Metal3
+     - 610.26
+     - 2
+     - ``test_mode``, ``scan_en``, ``scan_in[1]``, ``scan_out[1]``,
+       ``scan_in[2]``, ``scan_out[2]``
+   * - scan, chain 0
+     - west
+     - Metal3
+     - 1,215.06
+     - 2
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - scan, chains 5 to 7
+     - east
+     - Metal3
+     - 365.40
+     - 2
+     - ``scan_in[k]``, ``scan_out[k]`` for k = 5 to 7
+   * - scan, chains 3 and 4
+     - south
+     - Metal2
+     - 701.76
+     - 2
+     - ``scan_in[3]``, ``scan_out[3]``, ``scan_in[4]``, ``scan_out[4]``
+
+The places follow the data flow, measured on release 1.2's layout:
+
+* The echo ports stand above the ring, at the front end, where the echo
+  input registers were placed (their centroid at y = 660 um). ``clk_core``
+  stands just north of them, on the clock trunk's line at 45% of the core
+  height, so that the receiver's sample clock and its data arrive side by
+  side.
+* The video ports stand at the canceller's output registers, whose centroid
+  lay at y = 654 um.
+* ``pclk`` stands over the centroid of its 316 registers and 21 gates
+  (x = 261 um), where its tree's root goes, and the APB ports follow east of
+  it over the register file, inputs first.
+* Scan chains are stitched in stripes by location, and each chain starts and
+  ends at the south end of its stripe. Chains 1 to 7 start and end on the
+  SRAMs' capture registers, which the floorplan places at the macro pins.
+  Chains 1 and 2 end above the ring (y = 601 um), and their ports stand on
+  the west edge just above it, with ``test_mode`` and ``scan_en``. Chains 3
+  and 4 end above ``u_sweep0`` (x = 846 to 1,260 um), and their ports stand
+  at the east end of the south edge's free part, beside the macro's halo.
+  Chains 5 to 7 end above ``u_sweep1`` (x = 1,583 to 2,177 um), nearer the
+  east edge, where their ports stand just above the south macro row.
+  Chain 0 holds the 316 ``pclk`` registers of the north-west corner, and its
+  ends follow their placement, so its ports stand on the west edge level with
+  that corner. On the south edge, chain 0's first register had lain 1.2 mm
+  from its port, and the flow's estimate of that wire missed sign-off's
+  extraction by enough to fail hold at the fast corner.

@@ -539,10 +539,10 @@ when the RTL run fails on ``apb_prdata``.
      - 1.3 s
      - fails from the first STATUS read (``apb_prdata`` 0x00000x00 at
        528.3 ns)
-   * - ``make scan-sim``, routed netlist of release 1.2
+   * - ``make scan-sim``, routed netlist of release 1.3
      - 2.0 s
      - PASS, 8 chains, 4,835 flops, 1,946 shifts
-   * - ``make reset-sim``, RTL and routed netlist of release 1.2
+   * - ``make reset-sim``, RTL and routed netlist of release 1.3
      - 1.9 s
      - PASS, the same cycles, cells and reads as above
 
