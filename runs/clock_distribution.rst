@@ -6,9 +6,11 @@ Release 1.0 clocked ``clk_core`` through the tree builder's stock tree: 27 to
 with 1,064 buffers and 148 inverters. Release 1.2 builds it by
 ``flow/clock_tree.tcl`` from the plan in the specification (section "Clock
 distribution"), and balances it again on the routed block by
-``flow/clock_balance.tcl``. ``pclk`` keeps the tree builder's tree. This
-record gives each tree tried, the tree released, its figures against
-release 1.0 and what was not checked.
+``flow/clock_balance.tcl``. Release 1.3 builds it again from the planned
+``clk_core`` pin, with every branch leaving the trunk at its far end.
+``pclk`` keeps the tree builder's tree. This record gives each tree tried,
+the trees released, their figures against release 1.0 and what was not
+checked.
 
 How the figures were made
 -------------------------
@@ -249,14 +251,181 @@ and still met.
 .. image:: clock_tree.png
    :width: 900
 
-The picture (``scripts/clock_picture.tcl`` on the routed DEF) draws the
-nets above the leaf clusters: the trunk from the west pin along the middle
-band, the back-end gate's spine with its ribs north and south, and the
-branches to the front-end and settings gates and the free registers in the
-north-west.
+The picture (``scripts/clock_picture.tcl`` on release 1.3's routed DEF)
+draws the nets above the leaf clusters: the trunk from the west pin along the
+middle band to the hub, the back-end gate's spine with its ribs north and
+south, and the branches that run from the hub back west to the front-end and
+settings gates and the free registers in the north-west.
 
-Diagnosis of the skew
----------------------
+Release 1.3: branches from the hub
+----------------------------------
+
+The pin plan moved ``clk_core`` 175 um north, onto the trunk's line, and
+rebuilt the layout, so tree 5 was first built again by the same script from
+the new pin. Its routed skew came out at 0.201 ns at the slow corner and
+0.158 ns at the fast one, as in release 1.2.
+
+The main cause of the fast-corner part lies in how the near branches reach
+their aim. The front-end and settings gates and the free registers sit in
+the west, and their branches left the trunk at the repeater nearest to them,
+a few hundred um from the pin. They arrived far ahead of the far taps of the
+spine and were delayed by chains of ``sg13g2_buf_8`` pads, up to ten of
+them. A pad's delay scales with the cells from corner to corner, while the
+far taps' delay is mostly the 2.5 mm of trunk and spine wire, which scales
+less. Per tap, the ratio of fast to slow arrival ran from 0.40 on the padded
+west taps to 0.46 on the far east ones, so a tap balanced at the slow corner
+arrived up to 0.06 ns early at the fast one.
+
+**6. Released in 1.3: every branch from the hub.** The attempt at that
+cause starts every branch at the trunk's end, the hub at the centre of the
+back-end gate's first column, among the sinks, so that a west tap carries
+about as much wire as a far east one: the branches run back west for 600 to
+900 um on the trunk layers. The branch's first cell had to be chosen with
+it. With the old ``sg13g2_inv_2`` the 550 um of wire that it drives took
+0.33 ns and set the latest tap, and the mean insertion delay rose to
+1.611 ns, over its target. An ``sg13g2_inv_8`` made the branches fast
+again, so they took pads again and the skew returned (0.221 and 0.135 ns).
+An ``sg13g2_inv_4`` kept the mean at 1.531 ns and is released.
+
+Two changes of the routed balance were tried with the hub and dropped. One
+balanced on the maximum RC rules, as sign-off's slow corner reads the wires
+(slow skew 0.190 ns, fast 0.129 ns, mean 1.583 ns, on an earlier pin plan).
+The other aimed at the latest tap without pads and took pads off taps that
+had passed it (no tap had, at the nominal extraction; 0.205 and 0.103 ns,
+mean 1.604 ns with the ``sg13g2_inv_2`` branches).
+
+.. list-table:: Release 1.3's pins, routed (``make clock-report``)
+   :header-rows: 1
+
+   * - Tree
+     - ``clk_core`` slow (ns): min / mean / max, skew
+     - fast (ns): min / mean / max, skew
+     - ``pclk`` slow (ns): mean, skew
+   * - first plan, scan ports on the south edge: 5, branches from the
+       nearest repeater (``sg13g2_inv_2``)
+     - 1.337 / 1.443 / 1.537, 0.201
+     - 0.554 / 0.645 / 0.711, 0.158
+     - 0.764, 0.030
+   * - first plan: 6, from the hub, ``sg13g2_inv_2``
+     - 1.530 / 1.611 / 1.725, 0.196
+     - 0.666 / 0.723 / 0.773, 0.107
+     - 0.766, 0.023
+   * - first plan: 6, from the hub, ``sg13g2_inv_8``
+     - 1.439 / 1.563 / 1.660, 0.221
+     - 0.632 / 0.724 / 0.767, 0.135
+     - 0.763, 0.025
+   * - first plan: 6, from the hub, ``sg13g2_inv_4``
+     - 1.435 / 1.531 / 1.624, 0.189
+     - 0.623 / 0.697 / 0.732, 0.109
+     - 0.764, 0.029
+   * - released plan: 5, branches from the nearest repeater (scratch
+       layout)
+     - 1.354 / 1.457 / 1.552, 0.199
+     - 0.552 / 0.646 / 0.712, 0.160
+     - 0.640, 0.049
+   * - released plan: 6, from the hub, ``sg13g2_inv_4``, released
+     - 1.393 / 1.490 / 1.589, 0.197
+     - 0.593 / 0.669 / 0.714, 0.121
+     - 0.638, 0.045
+
+The released plan differs from the first one in the scan ports only (run
+record "Pin plan"). On it, the hub took the fast-corner skew from 0.160 to
+0.121 ns, 21 ps over its target, and the per-tap ratio of fast to slow
+arrival now runs from 0.42 to 0.46. The slow-corner skew did not move. It
+comes from the pad steps and from the spread inside a tap, which the hub
+does not change: after the routed rounds 21 taps were still early by less
+than one pad (up to 0.11 ns), and inside the largest taps the registers
+spread by up to 0.09 ns. What is left of the corner part sits in the ten
+taps of free registers. Their clusters are shallow, so they still arrive
+early and reach their aim through six to nine pads each. Both misses stand
+in ``signoff/pending`` under ``clk_core_skew_slow`` and
+``clk_core_skew_fast`` with the released figures.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Release 1.2's column comes from its layout rebuilt from commit 3ca776a,
+release 1.3's from the released layout, each measured by the same reports,
+and sign-off's figures from its recording run on release 1.3 and its release
+run on release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``
+     - Release 1.2
+     - Release 1.3
+   * - depth in cells, min / mean / max
+     - 11 / 13.2 / 15
+     - 13 / 13.7 / 15
+   * - cells of the tree: buffers, inverters, gates
+     - 115, 1,002, 4
+     - 113, 997, 4
+   * - insertion delay, slow (ns): min / mean / max
+     - 1.406 / 1.515 / 1.599
+     - 1.393 / 1.490 / 1.589
+   * - insertion delay, fast (ns): min / mean / max
+     - 0.574 / 0.674 / 0.734
+     - 0.593 / 0.669 / 0.714
+   * - skew at the registers, slow / fast (ns)
+     - 0.193 / 0.160
+     - 0.197 / 0.121
+   * - SRAM pins against their capture registers, slow (ns)
+     - -0.32 to -0.25
+     - -0.32 to -0.26
+   * - largest clock slew at a register, slow (ns), clock step
+     - 0.260
+     - 0.194
+   * - clock power, default activity, typical (mW), clock step
+     - 6.62
+     - 8.09
+   * - ``pclk`` mean insertion and skew, slow (ns)
+     - 0.759, 0.037
+     - 0.638, 0.045
+   * - ``pclk`` mean insertion and skew, fast (ns)
+     - 0.325, 0.019
+     - 0.287, 0.019
+
+.. list-table::
+   :header-rows: 1
+
+   * - Whole block (sign-off)
+     - Release 1.2
+     - Release 1.3
+   * - clock network power in the workload, typical (mW)
+     - 7.93
+     - 7.92
+   * - workload power, typical (mW)
+     - 65.81
+     - 65.86
+   * - setup slack, func, slow (ns)
+     - +1.905
+     - +1.663
+   * - hold slack, fast (ns)
+     - +0.024
+     - +0.046
+   * - mean clock arrival at the registers, slow (ns)
+     - 1.501
+     - 1.474
+   * - clock skew, slow (ns), sign-off's figure
+     - 0.184
+     - 0.191
+   * - clock slew at the registers (ps), sign-off's figure
+     - 105
+     - 86
+   * - hold cells: ``pclk``, ``clk_core``, SRAM inputs, output ports
+     - 1,074, 8, 325, 1
+     - 1,050, 46, 313, 1
+
+The clock step's power estimate rose by 1.5 mW because it counts the long
+hub branches with wires estimated from the placement. The routed clock nets
+hold about as much capacitance as release 1.2's (15.9 against 16.2 pF in
+the maximum RC extraction of the first plan's layout), and sign-off's
+workload figure is the same 7.9 mW. Setup slack fell on a path inside the
+estimator (run record "Pin plan"), not on a clock path.
+
+Diagnosis of release 1.2's skew
+-------------------------------
 
 The mean insertion delay meets its target with 0.085 ns to spare, but the
 skew misses both targets, 0.193 against 0.15 ns at the slow corner and
@@ -281,17 +450,22 @@ per-tap figures:
 
 Within a cluster the registers spread by up to 0.06 ns.
 
-Both skew targets stay listed as missed in ``CLOCK_MISSES`` (Makefile); the
-clock report prints them as listed misses, and fails if one of them is met
-or another target is missed. Setup and hold are met at every corner with
+Both skew targets stayed listed as missed, in release 1.2 in a Makefile
+variable and from release 1.3 in ``signoff/pending``; the clock report prints
+them as listed misses, and fails if one of them is met or another target is
+missed. Setup and hold are met at every corner with
 the tree as it is.
 
 Not checked
 -----------
 
-* A balance that reaches both corners at once, for instance pads made of
-  wire for the near branches, or shorter repeater spans on the far ones so
-  that their delay scales like the cells.
+* A balance that reaches both corners at once beyond the hub of release
+  1.3, for instance pads made of wire, or shorter repeater spans on the far
+  branches so that their delay scales like the cells.
+* Finer steps than a pad for the taps still early by less than one, for
+  instance a load added to the tap's input net.
+* A deeper start for the free registers' shallow clusters, which still take
+  six to nine pads each.
 * Useful skew: the tree aims every register at the same time, the SRAM
   pins aside.
 * The chip's own clock distribution to the pin, and the balance of the
