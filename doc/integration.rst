@@ -10,6 +10,209 @@ Liberty models. The block has no hardened partition inside it, so no timing
 across partition levels is reported, and the block's own sign-off covers
 every path inside it.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the same outline, floorplan and RTL as release
+1.2, so it behaves at its ports as release 1.2 does and ID reads
+0x4D544902. Every port now stands at a planned place (specification, section
+"Pin plan"), and ``clk_core``'s tree is built again from the new pin, with
+every branch leaving the trunk at its far end. The figures in these notes are
+those of release 1.3 unless they name another release.
+
+**Pins.** The places below are held from release 1.3 on: the block's
+floorplan check compares every pin with the plan on the placed and on the
+routed layout, and its abstract check compares the pins of ``mti.lef``. A
+later release that had to move a pin would say so here. Each place is the
+centre of the first pin, from the south end of the west and east edges and
+from the west end of the north and south edges, and the pins follow one
+pitch apart in the order given. Signal pins stand on every second track,
+and both clock pins keep three free tracks on each side for a clock route of
+twice the width and spacing with a shield beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge, layer
+     - First pin (um)
+     - Pitch
+     - Ports in order
+   * - echo
+     - west, Metal3
+     - 669.90
+     - 0.84 um
+     - ``rst_core_n``, ``echo_q[0]`` to ``[15]``, ``echo_i[0]`` to ``[15]``,
+       ``echo_valid``, ``echo_sweep``
+   * - core clock
+     - west, Metal3
+     - 700.14
+     - alone
+     - ``clk_core``
+   * - video
+     - east, Metal3
+     - 640.08
+     - 0.84 um
+     - ``video_q[0]`` to ``[15]``, ``video_i[0]`` to ``[15]``,
+       ``video_valid``, ``video_sweep``
+   * - APB clock
+     - north, Metal2
+     - 261.12
+     - alone
+     - ``pclk``
+   * - APB
+     - north, Metal2
+     - 263.04
+     - 0.96 um
+     - ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``,
+       ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``
+   * - scan, chains 1 and 2
+     - west, Metal3
+     - 610.26
+     - 0.84 um
+     - ``test_mode``, ``scan_en``, ``scan_in[1]``, ``scan_out[1]``,
+       ``scan_in[2]``, ``scan_out[2]``
+   * - scan, chain 0
+     - west, Metal3
+     - 1,215.06
+     - 0.84 um
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - scan, chains 5 to 7
+     - east, Metal3
+     - 365.40
+     - 0.84 um
+     - ``scan_in[5]``, ``scan_out[5]`` and so on to ``scan_out[7]``
+   * - scan, chains 3 and 4
+     - south, Metal2
+     - 701.76
+     - 0.96 um
+     - ``scan_in[3]``, ``scan_out[3]``, ``scan_in[4]``, ``scan_out[4]``
+
+Against release 1.2's abstract every one of the 171 signal pins moved. The
+scan ports of chains 0 to 2 and 5 to 7, ``test_mode`` and ``scan_en`` left
+the south edge for the west and east edges, beside their chains; every other
+pin kept its edge, and every pin its layer's shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins now
+     - Moved along the edge
+     - From another edge
+     - Largest move along the edge
+   * - west
+     - 44
+     - 36
+     - 8 (from the south)
+     - 174.7 um (``clk_core``, now on the clock trunk's line)
+   * - east
+     - 40
+     - 34
+     - 6 (from the south)
+     - 201.2 um (``video_sweep``, now beside its data)
+   * - north
+     - 83
+     - 83
+     - none
+     - 451.7 um (``apb_penable``)
+   * - south
+     - 4
+     - 4
+     - none
+     - 689.8 um (``scan_in[4]``)
+
+**Clocks.** The insertion delays moved little (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.3, slow, mean (skew)
+     - Release 1.3, fast, mean (skew)
+     - Release 1.2, slow
+     - Release 1.2, fast
+   * - ``clk_core``
+     - 1.490 ns (0.197 ns)
+     - 0.669 ns (0.121 ns)
+     - 1.515 ns (0.193 ns)
+     - 0.674 ns (0.160 ns)
+   * - ``pclk``
+     - 0.638 ns (0.045 ns)
+     - 0.287 ns (0.019 ns)
+     - 0.759 ns (0.037 ns)
+     - 0.325 ns (0.019 ns)
+
+A chip balanced for release 1.2 stays within 0.03 ns of the block's new mean
+arrival on ``clk_core``. On ``pclk`` the block's registers are now clocked
+0.12 ns earlier at the slow corner and 0.04 ns earlier at the fast one, which
+the APB master's timing must take up.
+
+**Views.** The Liberty arcs moved with the new pins and port registers. The
+table compares the views of both releases in ``views/`` (release 1.2's at
+commit 3ca776a), read at 0.1 ns edges on the clock and data pins and a 20 fF
+load over every bit of each group; a positive change is a later
+clock-to-output or a larger setup or hold constraint.
+
+.. list-table:: What moved against release 1.2
+   :header-rows: 1
+
+   * - Ports or view
+     - Figure
+     - Change, slow corner (ns)
+     - Change, fast corner (ns)
+   * - ``echo_*`` inputs
+     - setup constraint
+     - -0.14 to +0.22
+     - -0.10 to +0.06
+   * - ``echo_*`` inputs
+     - hold constraint
+     - -0.18 to +0.13
+     - -0.04 to +0.10
+   * - ``video_*`` outputs
+     - clock-to-output
+     - -0.10 to +0.10
+     - -0.05 to +0.03
+   * - ``apb_*`` inputs
+     - setup constraint
+     - -0.01 to +0.57
+     - +0.01 to +0.19
+   * - ``apb_*`` inputs
+     - hold constraint
+     - -0.32 to -0.06
+     - -0.11 to -0.02
+   * - ``apb_*`` outputs
+     - clock-to-output
+     - -1.04 to -0.09
+     - -0.41 to -0.04
+   * - ``mti_func.sdc``, ``mti_shift.sdc``
+     - ``clk_core`` arrival at the reference pin, late / early
+     - -0.027 / -0.024 (now 1.564 / 1.415)
+     - not in the views
+   * - ``mti_func.sdc``, ``mti_shift.sdc``
+     - ``pclk`` arrival at the reference pin, late / early
+     - -0.127 / -0.115 (now 0.670 / 0.606)
+     - not in the views
+
+The largest changes are at ``apb_pwdata[4]``, whose setup constraint rose
+by 0.57 ns at the slow corner, and at ``apb_pready``, whose clock-to-output
+fell by 1.04 ns because it no longer passes a hold cell.
+
+Hold repair placed 1,410 delay cells (1,050 on ``pclk`` paths, 313 at the
+SRAM inputs, 46 on ``clk_core`` paths and 1 at an output port, as ``make
+clock-report`` counts them). At the 32 APB read data registers the worst
+setup slack is 7.118 ns at the slow corner and 10.834 ns at the fast one, and
+the worst hold slack 1.360 ns and 0.103 ns (``make read-data-slack``).
+
+A chip that used release 1.2 takes release 1.3 by swapping every view, the
+LEF included, routing once more to the planned pins, and timing the three
+interfaces again. Later releases keep these pin places.
+
+``signoff run signoff/mti.toml --release`` ends in SIGNOFF PASS (32 passed, at commit 11fed85) on release 1.3,
+with the two listed misses of the clock report open in ``signoff/pending``
+(run record "Release 1.3 from a clean checkout").
+
 Release 1.2
 -----------
 
@@ -18,8 +221,7 @@ RTL with release 1.1's fix of the reset window, so it behaves at its ports as
 release 1.1 does and ID reads 0x4D544902. ``clk_core`` is now distributed by
 the designed tree of the specification's section "Clock distribution" in
 place of the tree builder's own, and the keep-out's edges lie on the 5 nm
-manufacturing grid. The figures in these notes are those of release 1.2
-unless they name another release.
+manufacturing grid.
 
 The chip sees the new tree first in the insertion delay of ``clk_core``
 (``make clock-report`` on release 1.2, and on release 1.0's layout of commit
@@ -235,11 +437,11 @@ derates, but their clock-to-output arcs hold none, so the top level must
 apply its own cell derates to the block as to any cell. ``make
 model-report`` times each model in this way against flat timing of the
 routed netlist at the same corner, with the functional constraints,
-propagated clocks and that corner's SPEF. On release 1.2, at 13 ports of
+propagated clocks and that corner's SPEF. On release 1.3, at 13 ports of
 the echo, video and APB interfaces, the models' setup and hold constraints
-and clock-to-output delays came within 8 ps of the flat figures at both
+and clock-to-output delays came within 5 ps of the flat figures at both
 corners, except the hold constraint of ``apb_paddr[2]``, which the models
-give 34 ps (slow) and 15 ps (fast) above the flat figure, on the safe side.
+give 35 ps (slow) and 14 ps (fast) above the flat figure, on the safe side.
 
 Parasitics at the sign-off corners
 ----------------------------------
@@ -308,7 +510,7 @@ and 2.2 ohm for TopVia2, as sign-off takes them. The platform's
 them from the flow, so the extraction reads the DEF with the technology LEF
 and sources no ``setRC.tcl``.
 
-On release 1.2 the corner files sum to (``make views``, which prints the
+On release 1.3 the corner files sum to (``make views``, which prints the
 totals of each extraction):
 
 .. list-table::
@@ -320,27 +522,27 @@ totals of each extraction):
      - Total (pF)
      - Resistance (kohm)
    * - maximum RC
-     - 242.94
-     - 67.85
-     - 310.80
-     - 8,254
+     - 241.28
+     - 70.75
+     - 312.03
+     - 8,266
    * - minimum RC
-     - 182.42
-     - 54.58
-     - 237.00
-     - 7,934
+     - 181.18
+     - 56.85
+     - 238.03
+     - 7,948
 
 Each coupling capacitance is counted once in each of its two nets. The
 extraction with the kit's nominal rules (``make build/views/mti_nom.spef``)
-was not run on release 1.2, so no nominal total is given for it. The two
+was not run on release 1.3, so no nominal total is given for it. The two
 corners lie 31% apart in capacitance and 4% in resistance, as on release 1.0,
 whose corner files came out 13.6% above and 13.3% below its nominal
 extraction. Vias make up most of the summed resistance, which is why the
 resistance differs by 4% only. The sign-off's own corners scale the nominal
 capacitance by 1.12 and 0.88, a little less than these files did on release
-1.0. With ``mti_max.spef`` the functional mode has 1.903 ns of setup slack at
-the slow corner (``make views``), against 1.905 ns in sign-off's run on
-release 1.2.
+1.0. With ``mti_max.spef`` the functional mode has 1.640 ns of setup slack at
+the slow corner (``make views``), against 1.663 ns in sign-off's recording
+run on release 1.3.
 
 Constraint views
 ----------------
@@ -359,7 +561,7 @@ pin, the clock pin of a register whose arrival lies at the mean. The
 view turns each such delay into a number against the clock port. A ``-max``
 delay gains the reference pin's late clock arrival and a ``-min`` delay its
 early arrival, as the timer reads a reference pin. Output delays are
-required times, so the arrival is subtracted from them. On release 1.2 the
+required times, so the arrival is subtracted from them. On release 1.3 the
 functional view holds (``make views``):
 
 .. list-table::
@@ -371,24 +573,24 @@ functional view holds (``make views``):
      - In the view, max / min (ns)
    * - ``echo_*`` inputs
      - 4.0 / 0.0
-     - 1.591 / 1.439
-     - 5.591 / 1.439
+     - 1.564 / 1.415
+     - 5.564 / 1.415
    * - ``video_*`` outputs
      - 5.0 / 0.0
-     - 1.591 / 1.439
-     - 3.410 / -1.439
+     - 1.564 / 1.415
+     - 3.436 / -1.415
    * - APB inputs
      - 11.0 / 0.0
-     - 0.797 / 0.721
-     - 11.797 / 0.721
+     - 0.670 / 0.606
+     - 11.670 / 0.606
    * - APB outputs
      - 11.0 / 0.0
-     - 0.797 / 0.721
-     - 10.203 / -0.721
+     - 0.670 / 0.606
+     - 10.330 / -0.606
 
 The shift view adds the same arrivals to the shift mode's budgets. The
 numbers belong to the slow corner with maximum RC. At the fast corner the
-trees are faster (``clk_core`` 0.67 ns), and the modes' budgets follow them,
+trees are faster (``clk_core`` 0.70 ns), and the modes' budgets follow them,
 so the views are not meant for timing the block alone at the fast corner.
 There the top level times it through ``mti_fast.lib``.
 
@@ -417,24 +619,24 @@ Outline and pins
      - VDD and VSS on TopMetal1 straps 2.2 um wide at a 75.6 um pitch,
        across the whole block
    * - echo input, ``clk_core``, ``rst_core_n``
-     - west edge, at the height of the ring memory
+     - west edge, above the ring memory, at the planned places
    * - video output
-     - east edge, middle
+     - east edge, at the planned places
    * - APB, ``pclk``, ``presetn``
-     - north edge, west part
+     - north edge, west part, at the planned places
    * - scan and test inputs and outputs
-     - south edge, west part
+     - west, east and south edges, beside their chains, at the planned places
 
 The keep-out belongs to the chip, which places its process monitor there.
 Its edges, as given above, lie on the kit's 5 nm manufacturing grid, in the
 abstract as in the layout.
 The chip's own cells and its routing on Metal1 to Metal4 may use all of it.
 On Metal5 and TopMetal1 the block's shapes cross it, and the chip may use
-the room between them. In release 1.2 these are one Metal5 wire across the
-whole keep-out from west to east (at y = 844.52 um), three Metal5 pieces
-along its south edge between x = 965.66 um and the east edge that reach at
-most 3.4 um in, one Metal5 piece 0.4 um deep at its north-east corner, a
-0.34 x 0.03 um corner of a Metal5 wire at its south-west corner, and five
+the room between them. In release 1.3 these are Metal5 wires along its south
+edge, at most 1.3 um in (one from the west that enters 0.14 um, stubs at
+x = 842.3 and 970.5 um, and one from x = 970.5 um to the east edge), Metal5
+wires along its north edge, at most 0.41 um in (one from the west to
+x = 870.8 um and one from x = 1,000.2 um to the east edge), and five
 TopMetal1 supply straps. The Metal5 shapes are those that the abstract of
 ``make views`` draws inside the keep-out.
 
@@ -493,8 +695,8 @@ TopMetal1.
 netlist: no obstruction or pin in the keep-out on Metal1 to Metal4, the
 OVERLAP cut-out, the pins' names, directions and use, the supply pins, every
 pin on metal of the GDS, the clearance at each pin, and no metal of the GDS
-left open outside the pins. Release 1.2's abstract passes every one of these
-checks.
+left open outside the pins, and every signal pin at its planned place.
+Release 1.3's abstract passes every one of these checks.
 
 Clocks and constraints
 ----------------------
@@ -522,7 +724,7 @@ are:
 
 Budgets count from the mean clock arrival at the block's registers. For the
 top level's clock balancing, the block's trees have these insertion delays
-(``make clock-report`` on release 1.2, which reads ``mti_max.spef`` at the
+(``make clock-report`` on release 1.3, which reads ``mti_max.spef`` at the
 slow corner and ``mti_min.spef`` at the fast one):
 
 .. list-table::
@@ -532,15 +734,15 @@ slow corner and ``mti_min.spef`` at the fast one):
      - Slow corner, mean (skew)
      - Fast corner, mean (skew)
    * - ``clk_core``
-     - 1.515 ns (0.193 ns)
-     - 0.674 ns (0.160 ns)
+     - 1.490 ns (0.197 ns)
+     - 0.669 ns (0.121 ns)
    * - ``pclk``
-     - 0.759 ns (0.037 ns)
-     - 0.325 ns (0.019 ns)
+     - 0.638 ns (0.045 ns)
+     - 0.287 ns (0.019 ns)
 
 The five SRAM clock pins are not among the registers. Their taps are aimed
 ahead of the registers to give the read paths time, and at the slow corner
-they arrive 0.24 to 0.32 ns before the registers' mean (1.19 to 1.28 ns).
+they arrive 0.24 to 0.33 ns before the registers' mean (1.16 to 1.25 ns).
 
 Range recursion
 ---------------
@@ -548,15 +750,16 @@ Range recursion
 The one-cycle range recursion (``u_estimate.u_smooth_i`` and
 ``u_estimate.u_smooth_q``) closes with no register added to its loop. Over its
 66 register-to-register paths, which end at the registers' data pins, it has
-2.361 ns of setup and 1.309 ns of hold slack at the slow corner with maximum
-RC, and 6.736 ns and 0.479 ns at the fast corner with minimum RC (``make
-recursion-slack`` on release 1.2, with ``mti_max.spef`` and
+2.349 ns of setup and 1.458 ns of hold slack at the slow corner with maximum
+RC, and 6.742 ns and 0.526 ns at the fast corner with minimum RC (``make
+recursion-slack`` on release 1.3, with ``mti_max.spef`` and
 ``mti_min.spef``). The registers' scan inputs carry the chain from one
 register to the next and are timed with the rest of the chain.
 
-The worst setup path is the same at both corners, from
-``u_smooth_i.smooth[2]`` to ``u_smooth_i.smooth[32]`` through the coefficient
-multiply and the rounding adder:
+The worst setup path at the slow corner runs from ``u_smooth_q.smooth[20]``
+to ``u_smooth_q.smooth[32]`` through the coefficient multiply and the
+rounding adder. At the fast corner the worst one starts at
+``u_smooth_q.smooth[3]`` and ends at the same register.
 
 .. list-table::
    :header-rows: 1
@@ -564,175 +767,139 @@ multiply and the rounding adder:
    * - Pin
      - Cell
      - Slow (ns)
-     - Fast (ns)
-   * - ``u_estimate.u_smooth_i.smooth[2]/Q``
-     - sdfrbpq_2
-     - 0.468
-     - 0.190
-   * - ``rebuffer2563/X``
-     - buf_1
-     - 0.289
-     - 0.113
-   * - ``_47033_/Y``
+   * - ``u_estimate.u_smooth_q.smooth[20]/Q``
+     - sdfrbpq_1
+     - 0.559
+   * - ``_47782_/Y``
+     - inv_1
+     - 0.407
+   * - ``_47965_/Y``
+     - inv_1
+     - 0.293
+   * - ``_56320_/Y``
      - nand2_1
-     - 0.289
-     - 0.121
-   * - ``_47035_/X``
-     - a21o_1
-     - 0.247
-     - 0.095
-   * - ``_47036_/Y``
+     - 0.152
+   * - ``_56322_/Y``
+     - nand2_1
+     - 0.158
+   * - ``_56324_/Y``
+     - a21oi_1
+     - 0.260
+   * - ``_56325_/Y``
+     - a22oi_1
+     - 0.225
+   * - ``_56327_/X``
+     - or2_1
+     - 0.237
+   * - ``_56328_/Y``
+     - a22oi_1
+     - 0.194
+   * - ``_62419_/Y``
+     - nor2_1
+     - 0.118
+   * - ``_62422_/Y``
      - o21ai_1
-     - 0.112
-     - 0.050
-   * - ``_47046_/Y``
-     - xnor2_1
-     - 0.223
-     - 0.092
-   * - ``_54810_/Y``
-     - xnor2_1
-     - 0.224
-     - 0.092
-   * - ``_54812_/X``
+     - 0.216
+   * - ``_62435_/Y``
+     - nand2b_1
+     - 0.200
+   * - ``_62437_/Y``
+     - a21oi_1
+     - 0.243
+   * - ``_62438_/Y``
+     - a22oi_1
+     - 0.182
+   * - ``_69667_/X``
      - xor2_1
-     - 0.205
-     - 0.085
-   * - ``_54813_/Y``
+     - 0.213
+   * - ``_74497_/Y``
      - nand2_1
      - 0.119
-     - 0.046
-   * - ``_54816_/Y``
-     - nand2_1
-     - 0.141
-     - 0.057
-   * - ``_54817_/X``
-     - or2_1
-     - 0.202
-     - 0.082
-   * - ``_54818_/Y``
-     - nor3_1
-     - 0.281
-     - 0.118
-   * - ``_54819_/Y``
-     - nor2b_1
-     - 0.120
-     - 0.043
-   * - ``_61139_/X``
-     - or2_1
-     - 0.197
-     - 0.079
-   * - ``_76075_/Y``
-     - a21oi_1
-     - 0.223
-     - 0.095
-   * - ``_80604_/Y``
-     - o21ai_1
-     - 0.212
-     - 0.083
-   * - ``_81593_/Y``
-     - o21ai_1
-     - 0.242
-     - 0.103
-   * - ``_81644_/Y``
-     - a21oi_1
-     - 0.236
-     - 0.098
-   * - ``_81956_/Y``
-     - a22oi_1
-     - 0.231
-     - 0.090
-   * - ``_81958_/X``
-     - a21o_1
-     - 0.317
-     - 0.127
-   * - ``_81959_/Y``
-     - nand2_1
-     - 0.109
-     - 0.043
-   * - ``_81960_/X``
-     - and2_1
-     - 0.217
-     - 0.084
-   * - ``_81993_/X``
-     - or3_1
-     - 0.295
-     - 0.115
-   * - ``remap8377/Y``
-     - a21oi_1
-     - 0.139
-     - 0.052
-   * - ``_82001_/Y``
-     - nor2b_1
-     - 0.110
-     - 0.042
-   * - ``_82006_/Y``
-     - a21oi_1
-     - 0.154
-     - 0.061
-   * - ``_82011_/X``
-     - a21o_1
-     - 0.248
-     - 0.101
-   * - ``_82013_/Y``
-     - a21oi_1
-     - 0.139
-     - 0.058
-   * - ``_82014_/Y``
+   * - ``_74498_/Y``
      - inv_1
-     - 0.113
-     - 0.044
-   * - ``_82019_/Y``
+     - 0.083
+   * - ``_74549_/Y``
+     - nor4_1
+     - 0.309
+   * - ``_76787_/Y``
+     - nand3_1
+     - 0.196
+   * - ``_76995_/Y``
+     - nor2_1
+     - 0.120
+   * - ``_79007_/X``
+     - a21o_1
+     - 0.270
+   * - ``_79009_/Y``
+     - o21ai_1
+     - 0.161
+   * - ``_80888_/Y``
+     - nor2_1
+     - 0.123
+   * - ``_80934_/Y``
+     - nor2_1
+     - 0.111
+   * - ``_80935_/Y``
      - a21oi_1
-     - 0.158
-     - 0.067
-   * - ``_82022_/Y``
+     - 0.228
+   * - ``_80936_/Y``
+     - a221oi_1
+     - 0.171
+   * - ``_80937_/Y``
      - a21oi_1
-     - 0.203
-     - 0.081
-   * - ``_82024_/Y``
+     - 0.206
+   * - ``_80938_/Y``
      - a21oi_1
-     - 0.199
-     - 0.082
-   * - ``_82026_/Y``
-     - a21oi_1
-     - 0.170
-     - 0.066
-   * - ``_82027_/Y``
+     - 0.184
+   * - ``_80940_/Y``
+     - o21ai_1
+     - 0.239
+   * - ``_80941_/Y``
+     - o21ai_1
+     - 0.191
+   * - ``_80952_/Y``
+     - o21ai_1
+     - 0.236
+   * - ``_81431_/Y``
+     - nor2_1
+     - 0.100
+   * - ``_81642_/Y``
+     - nor2_1
+     - 0.128
+   * - ``_81643_/Y``
      - xnor2_1
-     - 0.168
-     - 0.067
-   * - ``u_estimate.u_smooth_i.smooth[32]/D``
+     - 0.171
+   * - ``u_estimate.u_smooth_q.smooth[32]/D``
      - sdfrbpq_1
-     - 0.000
      - 0.000
 
 
 .. list-table::
    :header-rows: 1
 
-   * - Setup path
+   * - Setup path, each corner's worst
      - Slow (ns)
      - Fast (ns)
    * - clock at the launching register
-     - 1.625
-     - 0.735
+     - 1.557
+     - 0.711
    * - data arrival
-     - 8.621
-     - 3.559
+     - 8.562
+     - 3.485
    * - clock at the capturing register, next edge
-     - 11.519
-     - 10.684
+     - 11.424
+     - 10.625
    * - uncertainty, reconvergence credit, setup time
-     - -0.300, +0.092, -0.329
-     - -0.300, +0.043, -0.132
+     - -0.300, +0.120, -0.334
+     - -0.300, +0.035, -0.133
    * - required
-     - 10.982
-     - 10.295
+     - 10.911
+     - 10.227
    * - slack
-     - 2.361
-     - 6.736
+     - 2.349
+     - 6.742
 
-The worst hold path is also the same at both corners, from
+The worst hold path is the same at both corners, from
 ``u_smooth_q.smooth[0]`` to itself:
 
 .. list-table::
@@ -744,39 +911,39 @@ The worst hold path is also the same at both corners, from
      - Fast (ns)
    * - ``u_estimate.u_smooth_q.smooth[0]/Q``
      - sdfrbpq_2
-     - 0.434
-     - 0.172
+     - 0.412
+     - 0.164
    * - ``_47689_/Y``
-     - inv_2
-     - 0.140
-     - 0.049
+     - inv_1
+     - 0.214
+     - 0.076
    * - ``_56518_/Y``
      - nor2b_1
-     - 0.096
-     - 0.037
+     - 0.116
+     - 0.043
    * - ``_69534_/Y``
      - nand4_1
-     - 0.073
-     - 0.030
+     - 0.069
+     - 0.028
    * - ``_74711_/Y``
      - nor2b_1
      - 0.064
      - 0.026
    * - ``_74714_/Y``
      - a21oi_1
-     - 0.099
-     - 0.037
+     - 0.108
+     - 0.040
    * - ``_80848_/Y``
      - nor4_1
-     - 0.106
-     - 0.037
+     - 0.124
+     - 0.043
    * - ``_80849_/Y``
      - a21oi_1
-     - 0.106
-     - 0.042
+     - 0.142
+     - 0.053
    * - ``u_estimate.u_smooth_q.smooth[0]/D``
      - sdfrbpq_2
-     - 0.000
+     - 0.001
      - 0.000
 
 
@@ -787,17 +954,17 @@ The worst hold path is also the same at both corners, from
      - Slow (ns)
      - Fast (ns)
    * - clock at the launching register
-     - 1.511
-     - 0.689
+     - 1.425
+     - 0.644
    * - data arrival
-     - 2.629
-     - 1.118
+     - 2.674
+     - 1.117
    * - required
-     - 1.320
-     - 0.639
+     - 1.216
+     - 0.591
    * - slack
-     - 1.309
-     - 0.479
+     - 1.458
+     - 0.526
 
 APB
 ---
@@ -829,7 +996,7 @@ Latency
 
 Each range cell leaves ``video_*`` exactly 80 cycles after the sample at its
 range entered ``echo_*``, at one cell a cycle with no gap (the workload run of
-the bench in sign-off's run on release 1.2). The plot extractor removes the 80
+the bench in sign-off's run on release 1.3). The plot extractor removes the 80
 cycles as a constant range offset.
 
 Test
@@ -868,7 +1035,7 @@ flow, so no stuck-at or transition fault coverage is known. The chip's test
 team must generate the patterns from the routed netlist. What the block's own
 checks show is that every chain shifts. ``make scan-sim`` simulates the routed
 netlist in shift mode and passes a pattern through all 4,835 flops of the
-eight chains, as it did on release 1.2's netlist
+eight chains, as it does on release 1.3's netlist
 (``SCAN_NETLIST=build/final/mti.v``), and it fails on a netlist with one chain
 cut. The SRAM macros are not in the chains, and their built-in self-test ports
 are tied inactive, so they are tested only through the logic around them.
@@ -918,7 +1085,7 @@ Power
 -----
 
 The sign-off's power figure of the workload (back-to-back 2,048-cell sweeps)
-at the typical corner is 65.8 mW (sign-off's run on release 1.2):
+at the typical corner is 65.9 mW (sign-off's recording run on release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -928,13 +1095,13 @@ at the typical corner is 65.8 mW (sign-off's run on release 1.2):
    * - clock network
      - 7.9
    * - registers
-     - 22.9
+     - 22.8
    * - logic
-     - 10.1
+     - 10.2
    * - SRAM macros
      - 24.9
    * - total
-     - 65.8
+     - 65.9
 
 The macros' power comes from the access energy and leakage in their
 Liberty, which equal the figures of their datasheets (section Power

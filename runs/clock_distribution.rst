@@ -287,6 +287,12 @@ it. With the old ``sg13g2_inv_2`` the 550 um of wire that it drives took
 again, so they took pads again and the skew returned (0.221 and 0.135 ns).
 An ``sg13g2_inv_4`` kept the mean at 1.531 ns and is released.
 
+The hub was judged first at the clock step, with wires estimated from the
+placement (``make clock-tree-report``, first plan with ``pclk`` in the
+middle of the APB ports, ``sg13g2_inv_2`` branches). It took the fast-corner
+skew from 0.112 to 0.086 ns and the slow-corner skew from 0.173 to
+0.171 ns, for 0.09 ns more mean insertion delay, and was then routed.
+
 Two changes of the routed balance were tried with the hub and dropped. One
 balanced on the maximum RC rules, as sign-off's slow corner reads the wires
 (slow skew 0.190 ns, fast 0.129 ns, mean 1.583 ns, on an earlier pin plan).

@@ -32,3 +32,13 @@ release_1_2,11836b5,sign-off --record (SIGNOFF PASS),clk_core,1.905,0,0.024,0,0,
 release_1_2,2e9c82a,sign-off --release on the working copy (SIGNOFF PASS 32),clk_core,1.905,0,0.024,0,0,52863,773798
 release_1_2,2e9c82a,make signoff from a clean checkout (byte-identical DEF and views),clk_core,1.905,0,0.024,0,0,52863,773798
 extra_drc,11836b5,kit's extra DRC rules on release 1.2's GDS (862 rules; --only drc),clk_core,,,,,0,52863,
+pin_plan,working copy,first plan with pclk in the middle of the APB ports: routed; pclk mean insertion 0.796 ns against 0.78,pclk,,,,,,,
+clock_distribution,working copy,first plan: tree 5 from the new clk_core pin: routed; skew 0.201 / 0.158 ns,clk_core,,,,,,,
+clock_distribution,working copy,first plan: tree 6 from the hub with inv_2 branches: routed; mean 1.611 ns over 1.6,clk_core,,,,,,,
+clock_distribution,working copy,first plan: tree 6 from the hub with inv_8 branches: routed; skew 0.221 / 0.135 ns,clk_core,,,,,,,
+clock_distribution,working copy,first plan: tree 6 from the hub with inv_4 branches: routed; skew 0.189 / 0.109 ns,clk_core,,,,,,,
+pin_plan,5c6a15d,first plan with the scan ports on the south edge: sign-off --record stopped after slack failed (hold scan_in[0]),clk_core,,,-0.040,,,,
+pin_plan,bc0ea76,released plan: sign-off --only slack,clk_core,1.663,0,0.046,,,,
+clock_distribution,bc0ea76 with tree 5,released plan: tree 5 in a scratch layout: routed; skew 0.199 / 0.160 ns,clk_core,,,,,,,
+release_1_3,bc0ea76,tree 6 released: sign-off --record (SIGNOFF PASS 31),clk_core,1.663,0,0.046,0,0,53662,778557
+release_1_3,11fed85,sign-off --release on the working copy (SIGNOFF PASS 32),clk_core,1.663,0,0.046,0,0,53662,778557
