@@ -112,14 +112,15 @@ Ports
      - in
      - 1 each
      - static
-     - south
+     - west
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8 each
      - shift clocks
-     - south
-     - chain 0 on ``pclk``, chains 1 to 7 on ``clk_core``
+     - west, east, south
+     - chain 0 on ``pclk``, chains 1 to 7 on ``clk_core``; each chain's ports
+       beside it (specification, section "Pin plan")
 
 Registers
 ---------

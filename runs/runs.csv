@@ -42,3 +42,4 @@ pin_plan,bc0ea76,released plan: sign-off --only slack,clk_core,1.663,0,0.046,,,,
 clock_distribution,bc0ea76 with tree 5,released plan: tree 5 in a scratch layout: routed; skew 0.199 / 0.160 ns,clk_core,,,,,,,
 release_1_3,bc0ea76,tree 6 released: sign-off --record (SIGNOFF PASS 31),clk_core,1.663,0,0.046,0,0,53662,778557
 release_1_3,11fed85,sign-off --release on the working copy (SIGNOFF PASS 32),clk_core,1.663,0,0.046,0,0,53662,778557
+release_1_3,83b37ac,make signoff from a clean checkout (byte-identical DEF and views),clk_core,1.663,0,0.046,0,0,53662,778557
