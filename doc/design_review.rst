@@ -291,3 +291,8 @@ finding.
      - minor
      - The misses are rows of ``signoff/pending`` under keys without a colon (``clk_core_skew_slow``, ``clk_core_skew_fast``), and the clock report reads them from there. A listed target that is met fails the report, which its test shows.
      - ``make clock-report``, ``make test-clock-report``
+   * - DR47
+     - The first pin plan put all scan ports on the south edge, 1.2 mm from chain 0's first register in the north-west. The flow's hold repair met that long input path on its own estimate, and sign-off's extraction found it 0.040 ns short at the fast corner.
+     - minor
+     - The scan ports stand beside their chains on the west, east and south edges. Hold is met with +0.046 ns.
+     - sign-off slack, run record "Pin plan"

@@ -35,14 +35,14 @@ The plan
 The first plan put ``pclk`` in the middle of the APB ports (x = 320.64 um).
 ``pclk``'s mean insertion delay came out at 0.796 ns against its target of
 0.78 ns. Moved 60 um west to the centroid of its registers and gates, where
-the tree's root belongs, ``pclk`` came to 0.764 ns, and on the released
-layout it is 0.638 ns. The tree builder's result varies by some tens of ps
-from one placement to the next, so the move is justified by the plan, not
-by these figures. The same plan put
-all scan ports on the south edge. Chain 0's first register then lay 1.2 mm
-north of ``scan_in[0]``, on a wire driven by a delay cell that the flow
-estimated 0.14 ns slower than sign-off extracted, and sign-off's hold check
-failed at the fast corner:
+the tree's root belongs, ``pclk`` came to 0.764 ns, and on the released layout
+it is 0.638 ns. The tree builder's result varies by some tens of ps from one
+placement to the next, so the move is justified by the plan, not by these
+figures. The same plan put all scan ports on the south edge. Chain 0's first
+register then lay 1.2 mm north of ``scan_in[0]``, on a wire driven by a delay
+cell. The flow's hold repair, on its own estimate of that wire, left the path
+with at least its 0.1 ns margin, and sign-off's extraction found it 0.040 ns
+short at the fast corner:
 
 .. code-block:: text
 
