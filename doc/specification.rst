@@ -726,22 +726,21 @@ of the column's northern and southern sinks, where a tap drives them, or,
 for a half too large for one tap, a node and its taps.
 
 **Other gates and free registers.** The front-end and settings gates stand at
-their registers' centroid. Their branches leave the trunk at its end, the
-hub at the centre of the back-end gate's first column, each starting with an
+their registers' centroid. Their branches leave the trunk at its end, the hub
+at the centre of the back-end gate's first column, each starting with an
 ``sg13g2_inv_4``, with repeaters every 550 um. From the hub every tap has
 about as much wire ahead of it as the far taps of the spine. A branch that
 left the trunk near the pin reached its aim through chains of pads instead,
-whose delay shrinks with the cells at the fast corner while the far taps'
-wire delay shrinks less, so a tree balanced at the slow corner came out
-0.05 ns more skewed at the fast one (run record "Designed clock
-distribution"). Each gate drives an
-``sg13g2_inv_4`` and an ``sg13g2_inv_16``, and behind them the sinks are
-split at the median of their longer side into quarters until a part holds
-at most 400 registers within 600 um; each part gets a node at its centroid
-and a tap. The free registers are split the same way into clusters, each on
-a branch of its own from the hub, so that stray registers do not lengthen
-a shared branch. No trunk repeater drives more than the kit's fanout limit
-of eight pins.
+whose delay shrinks with the cells at the fast corner while the far taps' wire
+delay shrinks less, so a tree balanced at the slow corner came out about 0.04
+ns more skewed at the fast one (run record "Designed clock distribution").
+Each gate drives an ``sg13g2_inv_4`` and an ``sg13g2_inv_16``, and behind them
+the sinks are split at the median of their longer side into quarters until a
+part holds at most 400 registers within 600 um; each part gets a node at its
+centroid and a tap. The free registers are split the same way into clusters,
+each on a branch of its own from the hub, so that stray registers do not
+lengthen a shared branch. No trunk repeater drives more than the kit's fanout
+limit of eight pins.
 
 **Leaf clusters.** Under each tap the registers are grouped by halving into
 groups of at most eight, the kit's fanout limit, each under an
