@@ -11,6 +11,26 @@ off as well. Included configuration files cannot override one another, so
 ``signoff/mti.toml`` and keeps the extra rules. It must be run without
 ``--release``.
 
+Release 1.3
+-----------
+
+``make extra-drc`` ran once on release 1.3's GDS (layout of commit bc0ea76,
+the file that the recording and release runs checked), in the background
+beside the release run and the clean checkout's ``make signoff``. It took
+1 hour 33 minutes and found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5564 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL mti_extra (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item again reads "ran 862 KLayout rules". Every job's log ends
+with "Number of DRC errors for maximum rule set: 0", and none of the nine
+report files holds an item. Density was not checked, as on the releases
+before.
+
 Release 1.2
 -----------
 

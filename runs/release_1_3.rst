@@ -75,6 +75,7 @@ c451bed) passed its 10 steps in 7.6 minutes, the floorplan check with every
 pin at its planned place and its refusal of a pin moved by one track among
 them.
 
-Not run in the clean checkout: the kit's extra DRC rules (run record "Extra DRC rules"), and the
-equivalence of the routed netlist by the project's own target (sign-off's
-``equiv`` and ``rtl`` checks passed).
+Not run in the clean checkout: the kit's extra DRC rules, which ran on the
+working copy's GDS (run record "Extra DRC rules"), and the equivalence of the
+routed netlist by the project's own target (sign-off's ``equiv`` and ``rtl``
+checks passed).

@@ -43,3 +43,4 @@ clock_distribution,bc0ea76 with tree 5,released plan: tree 5 in a scratch layout
 release_1_3,bc0ea76,tree 6 released: sign-off --record (SIGNOFF PASS 31),clk_core,1.663,0,0.046,0,0,53662,778557
 release_1_3,11fed85,sign-off --release on the working copy (SIGNOFF PASS 32),clk_core,1.663,0,0.046,0,0,53662,778557
 release_1_3,83b37ac,make signoff from a clean checkout (byte-identical DEF and views),clk_core,1.663,0,0.046,0,0,53662,778557
+extra_drc,bc0ea76,kit's extra DRC rules on release 1.3's GDS (862 rules; --only drc),clk_core,,,,,0,53662,
