@@ -1946,8 +1946,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write, all by default")
     parser.add_argument("--output", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--stages", type=int, help="CORDIC stage count, the default of the RTL if not given")
     args = parser.parse_args()
-    stages = cordic_stages()
+    stages = cordic_stages() if args.stages is None else args.stages
+    if not 10 <= stages <= 14:
+        raise SystemExit(f"CORDIC_STAGES {stages} is outside 10 to 14")
+    args.output.mkdir(parents=True, exist_ok=True)
     total = 0
     for name in args.runs or list(RUNS):
         case = RUNS[name](stages)
