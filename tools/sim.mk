@@ -87,3 +87,48 @@ test-reset-sim:
 	@grep -q "^RESET FAIL at .*: apb_prdata" $(SIM_DIR)/reset_drop/rtl.log \
 	  || { echo "TEST FAIL: the run failed, but not on apb_prdata"; exit 1; }
 	@echo "TEST PASS: the register without reset was found"
+
+# testbench runs in Poppy, named in tb/runs.txt, with the monitors that look inside the RTL
+BENCH_RUNS ?= tb/runs.txt
+BENCH_SIM_DIR ?= $(SIM_DIR)/bench
+BENCH_RTL ?= $(SYNTH_RTL)
+BENCH_MONITORS ?=
+BENCH_ONLY ?=
+BENCH_JOBS ?= 4
+BENCH_SIM = $(PYTHON) tools/bench_sim.py --runs $(BENCH_RUNS) --jobs $(BENCH_JOBS) --timeout $(SIM_TIMEOUT)
+
+.PHONY: bench-sim stage-sim stage-sim-short
+
+bench-sim:
+	@$(BENCH_SIM) --out $(BENCH_SIM_DIR) $(if $(BENCH_ONLY),--only $(BENCH_ONLY)) -- \
+	  $(KIT_SIM_FILES) $(BENCH_RTL) tb/mti_tb.sv $(BENCH_MONITORS)
+
+# Every CORDIC stage count that the specification allows besides the default.
+# Each count gets its own cases from the generator and a copy of the bench
+# whose instance takes the count, since the sign-off bench may not set a
+# parameter of the design.
+STAGES ?= 11 12 13 14
+STAGE_RUNS ?= $(shell sed -e 's/#.*//' -e '/^ *$$/d' -e 's/ .*//' $(BENCH_RUNS))
+STAGE_SIM_DIR ?= $(SIM_DIR)/stages
+
+stage-sim:
+	@failed=""; \
+	for count in $(STAGES); do \
+	  dir=$(STAGE_SIM_DIR)/$$count; mkdir -p $$dir/tb $$dir/tests/cases; \
+	  sed 's/^  mti dut (/  mti #(.CORDIC_STAGES('$$count')) dut (/' tb/mti_tb.sv > $$dir/tb/mti_tb.sv; \
+	  if [ "$$(grep -c "^  mti #(.CORDIC_STAGES($$count)) dut ($$" $$dir/tb/mti_tb.sv)" != 1 ]; then \
+	    echo "STAGES FAIL: no single instance of mti in tb/mti_tb.sv"; exit 1; fi; \
+	  $(PYTHON) model/gen_cases.py --stages $$count --output $$dir/tests/cases $(STAGE_RUNS) > $$dir/cases.log 2>&1 \
+	    || { tail -3 $$dir/cases.log; echo "STAGES FAIL: no cases at CORDIC_STAGES $$count"; exit 1; }; \
+	  echo "CORDIC_STAGES $$count"; \
+	  sed -e 's/#.*//' -e '/^ *$$/d' -e 's/$$/ +stages='$$count'/' $(BENCH_RUNS) > $$dir/runs.txt; \
+	  $(PYTHON) tools/bench_sim.py --runs $$dir/runs.txt --jobs $(BENCH_JOBS) --timeout $(SIM_TIMEOUT) \
+	    --out $$dir/runs --only $(STAGE_RUNS) -- $(KIT_SIM_FILES) $(BENCH_RTL) $$dir/tb/mti_tb.sv $(BENCH_MONITORS) \
+	    || failed="$$failed $$count"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "STAGES FAIL at CORDIC_STAGES$$failed"; exit 1; fi; \
+	echo "STAGES PASS: $(STAGES)"
+
+# the short set in CI
+stage-sim-short:
+	@$(MAKE) --no-print-directory stage-sim STAGE_RUNS="workload dr_worst"
