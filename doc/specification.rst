@@ -407,17 +407,19 @@ size study is in the run records.
 Pipeline schedule
 -----------------
 
-The port timing above is all that verification needs. The internal schedule
-is given here for timing analysis and debugging, in absolute cycles, with
-H = ceil(CORDIC_STAGES / 2) and A = H mod 2.
+The port timing above is all that the testbench needs. The internal schedule
+is given here for timing analysis, debugging and the monitor of the clock gate
+and SRAM enables, in absolute cycles, with H = ceil(CORDIC_STAGES / 2) and
+A = H mod 2.
 
 **Burst analyzer.** Sample j is in the input register in cycle j + 1, and its
 magnitude is compared with T in cycle j + 2. A candidate at k latches k, the
 prefix sum and the divider operands in cycle k + 2, and the divider forms one
 quotient bit a cycle in cycles k + 3 to k + 9. A validated burst is decided
 in cycle max(k + 11, k + N + 3), 35 at the latest. Without a validated
-crossing the decision falls three cycles after the sample that rejects the
-last candidate, 34 at the latest. The burst sum enters the phasor CORDIC in
+crossing the search ends with the first sample from sample 16 on at which no
+candidate is open, or with sample 31, and the decision falls three cycles
+after that sample (cycle 19 to 34). The burst sum enters the phasor CORDIC in
 cycle k + 18, its 14 iterations run one a cycle, and the phasor is ready in
 cycle k + 35, 51 at the latest.
 
@@ -448,6 +450,59 @@ after the latest burst decision at 10 stages and 9 cycles after it at 14.
 The back-end clock gate opens at the burst decision and closes after cycle
 e + ncells + 79, the cycle whose edge registers ``video_valid`` low. The
 front-end gate is open from cycle 1 through cycle e + ncells + 73.
+
+**SRAM enables.** A macro is enabled (``A_MEN`` high) only in the cycles
+below and is idle in every other cycle. A write has ``A_WEN`` high and
+``A_REN`` low, and a read the opposite. On the sweep buffers ``A_WEN``
+follows the buffer's role, so it stays high on the write buffer between its
+writes and matters only while ``A_MEN`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Access
+     - Cycles
+     - Sweeps
+   * - ``u_ring``
+     - write of word m
+     - 2m + 2, for m from 0 to (ncells + 16) / 2
+     - every accepted sweep
+   * - ``u_ring``
+     - read
+     - every odd cycle from 63 to the smaller of ncells + 79 and
+       e + ncells + 66
+     - every accepted sweep
+   * - write buffer
+     - write of word w
+     - e + 2w + 77, for w from 0 to ncells / 2 - 1
+     - with a validated burst
+   * - both prior buffers
+     - estimator read of word w
+     - e + P + 2w
+     - with priors
+   * - both prior buffers
+     - canceller read of word w
+     - e + P + 9 + H + A + 2w
+     - with priors
+   * - ``u_average``
+     - read of word w
+     - e + P + 4 + 2w
+     - with priors, the take-unaveraged flag clear and m not 0
+   * - ``u_average``
+     - write of word w
+     - e + P + 13 + 2w
+     - with priors
+
+A sweep with priors is one that starts with h = 2 and has a validated burst.
+The ring is read until the aligner's window has taken cell ncells - 1 (cycle
+e + ncells + 66), so with e below 13 the reads stop before word
+(ncells + 16) / 2. Except at e = 15 and 16, the last word read is not used.
+
+After a core reset ``u_sweep0`` is the write buffer, ``u_sweep2`` holds sweep
+n - 1 and ``u_sweep1`` sweep n - 2. At an accepted sweep start after a stored
+sweep, the write buffer becomes n - 1, the buffer of n - 1 becomes n - 2, and
+the buffer of n - 2 takes the new sweep.
 
 Settings and status
 -------------------
@@ -678,6 +733,13 @@ The estimator's first read lies after cycle 36 for every CORDIC_STAGES, so
 opening the back end at the burst decision is early enough, and both datapath
 windows close in the last cycle in which their units have work. The sweep
 spacing of ncells + 128 cycles keeps every window inside its own sweep.
+
+Every enable comes from core flops, so a core reset closes every gate and
+leaves every SRAM idle from the first rising edge of ``clk_core`` after
+``rst_core_n`` falls. A window cut by the reset is not resumed. The front end
+and the applied bank open again at the next accepted sweep start, the back
+end at its burst decision, and the arrived bank at the first arrival after
+the reset.
 
 ``scan_en`` drives the test enable of every gate, so every flop is clocked
 during shift. ``test_mode`` makes both reset synchronizers pass their reset

@@ -24,8 +24,10 @@ derotation, the sweep buffers and history, the lag-one correlation, the range
 recursion with round to nearest even, the block floating-point average with
 its take-unaveraged flag, the vectoring and rotation CORDICs at
 ``CORDIC_STAGES``, gain correction, the residual, rounding, saturation and
-blanking. The register file on the ``pclk`` side (master copy, commit
-snapshot and the PSLVERR rules) is modelled in the generator.
+blanking. For the enable monitor it also gives the cycle of every burst
+decision, the buffer roles and whether an accepted sweep start applies a new
+set. The register file on the ``pclk`` side (master copy, commit snapshot and
+the PSLVERR rules) is modelled in the generator.
 
 Running the model as a script performs its self-test:
 
@@ -110,7 +112,7 @@ refuses such a case at any other phase or period.
 Case files
 ----------
 
-Each run has four files, named after the run. Every file starts with a line
+Each run has five files, named after the run. Every file starts with a line
 saying that the generator wrote it and that it must not be edited.
 
 .. list-table::
@@ -139,6 +141,14 @@ saying that the generator wrote it and that it must not be edited.
        it and whether its setup phase must fall in the ``pclk`` reset, and one
        record per sweep (first video cycle, start cycle, e, ncells) for the
        figures
+   * - ``RUN_gates.hex``
+     - record
+     - for the enable monitor, a header (run length, stage count, first
+       checked cycle) and one record per accepted sweep (start cycle, cycle of
+       the burst decision, e, ncells, buffer roles, and whether the sweep is
+       stored, runs with priors, reads the average, applies a new set or
+       floats), per core reset, per branch region and per window in which a
+       set may arrive
 
 Checks
 ------
@@ -186,6 +196,86 @@ Checks
 A failure prints ``BENCH FAIL`` with the run, cycle, sweep, cell and the
 expected and seen values, up to 16 lines, and the run ends with a
 ``BENCH FAIL`` summary and ``$error``.
+
+Enable monitor
+--------------
+
+The clock gates and the SRAM enables leave no trace at the ports while the
+video is right, so a monitor of the project's own, ``tb/mti_gate_monitor.sv``,
+is bound into ``mti`` and checks them to the cycle. It reads the enable and
+test enable of each ``mti_clock_gate``, either of which opens the gate, and
+the ``A_MEN``, ``A_WEN`` and ``A_REN`` pins of the five macros, just before
+the rising edge that ends each cycle. The sign-off bench does not include it
+and stays at the ports.
+
+The windows come from the reference model, not from the design. The
+generator writes the events of every accepted sweep into ``RUN_gates.hex``,
+and the monitor forms the windows from them by the rules of the
+specification's sections "Clocks, gating and scan" and "Pipeline schedule",
+at the stage count of the case. From the power-up reset to the end of the
+run, every enable must be high exactly in its windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - High in
+   * - front-end gate
+     - cycles 1 to e + ncells + 73 of every accepted sweep
+   * - back-end gate
+     - the cycle of the burst decision to cycle e + ncells + 79
+   * - applied bank gate
+     - cycle 1 of a sweep that applies a new set
+   * - arrived bank gate
+     - one cycle for each set, inside a window that runs from a commit to
+       44 cycles after it, or from a reset to 60 cycles after its end
+   * - ``A_MEN`` of each macro
+     - each read and write of the specification's SRAM enable table, with
+       ``A_WEN`` high and ``A_REN`` low for a write and the opposite for a
+       read
+
+A core reset ends every window at the first rising edge after ``rst_core_n``
+falls, and nothing is enabled again before the next accepted sweep start or
+arrival. In a branch region the enables must follow, as a whole, either the
+model with the new set applied at that sweep or the one with it applied a
+sweep later, as the video does. A sweep of a float window is placed by its
+``video_sweep``. The cycle in which a set arrives depends on the phase of the
+two clocks, so each group of overlapping arrival windows must take at least
+one set and at most as many as its commits and resets can send.
+
+The monitor prints one ``GATES`` line with the windows checked for each gate
+and macro. Each difference gives a ``GATE FAIL`` line with the enable, the
+cycles, the sweep, and the expected and seen values, and the run ends with
+``$error``. It runs in every run of ``tb/runs.txt`` with
+``make bench-sim BENCH_MONITORS=tb/mti_gate_monitor.sv``, and with the same
+setting ``make stage-sim`` runs it at 11 to 14 stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - Windows checked in the 12 runs
+   * - front-end gate
+     - 1,251
+   * - back-end gate
+     - 1,251
+   * - arrived bank gate
+     - 428 groups of arrival windows
+   * - applied bank gate
+     - 380
+   * - ``u_ring``
+     - 2,502 (149,547 accesses)
+   * - ``u_sweep0``, ``u_sweep1``, ``u_sweep2``
+     - 1,356, 1,383 and 1,069 (201,544 accesses)
+   * - ``u_average``
+     - 1,018 (58,574 accesses)
+
+All 12 runs pass at 10 stages, and all 48 of ``make stage-sim`` at 11 to 14.
+``make test-gate-monitor`` ties the front-end gate's enable
+(``sweep_start | front_open`` in ``mti_sweep_ctrl``) to 1 in a copy of the
+RTL (``tests/cases/stick_enable.py``) and passes only when every run fails
+on the front-end gate. Each run then fails from the power-up reset to its
+first sweep and again between sweeps, while its video passes.
 
 Runs
 ----
@@ -382,8 +472,9 @@ Not covered
 * Core periods other than 10 ns and a ``pclk`` phase that drifts during a
   run. Each run has one fixed phase.
 * Unknown values, which only a four-state simulator shows.
-* The clock gate windows, which are checked only through the video they
-  produce.
+* The exact cycle in which a set reaches the core, which the enable monitor
+  bounds by windows, and the SRAM addresses and data, which only the video
+  shows.
 
 Weaknesses found
 ----------------
@@ -628,7 +719,9 @@ burst analyzer and the aligner are also clocked between sweeps. Every
 register of the front end that a sweep uses is loaded at its start, by its own
 samples or by its burst decision before it is read, so only the clock power
 between sweeps changes, about 2 % of the front end's clock edges at the
-minimum spacing. No check covers the gate windows themselves.
+minimum spacing. The sign-off bench reads only the ports and still passes.
+The enable monitor fails both forms in every run, from the power-up reset on,
+and ``make test-gate-monitor`` applies the first to a copy of the RTL.
 
 When bit 5 of ``write_address`` in ``mti_estimate`` is inverted at the
 register's output, the inverted bit is also fed back, so the stored count

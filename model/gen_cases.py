@@ -51,6 +51,10 @@ MODE_EXACT, MODE_SKIP, MODE_FLOAT, MODE_TAIL, MODE_BRANCH = 0, 1, 2, 3, 4
 KIND_WRITE, KIND_READ, KIND_SWEEP, KIND_HEADER = 1, 2, 3, 15
 FLAG_FIGURES, FLAG_BRANCHES, FLAG_TIMED = 1, 2, 4
 
+# records of RUN_gates.hex, and the flags of a sweep record
+GATE_SWEEP, GATE_RESET, GATE_BRANCH_REGION, GATE_ARRIVAL, GATE_HEADER = 1, 2, 3, 4, 15
+GATE_STORED, GATE_PRIORS, GATE_AVERAGE, GATE_APPLIES, GATE_FLOAT, GATE_BRANCH, GATE_LATE = 1, 2, 4, 8, 16, 32, 64
+
 # clocks as the bench drives them, in ps: clk_core rises at 5 ns + k x 10 ns, the inputs and both
 # resets change at its falling edge, and pclk rises at the phase + 12.5 ns + m x 25 ns
 CORE_PS = 10000
@@ -605,6 +609,10 @@ class Case:
     def finish(self):
         for start, end in self.core_low:
             release = end
+
+            # sweep starts held from the release take the set that the release brings
+            if any(entry.first_live == end + 2 for entry in self.floats):
+                continue
             for apb_start, apb_end in self.apb_low:
                 if apb_start <= end and apb_end >= start:
                     release = max(release, apb_end)
@@ -629,8 +637,10 @@ class Case:
         self.model = Core(self.stages)
         video = self.model.run(stream, self.arrivals)
         alternative = None
+        self.late_model = None
         if self.branch_regions:
-            alternative = Core(self.stages).run(stream, self.late_arrivals)
+            self.late_model = Core(self.stages)
+            alternative = self.late_model.run(stream, self.late_arrivals)
             self._check_branches(video, alternative)
 
         modes = [MODE_EXACT] * length
@@ -778,6 +788,63 @@ class Case:
                     | (expect << 32) | mask)
             lines.append(f"{word:040x}")
         (folder / f"{self.name}_script.hex").write_text("\n".join(lines) + "\n")
+        self.write_gates(folder)
+
+    def write_gates(self, folder):
+        """Events from which the gate monitor forms the clock gate and SRAM enable windows."""
+        records = []
+        floating = {id(entry.sweep): entry for entry in self.floats}
+
+        def in_branch(sweep):
+            return any(first <= sweep.start < last for first, last in self.branch_regions)
+
+        def sweep_record(sweep, flags):
+            flags |= (int(sweep.burst.found) * GATE_STORED | int(sweep.priors is not None) * GATE_PRIORS
+                      | int(sweep.applies) * GATE_APPLIES)
+            if sweep.priors is not None and not sweep.unaveraged and sweep.settings.shift:
+                flags |= GATE_AVERAGE
+            start, window = sweep.start, 0
+            entry = floating.get(id(sweep))
+            if entry is not None:
+                flags |= GATE_FLOAT
+                start, window = entry.first_live, entry.window
+            writer, prior1, prior2 = sweep.banks
+            banks = (window << 16) | (writer << 8) | (prior1 << 4) | prior2
+            records.append((start, GATE_SWEEP, flags, sweep.burst.decision, sweep.burst.e,
+                            sweep.settings.ncells, banks))
+
+        for sweep in self.model.sweeps:
+            sweep_record(sweep, GATE_BRANCH if in_branch(sweep) else 0)
+        if self.late_model is not None:
+            for sweep in self.late_model.sweeps:
+                if in_branch(sweep):
+                    sweep_record(sweep, GATE_LATE)
+        for start, end in self.core_low:
+            records.append((start, GATE_RESET, 0, 0, 0, 0, end))
+        for first, last in self.branch_regions:
+            records.append((first, GATE_BRANCH_REGION, 0, 0, 0, 0, last))
+
+        # a set reaches the core within COMMIT_LATEST of its commit, or after the end of a reset
+        for op in self.ops:
+            if op.kind == KIND_WRITE and op.address == ADDRESS["CONTROL"] and op.data & 1:
+                last = op.end + COMMIT_LATEST
+                for start, end in self.core_low:
+                    if start <= last and end >= op.stamp:
+                        last = max(last, end + ARRIVAL)
+                records.append((op.stamp, GATE_ARRIVAL, 0, 1, 0, 0, last))
+        for start, end in self.core_low:
+            records.append((end, GATE_ARRIVAL, 0, 1, 0, 0, end + ARRIVAL))
+        for start, end in self.apb_low:
+            records.append((start, GATE_ARRIVAL, 0, 2, 0, 0, end + ARRIVAL))
+
+        records.sort()
+        first_checked = min(start for start, _ in self.core_low)
+        header = (self.length, GATE_HEADER, 0, len(records) + 1, self.stages, 0, first_checked)
+        lines = [BANNER]
+        for stamp, kind, flags, a, b, c, d in [header] + records:
+            word = (stamp << 96) | (kind << 88) | (flags << 80) | (a << 64) | (b << 48) | (c << 32) | d
+            lines.append(f"{word:032x}")
+        (folder / f"{self.name}_gates.hex").write_text("\n".join(lines) + "\n")
 
     def measured_sweeps(self):
         floating = [entry.sweep for entry in self.floats]
@@ -1957,7 +2024,8 @@ def main():
         case = RUNS[name](stages)
         case.write_files(args.output)
         print(case.summary())
-        total += sum((args.output / f"{name}_{part}.hex").stat().st_size for part in ("echo", "video", "alt", "script"))
+        total += sum((args.output / f"{name}_{part}.hex").stat().st_size
+                     for part in ("echo", "video", "alt", "script", "gates"))
     print(f"CORDIC_STAGES {stages}, {total / 1e6:.1f} MB in {args.output}")
 
 

@@ -22,6 +22,9 @@ MANTISSA_MIN = -4096
 MANTISSA_MAX = 4095
 BEFORE_SWEEP = (0, 0)
 
+# sweep buffers of the write role, prior n - 1 and prior n - 2 after a core reset
+RESET_BANKS = (0, 2, 1)
+
 
 # rounding
 
@@ -119,17 +122,40 @@ class Burst:
     e: int
     mu: int
     phasor: tuple
+    decision: int = 0
+
+
+def search_end(magnitudes, threshold):
+    """Sample with which a search without a validated crossing ends: the first from sample 16 on
+    at which no candidate is open, or sample 31."""
+    open_candidate = False
+    for j in range(1, BURST_SAMPLES):
+        if open_candidate:
+            open_candidate = magnitudes[j] >= threshold
+        elif j <= EDGE_LAST:
+            open_candidate = magnitudes[j - 1] < threshold <= magnitudes[j]
+        if j >= EDGE_LAST and not open_candidate:
+            return j
+    return BURST_SAMPLES - 1
+
+
+def decision_cycle(magnitudes, settings, k):
+    """Cycle of the burst decision, counted from the accepted sweep start."""
+    if k is None:
+        return search_end(magnitudes, settings.threshold) + 3
+    return max(k + 11, k + settings.validate + 3)
 
 
 def analyze_burst(samples, settings):
     magnitudes = [magnitude(samples[j]) for j in range(BURST_SAMPLES)]
     k = find_edge(magnitudes, settings.threshold, settings.validate)
+    decision = decision_cycle(magnitudes, settings, k)
     if k is None:
-        return Burst(False, 0, settings.fallback, 0, (PHASOR_ONE, 0))
+        return Burst(False, 0, settings.fallback, 0, (PHASOR_ONE, 0), decision)
     e, mu = crossing(magnitudes, k, settings.threshold)
     sum_i = sum(samples[j][0] for j in range(k, k + BURST_SUM))
     sum_q = sum(samples[j][1] for j in range(k, k + BURST_SUM))
-    return Burst(True, k, e, mu, unit_phasor(sum_i, sum_q))
+    return Burst(True, k, e, mu, unit_phasor(sum_i, sum_q), decision)
 
 
 # aligner
@@ -267,6 +293,8 @@ class Sweep:
     video: list = None
     priors: tuple = None
     aborted: bool = False
+    applies: bool = False
+    banks: tuple = None
 
     @property
     def first_video(self):
@@ -324,6 +352,9 @@ class Core:
         average = None
         unaveraged = True
         active = None
+        fresh = False
+        banks = RESET_BANKS
+        stored_last = False
 
         def finish(sweep):
             nonlocal history, priors, average, unaveraged
@@ -346,6 +377,7 @@ class Core:
                 pending = arrived
                 pending_restart = pending_restart or arrived.restart
                 ready = True
+                fresh = True
 
             if not rst_n:
                 if live:
@@ -367,6 +399,9 @@ class Core:
                 priors = [None, None]
                 average = None
                 unaveraged = True
+                fresh = False
+                banks = RESET_BANKS
+                stored_last = False
                 continue
             if not live:
                 live = True
@@ -399,6 +434,14 @@ class Core:
                 burst = analyze_burst(samples, settings)
                 sweep = Sweep(cycle, settings, burst, history, restart, unaveraged)
                 sweep.cells = align(samples, burst, settings.ncells)
+
+                # the write buffer of a stored sweep becomes prior n - 1, and prior n - 2 takes the next
+                if stored_last:
+                    banks = (banks[2], banks[0], banks[1])
+                sweep.banks = banks
+                sweep.applies = fresh
+                fresh = False
+                stored_last = burst.found
                 decision = cycle + DECISION_CYCLE
                 event(cycle, cycle, "sweeps")
                 if not burst.found:
