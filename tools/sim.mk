@@ -132,3 +132,28 @@ stage-sim:
 # the short set in CI
 stage-sim-short:
 	@$(MAKE) --no-print-directory stage-sim STAGE_RUNS="workload dr_worst"
+
+# Must refuse the RTL with the front-end clock gate's enable stuck at 1 in
+# every run, a fault that no port shows.
+GATE_MONITOR = tb/mti_gate_monitor.sv
+GATE_STUCK_FILE ?= rtl/mti_sweep_ctrl.sv
+GATE_STUCK_SIGNAL ?= fe_clk_en
+GATE_STUCK_EXPRESSION ?= sweep_start | front_open
+GATE_STUCK_DIR = $(SIM_DIR)/gate_stuck
+
+.PHONY: test-gate-monitor
+
+test-gate-monitor:
+	@mkdir -p $(GATE_STUCK_DIR)
+	@$(PYTHON) tests/cases/stick_enable.py $(GATE_STUCK_FILE) $(GATE_STUCK_SIGNAL) "$(GATE_STUCK_EXPRESSION)" \
+	  $(GATE_STUCK_DIR)/$(notdir $(GATE_STUCK_FILE))
+	@rm -rf $(GATE_STUCK_DIR)/bench
+	@if $(MAKE) --no-print-directory bench-sim BENCH_MONITORS=$(GATE_MONITOR) BENCH_SIM_DIR=$(GATE_STUCK_DIR)/bench \
+	  BENCH_RTL="$(filter-out $(GATE_STUCK_FILE),$(BENCH_RTL)) $(GATE_STUCK_DIR)/$(notdir $(GATE_STUCK_FILE))"; then \
+	  echo "TEST FAIL: the RTL with $(GATE_STUCK_SIGNAL) stuck at 1 passed"; exit 1; fi
+	@missed=""; \
+	for run in $(STAGE_RUNS); do \
+	  grep -q "^GATE FAIL $$run: front-end gate, cycles\? " $(GATE_STUCK_DIR)/bench/$$run.log || missed="$$missed $$run"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "TEST FAIL: no front-end gate failure in$$missed"; exit 1; fi
+	@echo "TEST PASS: $(GATE_STUCK_SIGNAL) stuck at 1 was found in every run"
