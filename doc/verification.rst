@@ -109,6 +109,32 @@ the bench drives them (``clk_core`` rising at 5 ns plus multiples of 10 ns,
 header records the phase that the reads assume (3.3 ns), and the bench
 refuses such a case at any other phase or period.
 
+The race runs use a fuller model of the same kind, which steps both
+handshakes of the settings crossing edge by edge from the reset windows and
+the ``pclk`` edges at which commits are decoded. It gives the take of every
+snapshot with its RESTART, the cycle in which each set reaches the core,
+STATUS bits 2:0 after every ``pclk`` edge, and the same status snapshots and
+loads as the model above. The bench starts a transfer at the first falling
+edge of ``pclk`` after the core cycle of its stamp, so the generator places
+every access of these runs to its ``pclk`` edge. The core model then gets the
+exact arrival of every set, the video is compared exactly even where a sweep
+start falls between two arrivals, and every STATUS bit of a read is predicted
+to the cycle. A count reaches the status snapshot at the third core edge
+after the cycle of its sample, or at the 21st after the start of a sweep
+without any candidate for a missed burst. Each counted event of these runs
+lies at least three cycles from a snapshot, so the prediction does not rest on
+that delay to the cycle. The script header records the phase of each race
+run, and the bench refuses it at any other phase or period.
+
+The ``drift`` run sets a ``pclk`` period of 25.004 ns from a phase of
+3.301 ns. Its rising edges then move by 8 ps against the core edges every two
+``pclk`` cycles and pass through the whole 10 ns core period in 31 us. Every
+``pclk`` edge lies on an odd picosecond, so none meets an edge of
+``clk_core``, which all lie on multiples of 5 ns. The run places nothing to
+the ``pclk`` cycle: commits stand 2 us before the sweep they affect or open a
+branch region, and status reads stand where no count changes for 600 ns, so
+the generator's clocks need not follow the drift.
+
 Case files
 ----------
 
@@ -436,7 +462,145 @@ Runs
        zero before a reset, a reset is not inside a sweep's video or a
        status update comes before a read of the second chain.
 
-All twelve runs take about 397,000 core cycles.
+All twelve runs take about 397,000 core cycles, and they are the runs of the
+sign-off bench. The seven runs below add about 98,000 core cycles. They run in
+the simulator with the race monitor (``make bench-sim
+BENCH_MONITORS=tb/mti_race_monitor.sv``, about 0.3 s each) and are not part
+of the sign-off bench, which may not look inside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Plusargs
+     - Covers
+     - Content
+   * - ``+case=race_commit_a +pclk_phase_ns=3.3``, and ``race_commit_b`` at
+       7.9 ns and ``race_commit_c`` at 11.7 ns
+     - concurrent requests, commit in the take cycle
+     - 18 iterations of three equal commits of 16 cells. The first is carried
+       at once, so the second waits for its handshake, and the third adds
+       RESTART and is decoded in one core cycle after another from 4 ``pclk``
+       cycles before the take of the second (5 at 3.3 ns, chained to the
+       second) to 3 after it. A sweep start placed between the arrival of
+       that take and the next arrival runs with RESTART only when the third
+       commit replaced the second, so the video shows which snapshot the
+       take carried. STATUS is read 12 ``pclk`` cycles after the take, where
+       COMMIT_BUSY is 1 only while the third commit still follows, and
+       CONTROL is read back. The generator refuses the case unless its model
+       of the crossing gives the outcome of the interface description in
+       every iteration and the third commit falls in the take cycle at least
+       twice. 10,844 cycles.
+   * - ``+case=race_sticky_a +pclk_phase_ns=3.3``, and ``race_sticky_b`` at
+       7.9 ns and ``race_sticky_c`` at 11.7 ns
+     - concurrent requests, write of 1 in the update cycle
+     - For each of MISSED, GAP, EARLY and UNREADY, 16 iterations of two
+       changes of the count, each halfway between two status snapshots of the
+       core (a sweep without a burst, a gap sample, an early start, an
+       unready start after a core reset of its own), followed by a write of 1
+       to the bit in one core cycle after another from 3 ``pclk`` cycles
+       before the load that carries the second change to 3 after it. The
+       first change sets the bit beforehand. STATUS is read after the load,
+       and the bit must read 1 for a write before the load or in its cycle
+       and 0 for a write after it. 14,000 cycles.
+   * - ``+case=drift +pclk_period_ns=25.004 +pclk_phase_ns=3.301``
+     - DR16
+     - 80 sweeps of 48 to 96 cells, 280 cycles apart, while the ``pclk``
+       edges pass seven times through the whole core period. Each sweep has
+       writes of two master copy fields and a read back, and most other
+       sweeps a commit that the next sweep applies, some with RESTART. Gap
+       samples, early starts and sweeps without a burst change the counts,
+       and STATUS and one count are read, and sticky bits cleared, where no
+       count changes for 600 ns. Nine commits of k and the average shift
+       alone, 2 to 12 cycles before a sweep start, are checked by branch
+       regions up to the restart that follows, and the run fails unless both
+       outcomes occur (six applied at the sweep they met, three one sweep
+       later). 23,216 cycles.
+
+Race monitor
+------------
+
+The bench sees only the ports, so whether a race run reached its race cycle is
+judged by a monitor that is bound into ``mti`` for the simulator runs
+(``tb/mti_race_monitor.sv``). At every rising edge of ``pclk`` it counts a
+commit decoded in the cycle in which the crossing takes a snapshot
+(``commit`` and ``settings_take`` of the register file both high), and for
+each sticky bit a write of 1 decoded in the cycle of a status update that
+sets it (``sticky_clear`` and ``sticky_set``), one cycle before it and one
+cycle after it. It also sorts every rising edge of ``pclk`` into one of 100
+bins of 100 ps by its distance from the last rising edge of ``clk_core``.
+Bits 3, 4 and 5 of the check flags in the script header ask for the commit
+race, for all four sticky races and for every bin. The monitor prints its
+counts and the histogram at the end of every run, and a run that asks for a
+race or bin that it never reached fails with a ``RACE FAIL`` line. ``make
+test-race-monitor`` copies the ``apb`` case with all three flags set and
+passes only when the monitor fails it on the commit race, the sticky races
+and 98 empty bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``pclk`` phase
+     - Commits in the take cycle
+     - Writes of 1 in the update cycle, each of the four bits
+     - One cycle before, after
+   * - ``race_commit_a``
+     - 3.3 ns
+     - 2
+     - 0
+     -
+   * - ``race_commit_b``
+     - 7.9 ns
+     - 2
+     - 0
+     -
+   * - ``race_commit_c``
+     - 11.7 ns
+     - 3
+     - 0
+     -
+   * - ``race_sticky_a``
+     - 3.3 ns
+     - 0
+     - 2
+     - 3, 3
+   * - ``race_sticky_b``
+     - 7.9 ns
+     - 0
+     - 2
+     - 3, 3
+   * - ``race_sticky_c``
+     - 11.7 ns
+     - 0
+     - 3
+     - 2, 2
+   * - the twelve runs of the sign-off bench and ``drift``
+     -
+     - 0
+     - 0
+     -
+
+None of the earlier runs reaches either race to the cycle, including the
+quick commits of ``dr_settings``. In ``drift`` every bin holds 87 to 100
+``pclk`` edges, and each fixed-phase run fills two bins 5 ns apart.
+
+Each race run fails on a copy of the register file with one fault at the race
+cycle, while the twelve runs of the sign-off bench pass on all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in ``mti_regs``
+     - First failure
+   * - a clear of a sticky bit wins over a set in the same cycle
+     - ``race_sticky_a``, STATUS reads 0x004 where 0x104 is expected
+   * - a commit decoded in the take cycle is not marked pending
+     - ``race_commit_a`` and ``race_commit_c``, STATUS reads 0x004 where
+       COMMIT_BUSY must be 1 (0x006)
+   * - the RESTART of a commit decoded in the take cycle is dropped
+     - ``race_commit_a`` and ``race_commit_c``, the video of the sweep after
+       the last arrival is cancelled where a restart blanks it
 
 Running
 -------
@@ -460,17 +624,15 @@ Not covered
 -----------
 
 * The 16-bit wrap of the counters.
-* The cycle-exact races of the concurrent requests: a write of 1 to a sticky
-  bit in the cycle of an update that sets it, and a commit in the cycle in
-  which the crossing takes the previous snapshot. Quick commits reach the
-  last case by chance, and only the applied set is checked.
+* The races at other phases than the three of the race runs, and the commit
+  race at the take of the snapshot sent again after a core reset.
 * PSLVERR held until the next transfer.
 * Wait states other than the one after a ``pclk`` reset, since the slave
   inserts no other.
 * Scan shift. ``scan_en`` and ``test_mode`` are held low.
 * CORDIC stage counts other than the default of ``CORDIC_STAGES``.
-* Core periods other than 10 ns and a ``pclk`` phase that drifts during a
-  run. Each run has one fixed phase.
+* Core periods other than 10 ns. A ``pclk`` phase that drifts during a run
+  is covered by the ``drift`` run alone, which reaches no race to the cycle.
 * Unknown values, which only a four-state simulator shows.
 * The exact cycle in which a set reaches the core, which the enable monitor
   bounds by windows, and the SRAM addresses and data, which only the video

@@ -2,6 +2,7 @@
 """Writes the testbench cases of Titicaca-MTI into tests/cases/."""
 
 import argparse
+import bisect
 import cmath
 import math
 import random
@@ -50,6 +51,7 @@ STICKY = {"missed": 8, "gaps": 9, "early": 10, "unready": 11}
 MODE_EXACT, MODE_SKIP, MODE_FLOAT, MODE_TAIL, MODE_BRANCH = 0, 1, 2, 3, 4
 KIND_WRITE, KIND_READ, KIND_SWEEP, KIND_HEADER = 1, 2, 3, 15
 FLAG_FIGURES, FLAG_BRANCHES, FLAG_TIMED = 1, 2, 4
+FLAG_RACE_COMMIT, FLAG_RACE_STICKY, FLAG_DRIFT = 8, 16, 32
 
 # records of RUN_gates.hex, and the flags of a sweep record
 GATE_SWEEP, GATE_RESET, GATE_BRANCH_REGION, GATE_ARRIVAL, GATE_HEADER = 1, 2, 3, 4, 15
@@ -229,6 +231,7 @@ class Op:
     in_reset: bool = False
     first_core_reset: bool = False
     first_core_release: bool = False
+    decode_ps: int = 0
 
 
 @dataclass
@@ -369,6 +372,7 @@ class Case:
         self.rng = random.Random(seed)
         self.stages = stages
         self.flags = flags
+        self.phase_ps = PCLK_PHASE_PS
         self.echo = []
         self.pending = deque()
         self.noise = 20.0
@@ -606,7 +610,7 @@ class Case:
 
     # model
 
-    def finish(self):
+    def reset_arrivals(self):
         for start, end in self.core_low:
             release = end
 
@@ -624,7 +628,10 @@ class Case:
         for entry in self.floats:
             for arrivals in (self.arrivals, self.late_arrivals):
                 arrivals.append((entry.first_live + READY_LATEST // 2, self.snapshot_at(entry.first_live)))
+
+    def finish(self):
         self.idle_until(self.apb_free + SETTLE)
+        self.reset_arrivals()
         length = self.now
         if length >= MAX_CYCLES:
             raise AssertionError(f"{self.name}: {length} cycles, more than the bench holds")
@@ -780,7 +787,7 @@ class Case:
         entries.sort(key=lambda e: (e[0], e[1] == KIND_SWEEP))
         if len(entries) + 1 >= MAX_OPS:
             raise AssertionError(f"{self.name}: too many script entries")
-        phase = PCLK_PHASE_PS if self.flags & FLAG_TIMED else 0
+        phase = self.phase_ps if self.flags & FLAG_TIMED else 0
         header = (self.length, KIND_HEADER, 0, phase, len(entries) + 1, self.flags, self.stages)
         lines = [BANNER]
         for stamp, kind, flags, address, data, expect, mask in [header] + entries:
@@ -1993,6 +2000,540 @@ def run_dr_reset_status(stages):
     return case
 
 
+# crossings to the pclk edge
+
+COUNT_DELAY = 3
+MISSED_EMPTY = 21
+
+
+@dataclass
+class Crossing:
+    takes: list
+    arrivals: list
+    captures: list
+    loads: list
+    status: list
+
+
+def crossings(core_low, apb_low, commits, cycles, phase_ps, period_ps=PCLK_PS):
+    """Both handshakes of the settings crossing without delays, edge by edge.
+
+    commits maps each pclk edge (ps) that decodes a commit to the snapshot it writes. Gives the takes
+    (edge, set), the arrivals as the model takes them (cycle, set), the status captures and loads as
+    status_transfers gives them, and STATUS bits 2:0 after every pclk edge (edge, bits).
+    """
+    half = period_ps // 2
+    events = [(CORE_PS // 2 + CORE_PS * k, "core", k) for k in range(cycles)]
+    edge = phase_ps + half
+    while edge < CORE_PS * cycles:
+        if edge % (CORE_PS // 2) == 0 or (edge + half) % (CORE_PS // 2) == 0:
+            raise AssertionError(f"crossings: pclk edge at {edge} ps meets a clk_core edge")
+        events.append((edge, "pclk", 0))
+        edge += period_ps
+    events += [(CORE_PS * (start + 1), "core_reset", 0) for start, _ in core_low]
+    events += [(CORE_PS * (start + 1), "apb_reset", 0) for start, _ in apb_low]
+
+    def windows(pairs):
+        merged = []
+        for start, end in sorted((CORE_PS * (start + 1), CORE_PS * (end + 1)) for start, end in pairs):
+            if merged and start <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], end)
+            else:
+                merged.append([start, end])
+        return [start for start, _ in merged], [end for _, end in merged]
+
+    def low(bounds, time):
+        index = bisect.bisect_right(bounds[0], time) - 1
+        return index >= 0 and time < bounds[1][index]
+
+    core_windows = windows(core_low)
+    apb_windows = windows(apb_low)
+    core_reset = dict.fromkeys(("reset1", "running", "pclk1", "pclk_running", "req1", "req_seen", "ack",
+                                "status_ack1", "status_ack_seen", "status_req", "ready", "ready_held"), 0)
+    apb_reset = dict(reset1=0, running=0, core1=0, core_running=0, ack1=0, ack_seen=0, req=0, pending=1,
+                     snapshot=RESET_SETTINGS, status_req1=0, status_req_seen=0, status_ack=0, ready=0)
+    core = dict(core_reset)
+    apb = dict(apb_reset)
+    transfer = RESET_SETTINGS
+    result = Crossing([], [], [], [], [])
+    unused = set(commits)
+    for time, kind, cycle in sorted(events, key=lambda item: item[0]):
+        if kind == "core_reset":
+            core = dict(core_reset, ready_held=core["ready_held"])
+        elif kind == "apb_reset":
+            apb = dict(apb_reset)
+            result.status.append((time, 0x3))
+        elif kind == "core" and not low(core_windows, time):
+            new = dict(core_reset, ready_held=core["ready_held"])
+            new["reset1"], new["running"] = 1, core["reset1"]
+            if core["running"]:
+                arrive = core["req_seen"] and not core["ack"] and core["pclk_running"]
+                if arrive:
+                    result.arrivals.append((cycle - 2, transfer))
+                new["ready"] = int(core["ready"] or arrive)
+                new["ack"] = int(core["req_seen"] and core["pclk_running"])
+                new["req1"], new["req_seen"] = apb["req"], core["req1"]
+                idle = not core["status_req"] and not core["status_ack_seen"] and core["pclk_running"]
+                if idle:
+                    result.captures.append(cycle)
+                    new["ready_held"] = core["ready"]
+                if core["pclk_running"]:
+                    new["status_req"] = int(idle or (core["status_req"] and not core["status_ack_seen"]))
+                new["status_ack1"], new["status_ack_seen"] = apb["status_ack"], core["status_ack1"]
+                new["pclk1"], new["pclk_running"] = apb["running"], core["pclk1"]
+            core = new
+        elif kind == "pclk" and not low(apb_windows, time):
+            new = dict(apb_reset)
+            new["reset1"], new["running"] = 1, apb["reset1"]
+            if time in commits and not apb["running"]:
+                raise AssertionError(f"crossings: commit at {time} ps in the pclk reset")
+            if apb["running"]:
+                running = apb["core_running"]
+                snapshot = apb["snapshot"]
+                take = apb["pending"] and not apb["req"] and not apb["ack_seen"] and running
+                if take:
+                    transfer = snapshot
+                    result.takes.append((time, snapshot))
+                if time in commits:
+                    unused.discard(time)
+                    new["snapshot"] = commits[time].with_(restart=commits[time].restart or
+                                                          (snapshot.restart and not take))
+                else:
+                    new["snapshot"] = snapshot.with_(restart=False) if take else snapshot
+                new["pending"] = int(time in commits or not running or (apb["pending"] and not take))
+                new["req"] = int(running and (take or (apb["req"] and not apb["ack_seen"])))
+                new["ack1"], new["ack_seen"] = core["ack"], apb["ack1"]
+                new["ready"] = 0 if not running else apb["ready"]
+                if apb["status_req_seen"] and not apb["status_ack"] and running:
+                    result.loads.append((time, result.captures[-1]))
+                    new["ready"] = core["ready_held"]
+                new["status_ack"] = int(apb["status_req_seen"] and running)
+                new["status_req1"], new["status_req_seen"] = core["status_req"], apb["status_req1"]
+                new["core1"], new["core_running"] = core["running"], apb["core1"]
+            apb = new
+            in_reset = not apb["core_running"]
+            busy = apb["pending"] or apb["req"] or apb["ack_seen"] or in_reset
+            result.status.append((time, int(in_reset) | int(busy) << 1 | int(apb["ready"] and not in_reset) << 2))
+    if unused:
+        raise AssertionError(f"crossings: no pclk edge at {sorted(unused)} ps")
+    return result
+
+
+class TimedCase(Case):
+    """A case whose commits reach the core exactly when the handshake brings them, for one phase of a
+    25 ns pclk. Every access is placed to its pclk edge, so the bench refuses it at other clocks."""
+
+    def __init__(self, name, seed, stages, flags, phase_ps):
+        super().__init__(name, seed, stages, flags | FLAG_TIMED)
+        self.phase_ps = phase_ps
+        self.commit_edges = {}
+        self.crossing = None
+        self._crossing = None
+        self._crossing_key = None
+        self._crossing_cycles = 0
+        self._sticky_changes = None
+
+    def decode_edge(self, stamp):
+        """pclk edge that ends the setup phase of a transfer stamped for cycle stamp."""
+        setup = self.phase_ps + ((CORE_PS // 2 + CORE_PS * stamp - self.phase_ps) // PCLK_PS + 1) * PCLK_PS
+        return setup + PCLK_PS // 2
+
+    def stamp_for(self, edge):
+        """The latest stamp whose setup phase ends at the pclk edge edge."""
+        stamp = (edge - PCLK_PS // 2 - CORE_PS // 2 - 1) // CORE_PS
+        if self.decode_edge(stamp) != edge:
+            raise AssertionError(f"{self.name}: no stamp for a transfer decoded at {edge} ps")
+        return stamp
+
+    def _stamp(self, at, chained, in_reset):
+        stamp = super()._stamp(at, chained, in_reset)
+        earlier = [op for op in self.ops if op.kind in (KIND_WRITE, KIND_READ)]
+        if at is None and not chained and earlier:
+            while self.decode_edge(stamp) < earlier[-1].decode_ps + 3 * PCLK_PS:
+                stamp += 1
+        return stamp
+
+    def _place(self):
+        op = self.ops[-1]
+        earlier = [item for item in self.ops[:-1] if item.kind in (KIND_WRITE, KIND_READ)]
+        if op.chained:
+            op.decode_ps = earlier[-1].decode_ps + 2 * PCLK_PS
+        else:
+            op.decode_ps = self.decode_edge(op.stamp)
+
+            # the bench's master leaves a transfer one cycle after its access phase and waits for the
+            # next falling edge from there
+            if earlier and op.decode_ps < earlier[-1].decode_ps + 3 * PCLK_PS:
+                raise AssertionError(f"{self.name}: access at {op.stamp} follows the one before too closely")
+        for start, end in self.apb_low:
+            if CORE_PS * start - PCLK_PS <= op.decode_ps <= CORE_PS * (end + 1) + 3 * PCLK_PS:
+                raise AssertionError(f"{self.name}: access at {op.stamp} near a pclk reset")
+
+    def write(self, name, data, error=None, at=None, chained=False, **unused):
+        if unused.get("in_reset") or unused.get("after_reset"):
+            raise AssertionError(f"{self.name}: a placed case has no access in the pclk reset")
+        end = super().write(name, data, error=error, race=True, at=at, chained=chained)
+        self._place()
+        op = self.ops[-1]
+        if op.address == ADDRESS["CONTROL"] and data & 1 and not op.error:
+            self.commit_edges[op.decode_ps] = self.regs.snapshot
+        return end
+
+    def read(self, name, expect=None, mask=0xFFFFFFFF, error=False, chained=False, in_reset=False):
+        if in_reset:
+            raise AssertionError(f"{self.name}: a placed case has no access in the pclk reset")
+        end = super().read(name, expect, mask, error, chained)
+        self._place()
+        return end
+
+    def sweep(self, samples, spacing=None, race=False, gaps=()):
+        return super().sweep(samples, spacing, True, gaps)
+
+    def run_crossings(self, ahead):
+        """The crossings up to ahead cycles from now. Resets and commits are only added, so a run that
+        saw the same ones and went far enough is reused."""
+        key = (len(self.core_low), len(self.apb_low), len(self.commit_edges))
+        if self._crossing_key != key or self._crossing_cycles < self.now + ahead:
+            self._crossing_cycles = self.now + max(ahead, 2000)
+            self._crossing_key = key
+            self._crossing = crossings(self.core_low, self.apb_low, self.commit_edges, self._crossing_cycles,
+                                       self.phase_ps)
+        return self._crossing
+
+    def reset_arrivals(self):
+        self.crossing = crossings(self.core_low, self.apb_low, self.commit_edges, self.now, self.phase_ps)
+        self.arrivals = list(self.crossing.arrivals)
+        self.late_arrivals = list(self.arrivals)
+
+    def update_slot(self, after):
+        """Cycle from after on for a counted event halfway between two status snapshots of the core, and
+        the pclk edge of the load that carries it."""
+        crossing = self.run_crossings(after - self.now + 300)
+        captures = crossing.captures
+        for earlier, capture in zip(captures, captures[1:]):
+            event = (earlier + capture) // 2 - 2
+            if earlier >= after - 1 and event >= after and capture - earlier >= 12:
+                return event, next(time for time, taken in crossing.loads if taken == capture)
+        raise AssertionError(f"{self.name}: no status transfer after cycle {after}")
+
+    def unready_slot(self, release):
+        """Sweep start after the core reset that ends at release, before the set sent after it arrives,
+        that is farthest from the status snapshots around it, and the pclk edge of the load that carries
+        its count."""
+        crossing = self.run_crossings(release - self.now + 300)
+        arrival = min(cycle for cycle, _ in crossing.arrivals if cycle > release)
+        best = None
+        for event in range(release + 2, arrival + 1):
+            visible = event + COUNT_DELAY
+            earlier = max(capture for capture in crossing.captures if capture < visible)
+            capture = min(capture for capture in crossing.captures if capture >= visible)
+            margin = min(visible - earlier - 1, capture - visible)
+            if margin >= 2 and (best is None or margin > best[0]):
+                best = (margin, event, next(time for time, taken in crossing.loads if taken == capture))
+        if best is None:
+            raise AssertionError(f"{self.name}: no unready start clear of the status snapshots after {release}")
+        return best[1], best[2]
+
+    def status_at(self, edge, crossing=None):
+        """STATUS bits 2:0 in the pclk cycle that ends at edge."""
+        return [bits for time, bits in (crossing or self.crossing).status if time < edge][-1]
+
+    def sticky_bits(self, edge):
+        """STATUS bits 11:8 as the register file holds them in the pclk cycle that ends at edge."""
+        if self._sticky_changes is None:
+            self._sticky_changes = self._sticky_timeline()
+        bits = 0
+        for time, setting, value in self._sticky_changes:
+            if time >= edge:
+                break
+            bits = bits | value if setting else bits & ~value
+        return bits
+
+    def _sticky_timeline(self):
+        captures = self.crossing.captures
+        resets = [first for first, _, kind, _ in self.model.events if kind == "reset"]
+        changes = []
+        for first, _, kind, _ in self.model.events:
+            if kind not in STICKY:
+                continue
+            visible = first + (MISSED_EMPTY if kind == "missed" else COUNT_DELAY)
+            earlier = max(capture for capture in captures if capture < visible)
+            capture = min(capture for capture in captures if capture >= visible)
+            if visible - earlier < 3 or capture - visible < 2 or any(first <= r <= capture for r in resets):
+                raise AssertionError(f"{self.name}: {kind} change at {first} too near a status snapshot")
+            load = next(time for time, taken in self.crossing.loads if taken == capture)
+            changes.append((load, 1, 1 << STICKY[kind]))
+        for op in self.ops:
+            if op.kind == KIND_WRITE and op.address == ADDRESS["STATUS"] and not op.error:
+                changes.append((op.decode_ps, 0, op.data & 0xF00))
+        for start, _ in self.apb_low:
+            changes.append((CORE_PS * (start + 1), 0, 0xF00))
+
+        # a set and a clear in one cycle leave the bit set, so the clear goes first
+        return sorted(changes)
+
+    def read_status_placed(self):
+        """STATUS with COMMIT_BUSY and the sticky bits of the cycle in which the read is decoded."""
+        def expect(case, op):
+            return case.status_at(op.decode_ps) | case.sticky_bits(op.decode_ps), 0xF07, 0
+
+        return self.read("STATUS", expect)
+
+
+def run_race_commit(stages, name, seed, phase_ps):
+    """Commits decoded in every cycle around the take of the snapshot before them."""
+    case = TimedCase(name, seed, stages, FLAG_RACE_COMMIT, phase_ps)
+    base = Settings(ncells=16, threshold=6000, validate=4, fallback=1, smooth=200, shift=1)
+    case.power_up(base)
+    scene = Scene(case.rng, 40, clutter=9000)
+    spacing = base.ncells + GUARD
+    index = 0
+    last = None
+    outcomes = []
+
+    def sweep():
+        nonlocal index, last
+        if last is not None:
+            case.idle_until(max(case.now, last + spacing))
+        last = case.sweep(realistic_sweep(case, scene, index, base.ncells, interference=[]), 1)
+        index += 1
+        return last
+
+    # the first of three equal commits is carried at once, so the second waits for its handshake. The
+    # third adds RESTART and is decoded around the take of the second, chained to it first.
+    for offset in [None] + list(range(-9, 8)):
+        sweep()
+        sweep()
+        stamp = last + spacing - 20
+        first = case.decode_edge(stamp)
+        trial = dict(case.commit_edges)
+        trial.update({first: case.regs.snapshot, first + 2 * PCLK_PS: case.regs.snapshot})
+        crossing = crossings(case.core_low, case.apb_low, trial, stamp + 100, phase_ps)
+        take = next(time for time, _ in crossing.takes if time > first + 2 * PCLK_PS)
+        if offset is not None and case.decode_edge(case.stamp_for(take) + offset) < first + 5 * PCLK_PS:
+            continue
+        case.idle_until(stamp)
+        case.back_to_back([("write", "CONTROL", 1), ("write", "CONTROL", 1)])
+        if offset is None:
+            case.write("CONTROL", 3, chained=True)
+        else:
+            case.write("CONTROL", 3, at=case.stamp_for(take) + offset)
+        cycles = (case.ops[-1].decode_ps - take) // PCLK_PS
+
+        # a sweep between the arrival of the take and the next arrival runs with RESTART only when the
+        # take carried the third commit
+        crossing = case.run_crossings(200)
+        carried = [settings for time, settings in crossing.takes if time >= take]
+        arrivals = [cycle for cycle, _ in crossing.arrivals if cycle * CORE_PS > take]
+        wanted = [base, base.with_(restart=True)] if cycles >= 0 else [base.with_(restart=True)]
+        if carried != wanted:
+            raise AssertionError(f"{name}: a commit {cycles} cycles from the take carries {carried}")
+        between = arrivals[0] + 4
+        if between < last + spacing or (len(arrivals) > 1 and between >= arrivals[1]):
+            raise AssertionError(f"{name}: no sweep start between the arrivals {arrivals} after {last}")
+        case.idle_until(between)
+        sweep()
+
+        # COMMIT_BUSY twelve cycles after the take tells whether a commit still follows
+        case.idle_until(case.stamp_for(take + 12 * PCLK_PS))
+        case.read_status_placed()
+        busy = case.status_at(case.ops[-1].decode_ps, case.run_crossings(100)) >> 1 & 1
+        if busy != (cycles >= 0):
+            raise AssertionError(f"{name}: COMMIT_BUSY {busy} twelve cycles after a take with the commit {cycles} "
+                                 f"cycles from it")
+        sweep()
+        case.read("CONTROL")
+        case.write("CONTROL", 0)
+        outcomes.append((cycles, index - 2))
+    case.finish()
+
+    restarts = {sweep.start: sweep.restart for sweep in case.model.sweeps}
+    starts = [sweep.start for sweep in case.model.sweeps]
+    for cycles, position in outcomes:
+        between, after = starts[position], starts[position + 1]
+        if (restarts[between], restarts[after]) != ((True, False) if cycles < 0 else (False, True)):
+            raise AssertionError(f"{name}: restarts {restarts[between]}, {restarts[after]} around a commit "
+                                 f"{cycles} cycles from the take")
+        if case.model.sweeps[position].priors is None and cycles >= 0:
+            raise AssertionError(f"{name}: the sweep at {between} has no priors")
+    found = {}
+    for cycles, _ in outcomes:
+        found[cycles] = found.get(cycles, 0) + 1
+    found = dict(sorted(found.items()))
+    if found.get(0, 0) < 2 or min(found) > -3 or max(found) < 3:
+        raise AssertionError(f"{name}: commits at {found} cycles from the take")
+    case.notes = "commits at " + ", ".join(f"{cycles:+d} ({count})" for cycles, count in found.items()) + \
+        " pclk cycles from the take"
+    return case
+
+
+def run_race_sticky(stages, name, seed, phase_ps):
+    """A write of 1 to each sticky bit in every cycle around the status update that sets it."""
+    case = TimedCase(name, seed, stages, FLAG_RACE_STICKY, phase_ps)
+    base = Settings(ncells=16, threshold=6000, validate=4, fallback=1, smooth=200, shift=1)
+    case.power_up(base)
+    scene = Scene(case.rng, 40, clutter=9000)
+    spacing = base.ncells + GUARD
+    last = -spacing
+    index = 0
+    planned = []
+
+    def accepted(samples, gaps=()):
+        nonlocal last, index
+        last = case.sweep(samples, 1, gaps=gaps)
+        index += 1
+        return last
+
+    def events(kind):
+        """Two changes of one count, the second halfway between two status snapshots. Returns the
+        second and the pclk edge of the load that carries it."""
+        if kind == "early":
+            case.idle_until(max(case.now, last + spacing))
+            start = accepted(realistic_sweep(case, scene, index, base.ncells, interference=[]))
+            first, _ = case.update_slot(start + 2)
+            second, load = case.update_slot(first + 20)
+            if second >= start + spacing - 2:
+                raise AssertionError(f"{name}: early starts at {first} and {second} outside the sweep at {start}")
+            for cycle in (first, second):
+                case.idle_until(cycle)
+                case.mark_start()
+        elif kind == "gaps":
+            first, _ = case.update_slot(max(case.now, last + spacing) + 1)
+            second, load = case.update_slot(first + 1)
+            case.idle_until(first - 1)
+            if second - (first - 1) >= base.ncells + EXTRA_SAMPLES:
+                raise AssertionError(f"{name}: gap samples at {first} and {second} too far apart")
+            accepted(realistic_sweep(case, scene, index, base.ncells, interference=[]),
+                     gaps=(1, second - first + 1))
+        elif kind == "missed":
+            delay = MISSED_EMPTY - COUNT_DELAY
+            first, _ = case.update_slot(max(case.now, last + spacing) + delay)
+            second, load = case.update_slot(first + spacing)
+            for cycle in (first, second):
+                case.idle_until(cycle - delay)
+                accepted(empty_sweep(case, base.ncells))
+        else:
+            for turn in range(2):
+                case.idle_until(max(case.now, last + spacing))
+                release = case.core_reset(CORE_RESET_MIN)
+                case.idle_until(release)
+                second, load = case.unready_slot(release)
+                case.idle_until(second)
+                case.mark_start()
+                case.idle(80)
+        planned.append((kind, second))
+        return second, load
+
+    outcomes = []
+    for kind, bit in sorted(STICKY.items(), key=lambda item: item[1]):
+        for offset in range(-8, 8):
+            second, load = events(kind)
+            case.write("STATUS", 1 << bit, at=case.stamp_for(load) + offset)
+            cycles = (case.ops[-1].decode_ps - load) // PCLK_PS
+            case.idle_until(max(second + 40, case.now))
+            case.read_status_placed()
+            outcomes.append((kind, bit, cycles, case.ops[-1]))
+            case.idle(20)
+    case.idle(40)
+    case.finish()
+
+    for kind, cycle in planned:
+        if (cycle, cycle, kind, None) not in [(first, last, event, None) for first, last, event, _ in
+                                              case.model.events] and kind != "missed":
+            raise AssertionError(f"{name}: no {kind} change at {cycle}")
+    missed = [first for first, _, kind, _ in case.model.events if kind == "missed"]
+    if len(missed) != 2 * sum(1 for kind, _ in planned if kind == "missed"):
+        raise AssertionError(f"{name}: {len(missed)} missed bursts")
+    found = {}
+    for kind, bit, cycles, op in outcomes:
+        value = case.sticky_bits(op.decode_ps) >> bit & 1
+        if value != (cycles <= 0):
+            raise AssertionError(f"{name}: {kind} reads {value} after a write {cycles} cycles from its update")
+        found.setdefault(kind, set()).add(cycles)
+    for kind, cycles in found.items():
+        if not set(range(-2, 3)) <= cycles:
+            raise AssertionError(f"{name}: {kind} written at {sorted(cycles)} cycles from its update")
+    case.notes = "writes of 1 at " + ", ".join(f"{kind} {min(c):+d} to {max(c):+d}" for kind, c in found.items()) + \
+        " pclk cycles from the update"
+    return case
+
+
+def run_drift(stages):
+    """Traffic of every kind while the pclk edges pass through every place in the clk_core period."""
+    case = Case("drift", 1101, stages, FLAG_DRIFT | FLAG_BRANCHES)
+    rng = case.rng
+    base = Settings(ncells=64, threshold=6000, validate=4, fallback=2, smooth=200, shift=1)
+    case.power_up(base)
+    scene = Scene(rng, 120, clutter=9000)
+    spacing = 280
+    fields = {
+        "NCELLS": lambda: rng.choice((48, 64, 96)),
+        "THRESHOLD": lambda: rng.randint(5000, 7000),
+        "BURST": lambda: rng.randint(3, 6) | rng.randint(0, 4) << 8,
+        "ESTIMATE": lambda: rng.randint(0, 255) | rng.randint(0, 3) << 8,
+    }
+    counters = ["SWEEPS", "MISSED_COUNT", "EARLY_COUNT", "GAP_COUNT", "RANGE_ZERO", "PHASOR"]
+    index = 0
+    branches = 0
+    for turn in range(80):
+        if turn % 8 == 3:
+            samples = empty_sweep(case, 96)
+        else:
+            samples = realistic_sweep(case, scene, index, 96, interference=[])
+        index += 1
+
+        # the two sweeps after a commit that may take either of them differ, and a restart follows
+        if case.branch_open is not None and turn % 8 == 2:
+            case.branch_close()
+        start = case.sweep(samples, 1, race=case.branch_open is not None, gaps=(5, 40) if turn % 3 == 1 else ())
+        if case.branch_open is not None and turn % 8 == 1:
+            case.write("CONTROL", 3)
+            case.write("CONTROL", 0)
+
+        # master copy written and read back, and a commit in every other sweep that the next one takes
+        case.idle_until(start + 2)
+        if turn % 8 == 7:
+            # a commit of k and the average shift alone that may take the next sweep or the one after,
+            # which both have priors
+            applied = case.regs.snapshot
+            for name, value in encode_settings(applied)[:3]:
+                case.write(name, value)
+            smooth = (applied.smooth + rng.randint(40, 215)) % 256
+            case.write("ESTIMATE", smooth | rng.randint(0, 3) << 8)
+            boundary = start + spacing
+            case.idle_until(start + 121)
+            case.read_status()
+            case.read_counter(rng.choice(counters))
+            case.branch_commit(boundary, boundary - rng.randint(2, 12))
+            branches += 1
+        else:
+            for name in rng.sample(sorted(fields), 2):
+                case.write(name, fields[name]())
+            case.read(rng.choice(sorted(fields)))
+            if turn % 2 == 0 and case.branch_open is None and turn % 8 != 6:
+                case.write("CONTROL", 1 | (2 if turn % 6 == 0 else 0))
+                case.write("CONTROL", 0)
+            if turn % 5 == 2:
+                case.idle_until(start + 30)
+                case.mark_start()
+
+            # status reads where no count changes for 600 ns, and a clear of the sticky bits now and then
+            case.idle_until(start + 121)
+            case.read_status()
+            case.read_counter(rng.choice(counters))
+            if turn % 3 == 0:
+                case.write("STATUS", rng.choice((0x100, 0x200, 0x400, 0x800, 0xF00)))
+                case.read_status()
+        case.idle_until(start + spacing)
+    case.idle(SETTLE)
+    case.read_status()
+    for name in counters:
+        case.read_counter(name)
+    case.finish()
+    case.notes = f"{len(case.branch_regions)} commits whose sweep depends on the phase"
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "dr_align": run_dr_align,
@@ -2006,6 +2547,13 @@ RUNS = {
     "dr_reset_apb": lambda stages: run_reset_cdc(stages, "apb", 902),
     "dr_reset_both": lambda stages: run_reset_cdc(stages, "both", 903),
     "dr_reset_status": run_dr_reset_status,
+    "race_commit_a": lambda stages: run_race_commit(stages, "race_commit_a", 1001, 3300),
+    "race_commit_b": lambda stages: run_race_commit(stages, "race_commit_b", 1002, 7900),
+    "race_commit_c": lambda stages: run_race_commit(stages, "race_commit_c", 1003, 11700),
+    "race_sticky_a": lambda stages: run_race_sticky(stages, "race_sticky_a", 1011, 3300),
+    "race_sticky_b": lambda stages: run_race_sticky(stages, "race_sticky_b", 1012, 7900),
+    "race_sticky_c": lambda stages: run_race_sticky(stages, "race_sticky_c", 1013, 11700),
+    "drift": run_drift,
 }
 
 
