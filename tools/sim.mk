@@ -97,7 +97,7 @@ BENCH_ONLY ?=
 BENCH_JOBS ?= 4
 BENCH_SIM = $(PYTHON) tools/bench_sim.py --runs $(BENCH_RUNS) --jobs $(BENCH_JOBS) --timeout $(SIM_TIMEOUT)
 
-.PHONY: bench-sim stage-sim stage-sim-short
+.PHONY: bench-sim stage-sim stage-sim-short test-race-monitor
 
 bench-sim:
 	@$(BENCH_SIM) --out $(BENCH_SIM_DIR) $(if $(BENCH_ONLY),--only $(BENCH_ONLY)) -- \
@@ -157,3 +157,23 @@ test-gate-monitor:
 	done; \
 	if [ -n "$$missed" ]; then echo "TEST FAIL: no front-end gate failure in$$missed"; exit 1; fi
 	@echo "TEST PASS: $(GATE_STUCK_SIGNAL) stuck at 1 was found in every run"
+
+.PHONY: test-race-monitor
+
+# must fail a run whose header asks for both races and the full phase range, which it never reaches
+RACE_TEST_RUN ?= apb
+RACE_TEST_DIR ?= $(SIM_DIR)/race_asked
+
+test-race-monitor:
+	@rm -rf $(RACE_TEST_DIR); mkdir -p $(RACE_TEST_DIR)/tb
+	@cp tb/mti_tb.sv $(RACE_TEST_DIR)/tb/
+	@$(PYTHON) tests/cases/ask_races.py tests/cases $(RACE_TEST_RUN) $(RACE_TEST_DIR)/tests/cases
+	@if $(PYTHON) tools/bench_sim.py --runs $(BENCH_RUNS) --jobs 1 --timeout $(SIM_TIMEOUT) --out $(RACE_TEST_DIR)/runs \
+	  --only $(RACE_TEST_RUN) -- $(KIT_SIM_FILES) $(BENCH_RTL) $(RACE_TEST_DIR)/tb/mti_tb.sv tb/mti_race_monitor.sv; then \
+	  echo "TEST FAIL: the run that never reaches a race passed"; exit 1; fi
+	@for text in "no commit was decoded" "no write of 1 to MISSED" "no write of 1 to UNREADY" \
+	  "bins of the clk_core period saw no pclk edge"; do \
+	  grep -q "^RACE FAIL $(RACE_TEST_RUN): .*$$text" $(RACE_TEST_DIR)/runs/$(RACE_TEST_RUN).log \
+	    || { echo "TEST FAIL: the monitor did not report '$$text'"; exit 1; }; \
+	done
+	@echo "TEST PASS: the monitor failed the run that reaches no race"
