@@ -75,7 +75,8 @@ example a sample that equals the threshold.
 Timing of the bench
 -------------------
 
-The generator counts core cycles of 10 ns with ``pclk`` at 25 ns. The bench
+The generator counts core cycles of 10 ns with ``pclk`` at 25 ns, except in
+``dr_reset_drift``, whose ``pclk`` period is 25.01 ns. The bench
 takes the core period from ``+period_ns``, the ``pclk`` period from
 ``+pclk_period_ns`` (25 ns by default) and the delay before ``pclk`` starts
 from ``+pclk_phase_ns`` (3.3 ns by default), which sets the phase of the two
@@ -93,8 +94,10 @@ power-up reset, so the internal resets see a falling edge from any start
 state. Outputs are not checked before cycle 11.
 
 Settings reach the core at a time that depends on the phase of the two
-clocks. Every commit is therefore placed at least 2 us before the next sweep
-start that it may affect, and reads of the status registers are placed where
+clocks. Every commit and every reset is therefore placed at least 2 us before
+the next sweep start that it may affect (1.2 us in ``dr_reset_core``,
+``dr_reset_apb`` and ``dr_reset_both``, and 0.8 us in ``dr_reset_drift``, to
+keep these runs short), and reads of the status registers are placed where
 no count has changed for 600 ns, which covers the 500 ns by which the register
 file may lag the core. The runs that need a phase-dependent outcome use the
 float and branch checks below.
@@ -104,10 +107,12 @@ with two-stage synchronizers in both directions, a snapshot taken whenever the
 handshake is idle and a load in the ``pclk`` cycle in which the request is
 first seen. It runs from the reset windows of a case with the clocks placed as
 the bench drives them (``clk_core`` rising at 5 ns plus multiples of 10 ns,
-``pclk`` rising at the phase plus 12.5 ns plus multiples of 25 ns). The
-``apb`` run uses it to place status reads to the ``pclk`` cycle. Its script
-header records the phase that the reads assume (3.3 ns), and the bench
-refuses such a case at any other phase or period.
+``pclk`` rising at the phase plus half a period plus multiples of the
+period). The ``apb`` run uses it to place status reads to the ``pclk`` cycle,
+and ``dr_reset_status`` and ``dr_reset_drift`` place the reads around a core
+reset with the same clocks. The script header of such a case records the
+phase and the period that the reads assume (3.3 ns, and 25 ns or 25.01 ns),
+and the bench refuses the case at any other phase or period.
 
 The race runs use a fuller model of the same kind, which steps both
 handshakes of the settings crossing edge by edge from the reset windows and
@@ -161,12 +166,13 @@ saying that the generator wrote it and that it must not be edited.
    * - ``RUN_script.hex``
      - entry
      - a header (run length, entry count, checks to make, the ``pclk`` phase
-       that reads placed to the cycle assume), APB accesses with
+       and period that reads placed to the cycle assume), APB accesses with
        the core cycle from which they may start, expected PRDATA under a mask
        and expected PSLVERR, whether the access is chained to the one before
-       it and whether its setup phase must fall in the ``pclk`` reset, and one
-       record per sweep (first video cycle, start cycle, e, ncells) for the
-       figures
+       it, whether its setup phase must fall in the ``pclk`` reset and whether
+       it is meant for the first cycle in which CORE_RESET reads 1 or the
+       first in which it reads 0 again, and one record per sweep (first video
+       cycle, start cycle, e, ncells) for the figures
    * - ``RUN_gates.hex``
      - record
      - for the enable monitor, a header (run length, stage count, first
@@ -215,6 +221,19 @@ Checks
        number of transfers, of transfers back to back and of wait states
    * - sweep lengths
      - every measured sweep leaves exactly its ncells cells
+   * - CORE_RESET
+     - STATUS bit 0 of a read decoded more than 4 ``pclk`` cycles after
+       ``rst_core_n`` fell and before the core left reset, or in the first
+       two cycles after the ``pclk`` reset ends, is 1. It is 0 when decoded
+       before the fall or more than 4 ``pclk`` cycles after the core left
+       reset, at the second rising edge of ``clk_core`` after ``rst_core_n``
+       rose. Between these bounds either value passes
+   * - reads while CORE_RESET reads 1
+     - a STATUS read with CORE_RESET 1 shows READY 0 and COMMIT_BUSY 1. A
+       read of 0x01C to 0x034 returns zero when decoded where CORE_RESET
+       must read 1, or after a STATUS read of the same core reset showed 1
+       and before the core left reset, and from either point until the next
+       sweep start
    * - watchdog
      - the run ends within its length plus 4,000 core cycles and 50 us, and
        no transfer waits more than 64 ``pclk`` cycles for PREADY
@@ -429,26 +448,33 @@ Runs
        6,292 video cycles.
    * - ``+case=dr_reset_core +verilator+rand+reset+2 +verilator+seed+11``
      - DR6
-     - 53 iterations from a random start state. Each commits a new set at the
-       end of a sweep's video, where status transfers are also running, and
-       applies ``rst_core_n`` for its minimum of 12 cycles at 4 cycles before
-       to 48 cycles after the commit, one cycle further each time. Three
-       sweeps then check the applied set, and STATUS and the master copy are
-       read.
+     - 140 iterations from a random start state, 94,107 cycles. Each
+       iteration applies a core reset at one of the five places of the
+       clocks' pattern of five core cycles, so that the status transfer
+       starts again in step with the commit that follows 60 cycles later.
+       It then commits a new set and applies ``rst_core_n`` for its minimum
+       of 12 cycles from 0 to 27 cycles after the commit, each offset once
+       at each of the five places. The offsets span the settings transfer on
+       both sides and a whole status round trip of 20 cycles. STATUS and the
+       master copy are read, and three sweeps check the applied set. The
+       header asks the reset monitor for every cycle of both transfers hit by
+       a core reset alone.
    * - ``+case=dr_reset_apb +verilator+rand+reset+2 +verilator+seed+12 +pclk_phase_ns=1.7``
      - DR6
-     - The same with ``presetn`` at its minimum of 50 ns, followed by a new
-       commit of the set.
+     - The same with ``presetn`` at its minimum of 50 ns after the commit,
+       followed by a new commit of the set, 104,330 cycles. The monitor must
+       see every cycle hit by a ``pclk`` reset alone.
    * - ``+case=dr_reset_both +verilator+rand+reset+2 +verilator+seed+13 +pclk_phase_ns=19.1``
      - DR6
-     - The same with both resets at their minimum lengths, ``presetn``
-       starting from 6 cycles before to 6 cycles after ``rst_core_n``.
-       In one iteration ``presetn`` falls after PREADY rose for the commit
-       and before the edge that would end it, so the bench holds the commit
-       and the slave serves it again after the reset.
+     - The same with both resets at their minimum lengths, one pin falling
+       at the offset and the other 0 to 6 cycles later, in either order,
+       104,531 cycles. Where ``presetn`` falls after PREADY rose for the
+       commit and before the edge that would end it, the bench holds the
+       commit and the slave serves it again after the reset. The monitor
+       must see every cycle hit by both resets.
    * - ``+case=dr_reset_status +verilator+rand+reset+2 +verilator+seed+14``
      - DR39
-     - 40 core resets of 60 cycles, each in the middle of a sweep's video
+     - 45 core resets of 60 cycles, each in the middle of a sweep's video
        with READY at 1 and every count not zero. Around the fall, STATUS,
        the words 0x01C to 0x034 and STATUS again are read back to back with
        PSEL held high, and each of the eight words from 0x018 to 0x034 is
@@ -458,15 +484,18 @@ Runs
        second chain decodes each word in the first cycle in which
        CORE_RESET reads 0 again, at each of the five places, before the
        first status update after the reset, and expects zero there (STATUS
-       0x2). The generator refuses the case if a pair is missing, a count is
-       zero before a reset, a reset is not inside a sweep's video or a
-       status update comes before a read of the second chain.
+       0x2). In the last five resets, one at each place, the second chain
+       starts a cycle later, so that a word is decoded in the second cycle
+       after CORE_RESET falls. The generator refuses the case if a pair is
+       missing, a count is zero before a reset, a reset is not inside a
+       sweep's video or a status update comes before a read of the second
+       chain.
 
-All twelve runs take about 397,000 core cycles, and they are the runs of the
-sign-off bench. The seven runs below add about 98,000 core cycles. They run in
-the simulator with the race monitor (``make bench-sim
-BENCH_MONITORS=tb/mti_race_monitor.sv``, about 0.3 s each) and are not part
-of the sign-off bench, which may not look inside the design.
+The twelve runs of the sign-off bench take about 592,000 core cycles, and
+2.5 s in Verilator. ``tb/runs.txt`` lists them with the runs below, which run
+in the simulator alone (``make bench-sim``) with the monitors bound into the
+design, because the sign-off bench may not look inside the design or set
+``pclk`` to another period than 25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -516,6 +545,29 @@ of the sign-off bench, which may not look inside the design.
        regions up to the restart that follows, and the run fails unless both
        outcomes occur (six applied at the sweep they met, three one sweep
        later). 23,216 cycles.
+   * - ``+case=dr_reset_core``, ``+case=dr_reset_apb`` and
+       ``+case=dr_reset_both``, each with two more phases
+     - DR6
+     - In the simulator only: the three cases above at ``pclk`` phases of
+       9.1 and 16.7 ns, 5.3 and 23.4 ns, and 11.4 and 0.6 ns, each from a
+       random start state of its own, so that every case runs at three
+       phases.
+   * - ``+case=dr_reset_drift +pclk_period_ns=25.01``
+     - DR39
+     - In the simulator only, since the sign-off applies ``pclk`` at 25 ns.
+       ``pclk`` runs 10 ps long, so its edges drift by 100 ps against
+       ``clk_core`` every 25 core cycles, 205 ns over the 51,296 cycles of
+       the run. 217 core resets of 30 cycles, each after an accepted sweep,
+       with STATUS, a count and STATUS read back to back around the fall,
+       one of them decoded in the first cycle in which CORE_RESET reads 1,
+       and STATUS and a count read from the first or the second cycle after
+       CORE_RESET falls. Each reset is placed, within 60 cycles of the
+       earliest cycle that the reads allow, at a step of 100 ps of the core
+       period not yet read at. The step is the time from the fall of
+       ``rst_core_n``, or from the core leaving reset, to the ``pclk`` edge
+       that first samples it, modulo 10 ns. The generator adds resets until
+       every one of the 100 steps has a read in the first cycle of CORE_RESET
+       and the release at every step has chains from both cycles.
 
 Race monitor
 ------------
@@ -602,6 +654,117 @@ cycle, while the twelve runs of the sign-off bench pass on all three.
      - ``race_commit_a`` and ``race_commit_c``, the video of the sweep after
        the last arrival is cancelled where a restart blanks it
 
+Reset monitor
+-------------
+
+``tb/mti_reset_monitor.sv`` is bound into ``mti`` in the simulator runs. It
+reads the flops of both crossings, the design's own CORE_RESET and the decode
+of the register file, and the script entry that the bench has in transfer,
+so the bench itself stays at the ports. A failure prints ``RESET MONITOR
+FAIL`` with the run and the reason, and the run ends with ``$error``.
+
+**Cycles of the transfers.** Each side of each crossing has a state of three
+bits, its own request or acknowledge and the two stages that synchronize the
+level from the other side. A cycle of a transfer is such a state with the
+number of the side's clock edges since the state was entered, and the idle
+state counts as one cycle. The monitor collects every cycle that occurs
+while both domains run. A reset event opens when either pin falls and closes
+when both pins and both internal resets are high again. It is a core reset
+alone, a ``pclk`` reset alone or both resets by the pins that fell inside it,
+and it hits the cycle that each side is in at its first fall. For every kind
+that the case header asks for, the run fails on each collected cycle that no
+reset of that kind hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - State
+     - Cycles
+   * - settings, ``pclk``
+     - ``settings_req``, acknowledge stage 1, ``settings_ack_seen``
+     - 8
+   * - settings, ``clk_core``
+     - request stage 1, ``settings_req_seen``, ``settings_ack``
+     - 13
+   * - status, ``clk_core``
+     - ``status_req``, acknowledge stage 1, ``status_ack_seen``
+     - 20
+   * - status, ``pclk``
+     - request stage 1, ``status_req_seen``, ``status_ack``
+     - 7
+
+The status round trip takes 20 core cycles at every phase, and its request
+waits 8 cycles for the acknowledge and 8 for it to fall. A settings transfer
+starts from idle, so its waits depend on the ``pclk`` edge at which the
+request rises. The core side waits 6 or 8 cycles for the request to fall,
+and the ``pclk`` side 1 or 2 cycles in two of its states. Only some of the
+five places of a commit give the longer waits, which is why the resets
+follow a commit at each place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Phases (ns)
+     - Resets
+     - Cycles hit of 48
+   * - ``dr_reset_core``
+     - 3.3, 9.1, 16.7
+     - 280 core alone
+     - 48 by a core reset alone
+   * - ``dr_reset_apb``
+     - 1.7, 5.3, 23.4
+     - 140 ``pclk`` alone, 140 core alone
+     - 48 by a ``pclk`` reset alone, 16 by a core reset alone
+   * - ``dr_reset_both``
+     - 19.1, 11.4, 0.6
+     - 140 both, 140 core alone
+     - 48 by both resets, 27 by a core reset alone
+
+The counts are the same at each of the three phases. The core resets alone in
+``dr_reset_apb`` and ``dr_reset_both`` are those that start each iteration
+in step, and they are not asked for there.
+
+**Reads around CORE_RESET.** A read flagged for the first cycle in which
+CORE_RESET reads 1 must be decoded where the design's CORE_RESET is 1 and
+was 0 in the cycle before, and a read flagged for the first cycle in which it
+reads 0 again where it is 0 and was 1. A flagged read that is never decoded
+fails too. The monitor counts the reads of 0x018 to 0x034 decoded in the
+first cycle of CORE_RESET and in each of the first three cycles after it
+falls, for windows in which the core itself was in reset, and a case can ask
+that each of the three cycles be read. It also measures the place of every
+fall of ``rst_core_n``, and of every release of the core's internal reset,
+against the next rising edge of ``pclk`` in steps of 100 ps of the core
+period. A case can ask that every step have a read in each of these cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First cycle of CORE_RESET
+     - Cycles 1, 2 and 3 after it falls
+     - Steps of 100 ps read
+   * - ``dr_reset_status``
+     - 45
+     - 40, 5, 35
+     - 2 (the five places fall on two steps)
+   * - ``dr_reset_drift``
+     - 217
+     - 117, 100, 117
+     - 100 in each cycle
+
+``make test-reset-monitor`` shows that the monitor refuses bad input. A copy
+of ``dr_reset_apb`` whose header also asks for every cycle hit by a core reset
+alone fails on the first cycle left unhit (settings transfer, ``pclk`` side,
+state 001). A copy of the crossings whose CORE_RESET passes through one more
+flop (``tests/cases/delay_core_reset.py``) fails ``dr_reset_status`` on the
+first flagged read, decoded with CORE_RESET 0. ``make test-core-reset-bound``
+delays CORE_RESET by three cycles, past the bound of the interface
+description, and passes only when the bench fails on it. With two cycles,
+inside the bound, none of the bench's CORE_RESET checks fail and only the
+values expected by the generator differ.
+
 Running
 -------
 
@@ -615,6 +778,13 @@ The bench is built and one run started, from the repository root, by::
     verilator --binary --timing -Wno-fatal --top-module mti_tb -f tb/mti_tb.f rtl/*.sv \
         -Mdir build/tb/obj -j 4 --build-jobs 4
     build/tb/obj/Vmti_tb +case=workload +period_ns=10
+
+Every line of ``tb/runs.txt`` runs in the simulator, four at a time, with the
+reset monitor, by::
+
+    make bench-sim BENCH_MONITORS=tb/mti_reset_monitor.sv
+
+The 19 runs take about 8 s, the longest 2.2 s.
 
 ``tb/mti_tb.f`` names the kit's behavioural SRAM models with ``FUNCTIONAL``
 defined and the kit's standard-cell models with their primitives, which
@@ -807,15 +977,15 @@ alone), and the trains of reads across a core reset in the reset
 simulation, were added with release 1.1, whose fix makes READY and the words
 0x01C to 0x034 read zero from the first cycle in which CORE_RESET reads 1.
 
-Besides the comparison with the model, the bench follows CORE_RESET itself,
-from the core reset pin through the two ``pclk`` stages, and checks every
-read of every run: STATUS bit 0 equals that view, READY reads 0 and
-COMMIT_BUSY 1 while CORE_RESET reads 1, and every read of 0x01C to 0x034
-decoded while CORE_RESET reads 1 returns zero. From the first cycle in which
-CORE_RESET reads 1 until the next sweep start after the reset, every read of
-0x01C to 0x034 must return zero, whenever the status updates come. Script
+Besides the comparison with the model, the bench judges CORE_RESET in every
+read of every run by the bounds of the interface description, from the pins
+alone (rows CORE_RESET and reads while CORE_RESET reads 1 under Checks). A
+read decoded between the bounds is judged only by the value that the
+generator expects, whose clock model places it to the ``pclk`` cycle. Script
 flags mark the reads meant for the first cycle of CORE_RESET and for the
-first cycle after it, and the bench fails any that lands elsewhere.
+first cycle after it. The reset monitor fails any flagged read that the
+design's own CORE_RESET does not put in that cycle, so the flags are judged
+by the design and not by the model that placed the reads.
 
 The second chain of ``dr_reset_status`` was added when sign-off's mutant
 check on the fixed RTL left one mutant alive that release 1.0's bench had
@@ -843,15 +1013,19 @@ show.
        netlist
 
 The failing lines are kept in the run record "Functional ECO for the reset
-window". What these runs leave out: every directed reset falls at one
-``pclk`` phase (3.3 ns) on a falling edge of ``clk_core``, and zero-delay
-simulation has no metastability. Back-to-back reads land on every other
-cycle, so the second cycle after CORE_RESET falls is never read, and the
-third only at one of the five places. The first-cycle flags rest on the
-bench's and the generator's own copies of the synchronizers and of the
-status handshake. The bench's view of CORE_RESET is the exact two-stage
-timing, stricter than the at most 4 ``pclk`` cycles that the interface
-description gives. The sticky bits are
+window". Reads now fall in each of the first three cycles after CORE_RESET
+falls. ``dr_reset_status`` reads in the first and third cycle at five places
+and in the second at five more, and ``dr_reset_drift`` reads in the first
+cycle of CORE_RESET and in each of the three cycles after it at every step of
+100 ps of the core period, as both the generator and the monitor measure it.
+
+What these runs leave out: zero-delay simulation has no metastability, so a
+synchronizer takes a changing level at the next edge, the early end of the
+bounds. The resets change at falling edges of ``clk_core``, so only their
+place against ``pclk`` varies. Only core resets alone drift, at one
+``pclk`` period, and the reads around a ``pclk`` reset fall at the fixed
+phases of ``dr_reset``. The flags are judged only in the simulator runs,
+since the sign-off runs the bench without the monitor. The sticky bits are
 masked in the directed reads, and in ``dr_reset`` the reset values of
 AVG_SHIFT and FALLBACK are not shown to take effect. The reset simulation
 reads only STATUS and SWEEPS in the window, and checks the reads before

@@ -33,6 +33,12 @@ STATUS_LAG = 60
 CORE_RESET_MIN = 12
 APB_RESET_MIN = 5
 POWER_UP = 8
+RESET_SWEEP_OFFSETS = 28
+RESET_SWEEP_ANCHOR = 60
+RESET_SWEEP_SETTLE = 120
+DRIFT_PCLK_PS = 25010
+DRIFT_STEP_PS = 100
+DRIFT_WINDOW = 60
 MAX_CYCLES = 1 << 17
 MAX_OPS = 4096
 
@@ -52,13 +58,15 @@ MODE_EXACT, MODE_SKIP, MODE_FLOAT, MODE_TAIL, MODE_BRANCH = 0, 1, 2, 3, 4
 KIND_WRITE, KIND_READ, KIND_SWEEP, KIND_HEADER = 1, 2, 3, 15
 FLAG_FIGURES, FLAG_BRANCHES, FLAG_TIMED = 1, 2, 4
 FLAG_RACE_COMMIT, FLAG_RACE_STICKY, FLAG_DRIFT = 8, 16, 32
+FLAG_COVER_CORE, FLAG_COVER_APB, FLAG_COVER_BOTH, FLAG_RELEASE_READS, FLAG_EVERY_STEP = 64, 128, 256, 512, 1024
 
 # records of RUN_gates.hex, and the flags of a sweep record
 GATE_SWEEP, GATE_RESET, GATE_BRANCH_REGION, GATE_ARRIVAL, GATE_HEADER = 1, 2, 3, 4, 15
 GATE_STORED, GATE_PRIORS, GATE_AVERAGE, GATE_APPLIES, GATE_FLOAT, GATE_BRANCH, GATE_LATE = 1, 2, 4, 8, 16, 32, 64
 
 # clocks as the bench drives them, in ps: clk_core rises at 5 ns + k x 10 ns, the inputs and both
-# resets change at its falling edge, and pclk rises at the phase + 12.5 ns + m x 25 ns
+# resets change at its falling edge, and pclk rises at the phase + 12.5 ns + m x 25 ns unless a case
+# gives it another period
 CORE_PS = 10000
 PCLK_PS = 25000
 PCLK_PHASE_PS = 3300
@@ -129,26 +137,46 @@ class Registers:
         return values.get(address)
 
 
-# status crossing
+# clocks and the status crossing
 
-def status_transfers(core_low, apb_low, cycles, phase_ps=PCLK_PHASE_PS):
+class Pclk:
+    """pclk as the bench drives it: low until the phase, then high and low for half a period each."""
+
+    def __init__(self, phase_ps=PCLK_PHASE_PS, period_ps=PCLK_PS):
+        if period_ps % 2:
+            raise AssertionError(f"pclk period {period_ps} ps has no whole half period")
+        self.phase = phase_ps
+        self.period = period_ps
+        self.half = period_ps // 2
+
+    def rise(self, index):
+        return self.phase + self.half + index * self.period
+
+    def next_rise(self, time):
+        """Index of the first rising edge after time."""
+        return max(0, (time - self.phase - self.half) // self.period + 1)
+
+
+def status_transfers(core_low, apb_low, cycles, clock=None):
     """Core edges that take the status snapshot, and pclk edges that load it into the registers.
 
     Runs the handshake without delays from the reset windows alone. Returns the capture cycles and
     (load time in ps, capture cycle) pairs.
     """
+    clock = clock or Pclk()
+
     def low(windows, time):
         return any(CORE_PS * (start + 1) <= time < CORE_PS * (end + 1) for start, end in windows)
 
     events = [(CORE_PS // 2 + CORE_PS * k, "core", k) for k in range(cycles)]
-    edge = phase_ps + PCLK_PS // 2
-    while edge < CORE_PS * cycles:
-        events.append((edge, "pclk", 0))
-        edge += PCLK_PS
+    index = 0
+    while clock.rise(index) < CORE_PS * cycles:
+        if clock.rise(index) % (CORE_PS // 2) == 0:
+            raise AssertionError("status crossing: a pclk edge falls on a clk_core edge")
+        events.append((clock.rise(index), "pclk", 0))
+        index += 1
     events += [(CORE_PS * (start + 1), "core_reset", 0) for start, _ in core_low]
     events += [(CORE_PS * (start + 1), "apb_reset", 0) for start, _ in apb_low]
-    if (phase_ps + PCLK_PS // 2) % (CORE_PS // 2) == 0:
-        raise AssertionError("status crossing: pclk edges fall on clk_core edges")
 
     # two reset stages, two synchronizer stages for each level taken from the other side
     core = dict.fromkeys(("reset1", "running", "pclk1", "pclk_running", "ack1", "ack_seen", "req"), 0)
@@ -185,23 +213,22 @@ def status_transfers(core_low, apb_low, cycles, phase_ps=PCLK_PHASE_PS):
     return captures, loads
 
 
-def core_reset_seen(start, phase_ps=PCLK_PHASE_PS):
+def core_reset_seen(start, clock=None):
     """pclk edges of a core reset from cycle start: the edge that first samples the low pin, and the
-    edge that ends the first cycle in which CORE_RESET reads 1."""
-    fall = CORE_PS * (start + 1)
-    first = phase_ps + PCLK_PS // 2
-    sample = first + max(0, (fall - first) // PCLK_PS + 1) * PCLK_PS
-    return sample, sample + 2 * PCLK_PS
+    edge that ends the first cycle in which CORE_RESET reads 1, each as an edge index."""
+    clock = clock or Pclk()
+    sample = clock.next_rise(CORE_PS * (start + 1))
+    return sample, sample + 2
 
 
-def core_release_seen(end, phase_ps=PCLK_PHASE_PS):
-    """Times in ps of a core reset whose pin rises at cycle end: the core leaving reset at the second
-    rising clk_core edge, the pclk edge that first samples it running, and the edge that ends the first
-    cycle in which CORE_RESET reads 0 again."""
+def core_release_seen(end, clock=None):
+    """A core reset whose pin rises at cycle end: the time in ps at which the core leaves reset, at the
+    second rising clk_core edge, the index of the pclk edge that first samples it running, and the
+    index of the edge that ends the first cycle in which CORE_RESET reads 0 again."""
+    clock = clock or Pclk()
     running = CORE_PS * (end + 2) + CORE_PS // 2
-    first = phase_ps + PCLK_PS // 2
-    sample = first + ((running - first) // PCLK_PS + 1) * PCLK_PS
-    return running, sample, sample + 2 * PCLK_PS
+    sample = clock.next_rise(running)
+    return running, sample, sample + 2
 
 
 def encode_settings(settings):
@@ -372,7 +399,6 @@ class Case:
         self.rng = random.Random(seed)
         self.stages = stages
         self.flags = flags
-        self.phase_ps = PCLK_PHASE_PS
         self.echo = []
         self.pending = deque()
         self.noise = 20.0
@@ -391,6 +417,8 @@ class Case:
         self.skip_until = POWER_UP + 3
         self.clears = []
         self.notes = ""
+        self.clock = Pclk()
+        self.settle_cycles = SETTLE
 
     @property
     def now(self):
@@ -475,7 +503,7 @@ class Case:
                 arrival = end + ARRIVAL if arrival is None else arrival
                 self.arrivals.append((arrival, self.regs.snapshot))
                 self.late_arrivals.append((arrival, self.regs.snapshot))
-                self.quiet_until = max(self.quiet_until, end + SETTLE)
+                self.quiet_until = max(self.quiet_until, end + self.settle_cycles)
         if address == ADDRESS["STATUS"] and data & 0xF00:
             self.clears.append((end, data & 0xF00))
         return end
@@ -508,12 +536,12 @@ class Case:
     def read_at_edge(self, name, edge_ps, cycle):
         """Counter read whose setup phase ends at the pclk edge edge_ps, expecting the core's count
         before cycle."""
-        setup = edge_ps - PCLK_PS // 2
+        setup = edge_ps - self.clock.half
         stamp = (setup - CORE_PS // 2) // CORE_PS
-        if (setup - PCLK_PS - CORE_PS // 2) // CORE_PS >= stamp or stamp < self.now:
+        if (setup - self.clock.period - CORE_PS // 2) // CORE_PS >= stamp or stamp < self.now:
             raise AssertionError(f"{self.name}: no stamp starts a read at {edge_ps} ps")
         if self.ops and self.ops[-1].setup_ps:
-            if setup < self.ops[-1].setup_ps + 3 * PCLK_PS:
+            if setup < self.ops[-1].setup_ps + 3 * self.clock.period:
                 raise AssertionError(f"{self.name}: read at {edge_ps} ps follows the last too closely")
         elif self.apb_free > stamp:
             raise AssertionError(f"{self.name}: read at {edge_ps} ps while the bus is busy")
@@ -527,10 +555,20 @@ class Case:
         self.apb_free = max(self.apb_free, stamp + APB_OP)
         self.flags |= FLAG_TIMED
 
+    def stamp_for_edge(self, index):
+        """Stamp of a transfer whose setup phase ends at the pclk rising edge index, so that it is
+        decoded there."""
+        setup = self.clock.rise(index) - self.clock.half
+        stamp = (setup - CORE_PS // 2) // CORE_PS
+        if (setup - self.clock.period - CORE_PS // 2) // CORE_PS >= stamp:
+            raise AssertionError(f"{self.name}: no stamp starts a transfer at pclk edge {index}")
+        self.flags |= FLAG_TIMED
+        return stamp
+
     def status_slot(self, after):
         """Cycle for a status event halfway between two snapshots of the core from cycle after on,
         and the pclk edge that loads the snapshot carrying it."""
-        captures, loads = status_transfers(self.core_low, self.apb_low, after + 200)
+        captures, loads = status_transfers(self.core_low, self.apb_low, after + 200, self.clock)
         for load, capture in loads:
             earlier = [c for c in captures if c < capture]
             if earlier and earlier[-1] >= after and capture - earlier[-1] >= 12:
@@ -553,7 +591,7 @@ class Case:
     def core_reset(self, length, at=None):
         start = self.now if at is None else at
         self.core_low.append((start, start + length))
-        self.quiet_until = max(self.quiet_until, start + length + SETTLE)
+        self.quiet_until = max(self.quiet_until, start + length + self.settle_cycles)
         return start + length
 
     def apb_reset(self, length, at=None):
@@ -562,7 +600,7 @@ class Case:
         self.regs.reset()
         self.commits.append((start, RESET_SETTINGS))
         self.clears.append((start + length, 0xF00))
-        self.quiet_until = max(self.quiet_until, start + length + SETTLE)
+        self.quiet_until = max(self.quiet_until, start + length + self.settle_cycles)
         return start + length
 
     def snapshot_at(self, cycle):
@@ -637,9 +675,9 @@ class Case:
             raise AssertionError(f"{self.name}: {length} cycles, more than the bench holds")
 
         stream = []
+        core_high = self.pin_levels(self.core_low)
         for cycle, (valid, sweep, i, q) in enumerate(self.echo):
-            rst = int(not any(s <= cycle < e for s, e in self.core_low))
-            stream.append((rst, valid, sweep, i, q))
+            stream.append((core_high[cycle], valid, sweep, i, q))
         self.stream = stream
         self.model = Core(self.stages)
         video = self.model.run(stream, self.arrivals)
@@ -667,6 +705,12 @@ class Case:
             if op.kind == KIND_READ and callable(op.expect):
                 op.expect, op.mask, op.coefficient = op.expect(self, op)
         return self
+
+    def pin_levels(self, windows):
+        levels = [1] * len(self.echo)
+        for start, end in windows:
+            levels[start:end] = [0] * (min(end, len(levels)) - start)
+        return levels
 
     def differences(self, **changes):
         """Video cycles that change when the model is given a known fault."""
@@ -750,9 +794,11 @@ class Case:
     def write_files(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
         lines = [BANNER]
+        core_high = self.pin_levels(self.core_low)
+        apb_high = self.pin_levels(self.apb_low)
         for cycle, (valid, sweep, i, q) in enumerate(self.echo):
-            rst = 0 if any(s <= cycle < e for s, e in self.core_low) else 1
-            prst = 0 if any(s <= cycle < e for s, e in self.apb_low) else 1
+            rst = core_high[cycle]
+            prst = apb_high[cycle]
             word = (rst << 35) | (prst << 34) | (valid << 33) | (sweep << 32) | ((i & 0xFFFF) << 16) | (q & 0xFFFF)
             lines.append(f"{word:09x}")
         (folder / f"{self.name}_echo.hex").write_text("\n".join(lines) + "\n")
@@ -787,8 +833,9 @@ class Case:
         entries.sort(key=lambda e: (e[0], e[1] == KIND_SWEEP))
         if len(entries) + 1 >= MAX_OPS:
             raise AssertionError(f"{self.name}: too many script entries")
-        phase = self.phase_ps if self.flags & FLAG_TIMED else 0
-        header = (self.length, KIND_HEADER, 0, phase, len(entries) + 1, self.flags, self.stages)
+        # reads placed to the pclk cycle hold only for the clocks they were placed for
+        phase, period = (self.clock.phase, self.clock.period) if self.flags & FLAG_TIMED else (0, 0)
+        header = (self.length, KIND_HEADER, 0, phase, len(entries) + 1, self.flags | (period << 16), self.stages)
         lines = [BANNER]
         for stamp, kind, flags, address, data, expect, mask in [header] + entries:
             word = ((stamp << 128) | (kind << 120) | (flags << 112) | (address << 96) | (data << 64)
@@ -1819,7 +1866,9 @@ def run_dr_reset(stages):
 
 
 def run_reset_cdc(stages, which, seed):
-    case = Case(f"dr_reset_{which}", seed, stages)
+    flag = {"core": FLAG_COVER_CORE, "apb": FLAG_COVER_APB, "both": FLAG_COVER_BOTH}[which]
+    case = Case(f"dr_reset_{which}", seed, stages, flag)
+    case.settle_cycles = RESET_SWEEP_SETTLE
     base = Settings(ncells=16, threshold=6000, validate=4, fallback=1, smooth=200, shift=1)
     case.power_up(base)
     scene = Scene(case.rng, 40, clutter=9000)
@@ -1827,41 +1876,60 @@ def run_reset_cdc(stages, which, seed):
     sets = [base.with_(threshold=t, smooth=k, shift=m)
             for t, k, m in ((5000, 120, 2), (7000, 230, 3), (6000, 60, 0), (5500, 180, 1))]
     index = 0
-    for offset in range(-4, 49):
-        target = sets[offset % len(sets)]
-        case.sweep(realistic_sweep(case, scene, index, 16, interference=[]), spacing)
-        for name, value in encode_settings(target):
-            case.write(name, value)
-        case.sweep(realistic_sweep(case, scene, index + 1, 16, interference=[]), spacing)
-        start = case.sweep(realistic_sweep(case, scene, index + 2, 16, interference=[]))
-        index += 3
-        case.idle_until(start + 16 + 80)
-        commit = case.now
-        case.write("CONTROL", 1)
-        reset_at = commit + offset
-        case.idle_until(reset_at)
-        if which in ("core", "both"):
-            case.core_reset(CORE_RESET_MIN, at=reset_at)
-        if which in ("apb", "both"):
-            skew = (offset % 13) - 6 if which == "both" else 0
-            release = case.apb_reset(APB_RESET_MIN, at=reset_at + skew)
-            case.idle_until(release)
-            case.configure(target)
-        case.settle()
-        case.read_status()
-        case.read("THRESHOLD")
-        case.drain()
-    for _ in range(3):
-        case.sweep(realistic_sweep(case, scene, index, 16, interference=[]), spacing)
-        index += 1
+    turn = 0
+    for place in range(5):
+        for offset in range(RESET_SWEEP_OFFSETS):
+            target = sets[turn % len(sets)]
+            for name, value in encode_settings(target):
+                case.write(name, value)
+
+            # a core reset at a fixed place of the clocks' five-cycle pattern starts the status transfer
+            # anew, in step with the commit after it, so that the offsets of the reset from the commit
+            # sweep every cycle of both transfers
+            anchor = case.now + (place - case.now) % 5
+            case.core_reset(CORE_RESET_MIN, at=anchor)
+            case.idle_until(anchor + RESET_SWEEP_ANCHOR)
+            commit = case.now
+            case.write("CONTROL", 1)
+            if case.ops[-1].start != commit:
+                raise AssertionError(f"{case.name}: the commit at {commit} waits for the bus")
+
+            reset_at = commit + offset
+            case.idle_until(reset_at)
+            if which == "core":
+                case.core_reset(CORE_RESET_MIN, at=reset_at)
+            else:
+                apb_at = reset_at
+
+                # both pins fall in either order, the second up to 6 cycles after the first
+                if which == "both":
+                    lag = turn % 7
+                    core_at, apb_at = (reset_at, reset_at + lag) if turn % 2 else (reset_at + lag, reset_at)
+                    case.core_reset(CORE_RESET_MIN, at=core_at)
+                release = case.apb_reset(APB_RESET_MIN, at=apb_at)
+                case.idle_until(release)
+                case.configure(target)
+            turn += 1
+
+            # the set committed last, as the video of three sweeps, STATUS and the master copy show it
+            case.settle()
+            case.read_status()
+            case.read("THRESHOLD")
+            case.drain()
+            for _ in range(3):
+                start = case.sweep(realistic_sweep(case, scene, index, 16, interference=[]), spacing)
+                index += 1
+            case.idle_until(start + 16 + GUARD)
     case.idle(SETTLE)
     case.read_counter("SWEEPS")
     case.finish()
+    case.notes = (f"{turn} resets, from {RESET_SWEEP_OFFSETS - 1} cycles after the commit back to it, "
+                  f"each offset after a core reset at each of five places")
     return case
 
 
 def run_dr_reset_status(stages):
-    case = Case("dr_reset_status", 909, stages, FLAG_TIMED)
+    case = Case("dr_reset_status", 909, stages, FLAG_TIMED | FLAG_RELEASE_READS)
     base = Settings(ncells=128, threshold=6000, validate=4, fallback=3, smooth=200, shift=1)
     case.power_up(base)
     scene = Scene(case.rng, 160, clutter=9000)
@@ -1876,43 +1944,19 @@ def run_dr_reset_status(stages):
     # the pin falls at.
     reset_length = 60
 
-    def expect_at(name, reset_at, in_reset):
-        def expect(case, op):
-            mask = 0xFFFFF0FF if name == "STATUS" else 0xFFFFFFFF
-            if in_reset:
-                return (0x3 if name == "STATUS" else 0), mask, 0
-            for first, last, kind, _ in case.model.events:
-                if kind != "reset" and first < op.end and op.start - STATUS_LAG <= last:
-                    raise AssertionError(f"{case.name}: read at {op.stamp} near a {kind} change at {first}")
-            if name == "STATUS":
-                return 0x4, mask, 0
-            return getattr(case.model.status_at(reset_at), COUNTERS[name]), mask, 0
-
-        return expect
-
-    # after the reset the core counts nothing until the next sweep start, which comes after the chain
-    def expect_cleared(name, reset_at, in_reset):
-        def expect(case, op):
-            if name == "STATUS":
-                return (0x3 if in_reset else 0x2), 0xFFFFF0FF, 0
-            for first, last, kind, _ in case.model.events:
-                if kind != "reset" and reset_at < last and first < op.end:
-                    raise AssertionError(f"{case.name}: read at {op.stamp} after a {kind} change at {first}")
-            return 0, 0xFFFFFFFF, 0
-
-        return expect
-
     # each register of the chain but the last is decoded in the first cycle in which CORE_RESET reads 1,
     # with the pin falling at each of the five places of a clk_core falling edge in two pclk cycles, and
-    # again in the first cycle in which CORE_RESET reads 0
+    # again in the first cycle in which CORE_RESET reads 0. Five more resets, one at each place, start
+    # the chain at the end one cycle later, so that a read falls in the second cycle after it.
     release = case.core_reset(CORE_RESET_MIN)
     index = 0
     resets = []
     releases = []
     plan = []
-    for turn in range(5 * targets):
+    for turn in range(5 * targets + 5):
         target = turn % targets
         place = turn % 5
+        later = int(turn >= 5 * targets)
 
         # every count and the last sweep away from zero, then the reset in the video of the last sweep
         case.idle_until(release + 4)
@@ -1929,34 +1973,34 @@ def run_dr_reset_status(stages):
 
         reset_at = start + quiet + 5 * target
         while True:
-            sample, edge = core_reset_seen(reset_at)
-            setup = edge - 2 * PCLK_PS * target - PCLK_PS // 2
-            stamp = (setup - CORE_PS // 2) // CORE_PS
-            if (sample - CORE_PS * (reset_at + 1) - 1) // (PCLK_PS // 5) == place and stamp > start + quiet:
+            sample, edge = core_reset_seen(reset_at, case.clock)
+            stamp = case.stamp_for_edge(edge - 2 * target)
+            fall = CORE_PS * (reset_at + 1)
+            if (case.clock.rise(sample) - fall - 1) // (PCLK_PS // 5) == place and stamp > start + quiet:
                 break
             reset_at += 1
         case.idle_until(stamp)
         for position, name in enumerate(chain):
-            decode = edge + 2 * PCLK_PS * (position - target)
-            case.read(name, expect_at(name, reset_at, decode >= edge), chained=position > 0)
+            decode = edge + 2 * (position - target)
+            case.read(name, window_read(name, reset_at, decode >= edge), chained=position > 0)
             case.ops[-1].first_core_reset = decode == edge
         release = case.core_reset(reset_length, at=reset_at)
-        if decode >= CORE_PS * (release + 1):
+        if case.clock.rise(decode) >= CORE_PS * (release + 1):
             raise AssertionError(f"{case.name}: the chain at {stamp} outlasts the core reset")
         resets.append((reset_at, target, place))
 
-        running, sample, edge = core_release_seen(release)
-        setup = edge - 2 * PCLK_PS * target - PCLK_PS // 2
-        stamp = (setup - CORE_PS // 2) // CORE_PS
+        running, sample, edge = core_release_seen(release, case.clock)
+        first = edge + later
+        stamp = case.stamp_for_edge(first - 2 * target)
         if stamp < case.apb_free:
             raise AssertionError(f"{case.name}: the chain at the end of the core reset at {reset_at} starts at "
                                  f"{stamp}, inside the chain before it")
         case.idle_until(stamp)
         for position, name in enumerate(chain[:-1]):
-            decode = edge + 2 * PCLK_PS * (position - target)
-            case.read(name, expect_cleared(name, reset_at, decode < edge), chained=position > 0)
+            decode = first + 2 * (position - target)
+            case.read(name, cleared_read(name, reset_at, decode < edge), chained=position > 0)
             case.ops[-1].first_core_release = decode == edge
-        releases.append((release, edge, target, (sample - running - 1) // (PCLK_PS // 5)))
+        releases.append((release, first, target, (case.clock.rise(sample) - running - 1) // (PCLK_PS // 5), later))
 
         # the next unready start follows a short core reset of its own, since the set sent after the
         # long reset arrives before that chain ends
@@ -1983,16 +2027,18 @@ def run_dr_reset_status(stages):
         raise AssertionError(f"{case.name}: only {len(covered)} pairs of register and place")
 
     # the read in the first cycle after each long reset must come before the first status update
-    _, loads = status_transfers(case.core_low, case.apb_low, case.length)
+    _, loads = status_transfers(case.core_low, case.apb_low, case.length, case.clock)
     ahead = set()
-    for release, edge, _, _ in releases:
+    for release, first, _, _, _ in releases:
         update = min(time for time, _ in loads if time > CORE_PS * (release + 1))
-        if update < edge:
-            raise AssertionError(f"{case.name}: the status update at {update} ps comes before the read at {edge} ps")
-        ahead.add((update - edge) // PCLK_PS)
-    covered = {(target, place) for _, _, target, place in releases}
-    if len(covered) != 5 * targets:
-        raise AssertionError(f"{case.name}: only {len(covered)} pairs of register and place at the release")
+        if update < case.clock.rise(first):
+            raise AssertionError(f"{case.name}: the status update at {update} ps comes before the read at "
+                                 f"pclk edge {first}")
+        ahead.add((update - case.clock.rise(first)) // PCLK_PS)
+    for later in (0, 1):
+        covered = {(target, place) for _, _, target, place, shift in releases if shift == later}
+        if len(covered) != (5 if later else 5 * targets):
+            raise AssertionError(f"{case.name}: only {len(covered)} pairs of register and place at the release")
     case.notes = (f"{len(resets)} core resets, each register of 0x018 to 0x034 read in the first cycle of "
                   f"CORE_RESET with the pin falling at each of five places, and in the first cycle after it "
                   f"with the core leaving reset at each of five places, {min(ahead)} to {max(ahead)} pclk cycles "
@@ -2126,6 +2172,7 @@ class TimedCase(Case):
     def __init__(self, name, seed, stages, flags, phase_ps):
         super().__init__(name, seed, stages, flags | FLAG_TIMED)
         self.phase_ps = phase_ps
+        self.clock = Pclk(phase_ps)
         self.commit_edges = {}
         self.crossing = None
         self._crossing = None
@@ -2534,6 +2581,113 @@ def run_drift(stages):
     return case
 
 
+def window_read(name, reset_at, in_reset):
+    """Expected read of a word around the fall of a core reset pin at reset_at, decoded while
+    CORE_RESET reads 1 or before it."""
+    def expect(case, op):
+        mask = 0xFFFFF0FF if name == "STATUS" else 0xFFFFFFFF
+        if in_reset:
+            return (0x3 if name == "STATUS" else 0), mask, 0
+        for first, last, kind, _ in case.model.events:
+            if kind != "reset" and first < op.end and op.start - STATUS_LAG <= last:
+                raise AssertionError(f"{case.name}: read at {op.stamp} near a {kind} change at {first}")
+        if name == "STATUS":
+            return 0x4, mask, 0
+        return getattr(case.model.status_at(reset_at), COUNTERS[name]), mask, 0
+
+    return expect
+
+
+def cleared_read(name, reset_at, in_reset):
+    """Expected read of a word around the end of a core reset that fell at reset_at. The core counts
+    nothing until the next sweep start, which must come after the read."""
+    def expect(case, op):
+        if name == "STATUS":
+            return (0x3 if in_reset else 0x2), 0xFFFFF0FF, 0
+        for first, last, kind, _ in case.model.events:
+            if kind != "reset" and reset_at < last and first < op.end:
+                raise AssertionError(f"{case.name}: read at {op.stamp} after a {kind} change at {first}")
+        return 0, 0xFFFFFFFF, 0
+
+    return expect
+
+
+def run_dr_reset_drift(stages):
+    case = Case("dr_reset_drift", 1010, stages, FLAG_TIMED | FLAG_RELEASE_READS | FLAG_EVERY_STEP)
+    case.clock = Pclk(PCLK_PHASE_PS, DRIFT_PCLK_PS)
+    case.settle_cycles = ARRIVAL + 20
+    base = Settings(ncells=16, threshold=6000, validate=4, fallback=1, smooth=200, shift=1)
+    case.power_up(base)
+    scene = Scene(case.rng, 40, clutter=9000)
+    words = ["SWEEPS", "MISSED_COUNT", "EARLY_COUNT", "UNREADY_COUNT", "GAP_COUNT", "RANGE_ZERO", "PHASOR"]
+    quiet = mti_model.PHASOR_CYCLE + STATUS_LAG
+    steps = CORE_PS // DRIFT_STEP_PS
+    reset_length = 30
+
+    # place of a pin edge or of the core leaving reset against the pclk edge that first samples it,
+    # in steps of the core period
+    def step(time):
+        return (case.clock.rise(case.clock.next_rise(time)) - time) % CORE_PS // DRIFT_STEP_PS
+
+    # pclk runs 10 ps long, so the places drift by a step every 25 core cycles. Each reset is placed at
+    # a step not yet read around, with the chain at its end starting in the first cycle after CORE_RESET
+    # falls or in the second.
+    falls = set()
+    releases = (set(), set())
+    index = 0
+    turn = 0
+    while len(falls) < steps or min(len(done) for done in releases) < steps:
+        case.settle()
+        start = case.sweep(realistic_sweep(case, scene, index, 16, interference=[]))
+        index += 1
+        target = turn % 2
+        choice = None
+        for reset_at in range(start + quiet, start + quiet + DRIFT_WINDOW):
+            _, edge = core_reset_seen(reset_at, case.clock)
+            if case.stamp_for_edge(edge - 2 * target) <= start + quiet:
+                continue
+            running, _, _ = core_release_seen(reset_at + reset_length, case.clock)
+            for later in (0, 1):
+                score = (step(CORE_PS * (reset_at + 1)) not in falls) + (step(running) not in releases[later])
+                if choice is None or score > choice[0]:
+                    choice = (score, reset_at, later)
+        _, reset_at, later = choice
+
+        # around the fall: STATUS, a count and STATUS, with one decoded in the first cycle of CORE_RESET
+        word = words[turn % len(words)]
+        _, edge = core_reset_seen(reset_at, case.clock)
+        case.idle_until(case.stamp_for_edge(edge - 2 * target))
+        for position, name in enumerate(["STATUS", word, "STATUS"]):
+            decode = edge + 2 * (position - target)
+            case.read(name, window_read(name, reset_at, decode >= edge), chained=position > 0)
+            case.ops[-1].first_core_reset = decode == edge
+        release = case.core_reset(reset_length, at=reset_at)
+        if case.clock.rise(decode) >= CORE_PS * (release + 1):
+            raise AssertionError(f"{case.name}: the chain at the fall at {reset_at} outlasts the core reset")
+        falls.add(step(CORE_PS * (reset_at + 1)))
+
+        # around the release: STATUS and a count, from the first or the second cycle after CORE_RESET falls
+        running, _, edge = core_release_seen(release, case.clock)
+        stamp = case.stamp_for_edge(edge + later)
+        if stamp < case.apb_free:
+            raise AssertionError(f"{case.name}: the chain at the release at {release} starts inside the one before")
+        case.idle_until(stamp)
+        for position, name in enumerate(["STATUS", words[(turn + 3) % len(words)]]):
+            case.read(name, cleared_read(name, reset_at, False), chained=position > 0)
+            case.ops[-1].first_core_release = position == 0 and later == 0
+        releases[later].add(step(running))
+        case.drain()
+        turn += 1
+    case.idle_until(case.quiet_until)
+    case.finish()
+
+    drift = (case.clock.period - PCLK_PS) * case.length * CORE_PS // PCLK_PS // 1000
+    case.notes = (f"{turn} core resets, pclk {case.clock.period} ps drifting {drift} ns against clk_core, "
+                  f"every step of {DRIFT_STEP_PS} ps of the core period read at the fall and from the first "
+                  f"and the second cycle after the release")
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "dr_align": run_dr_align,
@@ -2554,6 +2708,7 @@ RUNS = {
     "race_sticky_b": lambda stages: run_race_sticky(stages, "race_sticky_b", 1012, 7900),
     "race_sticky_c": lambda stages: run_race_sticky(stages, "race_sticky_c", 1013, 11700),
     "drift": run_drift,
+    "dr_reset_drift": run_dr_reset_drift,
 }
 
 
