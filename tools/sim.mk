@@ -92,7 +92,7 @@ test-reset-sim:
 BENCH_RUNS ?= tb/runs.txt
 BENCH_SIM_DIR ?= $(SIM_DIR)/bench
 BENCH_RTL ?= $(SYNTH_RTL)
-BENCH_MONITORS ?=
+BENCH_MONITORS ?= tb/mti_gate_monitor.sv tb/mti_race_monitor.sv tb/mti_reset_monitor.sv
 BENCH_ONLY ?=
 BENCH_JOBS ?= 4
 BENCH_SIM = $(PYTHON) tools/bench_sim.py --runs $(BENCH_RUNS) --jobs $(BENCH_JOBS) --timeout $(SIM_TIMEOUT)
@@ -110,6 +110,8 @@ bench-sim:
 STAGES ?= 11 12 13 14
 STAGE_RUNS ?= $(shell sed -e 's/#.*//' -e '/^ *$$/d' -e 's/ .*//' $(BENCH_RUNS))
 STAGE_SIM_DIR ?= $(SIM_DIR)/stages
+# several runs may share one case at other clock phases
+STAGE_CASES = $(sort $(foreach run,$(STAGE_RUNS),$(shell sed -n 's/^$(run) .*+case=\([^ ]*\).*/\1/p' $(BENCH_RUNS))))
 
 stage-sim:
 	@failed=""; \
@@ -118,7 +120,7 @@ stage-sim:
 	  sed 's/^  mti dut (/  mti #(.CORDIC_STAGES('$$count')) dut (/' tb/mti_tb.sv > $$dir/tb/mti_tb.sv; \
 	  if [ "$$(grep -c "^  mti #(.CORDIC_STAGES($$count)) dut ($$" $$dir/tb/mti_tb.sv)" != 1 ]; then \
 	    echo "STAGES FAIL: no single instance of mti in tb/mti_tb.sv"; exit 1; fi; \
-	  $(PYTHON) model/gen_cases.py --stages $$count --output $$dir/tests/cases $(STAGE_RUNS) > $$dir/cases.log 2>&1 \
+	  $(PYTHON) model/gen_cases.py --stages $$count --output $$dir/tests/cases $(STAGE_CASES) > $$dir/cases.log 2>&1 \
 	    || { tail -3 $$dir/cases.log; echo "STAGES FAIL: no cases at CORDIC_STAGES $$count"; exit 1; }; \
 	  echo "CORDIC_STAGES $$count"; \
 	  sed -e 's/#.*//' -e '/^ *$$/d' -e 's/$$/ +stages='$$count'/' $(BENCH_RUNS) > $$dir/runs.txt; \
@@ -153,7 +155,7 @@ test-gate-monitor:
 	  echo "TEST FAIL: the RTL with $(GATE_STUCK_SIGNAL) stuck at 1 passed"; exit 1; fi
 	@missed=""; \
 	for run in $(STAGE_RUNS); do \
-	  grep -q "^GATE FAIL $$run: front-end gate, cycles\? " $(GATE_STUCK_DIR)/bench/$$run.log || missed="$$missed $$run"; \
+	  grep -q "^GATE FAIL [a-z_0-9]*: front-end gate, cycles\? " $(GATE_STUCK_DIR)/bench/$$run.log || missed="$$missed $$run"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "TEST FAIL: no front-end gate failure in$$missed"; exit 1; fi
 	@echo "TEST PASS: $(GATE_STUCK_SIGNAL) stuck at 1 was found in every run"
@@ -177,3 +179,45 @@ test-race-monitor:
 	    || { echo "TEST FAIL: the monitor did not report '$$text'"; exit 1; }; \
 	done
 	@echo "TEST PASS: the monitor failed the run that reaches no race"
+
+# the reset monitor must refuse a case that asks for cycles that its resets leave unhit, and reads
+# flagged for the first cycle of CORE_RESET when the design's CORE_RESET comes one cycle later
+RESET_MONITOR_DIR ?= $(SIM_DIR)/reset_monitor
+RESET_MONITOR_RUN = $(PYTHON) tools/bench_sim.py --runs $(RESET_MONITOR_DIR)/runs.txt --timeout $(SIM_TIMEOUT)
+
+.PHONY: test-reset-monitor test-core-reset-bound
+
+test-reset-monitor:
+	@rm -rf $(RESET_MONITOR_DIR); mkdir -p $(RESET_MONITOR_DIR)/tb $(RESET_MONITOR_DIR)/tests/cases
+	@cp tb/mti_tb.sv $(RESET_MONITOR_DIR)/tb/
+	@cp tests/cases/dr_reset_apb_*.hex tests/cases/dr_reset_status_*.hex $(RESET_MONITOR_DIR)/tests/cases/
+	@$(PYTHON) tests/cases/set_case_flag.py $(RESET_MONITOR_DIR)/tests/cases/dr_reset_apb_script.hex 64
+	@$(PYTHON) tests/cases/delay_core_reset.py rtl/mti_settings_cdc.sv 1 $(RESET_MONITOR_DIR)/mti_settings_cdc.sv
+	@grep -E '^dr_reset_(apb|status) ' $(BENCH_RUNS) > $(RESET_MONITOR_DIR)/runs.txt
+	@if $(RESET_MONITOR_RUN) --out $(RESET_MONITOR_DIR)/cover --only dr_reset_apb -- $(KIT_SIM_FILES) $(BENCH_RTL) \
+	  $(RESET_MONITOR_DIR)/tb/mti_tb.sv tb/mti_reset_monitor.sv; then \
+	  echo "TEST FAIL: the pclk reset case asking for every cycle hit by a core reset alone passed"; exit 1; fi
+	@grep -q "^RESET MONITOR FAIL dr_reset_apb: .* not hit by a core reset alone" $(RESET_MONITOR_DIR)/cover/dr_reset_apb.log \
+	  || { echo "TEST FAIL: the pclk reset case failed, but not on a cycle left unhit"; exit 1; }
+	@if $(RESET_MONITOR_RUN) --out $(RESET_MONITOR_DIR)/late --only dr_reset_status -- $(KIT_SIM_FILES) \
+	  $(filter-out rtl/mti_settings_cdc.sv,$(BENCH_RTL)) $(RESET_MONITOR_DIR)/mti_settings_cdc.sv \
+	  $(RESET_MONITOR_DIR)/tb/mti_tb.sv tb/mti_reset_monitor.sv; then \
+	  echo "TEST FAIL: the design with CORE_RESET one cycle late passed"; exit 1; fi
+	@grep -q "^RESET MONITOR FAIL dr_reset_status: .* flagged for the first cycle of CORE_RESET was decoded with CORE_RESET 0" \
+	  $(RESET_MONITOR_DIR)/late/dr_reset_status.log \
+	  || { echo "TEST FAIL: the late CORE_RESET failed, but not on a flagged read"; exit 1; }
+	@echo "TEST PASS: the unhit cycles and the flagged reads off their cycle were found"
+
+# the bench must refuse a CORE_RESET that rises later than the interface description allows
+test-core-reset-bound:
+	@rm -rf $(RESET_MONITOR_DIR)/bound; mkdir -p $(RESET_MONITOR_DIR)/bound
+	@$(PYTHON) tests/cases/delay_core_reset.py rtl/mti_settings_cdc.sv 3 $(RESET_MONITOR_DIR)/bound/mti_settings_cdc.sv
+	@grep -E '^dr_reset_status ' $(BENCH_RUNS) > $(RESET_MONITOR_DIR)/bound/runs.txt
+	@if $(PYTHON) tools/bench_sim.py --runs $(RESET_MONITOR_DIR)/bound/runs.txt --timeout $(SIM_TIMEOUT) \
+	  --out $(RESET_MONITOR_DIR)/bound -- $(KIT_SIM_FILES) $(filter-out rtl/mti_settings_cdc.sv,$(BENCH_RTL)) \
+	  $(RESET_MONITOR_DIR)/bound/mti_settings_cdc.sv tb/mti_tb.sv; then \
+	  echo "TEST FAIL: the design with CORE_RESET three cycles late passed"; exit 1; fi
+	@grep -qE "^BENCH FAIL dr_reset_status: .*(reads CORE_RESET 0, the core reset pin allows 1|while CORE_RESET reads 1)" \
+	  $(RESET_MONITOR_DIR)/bound/dr_reset_status.log \
+	  || { echo "TEST FAIL: the late CORE_RESET failed, but not on its bound"; exit 1; }
+	@echo "TEST PASS: CORE_RESET beyond its bound was found"
