@@ -20,6 +20,14 @@ step() {
 # function: bench on the RTL, mutants and coverage
 step function signoff run signoff/mti.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
+# every run of the bench in four states with the monitors, the other stage counts, and the monitors' refusals
+step bench-sim make bench-sim
+step stages make stage-sim-short
+step gate-monitor-refuses make test-gate-monitor
+step race-monitor-refuses make test-race-monitor
+step reset-monitor-refuses make test-reset-monitor
+step reset-bound-refuses make test-core-reset-bound
+
 # flow through placement, its netlist against the RTL, constraints on the placed layout
 step place make place
 step equivalence make equivalence
