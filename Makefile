@@ -525,6 +525,38 @@ extra-drc:
 clean:
 	rm -rf build/flow build/lib build/floorplan build/place build/cts build/route build/final build/views build/signoff
 
+# Proof that bit 5 of write_address inverted at the estimator's register changes no pin of the
+# average memory, for cells in the order that the sweep store sends them. The pin task inverts the
+# bit only at the memory's address and must fail.
+FORMAL_TIMEOUT ?= 600
+
+.PHONY: formal-write-address test-formal-write-address
+
+# mutant $(1), sby task $(2)
+define write_address_proof
+	@mkdir -p build/formal/$(1)
+	@$(PYTHON) formal/make_mutant.py rtl/mti_estimate.sv build/formal/$(1)/mti_estimate_mutant.sv --at $(1)
+	@rm -rf build/formal/write_address_$(2)
+	@cd formal && timeout $(FORMAL_TIMEOUT) sby -f write_address.sby $(2) -d ../build/formal/write_address_$(2) \
+	  > ../build/formal/write_address_$(2).log 2>&1; echo $$? > ../build/formal/write_address_$(2).log.status
+endef
+
+formal-write-address:
+	$(call write_address_proof,register,proof)
+	@status=$$(cat build/formal/write_address_proof.log.status); \
+	if [ "$$status" = 0 ] && grep -q "DONE (PASS, rc=0)" build/formal/write_address_proof.log; then \
+	  echo "FORMAL PASS: the mutant drives every pin of the average memory as the original does"; \
+	else \
+	  grep "summary\|ERROR" build/formal/write_address_proof.log | tail -5; \
+	  echo "FORMAL FAIL: no proof (status $$status), see build/formal/write_address_proof.log"; exit 1; \
+	fi
+
+test-formal-write-address:
+	$(call write_address_proof,pin,pin)
+	@grep -q "DONE (FAIL, rc=2)" build/formal/write_address_pin.log \
+	  || { echo "TEST FAIL: the address inverted at the pin was not refused, see build/formal/write_address_pin.log"; exit 1; }
+	@echo "TEST PASS: the address inverted at the pin was refused with a counterexample"
+
 # the landing test, as CI runs it
 .PHONY: ci
 ci:

@@ -219,6 +219,15 @@ Checks
        follows the access phase before it at once, and an access marked for
        the ``pclk`` reset has its setup phase there. The bench prints the
        number of transfers, of transfers back to back and of wait states
+   * - PSLVERR held
+     - at every rising edge of ``pclk`` after the edge that ends a transfer,
+       up to and including the edge that decodes the next setup phase,
+       PSLVERR has the value of that transfer. The interface description
+       gives no value in or after a ``pclk`` reset, so the check stops when
+       ``presetn`` falls and starts again at the end of the next transfer.
+       The bench prints the edges checked at each value, and fails when none
+       was checked, or when the script has a refused transfer and no edge at
+       1 was checked
    * - sweep lengths
      - every measured sweep leaves exactly its ncells cells
    * - CORE_RESET
@@ -496,6 +505,16 @@ The twelve runs of the sign-off bench take about 592,000 core cycles, and
 in the simulator alone (``make bench-sim``) with the monitors bound into the
 design, because the sign-off bench may not look inside the design or set
 ``pclk`` to another period than 25 ns.
+
+The twelve runs of the sign-off bench check PSLVERR held at
+153,201 ``pclk`` edges at 0 and at 69 edges at 1. The latter follow the
+refused transfers of the ``apb`` run, and 32 of them end idle cycles with
+PSEL low.
+
+``make test-pslverr-held`` runs the ``apb`` run on a copy of the register
+file whose PSLVERR falls in the cycle after the access phase
+(``tests/cases/release_pslverr.py``) and passes only when that run fails on
+the held PSLVERR. It fails first at cycle 453, with 70 errors in all.
 
 .. list-table::
    :header-rows: 1
@@ -793,10 +812,10 @@ simulate the clock gate cell as it is.
 Not covered
 -----------
 
-* The 16-bit wrap of the counters.
 * The races at other phases than the three of the race runs, and the commit
   race at the take of the snapshot sent again after a core reset.
-* PSLVERR held until the next transfer.
+* PSLVERR in and after a ``pclk`` reset, for which the interface
+  description gives no value.
 * Wait states other than the one after a ``pclk`` reset, since the slave
   inserts no other.
 * Scan shift. ``scan_en`` and ``test_mode`` are held low.
@@ -822,10 +841,10 @@ zero and no noise the chain cancels to about -69 dB. The bench checks bit
 exactness against the model, so it cannot show this; a magnitude with less
 phase ripple would be an architecture change.
 
-Scan shift and reset simulations
---------------------------------
+Scan shift, reset and counter wrap simulations
+----------------------------------------------
 
-Two short simulations cover what the bench and the sign-off leave out. Both
+Three simulations cover what the bench and the sign-off leave out. All
 run in the simulator in four states, with every flop and every SRAM word
 unknown at the start, the kit's standard-cell and SRAM models, zero delays
 and no timing checks. Each prints a one-line verdict, PASS or FAIL. The
@@ -969,6 +988,77 @@ when the RTL run fails on ``apb_prdata``.
      - 1.9 s
      - PASS, the same cycles, cells and reads as above
 
+Counter wrap
+~~~~~~~~~~~~
+
+``make wrap-sim`` runs a testbench of its own, ``mti_wrap_tb``, on the RTL
+with ``clk_core`` at 10 ns and ``pclk`` at 25 ns from 3.3 ns. The case files
+of the bench hold at most 2^17 cycles, and SWEEPS alone needs 65,536
+accepted sweeps of at least 130 cycles, so this testbench drives every event
+at the ports itself and keeps its own count of each kind. It stops the
+events at twelve checkpoints, waits 2 us so that the register file has
+caught up with the core, and reads STATUS and the five counters over APB.
+Every counter must read the testbench's count modulo 2^16, and each sticky
+bit must be set exactly when its count has changed since the bits were last
+cleared. The sticky bits are then cleared, and STATUS must read them as zero.
+A run that is not done after 120 ms of simulated time fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Events
+     - Checkpoints
+   * - UNREADY_COUNT
+     - sweep starts in every cycle after a core reset while ``presetn`` holds
+       the register file in reset, so that no set can reach the core: 65,535
+       starts, then 65,539 after another core reset
+     - 65,535, then 3
+   * - EARLY_COUNT
+     - refused starts in each of the 2,175 cycles after an accepted start of
+       a 2,048-cell sweep, with the next accepted start 2,176 cycles after it
+     - 65,535, 0 and 2,175
+   * - GAP_COUNT
+     - ``echo_valid`` low in samples 1 to 2,047 of 2,048-cell sweeps
+     - 65,535, 0 and 2,047
+   * - SWEEPS
+     - the accepted starts of all sweeps, and 2-cell sweeps at the minimum
+       spacing of 130 cycles to take the count past the wrap
+     - 65,535, 0, 3 and 8
+   * - MISSED_COUNT
+     - every accepted sweep but the first three of 2 cells, which hold a
+       burst above the threshold in samples 4 to 23
+     - 65,532, 65,533, 0 and 5
+
+UNREADY_COUNT can only be counted while no set has arrived since a core
+reset, and the register file sends one as soon as it runs, so that counter
+is read once below the wrap and once past it, in two windows with a core
+reset between them. The run also holds the spacing rule at its edge. In 31
+sweeps a start ncells + 127 cycles after the accepted one is refused, and
+all but a few sweeps are followed by an accepted start exactly ncells + 128
+cycles after their own.
+
+``make test-wrap-sim`` runs the testbench on a copy of sweep control whose
+EARLY_COUNT stops at 0xFFFF (``tests/cases/saturate_counter.py``) and
+passes only when the run fails on EARLY_COUNT at its wrap. Both targets run
+outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Result
+   * - ``make wrap-sim``
+     - 38 to 44 s
+     - PASS, 12 checkpoints, 8,794,823 core cycles; 65,544 sweeps,
+       65,541 missed, 67,711 early and 65,539 unready starts, 67,583 gap
+       samples
+   * - ``make test-wrap-sim``
+     - 52 s
+     - fails at the checkpoint after the wrap, with the EARLY sticky bit
+       clear and ``read 024 gave 65535, expected 0 after 65536 events``
+
 Reads across a core reset
 -------------------------
 
@@ -1066,6 +1156,40 @@ between sweeps, holds on every even cell and advances on every odd cell, so
 the flips cancel in the cycles of the odd cells, which are the only cycles in
 which the count reaches ``u_average``. Every write lands on its own word and
 the macro's pins do not change at all.
+
+``make formal-write-address`` proves this from reset. ``formal/make_mutant.py``
+writes the mutated copy of ``rtl/mti_estimate.sv`` and fails when the text
+that it changes is not found. SymbiYosys then checks a miter of the original
+and the copy with ABC's PDR. Both get the same inputs, and the average
+memory's wrapper is cut out, so that its read data is one free input for
+both and its enable, write and address pins are compared in every cycle.
+The phase output and the write data are left out of the comparison, because
+nothing but its own count logic and the address pin reads ``write_address``,
+so equal pins and equal read data leave every other register of the two
+copies equal.
+
+The proof assumes the order in which ``mti_sweep_store`` sends the cells:
+each run of ``est_valid`` starts with an even cell and alternates. There
+``est_odd`` is bit 0 of a step counter that starts at 0 once per accepted
+sweep, at least 9 cycles after the burst decision has fixed e, and counts up
+for ncells cycles, which end long before the next accepted start. Both units
+run on the back-end gated clock. Without the assumption the proof fails,
+because two odd cells in a row show the mutant. ``make
+test-formal-write-address`` inverts the bit only at the memory's address
+pin and must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Result
+   * - ``make formal-write-address``
+     - 1.9 s
+     - PASS, proved in frame 29 (0.36 s of PDR)
+   * - ``make test-formal-write-address``
+     - 2.1 s
+     - FAIL as required, counterexample at step 10
 
 Bit 22 of ``fit_i`` stuck at 1 in the exponent choice matters only for a
 value that needs an exponent above 22. The smoothed correlation is below 2^31

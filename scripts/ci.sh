@@ -27,6 +27,14 @@ step gate-monitor-refuses make test-gate-monitor
 step race-monitor-refuses make test-race-monitor
 step reset-monitor-refuses make test-reset-monitor
 step reset-bound-refuses make test-core-reset-bound
+step order-monitor-refuses make test-cell-order-monitor
+step pslverr-refuses make test-pslverr-held
+
+# counter wrap, and the proof of the estimator's write address mutant, each with its refusal
+step wrap make wrap-sim
+step wrap-refuses make test-wrap-sim
+step write-address-proof make formal-write-address
+step write-address-proof-refuses make test-formal-write-address
 
 # flow through placement, its netlist against the RTL, constraints on the placed layout
 step place make place
