@@ -92,7 +92,7 @@ test-reset-sim:
 BENCH_RUNS ?= tb/runs.txt
 BENCH_SIM_DIR ?= $(SIM_DIR)/bench
 BENCH_RTL ?= $(SYNTH_RTL)
-BENCH_MONITORS ?= tb/mti_gate_monitor.sv tb/mti_race_monitor.sv tb/mti_reset_monitor.sv
+BENCH_MONITORS ?= tb/mti_gate_monitor.sv tb/mti_race_monitor.sv tb/mti_reset_monitor.sv tb/mti_cell_order_monitor.sv
 BENCH_ONLY ?=
 BENCH_JOBS ?= 4
 BENCH_SIM = $(PYTHON) tools/bench_sim.py --runs $(BENCH_RUNS) --jobs $(BENCH_JOBS) --timeout $(SIM_TIMEOUT)
@@ -102,6 +102,21 @@ BENCH_SIM = $(PYTHON) tools/bench_sim.py --runs $(BENCH_RUNS) --jobs $(BENCH_JOB
 bench-sim:
 	@$(BENCH_SIM) --out $(BENCH_SIM_DIR) $(if $(BENCH_ONLY),--only $(BENCH_ONLY)) -- \
 	  $(KIT_SIM_FILES) $(BENCH_RTL) tb/mti_tb.sv $(BENCH_MONITORS)
+
+# must refuse the register file whose PSLVERR falls after the access phase, in the apb run
+PSLVERR_FILE ?= rtl/mti_regs.sv
+
+.PHONY: test-pslverr-held
+
+test-pslverr-held:
+	@mkdir -p $(SIM_DIR)/pslverr_released
+	@$(PYTHON) tests/cases/release_pslverr.py $(PSLVERR_FILE) $(SIM_DIR)/pslverr_released/$(notdir $(PSLVERR_FILE))
+	@if $(MAKE) --no-print-directory bench-sim BENCH_ONLY=apb BENCH_SIM_DIR=$(SIM_DIR)/pslverr_released \
+	  BENCH_RTL="$(filter-out $(PSLVERR_FILE),$(SYNTH_RTL)) $(SIM_DIR)/pslverr_released/$(notdir $(PSLVERR_FILE))"; then \
+	  echo "TEST FAIL: the register file that drops PSLVERR passed"; exit 1; fi
+	@grep -q "^BENCH FAIL apb: cycle .*: PSLVERR 0 before the next transfer, the last transfer gave 1" \
+	  $(SIM_DIR)/pslverr_released/apb.log || { echo "TEST FAIL: the run failed, but not on the held PSLVERR"; exit 1; }
+	@echo "TEST PASS: the dropped PSLVERR was found"
 
 # Every CORDIC stage count that the specification allows besides the default.
 # Each count gets its own cases from the generator and a copy of the bench
@@ -221,3 +236,47 @@ test-core-reset-bound:
 	  $(RESET_MONITOR_DIR)/bound/dr_reset_status.log \
 	  || { echo "TEST FAIL: the late CORE_RESET failed, but not on its bound"; exit 1; }
 	@echo "TEST PASS: CORE_RESET beyond its bound was found"
+
+# Wrap of the five status counters, each driven past 65,536 events by its own testbench, about 8.8
+# million core cycles. It runs outside CI.
+WRAP_RTL ?= $(SYNTH_RTL)
+WRAP_SIM_DIR ?= $(SIM_DIR)/wrap
+WRAP_SATURATE_FILE ?= rtl/mti_sweep_ctrl.sv
+WRAP_SATURATE_COUNTER ?= status_early
+
+.PHONY: wrap-sim test-wrap-sim
+
+wrap-sim:
+	@mkdir -p $(WRAP_SIM_DIR)
+	@$(POPPY_SIM) $(WRAP_RTL) tb/mti_wrap_tb.sv --top mti_wrap_tb > $(WRAP_SIM_DIR)/sim.log 2>&1; \
+	  echo $$? > $(WRAP_SIM_DIR)/sim.log.status
+	$(call sim_verdict,$(WRAP_SIM_DIR)/sim.log,WRAP)
+
+# must refuse the RTL with EARLY_COUNT stopping at 0xFFFF
+test-wrap-sim:
+	@mkdir -p $(SIM_DIR)/wrap_saturate
+	@$(PYTHON) tests/cases/saturate_counter.py $(WRAP_SATURATE_FILE) $(WRAP_SATURATE_COUNTER) \
+	  $(SIM_DIR)/wrap_saturate/$(notdir $(WRAP_SATURATE_FILE))
+	@if $(MAKE) --no-print-directory wrap-sim WRAP_SIM_DIR=$(SIM_DIR)/wrap_saturate \
+	  WRAP_RTL="$(filter-out $(WRAP_SATURATE_FILE),$(SYNTH_RTL)) $(SIM_DIR)/wrap_saturate/$(notdir $(WRAP_SATURATE_FILE))"; then \
+	  echo "TEST FAIL: the RTL with $(WRAP_SATURATE_COUNTER) stopping at 0xFFFF passed"; exit 1; fi
+	@grep -q "^WRAP FAIL at .*: early wrapped to 0: read 024 gave 65535" $(SIM_DIR)/wrap_saturate/sim.log \
+	  || { echo "TEST FAIL: the run failed, but not on EARLY_COUNT at its wrap"; exit 1; }
+	@echo "TEST PASS: the counter that stops at 0xFFFF was found"
+
+# the cell order monitor must refuse a sweep store that sends two even cells in a row
+ORDER_FAULT_DIR ?= $(SIM_DIR)/order_fault
+
+.PHONY: test-cell-order-monitor
+
+test-cell-order-monitor:
+	@rm -rf $(ORDER_FAULT_DIR); mkdir -p $(ORDER_FAULT_DIR)
+	@$(PYTHON) tests/cases/replace_once.py rtl/mti_sweep_store.sv "{estimate_odd_pipe[1:0], estimate_step[0]}" \
+	  "{estimate_odd_pipe[1:0], estimate_step[1]}" $(ORDER_FAULT_DIR)/mti_sweep_store.sv
+	@if $(MAKE) --no-print-directory bench-sim BENCH_ONLY=workload BENCH_MONITORS=tb/mti_cell_order_monitor.sv \
+	  BENCH_SIM_DIR=$(ORDER_FAULT_DIR)/bench \
+	  BENCH_RTL="$(filter-out rtl/mti_sweep_store.sv,$(BENCH_RTL)) $(ORDER_FAULT_DIR)/mti_sweep_store.sv"; then \
+	  echo "TEST FAIL: the sweep store with cells out of order passed"; exit 1; fi
+	@grep -q "^ORDER FAIL workload: cycle [0-9]*: estimator cell odd 0 after an even cell" $(ORDER_FAULT_DIR)/bench/workload.log \
+	  || { echo "TEST FAIL: the run failed, but not on the order of the cells"; exit 1; }
+	@echo "TEST PASS: the cells out of order were found"
