@@ -208,7 +208,9 @@ registers at the end of the setup phase, and PREADY is high in the first cycle
 of the access phase, so every transfer takes exactly two cycles. A write
 takes effect at the end of its setup phase, and a read returns the register
 contents at that time. PRDATA is zero for writes and for refused transfers.
-PSLVERR stays valid until the next transfer is decoded.
+PSLVERR stays valid until the next transfer is decoded. A ``pclk`` reset
+clears PSLVERR and PRDATA, so PSLVERR reads 0 from the fall of ``presetn``
+until the first transfer after the reset is decoded.
 
 PENABLE is not read. The slave tells a setup phase from an access phase by
 its own PREADY, so a cycle with PSEL high that follows an access phase is the
