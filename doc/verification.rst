@@ -798,16 +798,64 @@ The bench is built and one run started, from the repository root, by::
         -Mdir build/tb/obj -j 4 --build-jobs 4
     build/tb/obj/Vmti_tb +case=workload +period_ns=10
 
-Every line of ``tb/runs.txt`` runs in the simulator, four at a time, with the
-reset monitor, by::
+Every line of ``tb/runs.txt`` runs in the simulator in four states, four at a
+time, with the four monitors bound into the design (gate, race, reset and
+cell order), by::
 
-    make bench-sim BENCH_MONITORS=tb/mti_reset_monitor.sv
+    make bench-sim
 
-The 19 runs take about 8 s, the longest 2.2 s.
+The 26 runs take about 12 s, the longest 2.2 s. A run whose start column is a
+number starts the design from a random state of that seed, and the others
+start it from unknown values.
 
 ``tb/mti_tb.f`` names the kit's behavioural SRAM models with ``FUNCTIONAL``
 defined and the kit's standard-cell models with their primitives, which
 simulate the clock gate cell as it is.
+
+CORDIC stage counts
+-------------------
+
+The specification accepts ``CORDIC_STAGES`` from 10 to 14, and the count moves
+the estimator's read lead, the phase alignment and the read slots (the prior
+chain takes 29 cycles at 10 stages and 33 at 14, and two stages a cycle make
+11 and 13 a case apart from 10, 12 and 14). The sign-off bench may not set a
+parameter of the design, so it runs the default of 10. ``make stage-sim`` runs
+every line of ``tb/runs.txt`` at each count from 11 to 14. For each count the
+generator writes that count's cases (``gen_cases.py --stages N``) into
+``build/sim/stages/N/tests/cases``, and a copy of the bench whose instance of
+``mti`` takes the count reads them, with ``+stages=N`` so that the bench
+refuses a case written for another count. The four monitors run with it, and
+the gate monitor takes the count's own windows. ``make stage-sim-short`` runs
+``workload`` and ``dr_worst`` at each count in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CORDIC_STAGES
+     - Runs passed
+     - Latency
+     - Cells a cycle over 2,048-cell sweeps
+   * - 11
+     - 26 of 26
+     - 80 cycles
+     - 1.000
+   * - 12
+     - 26 of 26
+     - 80 cycles
+     - 1.000
+   * - 13
+     - 26 of 26
+     - 80 cycles
+     - 1.000
+   * - 14
+     - 26 of 26
+     - 80 cycles
+     - 1.000
+
+Every run compares the video with the model at the same count, bit for bit,
+and ``dr_worst`` holds the worst-case lead of review row DR8 (N = 16,
+fallback 0, a burst decided last) at every count. The 104 runs took 2 minutes
+with the generator, four at a time. No count failed.
 
 Not covered
 -----------
