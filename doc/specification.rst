@@ -692,6 +692,38 @@ clock uncertainty and synchronizer setup.
 The two resets may overlap in any way, and each is held for at least its own
 minimum length.
 
+**Registers without reset.** Every flop of the design has an asynchronous
+reset, except the two data registers of the crossings listed below. A reset
+of one side must not change such a register while the other side may be
+sampling it, and neither needs a start value, because each is loaded in the
+cycle in which its request rises and read only in the cycle in which the
+receiver first sees that request. Every other flop is known when its domain
+leaves reset, and every flop outside the reset synchronizers still holds its
+reset value then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit, clock
+     - Bits
+     - Why an unknown start is harmless
+   * - ``u_settings_cdc.transfer``
+     - ``mti_settings_cdc``, ``pclk``
+     - 50
+     - It is loaded from the commit snapshot when the settings request rises.
+       The core copies it into the arrived bank only when it sees that
+       request, and no request is raised before the ``pclk`` side has seen
+       the core running, so the first load always precedes the first read.
+   * - ``u_settings_cdc.status_snapshot``
+     - ``mti_settings_cdc``, ``clk_core``
+     - 117
+     - It is loaded from the live status when the status request rises, and
+       the register file copies it only when it sees that request. The core
+       raises no request before it has seen the ``pclk`` side running, and
+       the live status is built from flops that the core reset clears, so the
+       first load is known and precedes the first read.
+
 Clocks, gating and scan
 -----------------------
 

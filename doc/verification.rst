@@ -949,19 +949,56 @@ passes only when the simulation fails on that chain.
 Reset
 ~~~~~
 
-``make reset-sim`` runs the reset testbench on the RTL and on the synthesized
-netlist (``build/synth/mti.v``, or ``RESET_NETLIST``), and ``make signoff``
-runs it on the routed netlist, with scan. Both clocks run from time 0,
+``make reset-sim`` runs the reset testbench on the RTL and on the
+synthesized netlist (``build/synth/mti.v``, or ``RESET_NETLIST``), and
+``make signoff`` runs it on the routed netlist, with scan stitched and
+``scan_en`` and ``test_mode`` held at 0. Both clocks run from time 0,
 ``clk_core`` at 10 ns and ``pclk`` at 25 ns with a phase of 3.3 ns.
-Both resets fall together at 81.7 ns and are held for exactly their minimum
-lengths, 120 ns for ``rst_core_n`` and 50 ns for ``presetn``. Every register
-from 0x000 to 0x034 is then read, NCELLS is set to 64 and committed, STATUS
-is read until READY is 1 and COMMIT_BUSY is 0, and four sweeps with a burst
-at sample 4 start at the minimum spacing of 192 cycles. Every register is
-read again after the last cell has left, about 10.5 us after the start.
-Then ``rst_core_n`` is asserted four more times, each during a train of
-eight back-to-back reads of STATUS and SWEEPS, at four offsets, so that each
-offset from the fall is decoded once as STATUS and once as SWEEPS.
+
+Before each run, ``scripts/flop_list.py`` lists the flops of the design that
+is simulated. It elaborates the RTL in Yosys and takes each register's clock
+and asynchronous reset value from it. For a netlist it takes the netlist's
+own flops, which keep their register's name, and matches each to its
+register, so that a bit trimmed by synthesis is not looked for and a flop
+that matches no register stops the script. The registers that the
+specification lists under Registers without reset are left out, and the
+script stops if one of them is missing from the RTL or has a reset there.
+The list is written into the run folder as a module of checks
+(``rtl_flops.sv`` or ``netlist_flops.sv``), which the testbench calls at the
+end of every reset. On the current RTL it holds 4,680 flops in 328 registers,
+and 4,668 on the netlists, after 167 flops in the two listed registers.
+
+The resets below are applied in this order. After both resets every register
+from 0x000 to 0x034 is read, NCELLS is set to 64 and committed, and four
+sweeps with a burst at sample 4 start at the minimum spacing of 192 cycles.
+Every register is read again after the last cell has left. After the reset
+windows, the core reset in video is followed by three sweeps, and the
+``pclk`` reset by a new commit of NCELLS and two sweeps. The run ends after
+about 32 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Length
+     - Traffic when it falls
+   * - both, at 81.7 ns
+     - 120 ns and 50 ns, the minimum lengths
+     - none, every flop and SRAM word unknown
+   * - ``rst_core_n`` alone, four times
+     - 320 to 395 ns
+     - a train of eight back-to-back reads of STATUS and SWEEPS, at four
+       offsets, so that each offset from the fall is decoded once as STATUS
+       and once as SWEEPS
+   * - ``rst_core_n`` alone
+     - 120 ns
+     - a sweep's video after 22 of its 64 cells, and the setup phase of a
+       read
+   * - ``presetn`` alone
+     - 50 ns
+     - a sweep's video after 26 of its cells, a set in transfer after a
+       commit (request raised, acknowledge not yet seen), and the setup
+       phase of a read
 
 .. list-table::
    :header-rows: 1
@@ -970,6 +1007,20 @@ offset from the fall is decoded once as STATUS and once as SWEEPS.
      - Rule
    * - start
      - ``video_valid`` or ``apb_pready`` is unknown before the resets
+   * - flops
+     - at the falling edge that follows the second rising edge of a clock
+       after its reset pin rises, which is the cycle in which the domain
+       leaves reset, every flop of that domain in the list is known, and every
+       flop with an asynchronous reset holds its reset value. A netlist flop
+       of a bit that resets to 1 holds its complement, which the check
+       inverts. The two flops of each reset synchronizer have released and
+       are checked only for unknown bits. A reset of one domain checks only
+       the flops of that domain
+   * - reset ends
+     - every fall of a reset pin has led to a check of its domain's flops
+   * - master copy
+     - 0x004 to 0x014 read their reset values from the interface description
+       after both resets and after the ``pclk`` reset alone
    * - video
      - ``video_valid``, ``video_sweep``, ``video_i`` and ``video_q`` are known
        at every falling edge of ``clk_core`` from the first after
@@ -978,36 +1029,53 @@ offset from the fall is decoded once as STATUS and once as SWEEPS.
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are known at every
        falling edge of ``pclk`` from the first after ``presetn`` falls
    * - SRAMs
-     - from the end of the core reset, each macro's clock is known, A_MEN is
-       known at every rising clock edge, and A_WEN, A_REN and A_ADDR are
-       known when A_MEN is 1
+     - from the end of the first core reset, each macro's clock is known,
+       A_MEN is known at every rising clock edge, and A_WEN, A_REN and
+       A_ADDR are known when A_MEN is 1
    * - clock gates
      - the output of every ``sg13g2_slgcp_1`` is known from the end of the
-       core reset
+       first core reset
    * - activity
-     - ID reads 0x4D544902, PREADY comes within 16 ``pclk`` cycles, 256
-       video cells leave and at least one of them is not zero
+     - ID reads 0x4D544902 and PREADY comes within 16 ``pclk`` cycles. The
+       four sweeps after both resets carry 256 cells, the sweep cut by the
+       core reset carries fewer than 64, the sweep across the ``pclk`` reset
+       carries all 64, and the sweeps after each reset alone carry all their
+       cells. Each of these groups has a cell that is not zero
    * - core reset window
      - from the first edge at which a STATUS read of the trains shows
        CORE_RESET, READY reads 0, COMMIT_BUSY 1 and SWEEPS 0, and no bit of
        any read of the trains is unknown
 
-The SRAM pins are watched because the kit's model neither writes nor reads
-on an unknown enable, so an unknown control would stay hidden in the video.
-The netlist run adds what synthesis changes, including the inferred clock
-gates and logic that passes an unknown where the RTL's conditions block it.
+The flop check reads the flops themselves, so an unknown that stays inside
+the design is seen at the end of the reset that should have cleared it. The
+SRAM pins are watched because the kit's model neither writes nor reads on an
+unknown enable, so an unknown control would stay hidden in the video. The
+netlist runs add what synthesis changes, including the inferred clock gates,
+the flops that hold a bit inverted, and logic that passes an unknown where
+the RTL's conditions block it.
 
-The run shows that no output, SRAM control or gated clock is unknown after
-both resets at their minimum lengths, through register reads, a commit and
-full sweeps with their clock gate windows. It covers one start and one clock
-phase, both resets together, and no reset alone or in mid-traffic, which the
-bench's reset runs cover from random start states. An unknown that stays
-inside the design without reaching an output or a watched pin is not seen,
-and the video is not compared with the model.
+The run shows that every flop outside the specification's list is known and
+at its reset value when its domain leaves reset, from an unknown start and
+from the middle of video, APB reads and a settings transfer, with each reset
+alone and both together at their minimum lengths, and that the design then
+carries video and commits again. It covers one clock phase and one start
+state. The bench's reset runs cover random start states and many reset
+positions, and compare the video with the model, which this run does not.
+The reset values are taken from the RTL, so a wrong value in the RTL is seen
+only where the master copy, an output or the bench shows it. A register
+whose reset is removed from the RTL has no reset value in the list, and is
+seen only at the first reset, where it starts unknown. The SRAM contents and
+the latches inside the clock gates are not flops and are not in the list.
+Zero-delay simulation shows neither recovery and removal timing nor
+metastability.
 
-``make test-reset-sim`` removes the reset of the sticky STATUS bits from a
-copy of the register file (``tests/cases/drop_reset.py``) and passes only
-when the RTL run fails on ``apb_prdata``.
+``make test-reset-sim`` runs two faults, each on a copy of the RTL with one
+register's reset removed by ``tests/cases/drop_reset.py``, and passes only
+when each run fails as expected. ``make test-reset-flops``, which it runs
+first, removes the reset of ``est_valid`` in ``mti_sweep_store`` and needs
+the flop check to fail on that flop by name. The second removes the reset of
+the sticky STATUS bits in the register file and needs a failure on
+``apb_prdata``.
 
 .. list-table::
    :header-rows: 1
@@ -1021,20 +1089,31 @@ when the RTL run fails on ``apb_prdata``.
    * - ``make test-scan-sim``
      - 2.5 s
      - chain 3 fails with 323 of its bits wrong, first after shift 646
-   * - ``make reset-sim``, RTL and synthesized netlist
-     - 2.0 s
-     - PASS, 1,432 ``clk_core`` and 573 ``pclk`` cycles checked, 256 cells,
-       24 reads of the trains from the third ``pclk`` edge after the fall
-   * - ``make test-reset-sim``
-     - 1.3 s
-     - fails from the first STATUS read (``apb_prdata`` 0x00000x00 at
-       528.3 ns)
    * - ``make scan-sim``, routed netlist of release 1.3
      - 2.0 s
      - PASS, 8 chains, 4,835 flops, 1,946 shifts
-   * - ``make reset-sim``, RTL and routed netlist of release 1.3
-     - 1.9 s
-     - PASS, the same cycles, cells and reads as above
+   * - ``make reset-sim``, RTL and the synthesized netlist of the current
+       RTL
+     - 1.5 s and 2.8 s
+     - PASS on both, 3,164 ``clk_core`` and 1,265 ``pclk`` cycles checked,
+       14 sweep starts, 662 cells (384 not zero), 24 reads of the trains from
+       the third ``pclk`` edge after the fall, flops checked at the end of 6
+       core and 2 ``pclk`` resets (27,016 flop bits on the RTL, 26,944 on
+       the netlist)
+   * - ``make reset-sim``, RTL and the routed netlist of release 1.3, with
+       scan
+     - 1.5 s and 2.9 s
+     - PASS on both, the same cycles, cells, reads and flop bits as above
+   * - ``make test-reset-flops``
+     - 2.2 s
+     - fails at the end of the first core reset only: ``end of core reset 1:
+       u_sweep_store.est_valid reads 1'hX, unknown`` at 220.0 ns
+   * - ``make test-reset-sim``
+     - 4.0 s
+     - both faults found. Without the reset of the sticky bits the run fails
+       at the end of the first ``pclk`` reset (``u_regs.sticky reads 4'hx``
+       at 178.3 ns) and from the first STATUS read on (``apb_prdata``
+       0x00000x04 at 778.3 ns)
 
 Counter wrap
 ~~~~~~~~~~~~
@@ -1183,9 +1262,10 @@ from the reset to the burst decision of the next accepted sweep. The
 estimator samples the old value once, at that first edge. That sweep is the
 first after the reset and has no priors, so the average memory is neither read
 nor written, and the read address, the valid pipeline and the pair register
-that take the value are all loaded again before the next sweep. The
-four-state reset simulation of the RTL also passes without this reset, so no
-check covers it.
+that take the value are all loaded again before the next sweep. The bench
+cannot show it, but the flop check of the four-state reset simulation can.
+Without this reset the flop is still unknown when the core leaves its first
+reset, and ``make test-reset-flops`` fails the run on it by name.
 
 With the enable of the front-end clock gate stuck at 1, either ``front_open``
 in ``sweep_start | front_open`` or the test enable of ``u_gate_front``, the

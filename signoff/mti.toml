@@ -115,6 +115,13 @@ build = "python3 tests/cases/drop_reset.py rtl/mti_regs.sv sticky rtl/mti_regs.s
 command = "make reset-sim RESET_NETLIST="
 says = "RESET FAIL"
 
+# seen only by the flop check, as the bench passes without it
+[[fault]]
+name = "dropped_reset_est_valid"
+build = "python3 tests/cases/drop_reset.py rtl/mti_sweep_store.sv est_valid rtl/mti_sweep_store.sv"
+command = "make reset-sim RESET_NETLIST="
+says = "u_sweep_store.est_valid reads"
+
 # committed copies against the ones just built
 [[rebuilt]]
 committed = "signoff/mti.feed.toml"
