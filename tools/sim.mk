@@ -21,10 +21,8 @@ SCAN_CUT_CHAIN ?= 3
 RESET_RTL ?= $(SYNTH_RTL)
 RESET_NETLIST ?= $(NETLIST)
 RESET_SIM_DIR ?= $(SIM_DIR)/reset
-RESET_DROP_FILE ?= rtl/mti_regs.sv
-RESET_DROP_REGISTER ?= sticky
 
-.PHONY: scan-sim test-scan-sim reset-sim test-reset-sim
+.PHONY: scan-sim test-scan-sim reset-sim test-reset-sim test-reset-flops
 
 # Prints the bench's last PASS or FAIL line of log $(1) for bench $(2). A run
 # that ends on a time-out, a crash or an exit other than 0 fails whatever it
@@ -63,30 +61,40 @@ test-scan-sim: $(SCAN_NETLIST)
 	  || { echo "TEST FAIL: the run failed, but not on chain $(SCAN_CUT_CHAIN)"; exit 1; }
 	@echo "TEST PASS: the cut in chain $(SCAN_CUT_CHAIN) was found"
 
-# four-state reset: label $(1), design files $(2), run folder $(3)
+# four-state reset: label $(1), design files $(2), run folder $(3), netlist whose flops are checked $(4)
 define reset_run
 	@mkdir -p $(3)
-	@$(POPPY_SIM) $(addprefix -I,$(SYNTH_INCLUDE)) $(2) tb/mti_reset_tb.sv --top mti_reset_tb +design=$(1) \
-	  > $(3)/$(1).log 2>&1; echo $$? > $(3)/$(1).log.status
+	@$(PYTHON) scripts/flop_list.py $(RESET_RTL) $(if $(4),--netlist $(4)) --output $(3)/$(1)_flops.sv \
+	  > $(3)/$(1)_flops.log 2>&1 || { tail -1 $(3)/$(1)_flops.log; echo "RESET FAIL: no flop list for $(1)"; exit 1; }
+	@$(POPPY_SIM) $(addprefix -I,$(SYNTH_INCLUDE)) $(2) tb/mti_reset_tb.sv $(3)/$(1)_flops.sv --top mti_reset_tb \
+	  +design=$(1) > $(3)/$(1).log 2>&1; echo $$? > $(3)/$(1).log.status
 	$(call sim_verdict,$(3)/$(1).log,RESET)
 endef
 
 # RESET_NETLIST= runs the RTL alone
 reset-sim: $(RESET_NETLIST)
 	$(call reset_run,rtl,$(RESET_RTL),$(RESET_SIM_DIR))
-	$(if $(RESET_NETLIST),$(call reset_run,netlist,$(RESET_NETLIST),$(RESET_SIM_DIR)))
+	$(if $(RESET_NETLIST),$(call reset_run,netlist,$(RESET_NETLIST),$(RESET_SIM_DIR),$(RESET_NETLIST)))
 
-# must refuse the RTL with the reset of one register removed
-test-reset-sim:
-	@mkdir -p $(SIM_DIR)/reset_drop
-	@$(PYTHON) tests/cases/drop_reset.py $(RESET_DROP_FILE) $(RESET_DROP_REGISTER) \
-	  $(SIM_DIR)/reset_drop/$(notdir $(RESET_DROP_FILE))
-	@if $(MAKE) --no-print-directory reset-sim RESET_NETLIST= RESET_SIM_DIR=$(SIM_DIR)/reset_drop \
-	  RESET_RTL="$(filter-out $(RESET_DROP_FILE),$(SYNTH_RTL)) $(SIM_DIR)/reset_drop/$(notdir $(RESET_DROP_FILE))"; then \
-	  echo "TEST FAIL: the RTL without the reset of $(RESET_DROP_REGISTER) passed"; exit 1; fi
-	@grep -q "^RESET FAIL at .*: apb_prdata" $(SIM_DIR)/reset_drop/rtl.log \
-	  || { echo "TEST FAIL: the run failed, but not on apb_prdata"; exit 1; }
-	@echo "TEST PASS: the register without reset was found"
+# Must refuse the RTL with the reset of one register removed: label $(1), file $(2), register $(3),
+# and the failing line $(4) that the run must print.
+define reset_drop_test
+	@mkdir -p $(SIM_DIR)/reset_drop_$(1)
+	@$(PYTHON) tests/cases/drop_reset.py $(2) $(3) $(SIM_DIR)/reset_drop_$(1)/$(notdir $(2))
+	@if $(MAKE) --no-print-directory reset-sim RESET_NETLIST= RESET_SIM_DIR=$(SIM_DIR)/reset_drop_$(1) \
+	  RESET_RTL="$(filter-out $(2),$(SYNTH_RTL)) $(SIM_DIR)/reset_drop_$(1)/$(notdir $(2))"; then \
+	  echo "TEST FAIL: the RTL without the reset of $(3) passed"; exit 1; fi
+	@grep -q "$(4)" $(SIM_DIR)/reset_drop_$(1)/rtl.log \
+	  || { echo "TEST FAIL: the run failed, but not with a line like: $(4)"; exit 1; }
+	@echo "TEST PASS: the missing reset of $(3) was found"
+endef
+
+# the sticky STATUS bits show at the APB port, est_valid only in the flop check
+test-reset-sim: test-reset-flops
+	$(call reset_drop_test,sticky,rtl/mti_regs.sv,sticky,^RESET FAIL at .*: apb_prdata)
+
+test-reset-flops:
+	$(call reset_drop_test,est_valid,rtl/mti_sweep_store.sv,est_valid,^RESET FAIL at .*: end of core reset 1: u_sweep_store.est_valid reads 1'hX)
 
 # testbench runs in Poppy, named in tb/runs.txt, with the monitors that look inside the RTL
 BENCH_RUNS ?= tb/runs.txt
