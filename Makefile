@@ -489,9 +489,11 @@ build/signoff/inputs.sha256: $(SIGNOFF_INPUTS) build/final/feed.toml $(VIEWS) FO
 build/signoff/mti/report.json: build/signoff/inputs.sha256
 	signoff run signoff/mti.toml -j 4 --out build/signoff/mti || { rm -f $<; exit 1; }
 
-# The simulations of the scan chains and of the reset run where the
-# Makefile has them. One that is missing fails the sign-off all the same.
-SIMULATIONS = scan-sim reset-sim
+# The simulations and proofs run where the Makefile has them. One that is
+# missing fails the sign-off all the same. Besides the scan chains and the
+# reset, they hold every run of the bench with its monitors, the other CORDIC
+# stage counts, the counter wrap and the proof of the estimator's address.
+SIMULATIONS = scan-sim reset-sim bench-sim stage-sim wrap-sim formal-write-address
 
 # The sign-off and the project's checks on the routed layout. The scan and
 # reset simulations run the routed netlist, with scan stitched.
