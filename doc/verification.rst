@@ -10,6 +10,18 @@ video into ``tests/cases/``. The testbench replays these files cycle by cycle,
 compares every video cycle and every APB transfer, and prints ``BENCH PASS``
 as its last line only when nothing differed.
 
+The sign-off runs the bench's twelve runs of ``design.json`` on the RTL and
+on both netlists, and its mutation check uses them. The bench looks only at
+the ports there. ``make bench-sim`` runs every run of ``tb/runs.txt``, those
+twelve and fourteen more, in the simulator in four states, with four
+monitors bound into the design: the clock gate and SRAM enable windows, the
+race cycles of the crossings, the reset coverage of the crossings and the
+flagged reads around a core reset, and the order of the estimator's cells.
+``make stage-sim`` repeats them at every other CORDIC stage count. Separate
+benches shift the scan chains, reset the design in four states and check
+every flop, and drive the status counters past their wrap, and two proofs
+cover what no run can show.
+
 Reference model
 ---------------
 
@@ -784,6 +796,19 @@ description, and passes only when the bench fails on it. With two cycles,
 inside the bound, none of the bench's CORE_RESET checks fail and only the
 values expected by the generator differ.
 
+Cell order monitor
+------------------
+
+``tb/mti_cell_order_monitor.sv`` is bound into ``mti_sweep_store`` and asserts
+in every run the order in which the estimator receives its cells: from the
+first reset on, each run of ``est_valid`` starts with an even cell
+(``est_odd`` 0) and alternates. The proof of the ``write_address`` mutant
+under Mutants assumes this order. A cell out of order prints an ``ORDER FAIL``
+line, and a run without any estimator cell fails too. Over the 26 runs it
+saw 200,595 cells, none out of order. ``make test-cell-order-monitor`` feeds
+the odd flag from bit 1 of the step counter in a copy of the sweep store and
+passes only when the ``workload`` run fails on the order.
+
 Running
 -------
 
@@ -860,20 +885,28 @@ with the generator, four at a time. No count failed.
 Not covered
 -----------
 
-* The races at other phases than the three of the race runs, and the commit
-  race at the take of the snapshot sent again after a core reset.
-* PSLVERR in and after a ``pclk`` reset, for which the interface
-  description gives no value.
+* The races at other ``pclk`` phases than the three of each race run, and
+  the commit race at the take of the snapshot that is sent again after a
+  core reset, which no case places.
+* Core periods other than 10 ns. Only ``drift`` and ``dr_reset_drift`` let
+  the ``pclk`` phase drift, and only core resets alone drift. Every reset
+  changes at a falling edge of ``clk_core``.
+* Metastability. Zero-delay simulation takes a changing level at the next
+  edge, the early end of every synchronizer bound.
 * Wait states other than the one after a ``pclk`` reset, since the slave
   inserts no other.
-* Scan shift. ``scan_en`` and ``test_mode`` are held low.
-* CORDIC stage counts other than the default of ``CORDIC_STAGES``.
-* Core periods other than 10 ns. A ``pclk`` phase that drifts during a run
-  is covered by the ``drift`` run alone, which reaches no race to the cycle.
-* Unknown values, which only a four-state simulator shows.
+* Capture in scan mode and fault coverage. The bench holds ``scan_en`` and
+  ``test_mode`` low, and the scan simulation only shifts.
 * The exact cycle in which a set reaches the core, which the enable monitor
   bounds by windows, and the SRAM addresses and data, which only the video
   shows.
+* The monitors and the checks of the flagged reads run on the RTL alone. The
+  sign-off runs the bench without them on both netlists.
+* The runs in ``tb/runs.txt`` beyond the twelve of the sign-off bench, the
+  monitors, the reset, wrap and scan simulations and the proofs are not part
+  of the sign-off's mutation check, which runs the sign-off bench alone.
+* Stage counts other than 10 are simulated on the RTL only. No netlist or
+  layout is built at another count.
 
 Weaknesses found
 ----------------
@@ -1248,13 +1281,33 @@ AVG_SHIFT and FALLBACK are not shown to take effect. The reset simulation
 reads only STATUS and SWEEPS in the window, and checks the reads before
 CORE_RESET rises only for unknown bits, since either value is allowed there.
 
-Mutants that the ports cannot show
-----------------------------------
+Mutants
+-------
 
-The sign-off's mutation check runs the bench on the RTL with one fault at a
-time. A fault that no run catches gets a directed section in the cases, unless
-no sequence at the ports can show it. The faults below are of that kind, and
-each of them, applied to a copy of the RTL, leaves every run passing.
+The sign-off's mutation check runs the twelve runs of the sign-off bench on
+the RTL with one fault at a time. On the bench of release 1.4 it catches 29
+of the 30 mutants of its draw and 18 of the 20 in control logic, as on release
+1.3's bench, with four mutants proved equivalent and two set aside by its
+rule (``--only lock,design,bench,mutants,coverage``, 199 s). The three
+survivors are the ones below, which no sequence at the ports can show, so the
+port-only bench cannot catch them. Each is now caught by a check of the
+project's own, or proved to change no pin of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor of the sign-off's check
+     - Caught or proved by
+   * - ``est_valid`` in ``mti_sweep_store`` without its reset
+     - the flop check of the reset simulation, at the end of the power-up
+       reset (``make test-reset-flops``, and the sign-off's fault
+       ``dropped_reset_est_valid``)
+   * - the enable of the front-end clock gate stuck at 1
+     - the enable monitor, in every run (``make test-gate-monitor``)
+   * - bit 5 of ``write_address`` in ``mti_estimate`` inverted
+     - ``make formal-write-address``: the average memory's pins are those of
+       the original in every cycle, for every input sequence that keeps the
+       cell order that the cell order monitor asserts
 
 A missing reset of ``est_valid`` in ``mti_sweep_store`` lets the flop keep
 its value through a core reset, because the back-end clock gate stays closed
