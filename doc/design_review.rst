@@ -8,7 +8,9 @@ design's own hazards. Each finding below was shown with a failing case, and
 the design was corrected before the RTL was written. A second reading of the
 plan added DR20 to DR24, a reading of the first signed-off layout and its
 hand-off views added DR25 to DR38, and a reading of release 1.0's RTL against
-the interface description added DR39 and DR40. The last column names the testbench run
+the interface description added DR39 and DR40. A reading of the verification
+plan of release 1.3 against the specification and the interface description
+added DR48 to DR54, each a gap in the tests. The last column names the testbench run
 (see the verification plan), the layout run or the check that covers the
 finding.
 
@@ -296,3 +298,38 @@ finding.
      - minor
      - The scan ports stand beside their chains on the west, east and south edges. Hold is met with +0.046 ns.
      - sign-off slack, run record "Pin plan"
+   * - DR48
+     - Every simulation ran at the default of ``CORDIC_STAGES`` (10), while the specification accepts 10 to 14 and derives stage-dependent leads, alignment and read slots (the prior chain takes 29 cycles at 10 stages and 33 at 14, and two stages a cycle make 11 and 13 a case apart). A wrong lead at another count would have passed every check.
+     - serious
+     - The generator and the bench take the stage count, and every run of ``tb/runs.txt`` runs at 11 to 14 against the model at the same count, with the enable windows of that count. All 104 runs pass, with 80 cycles of latency and one cell a cycle at every count.
+     - ``make stage-sim``, ``make stage-sim-short`` (CI)
+   * - DR49
+     - Every run had one fixed ``pclk`` phase, and the two races that the interface description gives an outcome for (a commit in the cycle in which the crossing takes the previous snapshot, a write of 1 to a sticky bit in the cycle of the update that sets it) were reached only by chance. None of the runs reached either race to the cycle.
+     - minor
+     - Directed race runs at three phases each, checked against the outcome of the interface description, and a run whose ``pclk`` drifts through every 100 ps of the core period. The race monitor counts the race cycles and the phase bins and fails a run that asks for one and misses it.
+     - runs ``race_commit_a`` to ``_c``, ``race_sticky_a`` to ``_c`` and ``drift``, ``make test-race-monitor``
+   * - DR50
+     - The four-state reset simulation ran one case, both resets together at one phase, and watched only outputs, SRAM pins and clock gates, so an unknown that stays inside the design was not seen. ``est_valid`` without its reset passed it.
+     - serious
+     - Each reset alone in mid-traffic and both together, each at its minimum length, on the RTL and both netlists. After every reset each flop of the design, listed by a query, must be known and at its reset value, except the two registers that the specification lists as without reset.
+     - ``make reset-sim``, ``make test-reset-flops``, sign-off fault ``dropped_reset_est_valid``
+   * - DR51
+     - The clock gate windows, which the specification gives to the cycle, were checked only through the video, so a gate open too long passed. The specification did not give the SRAM enables to the cycle, and its missed-burst decision cycle was not exact.
+     - minor
+     - The enable monitor checks the four gate enables and the five macros' enables in every run against windows formed from the model's events. The specification gives the SRAM enable windows and the exact decision cycle (19 to 34).
+     - ``make bench-sim``, ``make test-gate-monitor``
+   * - DR52
+     - The reset-window runs put every reset at one ``pclk`` phase, never read the second cycle after CORE_RESET falls, and judged their first-cycle reads by the bench's own copy of the synchronizers, stricter than the bound of the interface description.
+     - minor
+     - The reset runs hit every cycle of both transfers with each reset kind at three phases, and a drifting run reads around core resets at every 100 ps step. The bench judges CORE_RESET by the interface bound, and the reset monitor judges the flagged reads by the design's own CORE_RESET.
+     - runs ``dr_reset_core``, ``dr_reset_apb``, ``dr_reset_both`` at three phases each, ``dr_reset_status``, ``dr_reset_drift``, ``make test-reset-monitor``, ``make test-core-reset-bound``
+   * - DR53
+     - The 16-bit wrap of the counters and PSLVERR held until the next transfer were not tested, and the interface description gave no value of PSLVERR in a ``pclk`` reset.
+     - minor
+     - A bench of its own drives every counter past its wrap. The bench checks PSLVERR in every cycle between transfers of every run, and the interface description gives it as 0 from the fall of ``presetn`` until the next transfer.
+     - ``make wrap-sim``, ``make test-wrap-sim``, ``make test-pslverr-held``
+   * - DR54
+     - Three mutants survived the sign-off's check (``est_valid`` without its reset, the front-end gate enable stuck at 1, bit 5 of the estimator's write address inverted), each answered by an argument that no port can show it.
+     - minor
+     - The reset simulation's flop check fails on the first, the enable monitor on the second, and a proof shows that the third changes no pin of the average memory for the cell order that the sweep store sends, which the cell order monitor asserts in every run.
+     - ``make test-reset-flops``, ``make test-gate-monitor``, ``make formal-write-address``, ``make test-cell-order-monitor``
