@@ -492,8 +492,9 @@ build/signoff/mti/report.json: build/signoff/inputs.sha256
 # The simulations and proofs run where the Makefile has them. One that is
 # missing fails the sign-off all the same. Besides the scan chains and the
 # reset, they hold every run of the bench with its monitors, the other CORDIC
-# stage counts, the counter wrap and the proof of the estimator's address.
-SIMULATIONS = scan-sim reset-sim bench-sim stage-sim wrap-sim formal-write-address
+# stage counts, the counter wrap and the proofs of the estimator's address and
+# of the settings crossing.
+SIMULATIONS = scan-sim reset-sim bench-sim stage-sim wrap-sim formal-write-address formal-settings-cdc
 
 # The sign-off and the project's checks on the routed layout. The scan and
 # reset simulations run the routed netlist, with scan stitched.
@@ -558,6 +559,54 @@ test-formal-write-address:
 	@grep -q "DONE (FAIL, rc=2)" build/formal/write_address_pin.log \
 	  || { echo "TEST FAIL: the address inverted at the pin was not refused, see build/formal/write_address_pin.log"; exit 1; }
 	@echo "TEST PASS: the address inverted at the pin was refused with a counterexample"
+
+# Proof of the settings crossing: the core receives whole commit snapshots, and the last commit
+# reaches it within the bound. The cover task shows the races and resets that the proof assumes
+# reachable. The refusal runs each proof on a copy with a fault that it must find.
+.PHONY: formal-settings-cdc test-formal-settings-cdc
+
+SETTINGS_CDC_FAULT = build/formal/settings_cdc_fault
+
+# sby tasks $(1), run side by side
+define settings_cdc_tasks
+	@mkdir -p build/formal
+	@for task in $(1); do \
+	  rm -rf build/formal/settings_cdc_$$task build/formal/settings_cdc_$$task.log*; \
+	  (cd formal && timeout $(FORMAL_TIMEOUT) sby -f settings_cdc.sby $$task -d ../build/formal/settings_cdc_$$task \
+	    > ../build/formal/settings_cdc_$$task.log 2>&1; echo $$? > ../build/formal/settings_cdc_$$task.log.status) & \
+	done; wait
+endef
+
+formal-settings-cdc:
+	$(call settings_cdc_tasks,sets delivery reach)
+	@failed=""; \
+	for task in sets delivery reach; do \
+	  log=build/formal/settings_cdc_$$task.log; \
+	  if [ "$$(cat $$log.status 2>/dev/null)" = 0 ] && grep -q "DONE (PASS, rc=0)" $$log; then \
+	    grep "Elapsed clock time" $$log | sed "s/.*\[H:MM:SS (secs)\]: /$$task: /"; \
+	  else \
+	    grep "summary\|ERROR" $$log | tail -5; failed="$$failed $$task"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "FORMAL FAIL: no proof or cover for$$failed, see build/formal/settings_cdc_*.log"; exit 1; \
+	fi; \
+	echo "FORMAL PASS: every set that reaches the core is one whole commit snapshot, and the last commit arrives"
+
+test-formal-settings-cdc:
+	@mkdir -p $(SETTINGS_CDC_FAULT)
+	@$(PYTHON) tests/cases/replace_once.py rtl/mti_settings_cdc.sv "    if (settings_take) begin" \
+	  "    if (settings_req && !settings_ack_seen) begin" $(SETTINGS_CDC_FAULT)/mti_settings_cdc.sv
+	@$(PYTHON) tests/cases/replace_once.py rtl/mti_regs.sv "snap_pending <= commit | core_in_reset" \
+	  "snap_pending <= (commit & ~settings_take) | core_in_reset" $(SETTINGS_CDC_FAULT)/mti_regs.sv
+	$(call settings_cdc_tasks,late_load lost_commit)
+	@grep -q "DONE (FAIL, rc=2)" build/formal/settings_cdc_late_load.log \
+	  && grep -q "failed assertion settings_cdc_proof.arrival_\(whole\|steady\)" build/formal/settings_cdc_late_load.log \
+	  || { echo "TEST FAIL: a transfer register loaded after the take was not refused, see build/formal/settings_cdc_late_load.log"; exit 1; }
+	@grep -q "DONE (FAIL, rc=2)" build/formal/settings_cdc_lost_commit.log \
+	  && grep -q "failed assertion settings_cdc_proof.last_taken" build/formal/settings_cdc_lost_commit.log \
+	  || { echo "TEST FAIL: a commit lost in the take cycle was not refused, see build/formal/settings_cdc_lost_commit.log"; exit 1; }
+	@echo "TEST PASS: the late transfer load and the commit lost in the take cycle were refused with counterexamples"
 
 # the landing test, as CI runs it
 .PHONY: ci

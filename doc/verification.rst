@@ -685,6 +685,131 @@ cycle, while the twelve runs of the sign-off bench pass on all three.
      - ``race_commit_a`` and ``race_commit_c``, the video of the sweep after
        the last arrival is cancelled where a restart blanks it
 
+Proof of the settings crossing
+------------------------------
+
+``make formal-settings-cdc`` proves with SymbiYosys, from reset and with
+both clocks free, that the core receives every set whole and that the last
+commit reaches it. The model contains the register file, both reset
+synchronizers, the settings crossing and sweep control as they are in
+``rtl/``, with ``test_mode`` and ``scan_en`` low. The status inputs of the
+register file are tied low and the status half of the crossing, which nothing
+in the model reads, is left out. The kit's clock gate cell in front of the
+arrived bank is replaced by a latch and an AND gate
+(``formal/clock_gate_cell.sv``). The APB inputs are free in every step, and
+no assumption is made on them. The harness (``formal/settings_cdc.sv``)
+reads the master copy, the commit decode and the arrived bank through
+``formal/settings_cdc_dut.sv`` and keeps its own copy of the commit
+snapshot, of the set at the last take and of the set last received.
+
+In every step of the proof each clock may keep or change its level, and it
+keeps a level for at most three steps. Rising edges of one clock are then 2
+to 6 steps apart, so either clock may run up to three times faster than the
+other, and edges of both clocks may fall in the same step. A synchronizer
+samples the level of the step before its edge. The crossing delay D is
+checked as a rule on the data instead: the transfer register must not have
+changed since the core's previous edge when the core samples it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Assertion
+     - Property
+   * - ``sets``
+     - ``snapshot_committed``
+     - The commit snapshot equals the master copy at the last commit, or the
+       reset values after a ``pclk`` reset, and its RESTART is the OR of the
+       RESTART of every commit since the last take.
+   * - ``sets``
+     - ``arrival_whole``
+     - At every edge at which the core loads the arrived bank, the transfer
+       register holds the commit snapshot of the last take, bit for bit.
+   * - ``sets``
+     - ``arrival_steady``
+     - At that edge the transfer register holds the value that it had at the
+       core's previous edge.
+   * - ``sets``
+     - ``arrived_kept``
+     - The arrived bank holds the last set so loaded, or the reset values
+       after a core reset.
+   * - ``delivery``
+     - ``last_taken``, ``last_arrived``, ``none_pending``
+     - After 114 steps without a commit and with both domains out of reset,
+       a take has followed the last commit, the core has loaded the arrived
+       bank since that take and since its last reset, and no snapshot is
+       pending.
+
+The 114 steps are the 11 core cycles and 8 ``pclk`` cycles of the bound in
+the specification's section "Settings and status", all at the longest period
+of 6 steps. By the ``sets`` task every load of the arrived bank carries
+the snapshot of the last take, so after these steps the arrived bank holds
+the last commit. With the bound lowered to 90 steps the ``delivery`` task
+still passes, and with 89 it fails. The longest case is a commit in the take
+cycle, which waits for a full round trip with both clocks at their slowest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Reason
+   * - Each clock keeps its level for at most three steps.
+     - Both clocks run freely, and the crossing sees only the order of their
+       edges. A ratio of three either way includes 100 MHz against 40 MHz.
+   * - Both reset pins are low in the first step.
+     - Both resets are asserted at power-up.
+   * - ``rst_core_n`` stays low for at least 12 ``clk_core`` and 4 ``pclk``
+       edges, and ``presetn`` for at least 5 ``clk_core`` and 2 ``pclk``
+       edges.
+     - These are the minimum lengths in the specification's section
+       "Resets", which the interface description requires. Later
+       resets of either domain may start in any step and overlap in any way.
+
+Both proofs run on ABC's PDR. A cover task (``reach``) shows that a set with
+RESTART reaches the core, that a commit decoded in the take cycle is taken
+and arrives after the set taken in that cycle, that a set arrives after a core reset that cut a
+transfer, that the set in transfer arrives while the ``pclk`` side is in
+reset, and that the reset values follow a ``pclk`` reset that cut a
+transfer. It runs on Yices, because Z3 had reached only step 43 of 80 after
+two minutes, and the model holds no wide sum. A missed cover fails the
+target like a failed proof.
+
+``make test-formal-settings-cdc`` writes two faulty copies with
+``tests/cases/replace_once.py`` and passes only when each proof fails with a
+counterexample on an assertion named below. In the first copy the transfer
+register is loaded while the request waits for the acknowledge instead of in
+the take cycle. In the second a commit decoded in the take cycle does not
+mark the snapshot pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Result
+   * - ``sets``
+     - 36 to 47 s
+     - PASS
+   * - ``delivery``
+     - 62 to 98 s
+     - PASS
+   * - ``reach``, depth 80
+     - 10 s
+     - all five covers reached, at steps 36 to 67
+   * - ``late_load``, the transfer register loaded late
+     - 8 to 9 s
+     - FAIL as required, ``arrival_steady`` (with ``arrival_whole`` in one
+       of two runs) at step 40 or 46
+   * - ``lost_commit``, the pending mark lost in the take cycle
+     - 4 to 7 s
+     - FAIL as required, ``last_taken`` at step 145 or 149
+
+The make target runs the three tasks side by side and takes 64 to 100 s, and
+the refusal about 10 s. The proof does not cover a synchronizer that resolves
+late, except as a different order of edges, nor the status crossing, scan
+mode, the kit's own clock gate cell, or the applied bank and the held RESTART
+after the arrived bank.
+
 Reset monitor
 -------------
 

@@ -35,6 +35,8 @@ step wrap make wrap-sim
 step wrap-refuses make test-wrap-sim
 step write-address-proof make formal-write-address
 step write-address-proof-refuses make test-formal-write-address
+step settings-crossing-proof make formal-settings-cdc
+step settings-crossing-proof-refuses make test-formal-settings-cdc
 
 # flow through placement, its netlist against the RTL, constraints on the placed layout
 step place make place
