@@ -312,31 +312,30 @@ one set and at most as many as its commits and resets can send.
 The monitor prints one ``GATES`` line with the windows checked for each gate
 and macro. Each difference gives a ``GATE FAIL`` line with the enable, the
 cycles, the sweep, and the expected and seen values, and the run ends with
-``$error``. It runs in every run of ``tb/runs.txt`` with
-``make bench-sim BENCH_MONITORS=tb/mti_gate_monitor.sv``, and with the same
-setting ``make stage-sim`` runs it at 11 to 14 stages.
+``$error``. It runs in every run of ``tb/runs.txt`` with ``make
+bench-sim``, and ``make stage-sim`` runs it at 11 to 14 stages.
 
 .. list-table::
    :header-rows: 1
 
    * - Enable
-     - Windows checked in the 12 runs
+     - Windows checked in the 26 runs of ``tb/runs.txt``
    * - front-end gate
-     - 1,251
+     - 5,270
    * - back-end gate
-     - 1,251
+     - 5,270
    * - arrived bank gate
-     - 428 groups of arrival windows
+     - 1,960 groups of arrival windows
    * - applied bank gate
-     - 380
+     - 1,828
    * - ``u_ring``
-     - 2,502 (149,547 accesses)
+     - 10,540 (280,025 accesses)
    * - ``u_sweep0``, ``u_sweep1``, ``u_sweep2``
-     - 1,356, 1,383 and 1,069 (201,544 accesses)
+     - 5,207, 5,020 and 2,381 (277,506 accesses)
    * - ``u_average``
-     - 1,018 (58,574 accesses)
+     - 2,273 (69,614 accesses)
 
-All 12 runs pass at 10 stages, and all 48 of ``make stage-sim`` at 11 to 14.
+All 26 runs pass at 10 stages, and all 104 of ``make stage-sim`` at 11 to 14.
 ``make test-gate-monitor`` ties the front-end gate's enable
 (``sweep_start | front_open`` in ``mti_sweep_ctrl``) to 1 in a copy of the
 RTL (``tests/cases/stick_enable.py``) and passes only when every run fails
