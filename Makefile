@@ -492,9 +492,10 @@ build/signoff/mti/report.json: build/signoff/inputs.sha256
 # The simulations and proofs run where the Makefile has them. One that is
 # missing fails the sign-off all the same. Besides the scan chains and the
 # reset, they hold every run of the bench with its monitors, the other CORDIC
-# stage counts, the counter wrap and the proofs of the estimator's address and
-# of the settings crossing.
-SIMULATIONS = scan-sim reset-sim bench-sim stage-sim wrap-sim formal-write-address formal-settings-cdc
+# stage counts, the counter wrap and the proofs of the estimator's address, of
+# the cell order that it assumes and of the settings crossing.
+SIMULATIONS = scan-sim reset-sim bench-sim stage-sim wrap-sim formal-write-address formal-cell-order \
+  formal-settings-cdc
 
 # The sign-off and the project's checks on the routed layout. The scan and
 # reset simulations run the routed netlist, with scan stitched.
@@ -607,6 +608,41 @@ test-formal-settings-cdc:
 	  && grep -q "failed assertion settings_cdc_proof.last_taken" build/formal/settings_cdc_lost_commit.log \
 	  || { echo "TEST FAIL: a commit lost in the take cycle was not refused, see build/formal/settings_cdc_lost_commit.log"; exit 1; }
 	@echo "TEST PASS: the late transfer load and the commit lost in the take cycle were refused with counterexamples"
+
+# Proof that the sweep store sends the estimator's cells in runs that start even and alternate, at
+# every CORDIC_STAGES from 10 to 14. The refusal feeds the odd pipe from bit 1 of the step and must
+# fail on the order assertion itself.
+CELL_ORDER_STAGES = 10 11 12 13 14
+CELL_ORDER_LINE = estimate_odd_pipe   <= {estimate_odd_pipe[1:0], estimate_step[0]};
+CELL_ORDER_FAULT = estimate_odd_pipe   <= {estimate_odd_pipe[1:0], estimate_step[1]};
+
+.PHONY: formal-cell-order test-formal-cell-order
+
+formal-cell-order:
+	@mkdir -p build/formal
+	@cd formal && timeout $(FORMAL_TIMEOUT) sby -j 4 -f --prefix ../build/formal/cell_order cell_order.sby \
+	  $(addprefix stages,$(CELL_ORDER_STAGES)) > ../build/formal/cell_order.log 2>&1; \
+	  echo $$? > ../build/formal/cell_order.log.status
+	@status=$$(cat build/formal/cell_order.log.status); \
+	passed=$$(grep -c "DONE (PASS, rc=0)" build/formal/cell_order.log); \
+	if [ "$$status" = 0 ] && [ "$$passed" = $(words $(CELL_ORDER_STAGES)) ]; then \
+	  echo "FORMAL PASS: the estimator's cells start even and alternate at CORDIC_STAGES $(CELL_ORDER_STAGES)"; \
+	else \
+	  grep "DONE\|ERROR\|failed assertion" build/formal/cell_order.log | tail -8; \
+	  echo "FORMAL FAIL: no proof at every stage count (status $$status, $$passed passed), see build/formal/cell_order.log"; \
+	  exit 1; \
+	fi
+
+test-formal-cell-order:
+	@mkdir -p build/formal/cell_order_fault
+	@$(PYTHON) tests/cases/replace_once.py rtl/mti_sweep_store.sv "$(CELL_ORDER_LINE)" "$(CELL_ORDER_FAULT)" \
+	  build/formal/cell_order_fault/mti_sweep_store.sv
+	@cd formal && timeout $(FORMAL_TIMEOUT) sby -f cell_order.sby fault -d ../build/formal/cell_order_fault_run \
+	  > ../build/formal/cell_order_fault.log 2>&1; echo $$? > ../build/formal/cell_order_fault.log.status
+	@grep -q "DONE (FAIL, rc=2)" build/formal/cell_order_fault.log \
+	  && grep -q "failed assertion .* at cell_order.sv:" build/formal/cell_order_fault.log \
+	  || { echo "TEST FAIL: the odd pipe fed from step bit 1 was not refused, see build/formal/cell_order_fault.log"; exit 1; }
+	@echo "TEST PASS: the odd pipe fed from step bit 1 was refused with a counterexample"
 
 # the landing test, as CI runs it
 .PHONY: ci

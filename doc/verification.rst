@@ -19,8 +19,9 @@ race cycles of the crossings, the reset coverage of the crossings and the
 flagged reads around a core reset, and the order of the estimator's cells.
 ``make stage-sim`` repeats them at every other CORDIC stage count. Separate
 benches shift the scan chains, reset the design in four states and check
-every flop, and drive the status counters past their wrap, and two proofs
-cover what no run can show.
+every flop, and drive the status counters past their wrap. Proofs cover the
+settings crossing and the one mutant that no run can show, with the cell
+order that it assumes.
 
 Reference model
 ---------------
@@ -927,7 +928,7 @@ Cell order monitor
 in every run the order in which the estimator receives its cells: from the
 first reset on, each run of ``est_valid`` starts with an even cell
 (``est_odd`` 0) and alternates. The proof of the ``write_address`` mutant
-under Mutants assumes this order. A cell out of order prints an ``ORDER FAIL``
+under Mutants assumes this order, and ``make formal-cell-order`` proves it. A cell out of order prints an ``ORDER FAIL``
 line, and a run without any estimator cell fails too. Over the 26 runs it
 saw 200,595 cells, none out of order. ``make test-cell-order-monitor`` feeds
 the odd flag from bit 1 of the step counter in a copy of the sweep store and
@@ -1431,7 +1432,8 @@ project's own, or proved to change no pin of the design.
    * - bit 5 of ``write_address`` in ``mti_estimate`` inverted
      - ``make formal-write-address``: the average memory's pins are those of
        the original in every cycle, for every input sequence that keeps the
-       cell order that the cell order monitor asserts
+       estimator's cell order, which ``make formal-cell-order`` proves from
+       reset and the cell order monitor asserts in every run
 
 A missing reset of ``est_valid`` in ``mti_sweep_store`` lets the flop keep
 its value through a core reset, because the back-end clock gate stays closed
@@ -1495,6 +1497,76 @@ pin and must fail.
    * - ``make test-formal-write-address``
      - 2.1 s
      - FAIL as required, counterexample at step 10
+
+``make formal-cell-order`` proves the order that this proof assumes, from
+reset and at every CORDIC_STAGES from 10 to 14. At every edge of the back-end
+clock, and also in every cycle of ``clk_core``, a cell with ``est_valid`` high
+is odd exactly when the cycle before held a valid even cell. The proof
+contains the input registers, ``mti_sweep_ctrl`` with its arrived and applied
+banks and their gates, the back-end gate and ``mti_sweep_store``. Each clock
+gate is the kit's latch and AND, and SymbiYosys runs in its multiclock mode
+with the core clock, the core reset and every other input free. A restart of
+the estimator inside its run and a change of ncells inside a sweep are
+therefore within the proof's reach. The rest is cut, each part for the reason
+given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - In the proof
+     - Reason
+   * - burst analyzer and front-end gate
+     - a decision at most once per accepted sweep, in any cycle up to 37,
+       with free e (0 to 31) and outcome
+     - the analyzer decides by cycle 36, once per sweep start
+   * - register file and settings crossing
+     - a set arrives in any cycle, with free values and ncells from 1 to
+       2,048
+     - the register file refuses an ncells of 0 or above 2,048 and keeps
+       the old value
+   * - aligner
+     - free cells
+     - its cells reach only the write path of the sweep store
+   * - SRAM wrappers
+     - empty, read data free
+     - the read data reaches only the estimator's and canceller's words
+   * - estimator and canceller
+     - left out
+     - nothing that they drive returns to the sweep store or sweep control
+   * - reset synchronizer
+     - the reset starts in any cycle and ends at a rising edge
+     - the synchronizer releases the reset there
+   * - scan enable
+     - held low
+     - the chains are stitched in the layout, so the RTL has no shift mode
+
+The order alone is not inductive, and ABC's PDR found no invariant for it
+within 15 minutes. ``formal/cell_order_induction.sv`` therefore adds
+invariants that are proved with it, where P is the estimator's lead from the
+specification's section "Pipeline schedule". The estimator's run covers cycles
+e + P to e + P + ncells - 1 with the step equal to the cycle less e + P, and
+each register behind the step counter follows one cycle later. The back-end
+window is open from the decision through cycle e + ncells + 79, and the
+spacing keeps the next accepted start beyond the window. With them,
+k-induction over 4 solver steps on Z3 closes. The decision's latest cycle and
+the register file's refusal are taken from those units and are not proved
+here. ``make test-formal-cell-order`` feeds the odd pipe from bit 1 of the
+step and runs ABC's bounded model check without the invariants, which must
+find a counterexample to the order itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Result
+   * - ``make formal-cell-order``
+     - 39 s, four solver processes
+     - PASS at all five stage counts, each by k-induction in 20 s to 38 s
+   * - ``make test-formal-cell-order``
+     - 15 s
+     - FAIL as required, counterexample at step 109
 
 Bit 22 of ``fit_i`` stuck at 1 in the exponent choice matters only for a
 value that needs an exponent above 22. The smoothed correlation is below 2^31

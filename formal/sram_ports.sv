@@ -1,4 +1,4 @@
-// the average memory's wrapper as an empty box, so that its pins become ports of the proof
+// an SRAM wrapper as an empty box, whose read data is free and whose pins a proof can expose as ports
 module mti_sram_1024x64 (
   input  logic        clk,
   input  logic        rst_n,

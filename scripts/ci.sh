@@ -30,13 +30,16 @@ step reset-bound-refuses make test-core-reset-bound
 step order-monitor-refuses make test-cell-order-monitor
 step pslverr-refuses make test-pslverr-held
 
-# counter wrap, and the proof of the estimator's write address mutant, each with its refusal
+# counter wrap, the proof of the estimator's write address mutant and of the cell order that it
+# assumes, each with its refusal
 step wrap make wrap-sim
 step wrap-refuses make test-wrap-sim
 step write-address-proof make formal-write-address
 step write-address-proof-refuses make test-formal-write-address
 step settings-crossing-proof make formal-settings-cdc
 step settings-crossing-proof-refuses make test-formal-settings-cdc
+step cell-order-proof make formal-cell-order
+step cell-order-proof-refuses make test-formal-cell-order
 
 # flow through placement, its netlist against the RTL, constraints on the placed layout
 step place make place
