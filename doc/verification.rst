@@ -235,10 +235,9 @@ Checks
    * - PSLVERR held
      - at every rising edge of ``pclk`` after the edge that ends a transfer,
        up to and including the edge that decodes the next setup phase,
-       PSLVERR has the value of that transfer. The interface description
-       gives no value in or after a ``pclk`` reset, so the check stops when
-       ``presetn`` falls and starts again at the end of the next transfer.
-       The bench prints the edges checked at each value, and fails when none
+       PSLVERR has the value of that transfer. From the fall of ``presetn``
+       until the first transfer after the reset is decoded, it is 0, as the
+       interface description gives it. The bench prints the edges checked at each value, and fails when none
        was checked, or when the script has a refused transfer and no edge at
        1 was checked
    * - sweep lengths
@@ -518,10 +517,10 @@ in the simulator alone (``make bench-sim``) with the monitors bound into the
 design, because the sign-off bench may not look inside the design or set
 ``pclk`` to another period than 25 ns.
 
-The twelve runs of the sign-off bench check PSLVERR held at
-153,201 ``pclk`` edges at 0 and at 69 edges at 1. The latter follow the
-refused transfers of the ``apb`` run, and 32 of them end idle cycles with
-PSEL low.
+The twelve runs of the sign-off bench check PSLVERR held at 229,653 ``pclk``
+edges at 0 and at 69 edges at 1, and at 0 in 698 edges of a ``pclk`` reset
+(519,311, 69 and 1,893 over the 26 runs). The edges at 1 follow the refused
+transfers of the ``apb`` run, and 32 of them end idle cycles with PSEL low.
 
 ``make test-pslverr-held`` runs the ``apb`` run on a copy of the register
 file whose PSLVERR falls in the cycle after the access phase
