@@ -10,6 +10,26 @@ Liberty models. The block has no hardened partition inside it, so no timing
 across partition levels is reported, and the block's own sign-off covers
 every path inside it.
 
+Release 1.4
+-----------
+
+Release 1.4 hands off release 1.3's layout, views and netlist unchanged: the
+same RTL, ID 0x4D544902, pins, Liberty arcs, SDC, parasitics and figures. It
+adds a verification of the same RTL that found no fault in it (verification
+plan, run record "Verification of release 1.4"). Two documents changed in
+what they state for software and for the chip:
+
+* The interface description now gives PSLVERR during a ``pclk`` reset. The
+  reset clears it, and it reads 0 from the fall of ``presetn`` until the first
+  transfer after the reset is decoded.
+* The specification gives the enable windows of the five SRAM macros to the
+  cycle, and the cycle of the burst decision of a sweep without a validated
+  crossing exactly (cycle 19 to 34). Neither changes a port or a timing arc.
+
+The block still runs at any ``CORDIC_STAGES`` from 10 to 14 with the same
+latency and rate, now shown by simulation at every count. Only the default of
+10 is laid out.
+
 Release 1.3
 -----------
 
@@ -996,7 +1016,8 @@ Latency
 
 Each range cell leaves ``video_*`` exactly 80 cycles after the sample at its
 range entered ``echo_*``, at one cell a cycle with no gap (the workload run of
-the bench in sign-off's run on release 1.3). The plot extractor removes the 80
+the bench in sign-off's run on release 1.4, and at every CORDIC_STAGES from
+11 to 14 in ``make stage-sim``). The plot extractor removes the 80
 cycles as a constant range offset.
 
 Test
