@@ -44,3 +44,5 @@ release_1_3,bc0ea76,tree 6 released: sign-off --record (SIGNOFF PASS 31),clk_cor
 release_1_3,11fed85,sign-off --release on the working copy (SIGNOFF PASS 32),clk_core,1.663,0,0.046,0,0,53662,778557
 release_1_3,83b37ac,make signoff from a clean checkout (byte-identical DEF and views),clk_core,1.663,0,0.046,0,0,53662,778557
 extra_drc,bc0ea76,kit's extra DRC rules on release 1.3's GDS (862 rules; --only drc),clk_core,,,,,0,53662,
+release_1_4,76165c8,make signoff of the working copy (sign-off FAIL on the new fault dropped_reset_est_valid; every project check and simulation passed),clk_core,1.663,0,0.046,0,0,53662,778557
+release_1_4,3e055c8,sign-off --release on the working copy (SIGNOFF PASS 32),clk_core,1.663,0,0.046,0,0,53662,778557
