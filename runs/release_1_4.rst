@@ -61,3 +61,36 @@ every simulation and proof of the Makefile's list, which passed:
 The proofs of the cell order and of the settings crossing joined the list
 after that run and passed on their own (run record "Verification of release
 1.4").
+
+Clean checkout
+--------------
+
+``make signoff`` was run with an empty home folder in a fresh clone of
+commit 8b91ebc under ``/var/cache``, with only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT``, ``PDK`` and ``PYTHON_EXE`` kept from the environment. It
+synthesized the netlist, built the layout and views, signed it off, and ran
+the project's checks and every simulation and proof of the Makefile's list,
+in 38 minutes, and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS mti: 31 passed; not applicable: lock, frozen, levels
+   pass  clk_core_mean_slow         1.600     1.490
+   MISS  clk_core_skew_slow         0.150     0.197  listed in signoff/pending
+   SCAN PASS: 8 chains of 316 645 646 645 646 645 646 646 flops (4835 in all) flushed in 1946 shifts at 40 ns
+   BENCH PASS: 26 of 26 runs passed
+   STAGES PASS: 11 12 13 14
+   WRAP PASS: 12 checkpoints
+   FORMAL PASS: the mutant drives every pin of the average memory as the original does
+   FORMAL PASS: the estimator's cells start even and alternate at CORDIC_STAGES 10 11 12 13 14
+   FORMAL PASS: every set that reaches the core is one whole commit snapshot, and the last commit arrives
+   sign-off and project checks passed
+
+The lock is not applicable there, since a clone has no locked copy beside
+it. The routed DEF, the netlist, the feed points, the LEF, both Liberty
+models and both SDC views came out byte for byte as in the working copy. The
+SPEF files differ only in their date line, and the GDS only in the time
+stamps of its library and structure records.
+
+``.ci/run`` in another fresh clone of commit 8b91ebc, with an empty home
+folder, passed all 26 steps in 11.6 minutes.

@@ -46,3 +46,4 @@ release_1_3,83b37ac,make signoff from a clean checkout (byte-identical DEF and v
 extra_drc,bc0ea76,kit's extra DRC rules on release 1.3's GDS (862 rules; --only drc),clk_core,,,,,0,53662,
 release_1_4,76165c8,make signoff of the working copy (sign-off FAIL on the new fault dropped_reset_est_valid; every project check and simulation passed),clk_core,1.663,0,0.046,0,0,53662,778557
 release_1_4,3e055c8,sign-off --release on the working copy (SIGNOFF PASS 32),clk_core,1.663,0,0.046,0,0,53662,778557
+release_1_4,8b91ebc,make signoff from a clean checkout (byte-identical DEF and views; every simulation and proof passed),clk_core,1.663,0,0.046,0,0,53662,778557
