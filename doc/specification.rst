@@ -786,117 +786,199 @@ placement, and no chain ends on the first stage of a synchronizer. In the RTL
 Clock distribution
 ------------------
 
-``clk_core`` enters on the west edge on the trunk's line and must reach
-4,519 registers, five SRAM clock pins and four clock gates spread over the
-whole 2,330 um width. Its tree is designed from the data flow and built by
-``flow/clock_tree.tcl``, which finds the pin, the gates, the macros and the
-sinks by query. ``pclk`` reaches 316 registers and 22 inferred gates in the
-north-west corner under the APB pins and keeps a small tree of its own, built
-by the tree builder with clusters at most 80 um wide.
+``clk_core`` enters on the west edge and must reach 4,519 registers, five SRAM
+clock pins and four clock gates spread over the whole 2,330 um width.
+``pclk`` reaches 316 registers and 22 inferred gates in the north-west corner
+under the APB pins and keeps a small tree of its own, built by the tree
+builder with clusters at most 80 um wide. This section is the plan of the
+``clk_core`` tree of release 1.5, tree 7 in the run record "Clock tree of
+release 1.5", which replaces the trunk, spine and pads of releases 1.2 to 1.4
+(run record "Designed clock distribution"). ``flow/clock_tree.tcl`` builds it
+and finds the pin, the gates, the macros and the sinks by query.
 
-**Sinks.** Behind the back-end gate lie 2,916 registers and four SRAMs, from
-x = 742 um to the east core edge and over most of the height; behind the
-front-end gate 1,202 registers and the ring around the ring memory; behind
-the two settings gates 49 registers each; and 308 registers are free, most of
-them in the north-west, a few scattered.
+**Sinks.** On the placed layout of release 1.4: behind the back-end gate
+2,916 registers and four SRAMs, x 745 to 2,313 um, y 348 to 1,206 um (the
+middle band); behind the front-end gate 1,202 registers and the ring, x 15 to
+949 um, y 587 to 1,464 um; behind the arrived-bank gate 49 registers and
+behind the applied-bank gate 49, both in the north-west; and 308 free
+registers, mostly in the north-west, a few scattered. All of them lie in the
+box x 15 to 2,313 um, y 348 to 1,537 um.
 
-**Root and trunk.** An ``sg13g2_inv_8`` at the pin (a small load for the
-port) drives a trunk of ``sg13g2_inv_16`` repeaters along the pin's line,
-which the pin plan puts at 45% of the core height, the middle band's centre,
-east to the back-end gate. The
-repeaters stand at most 550 um apart. At the slow corner one such stage,
-with 550 um of wire and the next repeater's 41 fF, takes about 0.1 ns and
-keeps its edge under 0.1 ns; a shorter spacing adds about 0.07 ns of cell
-delay for each repeater it adds, a longer one lets the wire and the edge
-grow. The farthest registers lie about 2.3 mm from the pin along the trunk
-and spine, so six stages carry the clock across the die in about 0.5 ns.
+**What the plan removes.** The old tree missed its skew targets for three
+reasons, each removed here by construction:
 
-**Back-end gate and spine.** The back-end gate stands on the trunk's line at
-the centre of the westmost column of its sinks, driving an ``sg13g2_inv_4``
-and the first spine repeater beside it. The spine runs on east, one repeater
-for each column of sinks at most 550 um wide. At each repeater a rib
-inverter (``sg13g2_inv_8``) sends the clock north and south to the centroid
-of the column's northern and southern sinks, where a tap drives them, or,
-for a half too large for one tap, a node and its taps.
+* Near and far branches differed in kind: the near ones reached their aim
+  through chains of buffer pads, the far ones through long wire, and the two
+  scale differently from corner to corner. Here every register's path passes
+  the same cells in the same order, each driving the same wire, down to its
+  leaf region. No path has a pad.
+* Pads came in steps of about 0.1 ns. Here the trims are loads of a few fF
+  and a choice of the tap cell's size, in steps of a few ps.
+* Taps of up to 400 registers over 600 um spread by up to 0.09 ns. Here a
+  tap serves one leaf region of at most 290 x 150 um.
 
-**Other gates and free registers.** The front-end and settings gates stand at
-their registers' centroid. Their branches leave the trunk at its end, the hub
-at the centre of the back-end gate's first column, each starting with an
-``sg13g2_inv_4``, with repeaters every 550 um. From the hub every tap has
-about as much wire ahead of it as the far taps of the spine. A branch that
-left the trunk near the pin reached its aim through chains of pads instead,
-whose delay shrinks with the cells at the fast corner while the far taps' wire
-delay shrinks less, so a tree balanced at the slow corner came out about 0.04
-ns more skewed at the fast one (run record "Designed clock distribution").
-Each gate drives an ``sg13g2_inv_4`` and an ``sg13g2_inv_16``, and behind them
-the sinks are split at the median of their longer side into quarters until a
-part holds at most 400 registers within 600 um; each part gets a node at its
-centroid and a tap. The free registers are split the same way into clusters,
-each on a branch of its own from the hub, so that stray registers do not
-lengthen a shared branch. No trunk repeater drives more than the kit's fanout
-limit of eight pins.
+**Root and trunk.** An ``sg13g2_inv_8`` at the pin drives a trunk of
+``sg13g2_inv_16`` repeaters, at most 550 um apart, from the pin to the hub, the
+centre of the sinks' box (1,164, 942 um). Every register shares the trunk, so
+its delay adds to the insertion delay and nothing to the skew. Where the
+cells below the hub would leave the registers on the falling edge, one more
+``sg13g2_inv_16`` stands at the hub, shared by all.
 
-**Leaf clusters.** Under each tap the registers are grouped by halving into
-groups of at most eight, the kit's fanout limit, each under an
-``sg13g2_inv_4`` at its centroid; the leaf inverters are grouped the same
-way under ``sg13g2_inv_8``, and so on up to one cell, ``sg13g2_inv_16`` above
-the second level, which the tap net drives. The small leaf cells keep the
-clock's load low: with ``sg13g2_inv_8`` leaves in groups of six the clock
-network took 12.1 mW in the workload, with these 7.9 mW. The leaf edge
-reaches 0.26 ns at the slow corner. The top cell is an ``sg13g2_buf_16``
-where the levels would leave the registers on the falling edge.
+**Heads at the hub.** The four gates move to the hub, beside a fifth head for
+the free registers: an ``sg13g2_buf_1``, the kit's buffer whose output stage
+is as weak as the gate's. The trunk's last net drives the five heads, and each
+head drives an ``sg13g2_inv_4`` and then its own copy of the template tree.
+A gate is not cloned: each gate stays one cell, with the same enable, test
+enable and name, and only moves. The gate's CLK-to-GCLK delay is about
+0.19 ns at the slow corner and 0.08 ns at the fast one (release 1.4); the
+free head's delay against the gates' is shown at both corners at the clock
+step, and a difference is trimmed by a load on its output net.
+
+**Template tree.** The sinks' box is halved six times, alternately across x
+and y, starting with its longer side. Each halving is one level: a node at
+the centre of a box drives the centres of its two halves, and the leaf
+regions are the 64 boxes of the sixth level. Every copy of the tree uses the
+same nodes at the same places, so that a branch of a given level has the
+same length in every copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Halves
+     - Length of each branch (um)
+     - Driver
+   * - 1
+     - x
+     - 574
+     - ``sg13g2_inv_16``
+   * - 2
+     - y
+     - 297
+     - ``sg13g2_inv_16``
+   * - 3
+     - x
+     - 287
+     - ``sg13g2_inv_16``
+   * - 4
+     - y
+     - 149
+     - ``sg13g2_inv_8``
+   * - 5
+     - x
+     - 144
+     - ``sg13g2_inv_8``
+   * - 6
+     - y
+     - 74
+     - ``sg13g2_inv_8``
+
+A copy holds only the branches that lead to its own sinks. Where a node has
+one of its two halves, a dummy load, the cell that the missing half would
+have had (its input on the net, its output open), stands at the missing
+half's centre, so that every node of a level drives the same wire and the
+same load in every copy. A node that falls inside a macro's halo or the
+keep-out moves to the nearest point outside it; its branches then differ from
+the template's by that distance, and the trims take up the rest.
+
+**Leaf regions and taps.** In each leaf region that holds sinks of a copy, the
+copy's sixth-level branch ends at a tap cell (``sg13g2_inv_16``) at the
+region's centre. Below it there are always two more levels: the registers in
+groups of at most eight, halved at the median of the longer side, each group
+under an ``sg13g2_inv_4`` at its centroid, and these in groups of at most
+eight under an ``sg13g2_inv_8``. So every register is reached through the same
+cells: root, trunk, head, ``sg13g2_inv_4``, six template drivers, tap,
+``sg13g2_inv_8`` and ``sg13g2_inv_4``. A region holds at most about 230
+registers of one copy, and a tap can serve 512. The leaf wire from the tap
+spans at most half the region, about 145 um, so the registers of one tap
+should spread by about 0.03 ns at the slow corner, against 0.09 ns in
+release 1.4.
 
 **SRAM clock pins.** The macros' Liberty models carry no clock-tree path, so
-the tree treats ``A_CLK`` as a plain sink, and the SRAMs' clock-to-output
-and setup are timed as data. Each SRAM pin has a tap of its own, on a rib of
-its column (the ring on the front-end gate's driver), aimed 0.3 ns ahead of
-the registers. The reason is the read path: the worst setup path of release
-1.0 was the read of ``u_sweep1`` into its capture registers, with the macro
-clocked 0.24 ns after them and its clock-to-output of 7.68 ns at the slow
-corner. The offset gives that path 0.3 ns and takes it from the paths into
-the SRAMs, whose address, data and enables have far more slack.
+the tree treats ``A_CLK`` as a plain sink, and the SRAMs' clock-to-output and
+setup are timed as data. Each SRAM pin gets a tap cell of its own that drives
+the pin alone, hung on the fifth-level node of the region that holds the pin,
+so that it skips the sixth level and both leaf levels, and is aimed 0.3 ns
+ahead of the registers. The reason is the read path: the worst setup path of
+release 1.0 was the read of ``u_sweep1`` into its capture registers, with the
+macro clocked 0.24 ns after them and its clock-to-output of 7.68 ns at the
+slow corner. The offset gives that path 0.3 ns and takes it from the paths
+into the SRAMs, whose address, data and enables have far more slack.
 
-**Balance.** The whole tree is balanced, not each branch on its own. With
-wires estimated from the placement, the tap whose registers arrive last at
-the slow corner sets the insertion delay. A gate whose taps all arrive early
-by more than a pad's delay is delayed ahead of its clock pin first, by
-chains of ``sg13g2_buf_8`` (about 0.1 ns each), and then each tap ahead of
-its top cell, never past its aim. After detailed routing the block is
-extracted, and taps still early by more than a pad get more pads in free
-sites, with every other cell held, and are routed again
-(``flow/clock_balance.tcl``). The nets above the leaf clusters take twice
-the width and spacing and are routed on Metal4 and Metal5.
+**Insertion delay.** From release 1.4's stages at the slow corner: root and
+three trunk stages 0.43 ns, gate 0.19 ns, head inverter 0.10 ns, the six
+levels about 0.55 ns (0.12 to 0.13 ns for the first three with their long
+branches, about 0.06 ns for the last three), tap and two leaf levels
+0.30 ns: about 1.55 ns before trims, against the target of 1.6 ns. The
+trims add delay to early taps only, so the latest tap sets the insertion
+delay.
 
-**Targets.** Measured by the project's clock report (``make clock-report``)
-on the routed layout with sign-off's extraction, the slow corner with
-maximum RC and the fast corner with minimum RC, at the registers (the SRAM
-offset aside); ``make signoff`` fails where one is missed and not listed:
+**Trims.** Every tap is aimed at the latest register tap at the slow corner
+(an SRAM tap 0.3 ns earlier). Two trims add delay, both on the tap's own
+cells, so that no other tap moves:
+
+* The tap cell's size: ``sg13g2_inv_16``, ``sg13g2_inv_8`` or
+  ``sg13g2_inv_4``. A smaller tap cell drives its leaf load more slowly, in
+  steps of a few tens of ps that the clock step measures at both corners.
+* Loads on the tap cell's output net: inputs of ``sg13g2_inv_4`` with their
+  outputs open, placed beside the tap cell. One such input (10.8 fF) on an
+  ``sg13g2_inv_16`` adds about 5 ps at the slow corner, and its step is
+  measured at both corners at the clock step.
+
+A load scales with the cell that drives it, like every other stage, so a tap
+trimmed at the slow corner stays trimmed at the fast one. At the clock step
+the trims are set with wires estimated from the placement, in up to three
+rounds. After detailed routing the block is extracted, and taps still early
+by more than 0.02 ns get more loads in free sites, with every other cell
+held, and only their nets routed again (``flow/clock_balance.tcl``), in up to
+two rounds.
+
+**Corners.** Below the hub, every register's path has the same cells driving
+the same wire at every level, and the trims are loads of the same kind. At
+the fast corner each stage keeps its share of the path, so a tree balanced at
+the slow corner stays balanced at the fast one within the leaf spread and the
+rest of the trims. The free head and every tap are shown at both corners at
+the clock step.
+
+**Budgets.** Measured by the project's clock report (``make clock-report``)
+on the routed layout with sign-off's extraction, the slow corner with maximum
+RC and the fast corner with minimum RC, at the registers (the SRAM offset
+aside); ``make signoff`` fails where one is missed and not listed. The clock
+step aims at the tighter figures, so that the routed extraction has room:
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
+     - Aim at the clock step
      - Release 1.0
    * - ``clk_core`` mean insertion delay, slow corner
      - 1.6 ns
+     - 1.55 ns
      - 2.431 ns
    * - ``clk_core`` skew at the registers, slow corner
      - 0.15 ns
+     - 0.12 ns
      - 0.155 ns
    * - ``clk_core`` skew at the registers, fast corner
      - 0.10 ns
+     - 0.08 ns
      - 0.096 ns
    * - ``pclk`` mean insertion delay, slow corner
+     - 0.78 ns
      - 0.78 ns
      - 0.822 ns
    * - ``pclk`` skew at the registers, slow corner
      - 0.06 ns
+     - 0.06 ns
      - 0.060 ns
    * - clock network power in the workload, typical corner
      - 8.8 mW
+     - 8.8 mW
      - 8.82 mW
    * - workload power of the block, typical corner
+     - 66.6 mW
      - 66.6 mW
      - 66.64 mW
 
@@ -906,6 +988,31 @@ given ``pclk`` 0.78 ns, which the target keeps. The power targets are goals
 in ``signoff/mti.toml``. A missed target stands in ``signoff/pending`` under
 its own key (for example ``clk_core_skew_fast``) with its figure and cause,
 and the report reads its listed misses from there.
+
+Besides the targets: the SRAM pins lead their registers by 0.3 ns; no net
+drives more than the kit's fanout limit of eight pins; the nets above the
+leaf levels take twice the width and spacing and are routed on Metal4 and
+Metal5, around the keep-out and the macros; and hold is met at the fast
+corner, with the hold cells counted by what each chain feeds and compared
+with release 1.4's.
+
+**Power.** A full copy of the template holds about 16 mm of branch wire. The
+back-end copy reaches about 24 of the 64 regions, the front-end copy about
+16, the free copy about 10 and each bank copy two or three, so the template
+nets hold about 20 mm of wire, about as much as the trunk, spine, ribs and
+hub branches of release 1.4, and only the free copy runs while the gates are
+closed. The leaf levels keep release 1.4's cells. The clock network should
+stay within 0.5 mW of release 1.4's 7.92 mW.
+
+**Gates at the hub.** A gate's enable comes from core flops and must reach the
+gate before the clock's rising edge at the gate. At the hub the gate sees the
+clock about 0.9 ns before the registers, and its enable net grows to about
+1 mm, against a period of 10 ns; sign-off times the gates' setup and hold
+(gating slack). The test enable stays on ``scan_en``, which the clock step
+checks for every gate. The netlist keeps every gate and register; the tree
+adds only buffers, inverters and open-output loads, so equivalence holds the
+routed netlist to the RTL as before, and scan flush and the four-state reset
+simulation run on the routed netlist.
 
 Floorplan and power grid
 ------------------------
