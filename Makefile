@@ -28,9 +28,9 @@ FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) $(MACRO_LIBS) flow/config.mk tools/pnr
 PLACE_INPUTS = build/floorplan/2_floorplan.odb build/floorplan/2_floorplan.sdc flow/config.mk tools/pnr.mk \
   $(addprefix flow/,fastroute.tcl capture_place.tcl scan_stitch.tcl)
 CTS_INPUTS = build/place/3_place.odb build/place/3_place.sdc $(FUNC_SDC) flow/config.mk tools/pnr.mk \
-  $(addprefix flow/,clock_plan.tcl clock_tree.tcl cts.tcl fastroute.tcl)
+  $(addprefix flow/,clock_plan.tcl clock_tree.tcl clock_trim.tcl cts.tcl fastroute.tcl)
 ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc build/cts/4_clock_taps.rpt flow/config.mk tools/pnr.mk \
-  $(addprefix flow/,fastroute.tcl clock_balance.tcl)
+  $(addprefix flow/,fastroute.tcl clock_balance.tcl clock_trim.tcl)
 FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
 
 .PHONY: all synth floorplan place cts route final views views-commit test-views-sdc model-report signoff \

@@ -2,15 +2,24 @@
 
 set ::block [ord::get_db_block]
 set block $::block
+set ::trim_prefix clk_load_routed
+source $::env(FLOW_DIR)/clock_trim.tcl
 
-# taps of the clock step: top cell, kind and sinks
-set taps {}
+# taps of the clock step: top cell, kind, delay per pF and sinks
+set ::ct_taps {}
 set file [open [file join $::env(REPORTS_DIR) 4_clock_taps.rpt]]
 while { [gets $file line] >= 0 } {
-  lappend taps [list [lindex $line 0] [lindex $line 1] [lrange $line 2 end]]
+  set inst [$block findInst [lindex $line 0]]
+  if { $inst == "NULL" } {
+    utl::error FLW 972 "clock tap [lindex $line 0] is not in the routed block"
+  }
+  lappend ::ct_taps [list $inst [lindex $line 1] [lrange $line 3 end]]
+  if { [lindex $line 2] > 0 } {
+    set ::trim_sense($inst) [lindex $line 2]
+  }
 }
 close $file
-if { ![llength $taps] } {
+if { ![llength $::ct_taps] } {
   utl::error FLW 970 "no clock taps in 4_clock_taps.rpt"
 }
 
@@ -19,8 +28,10 @@ proc cb_arrival { pins } {
   return [expr { [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) }]
 }
 
-# the aim of each tap, from the latest registers' tap
-proc cb_deficits { taps } {
+# The aim of each tap lies CLOCK_BALANCE_BELOW_NS below the latest
+# registers' tap, so that taps that routing made late do not drag every
+# other tap and the insertion delay up with them.
+proc cb_deficits {} {
   extract_parasitics -ext_model_file $::env(CLOCK_RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) clock_balance.spef]
   write_spef $spef
@@ -28,93 +39,41 @@ proc cb_deficits { taps } {
     read_spef -corner [$corner name] $spef
   }
   set latest 0
-  foreach tap $taps {
-    lassign $tap top kind pins
-    set arrival($top) [cb_arrival $pins]
+  foreach tap $::ct_taps {
+    lassign $tap inst kind pins
+    set ::ct_arrival($inst) [cb_arrival $pins]
     if { $kind == "registers" } {
-      set latest [expr { max($latest, $arrival($top)) }]
+      set latest [expr { max($latest, $::ct_arrival($inst)) }]
     }
   }
   set deficits {}
-  foreach tap $taps {
-    lassign $tap top kind pins
-    set aim [expr { $kind == "registers" ? $latest : $latest - $::env(CLOCK_MACRO_OFFSET) }]
-    dict set deficits $top [expr { $aim - $arrival($top) }]
+  foreach tap $::ct_taps {
+    lassign $tap inst kind pins
+    set aim [expr { $latest - $::env(CLOCK_BALANCE_BELOW_NS) - ($kind == "registers" ? 0 : $::env(CLOCK_MACRO_OFFSET)) }]
+    dict set deficits $inst [expr { $aim - $::ct_arrival($inst) }]
   }
   return [list $latest $deficits]
 }
 
-# the first pad ahead of a tap's top cell, or the top cell itself
-proc cb_head { top } {
-  set inst [$::block findInst $top]
-  while { 1 } {
-    set driver ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "" || ![string match clk_pad_* [$driver getName]] } {
-      return $inst
-    }
-    set inst $driver
-  }
-}
-
-# Pads go in by whole pad delays below the deficit, a first pad at a top
-# cell counted at CLOCK_PAD_FIRST_NS, so that no tap passes its aim. A tap
-# early by less than one pad stays so. The last round only measures.
-set count 0
+# Loads go in beside each early tap, every other cell held, and only the
+# touched nets are routed again. The last round only measures.
 for { set round 1 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) + 1 } { incr round } {
-  lassign [cb_deficits $taps] latest deficits
-  set early [dict filter $deficits script {top deficit} { expr { $deficit > $::env(CLOCK_TRIM_NS) } }]
-  set spread [tcl::mathfunc::max {*}[lmap deficit [dict values $deficits] { expr { abs($deficit) } }]]
-  utl::info FLW 971 [format "clk_core routed, round %d: latest tap %.3f ns, taps within %.3f ns of their aim, %d early" \
-    $round $latest $spread [dict size $early]]
+  lassign [cb_deficits] latest deficits
+  set early [dict filter $deficits script {inst deficit} { expr { $deficit > $::env(CLOCK_BALANCE_TRIM_NS) } }]
+  set register_arrivals [lmap tap $::ct_taps { expr { [lindex $tap 1] == "registers" ? $::ct_arrival([lindex $tap 0]) : [continue] } }]
+  utl::info FLW 971 [format "clk_core routed, round %d: taps %.3f to %.3f ns, %d early" \
+    $round [tcl::mathfunc::min {*}$register_arrivals] $latest [dict size $early]]
   if { ![dict size $early] || $round > $::env(CLOCK_BALANCE_ROUNDS) } {
     break
   }
 
   global_route -start_incremental
-  set added {}
-  set touched {}
-  dict for {top deficit} $early {
-    set head [cb_head $top]
-    if { [$head getName] == $top } {
-      set pads [expr { $deficit < $::env(CLOCK_PAD_FIRST_NS) ? 0 :
-        1 + int(($deficit - $::env(CLOCK_PAD_FIRST_NS)) / $::env(CLOCK_PAD_NS)) }]
-    } else {
-      set pads [expr { int($deficit / $::env(CLOCK_PAD_NS)) }]
-    }
-    if { !$pads } {
-      continue
-    }
-    set input [$head findITerm A]
-    set net [$input getNet]
-    lappend touched $net
-    lassign [$head getLocation] x y
-    for { set pad 0 } { $pad < $pads } { incr pad } {
-      set name [format "clk_pad_routed_%d" [incr count]]
-      set pad_cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)] $name]
-      $pad_cell setLocation $x $y
-      $pad_cell setPlacementStatus PLACED
-      set out [odb::dbNet_create $block "${name}_clk"]
-      $out setSigType CLOCK
-      [$pad_cell findITerm A] connect $net
-      [$pad_cell findITerm X] connect $out
-      set net $out
-      lappend added $pad_cell
-    }
-    $head setDoNotTouch 0
-    $input disconnect
-    $input connect $net
-    $head setDoNotTouch 1
-  }
-
-  # the new pads into free sites, every other cell held
+  set ::trim_added {}
+  set ::trim_touched {}
+  trim_taps $deficits $::env(CLOCK_BALANCE_TRIM_NS) $::env(CLOCK_BALANCE_SHARE)
   set held {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $added $inst] < 0 } {
+    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $::trim_added $inst] < 0 } {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -123,12 +82,11 @@ for { set round 1 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) + 1 } { incr round 
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  foreach cell $added {
-    $cell setDoNotTouch 1
-  }
   global_connect
-  foreach net $touched {
-    odb::dbWire_destroy [$net getWire]
+  foreach net [lsort -unique $::trim_touched] {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   global_route -end_incremental
   detailed_route {*}$::all_args

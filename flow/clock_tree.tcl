@@ -2,29 +2,18 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set db [ord::get_db]
-
-set ::ct_trunk_cell $::env(CLOCK_TRUNK_CELL)
-set ::ct_node_cell $::env(CLOCK_NODE_CELL)
-set ::ct_rib_cell $::env(CLOCK_RIB_CELL)
-set ::ct_branch_cell $::env(CLOCK_BRANCH_CELL)
-set ::ct_invert_cell $::env(CLOCK_INVERT_CELL)
-set ::ct_tap_buffer $::env(CLOCK_TAP_BUFFER)
-set ::ct_pad_cell $::env(CLOCK_PAD_CELL)
-set ::ct_repeat [expr { $::env(CLOCK_REPEATER_UM) * $dbu }]
-set ::ct_tap_sinks $::env(CLOCK_TAP_SINKS)
-set ::ct_leaf_fanout $::env(CLOCK_LEAF_FANOUT)
-set ::ct_leaf_cells $::env(CLOCK_LEAF_CELLS)
-set ::ct_node_fanout $::env(CLOCK_NODE_FANOUT)
-set ::ct_root_cell $::env(CLOCK_ROOT_CELL)
-set ::ct_gate_driver $::env(CLOCK_GATE_DRIVER)
-set ::ct_tap_span [expr { $::env(CLOCK_TAP_SPAN_UM) * $dbu }]
-set ::ct_count 0
-set ::ct_taps {}
-set ::ct_ruled {}
+set ::ct_dbu $dbu
 set ::ct_block $block
+set ::ct_repeat [expr { $::env(CLOCK_REPEATER_UM) * $dbu }]
+set ::ct_level_cells $::env(CLOCK_LEVEL_CELLS)
+set ::ct_levels [llength $::ct_level_cells]
+set ::ct_count 0
+set ::ct_ruled {}
+set ::ct_cells {}
+set ::ct_taps {}
+set ::ct_macro_taps {}
+set ::ct_dummies 0
 
-# placement helpers
 proc ct_master { name } {
   set master [[ord::get_db] findMaster $name]
   if { $master == "NULL" } {
@@ -33,18 +22,19 @@ proc ct_master { name } {
   return $master
 }
 
-proc ct_inverting { inst } {
-  return [string match *_inv_* [[$inst getMaster] getName]]
-}
-
-# a new clock cell at x, y (dbu) on in_net, driving a new net
-proc ct_cell { master_name prefix x y in_net } {
+# a new clock cell at x, y (dbu) on in_net; its output gets a new net unless
+# the cell is a load
+proc ct_cell { master_name prefix x y in_net { load 0 } } {
   set name [format "%s_%d" $prefix [incr ::ct_count]]
   set inst [odb::dbInst_create $::ct_block [ct_master $master_name] $name]
   $inst setLocation [expr { int($x) }] [expr { int($y) }]
   $inst setPlacementStatus PLACED
-  set out [odb::dbNet_create $::ct_block "${name}_clk"]
-  $out setSigType CLOCK
+  lappend ::ct_cells $inst
+  set out "NULL"
+  if { !$load } {
+    set out [odb::dbNet_create $::ct_block "${name}_clk"]
+    $out setSigType CLOCK
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if { [$mterm getSigType] != "SIGNAL" } {
@@ -52,14 +42,14 @@ proc ct_cell { master_name prefix x y in_net } {
     }
     if { [$mterm getIoType] == "INPUT" } {
       $iterm connect $in_net
-    } elseif { [$mterm getIoType] == "OUTPUT" } {
+    } elseif { [$mterm getIoType] == "OUTPUT" && !$load } {
       $iterm connect $out
     }
   }
-  set ::ct_inverted($out) [expr { $::ct_inverted($in_net) ^ [ct_inverting $inst] }]
-  if { $prefix != "clk_pad" } {
-    lappend ::ct_ruled $out
+  if { $load } {
+    return $inst
   }
+  set ::ct_inverted($out) [expr { $::ct_inverted($in_net) ^ [string match *_inv_* $master_name] }]
   return $out
 }
 
@@ -72,23 +62,6 @@ proc ct_driver_xy { net } {
   }
   set box [[lindex [$net getBTerms] 0] getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-# repeaters from a net's driver to x, y, first along x, then along y
-proc ct_repeat_to { net x y prefix } {
-  lassign [ct_driver_xy $net] x0 y0
-  set legs [list [list $x0 $y0 $x $y0] [list $x $y0 $x $y]]
-  foreach leg $legs {
-    lassign $leg ax ay bx by
-    set length [expr { abs($bx - $ax) + abs($by - $ay) }]
-    set steps [expr { int($length / $::ct_repeat) }]
-    for { set step 1 } { $step <= $steps } { incr step } {
-      set share [expr { double($step) * $::ct_repeat / $length }]
-      set net [ct_cell $::ct_trunk_cell $prefix [expr { $ax + $share * ($bx - $ax) }] \
-        [expr { $ay + $share * ($by - $ay) }] $net]
-    }
-  }
-  return $net
 }
 
 proc ct_sink_xy { iterm } {
@@ -115,70 +88,10 @@ proc ct_span { sinks } {
   return [list $dx $dy]
 }
 
-# A tap is the top of a leaf cluster, on the net that reaches the sinks'
-# part of the tree.
-proc ct_tap { net sinks prefix { own 0 } } {
-  set pins [lmap sink $sinks { format "%s/%s" [[$sink getInst] getName] [[$sink getMTerm] getName] }]
-  set top [ct_cluster $net $sinks $prefix]
-  set ::ct_tap_pins($top) $pins
-  lappend ::ct_taps $top
-  return $top
-}
-
-# Leaf clusters, built bottom up: the sinks in groups of at most
-# CLOCK_LEAF_FANOUT by halving, a leaf inverter at each group's centroid,
-# the leaves again in groups under inverters of the next level, and so on
-# up to one cell, which the tap net drives.
-proc ct_groups { items fanout } {
-  if { [llength $items] <= $fanout } {
-    return [list $items]
-  }
-  set groups {}
-  foreach half [ct_halves $items] {
-    lappend groups {*}[ct_groups $half $fanout]
-  }
-  return $groups
-}
-
-proc ct_cluster { net sinks prefix } {
-  set level 0
-  set items $sinks
-  while { 1 } {
-    set cell [lindex $::ct_leaf_cells [expr { min($level, [llength $::ct_leaf_cells] - 1) }]]
-    set groups [ct_groups $items $::ct_leaf_fanout]
-    incr level
-    # the top cell is a buffer where the levels would leave the sinks inverted
-    if { [llength $groups] == 1 && ($::ct_inverted($net) ^ ($level % 2)) } {
-      set cell $::ct_tap_buffer
-    }
-    set drivers {}
-    foreach group $groups {
-      lassign [ct_centroid $group] x y
-      set name [format "%s_%d" $prefix [incr ::ct_count]]
-      set inst [odb::dbInst_create $::ct_block [ct_master $cell] $name]
-      $inst setLocation [expr { int($x) }] [expr { int($y) }]
-      $inst setPlacementStatus PLACED
-      set out [odb::dbNet_create $::ct_block "${name}_clk"]
-      $out setSigType CLOCK
-      foreach iterm [$inst getITerms] {
-        if { [[$iterm getMTerm] getSigType] == "SIGNAL" && [[$iterm getMTerm] getIoType] == "OUTPUT" } {
-          $iterm connect $out
-        }
-      }
-      foreach item $group {
-        $item disconnect
-        $item connect $out
-      }
-      lappend drivers [$inst findITerm A]
-    }
-    set items $drivers
-    if { [llength $drivers] == 1 } {
-      break
-    }
-  }
-  set top [lindex $items 0]
-  $top connect $net
-  return [$top getInst]
+proc ct_compare { axis a b } {
+  set va [lindex [ct_sink_xy $a] $axis]
+  set vb [lindex [ct_sink_xy $b] $axis]
+  return [expr { $va < $vb ? -1 : ($va > $vb ? 1 : 0) }]
 }
 
 # halves at the median of the longer side
@@ -190,46 +103,89 @@ proc ct_halves { sinks } {
   return [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
 }
 
-# a tree over the sinks: each node drives the nodes of its quarters (or
-# halves), placed at their centroids, down to the taps
-proc ct_fits { sinks } {
-  lassign [ct_span $sinks] dx dy
-  return [expr { [llength $sinks] <= $::ct_tap_sinks && $dx <= $::ct_tap_span && $dy <= $::ct_tap_span }]
+# groups of at most fanout, all of about the same size, by splitting at the
+# longer side in proportion to the groups on each side
+proc ct_groups { items fanout { count 0 } } {
+  if { !$count } {
+    set count [expr { ([llength $items] + $fanout - 1) / $fanout }]
+  }
+  if { $count <= 1 } {
+    return [list $items]
+  }
+  lassign [ct_span $items] dx dy
+  set axis [expr { $dx >= $dy ? 0 : 1 }]
+  set sorted [lsort -command [list ct_compare $axis] $items]
+  set first [expr { $count / 2 }]
+  set split [expr { int(round([llength $items] * double($first) / $count)) }]
+  return [concat [ct_groups [lrange $sorted 0 [expr { $split - 1 }]] $fanout $first] \
+    [ct_groups [lrange $sorted $split end] $fanout [expr { $count - $first }]]]
 }
 
-proc ct_tree { net sinks prefix { own 0 } } {
-  if { [ct_fits $sinks] } {
-    return [ct_tap $net $sinks $prefix $own]
-  }
-  set parts [list $sinks]
-  for { set split 1 } { $split < $::ct_node_fanout } { set split [expr { $split * 2 }] } {
-    set next {}
-    foreach part $parts {
-      if { ![ct_fits $part] } {
-        lappend next {*}[ct_halves $part]
-      } else {
-        lappend next $part
-      }
+# A node whose place falls in a macro's halo, the keep-out or a blockage
+# moves towards its sinks to the first place in a row, so that it stays on
+# their side of the macro. A dummy load moves towards its node until the
+# way between them is free.
+set ::ct_rows [lmap row [$block getRows] { $row getBBox }]
+proc ct_free { x y } {
+  foreach box $::ct_rows {
+    if { $x >= [$box xMin] + 5000 && $x <= [$box xMax] - 5000 && $y >= [$box yMin] && $y <= [$box yMax] } {
+      return 1
     }
-    set parts $next
   }
-  foreach part $parts {
-    lassign [ct_centroid $part] x y
-    set branch [ct_repeat_to $net $x $y $prefix]
-    set node [ct_cell $::ct_node_cell $prefix $x $y $branch]
-    ct_tree $node $part $prefix 1
-  }
+  return 0
 }
 
-proc ct_compare { axis a b } {
-  set va [lindex [ct_sink_xy $a] $axis]
-  set vb [lindex [ct_sink_xy $b] $axis]
-  return [expr { $va < $vb ? -1 : ($va > $vb ? 1 : 0) }]
+proc ct_legal { x y } {
+  set best {}
+  set best_distance 1e18
+  foreach box $::ct_rows {
+    set lx [expr { min(max($x, [$box xMin] + 5000), [$box xMax] - 5000) }]
+    set ly [expr { min(max($y, [$box yMin]), [$box yMax]) }]
+    set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+    if { $distance < $best_distance } {
+      set best [list $lx $ly]
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
-# each tap's registers and the pin ahead of its branch, for the balance
-proc ct_note_tap { tap branch_pin } {
-  set ::ct_tap_branch($tap) $branch_pin
+proc ct_steps { x0 y0 x1 y1 } {
+  return [expr { max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / 5000)) }]
+}
+
+proc ct_toward { x y tx ty } {
+  set steps [ct_steps $x $y $tx $ty]
+  for { set step 0 } { $step <= $steps } { incr step } {
+    set px [expr { $x + ($tx - $x) * $step / double($steps) }]
+    set py [expr { $y + ($ty - $y) * $step / double($steps) }]
+    if { [ct_free $px $py] } {
+      return [list $px $py]
+    }
+  }
+  return [ct_legal $tx $ty]
+}
+
+proc ct_clear { x0 y0 x1 y1 } {
+  set steps [ct_steps $x0 $y0 $x1 $y1]
+  for { set step 0 } { $step <= $steps } { incr step } {
+    if { ![ct_free [expr { $x0 + ($x1 - $x0) * $step / double($steps) }] [expr { $y0 + ($y1 - $y0) * $step / double($steps) }]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc ct_dummy_place { x y px py } {
+  set steps [ct_steps $x $y $px $py]
+  for { set step 0 } { $step <= $steps } { incr step } {
+    set dx [expr { $x + ($px - $x) * $step / double($steps) }]
+    set dy [expr { $y + ($py - $y) * $step / double($steps) }]
+    if { [ct_free $dx $dy] && [ct_clear $px $py $dx $dy] } {
+      return [list $dx $dy]
+    }
+  }
+  return [list $px $py]
 }
 
 # clock gates and sinks of clk_core, by query
@@ -249,335 +205,348 @@ foreach iterm [$root_net getITerms] {
     lappend free $iterm
   }
 }
-
-proc ct_gate_sinks { gate kind } {
-  set registers {}
-  set macros {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      lappend macros $iterm
-    } else {
-      lappend registers $iterm
-    }
-  }
-  return [expr { $kind == "registers" ? $registers : $macros }]
-}
-
-# The trunk ends at the gate whose registers lie farthest from the pin.
-lassign [ct_driver_xy $root_net] pin_x pin_y
-set far_gate ""
-set far 0
+set domains {}
 foreach gate $gates {
-  lassign [ct_centroid [ct_gate_sinks $gate registers]] x y
-  set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-  if { $distance > $far } {
-    set far $distance
-    set far_gate $gate
-  }
+  set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  lappend domains [list $gate $sinks]
 }
+lappend domains [list "" $free]
 
-# repeaters along a straight leg, each net remembered with its driver's place
-proc ct_leg { net x y prefix } {
-  lassign [ct_driver_xy $net] x0 y0
-  set length [expr { abs($x - $x0) + abs($y - $y0) }]
-  set steps [expr { int(ceil(double($length) / $::ct_repeat)) }]
-  for { set step 1 } { $step <= $steps } { incr step } {
-    set share [expr { double($step) / $steps }]
-    set net [ct_cell $::ct_trunk_cell $prefix [expr { $x0 + $share * ($x - $x0) }] \
-      [expr { $y0 + $share * ($y - $y0) }] $net]
-    lappend ::ct_trunk $net
-  }
-  return $net
-}
+# the template's box: every sink, registers and SRAM pins
+set all_sinks [concat {*}[lmap domain $domains { lindex $domain 1 }]]
+set xs [lmap sink $all_sinks { lindex [ct_sink_xy $sink] 0 }]
+set ys [lmap sink $all_sinks { lindex [ct_sink_xy $sink] 1 }]
+set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+set ::ct_first_axis [expr { [lindex $box 2] - [lindex $box 0] >= [lindex $box 3] - [lindex $box 1] ? 0 : 1 }]
+lassign [ct_legal [expr { ([lindex $box 0] + [lindex $box 2]) / 2 }] [expr { ([lindex $box 1] + [lindex $box 3]) / 2 }]] hub_x hub_y
+utl::info FLW 964 [format "clk_core template box %.0f %.0f %.0f %.0f um, hub at %.0f %.0f um" \
+  {*}[lmap value [concat $box $hub_x $hub_y] { expr { $value / double($dbu) } }]]
 
-# root at the pin, then the trunk east along the pin's line to the far gate
-foreach iterm [concat $free [lmap gate $gates { $gate findITerm CLK }]] {
-  $iterm disconnect
-}
-set core [$block getCoreArea]
-set trunk_y $pin_y
-set root [ct_cell $::ct_root_cell clk_root [$core xMin] $pin_y $root_net]
-set ::ct_trunk [list $root]
-
-# the trunk's net whose driver lies nearest to x, y, of those that drive
-# fewer pins than the kit's fanout limit of 8
-proc ct_nearest { x y } {
-  set best ""
-  set best_distance 1e18
-  foreach net $::ct_trunk {
-    if { [llength [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]] >= 8 } {
-      continue
-    }
-    lassign [ct_driver_xy $net] nx ny
-    set distance [expr { abs($nx - $x) + abs($ny - $y) }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if { $best == "" } {
-    utl::error FLW 963 "no trunk net with room for a branch"
-  }
-  return $best
-}
-
-# a net that arrives true to the clock at x, y
-proc ct_true { net x y prefix } {
-  if { $::ct_inverted($net) } {
-    set net [ct_cell $::ct_invert_cell $prefix $x $y $net]
-  }
-  return $net
-}
-
-# the SRAM clock pins, each on a tap of its own
-proc ct_macro_tap { net pin prefix } {
-  lassign [ct_sink_xy $pin] x y
-  set net [ct_repeat_to $net $x $y $prefix]
-  set tap [ct_tap $net [list $pin] $prefix]
-  lappend ::ct_macro_taps $tap
-  return $tap
-}
-set ::ct_macro_taps {}
-
-# Behind the far gate, a spine of repeaters runs east along the trunk's
-# line, one for each column of sinks, and each column's northern and
-# southern sinks hang on a rib buffer at its repeater. An SRAM pin hangs on
-# a rib of the column that holds it.
-proc ct_fishbone { net registers macros prefix trunk_y } {
-  set xs [lmap sink $registers { lindex [ct_sink_xy $sink] 0 }]
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set columns [expr { max(1, int(ceil(double($x1 - $x0) / $::ct_repeat))) }]
-  set width [expr { ($x1 - $x0) / $columns }]
-  for { set column 0 } { $column < $columns } { incr column } {
-    set cx [expr { $x0 + ($column + 0.5) * $width }]
-    set net [ct_cell $::ct_trunk_cell $prefix $cx $trunk_y $net]
-    set north {}
-    set south {}
-    foreach sink $registers {
-      lassign [ct_sink_xy $sink] x y
-      set index [expr { min($columns - 1, int(($x - $x0) / $width)) }]
-      if { $index != $column } {
-        continue
-      }
-      if { $y >= $trunk_y } {
-        lappend north $sink
-      } else {
-        lappend south $sink
-      }
-    }
-    foreach part [list $north $south] {
-      if { ![llength $part] } {
-        continue
-      }
-      lassign [ct_centroid $part] px py
-      set rib [ct_cell $::ct_rib_cell $prefix $cx $trunk_y $net]
-      ct_tree [ct_repeat_to $rib $cx $py $prefix] $part $prefix 1
-    }
-    foreach pin $macros {
-      lassign [ct_sink_xy $pin] x y
-      if { min($columns - 1, max(0, int(($x - $x0) / $width))) == $column } {
-        ct_macro_tap [ct_cell $::ct_rib_cell $prefix $cx $trunk_y $net] $pin $prefix
-      }
-    }
-  }
-}
-
-# The trunk runs from the root on the pin's line to the far gate's first
-# column's centre, the hub. The other gates and the free registers branch off at the
-# hub, so that their taps carry about as much wire as the far gate's, and
-# their delay follows the wire from corner to corner as the far taps' does.
-foreach iterm [concat $free [lmap gate $gates { $gate findITerm CLK }]] {
-  $iterm disconnect
-}
-set far_xs [lmap sink [ct_gate_sinks $far_gate registers] { lindex [ct_sink_xy $sink] 0 }]
-set far_x0 [tcl::mathfunc::min {*}$far_xs]
-set far_columns [expr { max(1, int(ceil(double([tcl::mathfunc::max {*}$far_xs] - $far_x0) / $::ct_repeat))) }]
-set far_x [expr { $far_x0 + ([tcl::mathfunc::max {*}$far_xs] - $far_x0) / (2.0 * $far_columns) }]
-set trunk_end [ct_leg $root $far_x $trunk_y clk_trunk]
-set ::ct_hub [list $far_x $trunk_y]
-
-proc ct_branch { x y prefix } {
-  set trunk [ct_nearest {*}$::ct_hub]
-  lassign [ct_driver_xy $trunk] tx ty
-  set net [ct_cell $::ct_branch_cell $prefix $tx $ty $trunk]
-  return [ct_true [ct_repeat_to $net $x $y $prefix] $x $y $prefix]
-}
-
-foreach gate $gates {
-  set registers [ct_gate_sinks $gate registers]
-  set macros [ct_gate_sinks $gate macros]
-  set gclk [[$gate findITerm GCLK] getNet]
-  foreach iterm [concat $registers $macros] {
+foreach domain $domains {
+  lassign $domain gate sinks
+  foreach iterm $sinks {
     $iterm disconnect
   }
-  set prefix "clk_[string map {. _} [lindex [split [$gate getName] .] end-1]]"
-  set first [llength $::ct_taps]
-  set ::ct_inverted($gclk) 0
-  if { $gate == $far_gate } {
-    set x $far_x
-    set y $trunk_y
-    set feed [ct_true $trunk_end $x $y clk_trunk]
-    set node [ct_cell [lindex $::ct_gate_driver 0] $prefix $x $y $gclk]
-    ct_fishbone $node $registers $macros $prefix $trunk_y
+  if { $gate != "" } {
+    [$gate findITerm CLK] disconnect
+  }
+}
+
+# root at the pin, trunk of repeaters to the hub
+lassign [ct_driver_xy $root_net] pin_x pin_y
+set net [ct_cell $::env(CLOCK_ROOT_CELL) clk_root [lindex [ct_legal $pin_x $pin_y] 0] $pin_y $root_net]
+lappend ::ct_ruled $net
+set length [expr { abs($hub_x - $pin_x) + abs($hub_y - $pin_y) }]
+set steps [expr { int(ceil(double($length) / $::ct_repeat)) }]
+for { set step 1 } { $step <= $steps } { incr step } {
+  set share [expr { double($step) / $steps }]
+  lassign [ct_legal [expr { $pin_x + $share * ($hub_x - $pin_x) }] [expr { $pin_y + $share * ($hub_y - $pin_y) }]] x y
+  set net [ct_cell $::env(CLOCK_TRUNK_CELL) clk_trunk $x $y $net]
+  lappend ::ct_ruled $net
+}
+
+# Inversions below the hub: head driver, one per level, tap and two leaf
+# levels. The hub gets one more inverter where these would leave the
+# registers on the falling edge.
+set below 0
+foreach cell [concat $::env(CLOCK_HEAD_DRIVER) $::ct_level_cells $::env(CLOCK_TAP_CELL) $::env(CLOCK_TAP_CELL) $::env(CLOCK_TAP_CELL)] {
+  set below [expr { $below ^ [string match *_inv_* $cell] }]
+}
+if { $::ct_inverted($net) ^ $below } {
+  set net [ct_cell $::env(CLOCK_TRUNK_CELL) clk_trunk $hub_x $hub_y $net]
+  lappend ::ct_ruled $net
+}
+set hub_net $net
+
+# Leaf levels under a tap: registers in groups under the lower leaf cells,
+# those in groups under the upper leaf cells, and those on the tap's net.
+# Each leaf cell and the tap take the size that drives their load at
+# CLOCK_LEAF_EFFORT times their own input, so that a light tap's delay is
+# near a heavy one's at every corner.
+proc ct_pin_cap { iterm } {
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if { ![info exists ::ct_pin_caps($key)] } {
+    set ::ct_pin_caps($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  return $::ct_pin_caps($key)
+}
+
+proc ct_load { inst loads } {
+  lassign [$inst getLocation] x0 y0
+  set xs [list $x0]
+  set ys [list $y0]
+  set cap 0.0
+  foreach load $loads {
+    lassign [ct_sink_xy $load] x y
+    lappend xs $x
+    lappend ys $y
+    set cap [expr { $cap + [ct_pin_cap $load] }]
+  }
+  set wire [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::ct_dbu) }]
+  return [expr { $cap + $wire * $::env(CLOCK_WIRE_PF_PER_UM) }]
+}
+
+# one size for the cells of a level of one tap, from their mean load
+proc ct_size { cells groups } {
+  set cap [expr { [tcl::mathop::+ {*}[lmap inst $cells group $groups { ct_load $inst $group }]] / [llength $cells] }]
+  set best ""
+  set best_error 1e9
+  foreach size $::env(CLOCK_LEAF_SIZES) {
+    set input [get_property [lindex [get_lib_pins */$size/A] 0] capacitance]
+    set error [expr { abs(log($cap / ($input * $::env(CLOCK_LEAF_EFFORT)))) }]
+    if { $error < $best_error } {
+      set best $size
+      set best_error $error
+    }
+  }
+  foreach inst $cells {
+    $inst swapMaster [ct_master $best]
+  }
+}
+
+proc ct_leaf { tap net sinks prefix } {
+  set items $sinks
+  foreach fanout [list $::env(CLOCK_LEAF_FANOUT) $::env(CLOCK_TAP_FANOUT)] {
+    set drivers {}
+    set cells {}
+    set groups [ct_groups $items $fanout]
+    foreach group $groups {
+      lassign [ct_centroid $group] x y
+      set name [format "%s_%d" $prefix [incr ::ct_count]]
+      set inst [odb::dbInst_create $::ct_block [ct_master [lindex $::env(CLOCK_LEAF_SIZES) end]] $name]
+      $inst setLocation [expr { int($x) }] [expr { int($y) }]
+      $inst setPlacementStatus PLACED
+      lappend ::ct_cells $inst
+      set out [odb::dbNet_create $::ct_block "${name}_clk"]
+      $out setSigType CLOCK
+      [$inst findITerm Y] connect $out
+      foreach item $group {
+        $item disconnect
+        $item connect $out
+      }
+      lappend cells $inst
+      lappend drivers [$inst findITerm A]
+    }
+    ct_size $cells $groups
+    set items $drivers
+  }
+  if { [llength $items] > 8 } {
+    utl::error FLW 965 "a tap of [llength $sinks] sinks needs [llength $items] leaf cells on one net"
+  }
+  foreach item $items {
+    $item connect $net
+  }
+  ct_size [list $tap] [list $items]
+}
+
+# A copy of the template under one head. A node at depth d stands at its
+# box's centre and drives the centres of the box's halves; a missing half
+# gets the cell it would have had as a load, so that every node of a level
+# drives the same wire and load. SRAM pins stop at CLOCK_MACRO_DEPTH on a
+# tap of their own.
+proc ct_half_boxes { box depth } {
+  lassign $box x0 y0 x1 y1
+  if { ($depth + $::ct_first_axis) % 2 == 0 } {
+    set xm [expr { ($x0 + $x1) / 2.0 }]
+    return [list [list $x0 $y0 $xm $y1] [list $xm $y0 $x1 $y1]]
+  }
+  set ym [expr { ($y0 + $y1) / 2.0 }]
+  return [list [list $x0 $y0 $x1 $ym] [list $x0 $ym $x1 $y1]]
+}
+
+proc ct_in_box { sink box last_x last_y } {
+  lassign [ct_sink_xy $sink] x y
+  lassign $box x0 y0 x1 y1
+  return [expr { $x >= $x0 && ($x < $x1 || ($last_x && $x <= $x1)) && $y >= $y0 && ($y < $y1 || ($last_y && $y <= $y1)) }]
+}
+
+proc ct_node_cell { depth } {
+  if { $depth < $::ct_levels } {
+    return [lindex $::ct_level_cells $depth]
+  }
+  return $::env(CLOCK_TAP_CELL)
+}
+
+proc ct_node { net box depth sinks prefix outer } {
+  lassign $box x0 y0 x1 y1
+  lassign [ct_centroid $sinks] cx cy
+  lassign [ct_toward [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }] $cx $cy] x y
+  set registers {}
+  foreach sink $sinks {
+    if { [[[$sink getInst] getMaster] isBlock] && $depth == $::env(CLOCK_MACRO_DEPTH) } {
+      set cell [expr { $::ct_inverted($net) ? $::env(CLOCK_MACRO_INVERTER) : $::env(CLOCK_MACRO_CELL) }]
+      set tap_net [ct_cell $cell $prefix $x $y $net]
+      lappend ::ct_ruled $tap_net
+      $sink connect $tap_net
+      set tap [[lindex [$tap_net getITerms] 0] getInst]
+      foreach iterm [$tap_net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set tap [$iterm getInst]
+        }
+      }
+      lappend ::ct_taps [list $tap macro [list $sink]]
+      lappend ::ct_macro_taps $tap
+    } else {
+      lappend registers $sink
+    }
+  }
+  if { ![llength $registers] } {
+    return
+  }
+  set out [ct_cell [ct_node_cell $depth] $prefix $x $y $net]
+  if { $depth == $::ct_levels } {
+    set tap [lindex $::ct_cells end]
+    ct_leaf $tap $out $registers $prefix
+    lappend ::ct_taps [list $tap registers $registers]
+    return
+  }
+  lappend ::ct_ruled $out
+  lassign $outer last_x last_y
+  set halves [ct_half_boxes $box $depth]
+  foreach half $halves index {0 1} {
+    set edge_x [expr { $last_x && ($index == 1 || [lindex $half 2] == $x1) }]
+    set edge_y [expr { $last_y && ($index == 1 || [lindex $half 3] == $y1) }]
+    set part [lmap sink $registers { expr { [ct_in_box $sink $half $edge_x $edge_y] ? $sink : [continue] } }]
+    if { [llength $part] } {
+      ct_node $out $half [expr { $depth + 1 }] $part $prefix [list $edge_x $edge_y]
+    } else {
+      lassign $half hx0 hy0 hx1 hy1
+      lassign [ct_dummy_place [expr { ($hx0 + $hx1) / 2 }] [expr { ($hy0 + $hy1) / 2 }] $x $y] dx dy
+      ct_cell [ct_node_cell [expr { $depth + 1 }]] clk_dummy $dx $dy $out 1
+      incr ::ct_dummies
+    }
+  }
+}
+
+# heads at the hub: the gates, moved there, and a buffer for the free
+# registers; each drives its head inverter and its own copy of the template
+foreach domain $domains {
+  lassign $domain gate sinks
+  if { $gate != "" } {
+    $gate setLocation [expr { int($hub_x) }] [expr { int($hub_y) }]
+    [$gate findITerm CLK] connect $hub_net
+    set head_net [[$gate findITerm GCLK] getNet]
+    set ::ct_inverted($head_net) $::ct_inverted($hub_net)
+    set prefix "clk_[string map {. _} [lindex [split [$gate getName] .] end-1]]"
   } else {
-    lassign [ct_centroid $registers] x y
-    set feed [ct_branch $x $y $prefix]
-    set node $gclk
-    foreach cell $::ct_gate_driver {
-      set node [ct_cell $cell $prefix $x $y $node]
-    }
-    ct_tree $node $registers $prefix [expr { ![llength $macros] }]
-    foreach pin $macros {
-      ct_macro_tap $node $pin $prefix
-    }
+    set prefix clk_free
+    set head_net [ct_cell $::env(CLOCK_FREE_HEAD) clk_free_head $hub_x $hub_y $hub_net]
   }
-  $gate setLocation [expr { int($x) }] [expr { int($y) }]
-  [$gate findITerm CLK] connect $feed
-  foreach tap [lrange $::ct_taps $first end] {
-    ct_note_tap $tap [$gate findITerm CLK]
-  }
+  lappend ::ct_ruled $head_net
+  set net [ct_cell $::env(CLOCK_HEAD_DRIVER) $prefix $hub_x $hub_y $head_net]
+  lappend ::ct_ruled $net
+  ct_node $net $box 0 $sinks $prefix {1 1}
 }
 
-# the free registers in clusters, each on a branch from the hub
-proc ct_clusters { sinks } {
-  if { [ct_fits $sinks] } {
-    return [list $sinks]
+# every register on the rising edge, every sink reached
+proc ct_inversions { net } {
+  set inverted 0
+  while { ![llength [$net getBTerms]] } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return -1
+    }
+    set inverted [expr { $inverted ^ [string match *_inv_* [[$driver getMaster] getName]] }]
+    set input [$driver findITerm A]
+    if { $input == "NULL" } {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
   }
-  set clusters {}
-  foreach half [ct_halves $sinks] {
-    lappend clusters {*}[ct_clusters $half]
-  }
-  return $clusters
+  return $inverted
 }
-foreach cluster [ct_clusters $free] {
-  lassign [ct_centroid $cluster] x y
-  set feed [ct_branch $x $y clk_free]
-  set first [llength $::ct_taps]
-  ct_tree $feed $cluster clk_free 1
-  foreach tap [lrange $::ct_taps $first end] {
-    ct_note_tap $tap ""
+foreach domain $domains {
+  foreach sink [lindex $domain 1] {
+    if { [$sink getNet] == "NULL" || [ct_inversions [$sink getNet]] != 0 } {
+      utl::error FLW 966 "[[$sink getInst] getName] left without a clock or on its falling edge"
+    }
   }
 }
-utl::info FLW 961 "clk_core: [llength $gates] gates, [llength $::ct_taps] taps, [llength $::ct_macro_taps] of them at SRAMs"
+utl::info FLW 961 "clk_core: [llength $gates] gates, [llength $::ct_taps] taps, [llength $::ct_macro_taps] of them at SRAMs, $::ct_dummies dummy loads"
 
-# The nets above the leaf clusters take twice the width and spacing.
+# The nets above the leaf levels take twice the width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $::ct_ruled {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-
-# Balance. The tap whose registers arrive last at the slow corner sets the
-# insertion delay. A branch whose taps all arrive early by more than a pad
-# cell's delay is delayed ahead of its gate or branch pin first, and then
-# each tap ahead of its top cell; an SRAM tap aims CLOCK_MACRO_OFFSET
-# earlier than the registers. Pads are buffers beside the pin they delay.
-proc ct_pad { iterm count } {
-  set net [$iterm getNet]
-  if { ![info exists ::ct_inverted($net)] } {
-    set ::ct_inverted($net) 0
-  }
-  lassign [ct_sink_xy $iterm] x y
-  for { set pad 0 } { $pad < $count } { incr pad } {
-    set net [ct_cell $::ct_pad_cell clk_pad $x $y $net]
-  }
-  $iterm disconnect
-  $iterm connect $net
+foreach inst $::ct_cells {
+  $inst setDoNotTouch 1
 }
 
-proc ct_arrival { tap } {
-  set arrivals [lmap pin $::ct_tap_pins($tap) { get_property [get_pins $pin] arrival_max_rise }]
+# Trims. Every tap aims at the latest register tap at the slow corner, an
+# SRAM tap CLOCK_MACRO_OFFSET earlier, by loads on the tap's output net up
+# to the fanout limit, sized from each tap's measured delay per pF.
+proc ct_arrival { pins } {
+  set arrivals [lmap pin $pins { get_property [get_pins [ct_pin_name $pin]] arrival_max_rise }]
   return [expr { [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) }]
+}
+
+proc ct_pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc ct_deficits {} {
   estimate_parasitics -placement
   set latest 0
   foreach tap $::ct_taps {
-    set arrival($tap) [ct_arrival $tap]
-    if { [lsearch -exact $::ct_macro_taps $tap] < 0 } {
-      set latest [expr { max($latest, $arrival($tap)) }]
+    lassign $tap inst kind pins
+    set ::ct_arrival($inst) [ct_arrival $pins]
+    if { $kind == "registers" } {
+      set latest [expr { max($latest, $::ct_arrival($inst)) }]
     }
   }
   set deficits {}
   foreach tap $::ct_taps {
-    set target $latest
-    if { [lsearch -exact $::ct_macro_taps $tap] >= 0 } {
-      set target [expr { $latest - $::env(CLOCK_MACRO_OFFSET) }]
-    }
-    dict set deficits $tap [expr { $target - $arrival($tap) }]
+    lassign $tap inst kind pins
+    set aim [expr { $kind == "registers" ? $latest : $latest - $::env(CLOCK_MACRO_OFFSET) }]
+    dict set deficits $inst [expr { $aim - $::ct_arrival($inst) }]
   }
   return [list $latest $deficits]
 }
 
+source $::env(FLOW_DIR)/clock_trim.tcl
+
+# trims are measured on legal places, since legalizing spreads a tap's loads
 set_propagated_clock [get_clocks clk_core]
-set unit $::env(CLOCK_PAD_NS)
-lassign [ct_deficits] latest deficits
-set branches [dict create]
-dict for {tap deficit} $deficits {
-  dict lappend branches $::ct_tap_branch($tap) $tap
-}
-set padded {}
-dict for {pin taps} $branches {
-  if { $pin == "" } {
-    continue
-  }
-  set count [expr { int([tcl::mathfunc::min {*}[lmap tap $taps { dict get $deficits $tap }]] / $unit) }]
-  if { $count > 0 } {
-    ct_pad $pin $count
-    lappend padded [list [lindex $taps 0] $count [dict get $deficits [lindex $taps 0]]]
-  }
-}
+detailed_placement
 
-# the pad delay as the padded branches show it
-lassign [ct_deficits] latest deficits
-if { [llength $padded] } {
-  set unit [expr { [tcl::mathop::+ {*}[lmap entry $padded {
-    lassign $entry tap count before
-    expr { ($before - [dict get $deficits $tap]) / $count }
-  }]] / [llength $padded] }]
+# the free registers' head takes loads until it is as slow as the gates
+proc ct_delay { cell input output } {
+  return [expr { [get_property [get_pins [$cell getName]/$output] arrival_max_rise]
+    - [get_property [get_pins [$cell getName]/$input] arrival_max_rise] }]
 }
-
-# A tap's first pad drives its top cell, so its delay follows that cell's
-# input and is measured before the rest of the pads go in ahead of it.
-# Later rounds pad by whole pad delays below the deficit, so that no tap
-# overshoots the aim; the routed block's balance finishes the rest
-# (flow/clock_balance.tcl).
-foreach round {first floor floor} {
-  dict for {tap deficit} $deficits {
-    if { $round == "first" } {
-      if { $deficit > 0.75 * $::env(CLOCK_PAD_FIRST_NS) } {
-        ct_pad [$tap findITerm A] 1
-        foreach iterm [[[$tap findITerm A] getNet] getITerms] {
-          if { [$iterm isOutputSignal] } {
-            set ::ct_pad_head($tap) [$iterm getInst]
-          }
-        }
-      }
-      continue
-    }
-    set count [expr { int([tcl::mathfunc::$round [expr { $deficit / $unit }]]) }]
-    if { $count > 0 } {
-      if { [info exists ::ct_pad_head($tap)] } {
-        ct_pad [$::ct_pad_head($tap) findITerm A] $count
-      } else {
-        ct_pad [$tap findITerm A] $count
-      }
-    }
-  }
+set free_head [$block findInst [lindex [lmap inst $::ct_cells { expr { [string match clk_free_head_* [$inst getName]] ? [$inst getName] : [continue] } }] 0]]
+for { set round 0 } { $round < 3 } { incr round } {
+  estimate_parasitics -placement
+  set gate_delay [expr { [tcl::mathop::+ {*}[lmap gate $gates { ct_delay $gate CLK GCLK }]] / [llength $gates] }]
+  set ::ct_arrival($free_head) [ct_delay $free_head A X]
+  trim_taps [dict create $free_head [expr { $gate_delay - $::ct_arrival($free_head) }]] 0.003
+  detailed_placement
+}
+utl::info FLW 963 [format "clk_core heads: gates %.3f ns, free registers' head %.3f ns at the slow corner" \
+  $gate_delay $::ct_arrival($free_head)]
+lassign [ct_deficits] latest deficits
+utl::info FLW 962 [format "clk_core before trims: latest tap %.3f ns, taps within %.3f ns of their aim" \
+  $latest [tcl::mathfunc::max {*}[lmap deficit [dict values $deficits] { expr { abs($deficit) } }]]]
+for { set round 1 } { $round <= $::env(CLOCK_TRIM_ROUNDS) } { incr round } {
+  trim_taps $deficits $::env(CLOCK_TRIM_NS) 1.0 $::env(CLOCK_TRIM_RESERVE)
+  detailed_placement
   lassign [ct_deficits] latest deficits
+  utl::info FLW 962 [format "clk_core trim round %d: latest tap %.3f ns, taps within %.3f ns of their aim" \
+    $round $latest [tcl::mathfunc::max {*}[lmap deficit [dict values $deficits] { expr { abs($deficit) } }]]]
 }
-set spread [lmap deficit [dict values $deficits] { expr { abs($deficit) } }]
-utl::info FLW 962 [format "clk_core balanced at %.3f ns at the slow corner, pads of %.3f ns, taps within %.3f ns of their aim" \
-  $latest $unit [tcl::mathfunc::max {*}$spread]]
 
-# each tap's top cell and its sinks, for the clock report
+# each tap's top cell and its sinks, for the routed balance and the reports
 set taps [open [file join $::env(REPORTS_DIR) 4_clock_taps.rpt] w]
 foreach tap $::ct_taps {
-  puts $taps "[$tap getName] [expr { [lsearch -exact $::ct_macro_taps $tap] < 0 ? {registers} : {macro} }] $::ct_tap_pins($tap)"
+  lassign $tap inst kind pins
+  set sense [expr { [info exists ::trim_sense($inst)] ? $::trim_sense($inst) : 0 }]
+  puts $taps "[$inst getName] $kind $sense [lmap pin $pins { ct_pin_name $pin }]"
 }
 close $taps
-

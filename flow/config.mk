@@ -70,26 +70,34 @@ export PCLK_CLUSTER_DIAMETER = 80
 export CLOCK_REPEATER_UM = 550
 export CLOCK_ROOT_CELL = sg13g2_inv_8
 export CLOCK_TRUNK_CELL = sg13g2_inv_16
-export CLOCK_BRANCH_CELL = sg13g2_inv_4
-export CLOCK_RIB_CELL = sg13g2_inv_8
-export CLOCK_NODE_CELL = sg13g2_inv_8
-export CLOCK_INVERT_CELL = sg13g2_inv_8
-export CLOCK_GATE_DRIVER = sg13g2_inv_4 sg13g2_inv_16
-export CLOCK_TAP_SINKS = 400
-export CLOCK_TAP_SPAN_UM = 600
-export CLOCK_NODE_FANOUT = 4
+export CLOCK_FREE_HEAD = sg13g2_buf_1
+export CLOCK_HEAD_DRIVER = sg13g2_inv_4
+export CLOCK_LEVEL_CELLS = sg13g2_inv_16 sg13g2_inv_16 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_8
+export CLOCK_TAP_CELL = sg13g2_inv_16
+# leaf cells and taps sized to their load
+export CLOCK_LEAF_SIZES = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CLOCK_LEAF_EFFORT = 3
+export CLOCK_WIRE_PF_PER_UM = 0.000145
+export CLOCK_TAP_FANOUT = 5
 export CLOCK_LEAF_FANOUT = 8
-export CLOCK_LEAF_CELLS = sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
-export CLOCK_TAP_BUFFER = sg13g2_buf_16
-export CLOCK_PAD_CELL = sg13g2_buf_8
-export CLOCK_PAD_NS = 0.1
-export CLOCK_PAD_FIRST_NS = 0.12
-# the routed block's balance: taps early by more than CLOCK_TRIM_NS get pads
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_balance.tcl
-export CLOCK_TRIM_NS = 0.05
-export CLOCK_BALANCE_ROUNDS = 2
-export CLOCK_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export CLOCK_MACRO_DEPTH = 4
+export CLOCK_MACRO_CELL = sg13g2_buf_16
+export CLOCK_MACRO_INVERTER = sg13g2_inv_16
 export CLOCK_MACRO_OFFSET = 0.3
+# trims: loads on the tap's output net
+export CLOCK_TRIM_PROBE = sg13g2_inv_4
+export CLOCK_LOAD_CELLS = sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1
+export CLOCK_TRIM_NS = 0.01
+export CLOCK_TRIM_ROUNDS = 6
+# fanout left free at each tap for the routed balance
+export CLOCK_TRIM_RESERVE = 2
+# the routed block's balance: taps early by more than CLOCK_BALANCE_TRIM_NS
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_balance.tcl
+export CLOCK_BALANCE_TRIM_NS = 0.01
+export CLOCK_BALANCE_BELOW_NS = 0.03
+export CLOCK_BALANCE_SHARE = 0.8
+export CLOCK_BALANCE_ROUNDS = 3
+export CLOCK_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_plan.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
