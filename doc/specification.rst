@@ -788,7 +788,7 @@ Clock distribution
 
 ``clk_core`` enters on the west edge and must reach 4,519 registers, five SRAM
 clock pins and four clock gates spread over the whole 2,330 um width.
-``pclk`` reaches 316 registers and 22 inferred gates in the north-west corner
+``pclk`` reaches 316 registers and 21 inferred gates in the north-west corner
 under the APB pins and keeps a small tree of its own, built by the tree
 builder with clusters at most 80 um wide. This section is the plan of the
 ``clk_core`` tree of release 1.5, tree 7 in the run record "Clock tree of
@@ -796,13 +796,13 @@ release 1.5", which replaces the trunk, spine and pads of releases 1.2 to 1.4
 (run record "Designed clock distribution"). ``flow/clock_tree.tcl`` builds it
 and finds the pin, the gates, the macros and the sinks by query.
 
-**Sinks.** On the placed layout of release 1.4: behind the back-end gate
-2,916 registers and four SRAMs, x 745 to 2,313 um, y 348 to 1,206 um (the
-middle band); behind the front-end gate 1,202 registers and the ring, x 15 to
-949 um, y 587 to 1,464 um; behind the arrived-bank gate 49 registers and
-behind the applied-bank gate 49, both in the north-west; and 308 free
-registers, mostly in the north-west, a few scattered. All of them lie in the
-box x 15 to 2,313 um, y 348 to 1,537 um.
+**Sinks.** On the placed layout: behind the back-end gate 2,912 registers and
+four SRAMs, x 745 to 2,313 um, y 348 to 1,206 um (the middle band); behind the
+front-end gate 1,201 registers and the ring, x 15 to 949 um, y 587 to
+1,464 um; behind the arrived-bank gate 49 registers and behind the
+applied-bank gate 49, both in the north-west; and 308 free registers, mostly
+in the north-west, a few scattered. All of them lie in the box x 15 to
+2,313 um, y 348 to 1,537 um.
 
 **What the plan removes.** The old tree missed its skew targets for three
 reasons, each removed here by construction:
@@ -830,9 +830,10 @@ is as weak as the gate's. The trunk's last net drives the five heads, and each
 head drives an ``sg13g2_inv_4`` and then its own copy of the template tree.
 A gate is not cloned: each gate stays one cell, with the same enable, test
 enable and name, and only moves. The gate's CLK-to-GCLK delay is about
-0.19 ns at the slow corner and 0.08 ns at the fast one (release 1.4); the
-free head's delay against the gates' is shown at both corners at the clock
-step, and a difference is trimmed by a load on its output net.
+0.19 ns at the slow corner and 0.08 ns at the fast one. The buffer alone is
+about 0.05 ns faster, so it takes loads on its output net (probed and sized
+like the tap trims below) until it is within 5 ps of the gates' mean delay
+at the slow corner.
 
 **Template tree.** The sinks' box is halved six times, alternately across x
 and y, starting with its longer side. Each halving is one level: a node at
@@ -877,61 +878,74 @@ A copy holds only the branches that lead to its own sinks. Where a node has
 one of its two halves, a dummy load, the cell that the missing half would
 have had (its input on the net, its output open), stands at the missing
 half's centre, so that every node of a level drives the same wire and the
-same load in every copy. A node that falls inside a macro's halo or the
-keep-out moves to the nearest point outside it; its branches then differ from
-the template's by that distance, and the trims take up the rest.
+same load in every copy. A node that falls inside a macro's halo, the
+keep-out or a blockage moves from its place towards the centroid of its
+sinks, to the first place in a row, so that it stays on their side of the
+macro. A dummy moves towards its node until the way between them is free of
+macros and the keep-out. Such a node's branches differ from the template's
+by the distance moved, and the trims take up the rest.
 
 **Leaf regions and taps.** In each leaf region that holds sinks of a copy, the
-copy's sixth-level branch ends at a tap cell (``sg13g2_inv_16``) at the
-region's centre. Below it there are always two more levels: the registers in
-groups of at most eight, halved at the median of the longer side, each group
-under an ``sg13g2_inv_4`` at its centroid, and these in groups of at most
-eight under an ``sg13g2_inv_8``. So every register is reached through the same
-cells: root, trunk, head, ``sg13g2_inv_4``, six template drivers, tap,
-``sg13g2_inv_8`` and ``sg13g2_inv_4``. A region holds at most about 230
-registers of one copy, and a tap can serve 512. The leaf wire from the tap
-spans at most half the region, about 145 um, so the registers of one tap
-should spread by about 0.03 ns at the slow corner, against 0.09 ns in
-release 1.4.
+copy's sixth-level branch ends at a tap cell at the region's centre. Below
+it there are always two more levels: the registers in groups of at most
+eight, and these in groups of at most five under the tap, so that three of
+the kit's fanout of eight stay free for trims. Every group of a level is of
+about the same size, split at the longer side in proportion to the number
+of groups on each side, and its cell stands at its centroid. So every
+register is reached through the same cells: root, trunk, head,
+``sg13g2_inv_4``, six template drivers, tap and two leaf inverters.
+
+A region holds from one to about 230 registers of one copy, so the leaf
+loads differ by up to a hundred times. Each level of a tap (the tap cell,
+the upper and the lower leaf cells) takes one inverter size, from
+``sg13g2_inv_1`` to ``sg13g2_inv_16``, the one whose input capacitance times
+three lies nearest the level's mean load (pins and estimated wire). A light
+tap then drives a light load with a small cell, at about the same delay and
+with the same corner scaling as a heavy tap, and the cells of one tap are
+all alike, so that its registers stay within about 0.03 ns of each other.
+The leaf wire from the tap spans at most half the region, about 145 um.
 
 **SRAM clock pins.** The macros' Liberty models carry no clock-tree path, so
 the tree treats ``A_CLK`` as a plain sink, and the SRAMs' clock-to-output and
 setup are timed as data. Each SRAM pin gets a tap cell of its own that drives
-the pin alone, hung on the fifth-level node of the region that holds the pin,
-so that it skips the sixth level and both leaf levels, and is aimed 0.3 ns
-ahead of the registers. The reason is the read path: the worst setup path of
-release 1.0 was the read of ``u_sweep1`` into its capture registers, with the
-macro clocked 0.24 ns after them and its clock-to-output of 7.68 ns at the
-slow corner. The offset gives that path 0.3 ns and takes it from the paths
-into the SRAMs, whose address, data and enables have far more slack.
+the pin alone (``sg13g2_buf_16``, or ``sg13g2_inv_16`` where the node's net is
+inverted), hung on the net of the fourth-level node of the region that holds
+the pin, so that it skips the last two levels and both leaf levels, and is
+aimed 0.3 ns ahead of the latest registers. The reason is the read path: the
+worst setup path of release 1.0 was the read of ``u_sweep1`` into its
+capture registers, with the macro clocked 0.24 ns after them and its
+clock-to-output of 7.68 ns at the slow corner. The offset gives that path
+0.3 ns and takes it from the paths into the SRAMs, whose address, data and
+enables have far more slack. The SRAM tap adds one input to its node's net,
+which the trims of that node's taps take up.
 
 **Insertion delay.** From release 1.4's stages at the slow corner: root and
 three trunk stages 0.43 ns, gate 0.19 ns, head inverter 0.10 ns, the six
 levels about 0.55 ns (0.12 to 0.13 ns for the first three with their long
 branches, about 0.06 ns for the last three), tap and two leaf levels
-0.30 ns: about 1.55 ns before trims, against the target of 1.6 ns. The
-trims add delay to early taps only, so the latest tap sets the insertion
-delay.
+0.30 ns: about 1.57 ns. The trims add delay to early taps only and raise
+every tap towards the latest one, so the budget is the latest tap after
+trims, not the mean of the taps before them, and the common path (root,
+trunk, head) is where delay would be taken out if it were over.
 
 **Trims.** Every tap is aimed at the latest register tap at the slow corner
-(an SRAM tap 0.3 ns earlier). Two trims add delay, both on the tap's own
-cells, so that no other tap moves:
-
-* The tap cell's size: ``sg13g2_inv_16``, ``sg13g2_inv_8`` or
-  ``sg13g2_inv_4``. A smaller tap cell drives its leaf load more slowly, in
-  steps of a few tens of ps that the clock step measures at both corners.
-* Loads on the tap cell's output net: inputs of ``sg13g2_inv_4`` with their
-  outputs open, placed beside the tap cell. One such input (10.8 fF) on an
-  ``sg13g2_inv_16`` adds about 5 ps at the slow corner, and its step is
-  measured at both corners at the clock step.
-
-A load scales with the cell that drives it, like every other stage, so a tap
-trimmed at the slow corner stays trimmed at the fast one. At the clock step
-the trims are set with wires estimated from the placement, in up to three
-rounds. After detailed routing the block is extracted, and taps still early
-by more than 0.02 ns get more loads in free sites, with every other cell
-held, and only their nets routed again (``flow/clock_balance.tcl``), in up to
-two rounds.
+(an SRAM tap 0.3 ns earlier). The trim adds delay, and only on the tap's own
+output net, so that no other tap moves: inputs of inverters with their
+outputs open, placed beside the tap cell, in sizes from ``sg13g2_inv_1``
+(2.7 fF) to ``sg13g2_inv_16`` (42 fF). An early tap first takes one
+``sg13g2_inv_4`` input as a probe, and its delay per pF is measured from the
+change; the rest of its deficit is then made up by loads, largest first,
+never past the deficit. On an ``sg13g2_inv_16`` tap one ``sg13g2_inv_1``
+input adds about 1 ps at the slow corner, so the step is far below a pad's
+0.1 ns. At the clock step the trims are set on legal places, with wires
+estimated from the placement, in up to six rounds, and leave two slots of
+the fanout limit free. After detailed routing the block is extracted, and
+taps still early by more than 0.01 ns against an aim 0.03 ns below the
+latest tap get more loads in free sites, with every other cell held and only
+their nets routed again (``flow/clock_balance.tcl``), in up to three rounds.
+Each routed round measures every tap's delay per pF again and fills 80% of
+the deficit. The lower aim keeps taps that routing made late from dragging
+every other tap, and the insertion delay, up with them.
 
 **Corners.** Below the hub, every register's path has the same cells driving
 the same wire at every level, and the trims are loads of the same kind. At
@@ -996,23 +1010,25 @@ Metal5, around the keep-out and the macros; and hold is met at the fast
 corner, with the hold cells counted by what each chain feeds and compared
 with release 1.4's.
 
-**Power.** A full copy of the template holds about 16 mm of branch wire. The
-back-end copy reaches about 24 of the 64 regions, the front-end copy about
-16, the free copy about 10 and each bank copy two or three, so the template
-nets hold about 20 mm of wire, about as much as the trunk, spine, ribs and
-hub branches of release 1.4, and only the free copy runs while the gates are
-closed. The leaf levels keep release 1.4's cells. The clock network should
-stay within 0.5 mW of release 1.4's 7.92 mW.
+**Power.** A full copy of the template holds 16.4 mm of branch wire. The
+back-end copy reaches 34 of the 64 regions, the front-end copy 21, the free
+copy 11 and the bank copies 2 and 5, so the template nets hold about 34 mm of
+wire, against about 20 mm in the trunk, spine, ribs and hub branches of
+release 1.4, or about 2 pF more. Only the free copy runs while the gates are
+closed, and the leaf cells are smaller than release 1.4's on light taps. The
+clock power is measured, not derived: at the clock step with the default
+activity, and in sign-off's workload against the goals above.
 
 **Gates at the hub.** A gate's enable comes from core flops and must reach the
 gate before the clock's rising edge at the gate. At the hub the gate sees the
-clock about 0.9 ns before the registers, and its enable net grows to about
-1 mm, against a period of 10 ns; sign-off times the gates' setup and hold
-(gating slack). The test enable stays on ``scan_en``, which the clock step
-checks for every gate. The netlist keeps every gate and register; the tree
-adds only buffers, inverters and open-output loads, so equivalence holds the
-routed netlist to the RTL as before, and scan flush and the four-state reset
-simulation run on the routed netlist.
+clock 1.1 to 1.2 ns before the registers, and its enable net grows to 0.9 to
+1.4 mm, against a period of 10 ns; the enables keep about 6 ns of setup
+slack, the repair after the clock step buffers them, and sign-off times the
+gates' setup and hold (gating slack). The test enable stays on ``scan_en``,
+which the clock step checks for every gate. The netlist keeps every gate and
+register; the tree adds only buffers, inverters and open-output loads, so
+equivalence holds the routed netlist to the RTL as before, and scan flush
+and the four-state reset simulation run on the routed netlist.
 
 Floorplan and power grid
 ------------------------
