@@ -28,9 +28,8 @@ proc cb_arrival { pins } {
   return [expr { [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) }]
 }
 
-# The aim of each tap lies CLOCK_BALANCE_BELOW_NS below the latest
-# registers' tap, so that taps that routing made late do not drag every
-# other tap and the insertion delay up with them.
+# The aim of each tap is the mean of the register taps, so that routing's
+# late taps shed loads while the early ones take them.
 proc cb_deficits {} {
   extract_parasitics -ext_model_file $::env(CLOCK_RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) clock_balance.spef]
@@ -38,39 +37,42 @@ proc cb_deficits {} {
   foreach corner [sta::corners] {
     read_spef -corner [$corner name] $spef
   }
-  set latest 0
+  set arrivals {}
   foreach tap $::ct_taps {
     lassign $tap inst kind pins
     set ::ct_arrival($inst) [cb_arrival $pins]
     if { $kind == "registers" } {
-      set latest [expr { max($latest, $::ct_arrival($inst)) }]
+      lappend arrivals $::ct_arrival($inst)
     }
   }
+  set aim [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
   set deficits {}
   foreach tap $::ct_taps {
     lassign $tap inst kind pins
-    set aim [expr { $latest - $::env(CLOCK_BALANCE_BELOW_NS) - ($kind == "registers" ? 0 : $::env(CLOCK_MACRO_OFFSET)) }]
-    dict set deficits $inst [expr { $aim - $::ct_arrival($inst) }]
+    if { $kind == "registers" } {
+      dict set deficits $inst [expr { $aim - $::ct_arrival($inst) }]
+    }
   }
-  return [list $latest $deficits]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $deficits]
 }
 
-# Loads go in beside each early tap, every other cell held, and only the
-# touched nets are routed again. The last round only measures.
+# Loads go in beside each early register tap and come off each late one,
+# every other cell held, and only the touched nets are routed again. The
+# SRAM taps keep the clock step's trims, so that their pins' edges stay
+# sharp. The last round only measures.
 for { set round 1 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) + 1 } { incr round } {
-  lassign [cb_deficits] latest deficits
-  set early [dict filter $deficits script {inst deficit} { expr { $deficit > $::env(CLOCK_BALANCE_TRIM_NS) } }]
-  set register_arrivals [lmap tap $::ct_taps { expr { [lindex $tap 1] == "registers" ? $::ct_arrival([lindex $tap 0]) : [continue] } }]
-  utl::info FLW 971 [format "clk_core routed, round %d: taps %.3f to %.3f ns, %d early" \
-    $round [tcl::mathfunc::min {*}$register_arrivals] $latest [dict size $early]]
-  if { ![dict size $early] || $round > $::env(CLOCK_BALANCE_ROUNDS) } {
+  lassign [cb_deficits] earliest latest deficits
+  set off [dict filter $deficits script {inst deficit} { expr { abs($deficit) > $::env(CLOCK_BALANCE_TRIM_NS) } }]
+  utl::info FLW 971 [format "clk_core routed, round %d: taps %.3f to %.3f ns, %d off their aim" \
+    $round $earliest $latest [dict size $off]]
+  if { ![dict size $off] || $round > $::env(CLOCK_BALANCE_ROUNDS) } {
     break
   }
 
   global_route -start_incremental
   set ::trim_added {}
   set ::trim_touched {}
-  trim_taps $deficits $::env(CLOCK_BALANCE_TRIM_NS) $::env(CLOCK_BALANCE_SHARE)
+  trim_taps $deficits $::env(CLOCK_BALANCE_TRIM_NS) $::env(CLOCK_BALANCE_SHARE) 1
   set held {}
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $::trim_added $inst] < 0 } {

@@ -535,7 +535,7 @@ lassign [ct_deficits] latest deficits
 utl::info FLW 962 [format "clk_core before trims: latest tap %.3f ns, taps within %.3f ns of their aim" \
   $latest [tcl::mathfunc::max {*}[lmap deficit [dict values $deficits] { expr { abs($deficit) } }]]]
 for { set round 1 } { $round <= $::env(CLOCK_TRIM_ROUNDS) } { incr round } {
-  trim_taps $deficits $::env(CLOCK_TRIM_NS) 1.0 $::env(CLOCK_TRIM_RESERVE)
+  trim_taps $deficits $::env(CLOCK_TRIM_NS)
   detailed_placement
   lassign [ct_deficits] latest deficits
   utl::info FLW 962 [format "clk_core trim round %d: latest tap %.3f ns, taps within %.3f ns of their aim" \

@@ -23,6 +23,44 @@ proc trim_slots { net } {
   return [expr { 8 - $loads }]
 }
 
+# a late tap sheds loads, smallest change first, never more than need
+proc trim_lighten { inst need } {
+  set net [trim_output $inst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match clk_load* [[$iterm getInst] getName]] } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set removed 0.0
+  foreach load $loads {
+    set cap [trim_cap [[$load getMaster] getName]]
+    if { $cap <= $need } {
+      $load setDoNotTouch 0
+      odb::dbInst_destroy $load
+      set need [expr { $need - $cap }]
+      set removed [expr { $removed + $cap }]
+      continue
+    }
+    foreach cell [lreverse $::env(CLOCK_LOAD_CELLS)] {
+      set step [expr { $cap - [trim_cap $cell] }]
+      if { $step > 0 && $step <= $need } {
+        $load setDoNotTouch 0
+        $load swapMaster [[ord::get_db] findMaster $cell]
+        $load setDoNotTouch 1
+        set need [expr { $need - $step }]
+        set removed [expr { $removed + $step }]
+        break
+      }
+    }
+  }
+  if { $removed > 0 } {
+    lappend ::trim_touched $net
+    set ::trim_before($inst) $::ct_arrival($inst)
+    set ::trim_probed($inst) [expr { -$removed }]
+  }
+}
+
 proc trim_load { inst cell } {
   lassign [$inst getLocation] x y
   set name [format "%s_%d" $::trim_prefix [incr ::trim_count]]
@@ -38,34 +76,38 @@ proc trim_load { inst cell } {
 # Each early tap first gets one probe load, from which its delay per pF is
 # measured in the next round; every later round measures it again from the
 # loads added in the round before. The rest is made up by loads, largest
-# first, on share of the deficit, never past it, leaving reserve slots of
-# the fanout limit free.
+# first, on share of the deficit, never past it, and where the fanout limit
+# is reached by larger loads in place of smaller ones. On the routed block a
+# late tap sheds loads the same way.
 set ::trim_count 0
 if { ![info exists ::trim_prefix] } {
   set ::trim_prefix clk_load
 }
-proc trim_taps { deficits tolerance { share 1.0 } { reserve 0 } } {
+proc trim_taps { deficits tolerance { share 1.0 } { lighten 0 } } {
   set probe $::env(CLOCK_TRIM_PROBE)
   set cells $::env(CLOCK_LOAD_CELLS)
   dict for {inst deficit} $deficits {
     if { [info exists ::trim_before($inst)] } {
       set change [expr { $::ct_arrival($inst) - $::trim_before($inst) }]
-      if { $change > 0.001 } {
+      if { abs($change) > 0.001 && $change * $::trim_probed($inst) > 0 } {
         set ::trim_sense($inst) [expr { $change / $::trim_probed($inst) }]
       }
       unset ::trim_before($inst)
     }
+    if { $deficit < -$tolerance && $lighten && [info exists ::trim_sense($inst)] } {
+      trim_lighten $inst [expr { -$share * $deficit / $::trim_sense($inst) }]
+      continue
+    }
     if { $deficit <= $tolerance } {
       continue
     }
-    set slots [expr { [trim_slots [trim_output $inst]] - $reserve }]
-    if { $slots <= 0 } {
-      continue
-    }
+    set slots [trim_slots [trim_output $inst]]
     if { ![info exists ::trim_sense($inst)] } {
-      trim_load $inst $probe
-      set ::trim_before($inst) $::ct_arrival($inst)
-      set ::trim_probed($inst) [trim_cap $probe]
+      if { $slots } {
+        trim_load $inst $probe
+        set ::trim_before($inst) $::ct_arrival($inst)
+        set ::trim_probed($inst) [trim_cap $probe]
+      }
       continue
     }
     set need [expr { $share * $deficit / $::trim_sense($inst) }]
@@ -77,6 +119,28 @@ proc trim_taps { deficits tolerance { share 1.0 } { reserve 0 } } {
         set need [expr { $need - $cap }]
         set added [expr { $added + $cap }]
         incr slots -1
+      }
+    }
+
+    # with the fanout limit reached, loads already there grow instead
+    foreach iterm [[trim_output $inst] getITerms] {
+      set load [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match clk_load* [$load getName]] } {
+        continue
+      }
+      set cap [trim_cap [[$load getMaster] getName]]
+      foreach cell $cells {
+        set step [expr { [trim_cap $cell] - $cap }]
+        if { $step > 0 && $step <= $need } {
+          $load setDoNotTouch 0
+          $load swapMaster [[ord::get_db] findMaster $cell]
+          $load setDoNotTouch 1
+          lappend ::trim_added $load
+          lappend ::trim_touched [trim_output $inst]
+          set need [expr { $need - $step }]
+          set added [expr { $added + $step }]
+          break
+        }
       }
     }
     if { $added > 0 } {

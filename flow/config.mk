@@ -76,9 +76,9 @@ export CLOCK_LEVEL_CELLS = sg13g2_inv_16 sg13g2_inv_16 sg13g2_inv_16 sg13g2_inv_
 export CLOCK_TAP_CELL = sg13g2_inv_16
 # leaf cells and taps sized to their load
 export CLOCK_LEAF_SIZES = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
-export CLOCK_LEAF_EFFORT = 3
+export CLOCK_LEAF_EFFORT = 4
 export CLOCK_WIRE_PF_PER_UM = 0.000145
-export CLOCK_TAP_FANOUT = 5
+export CLOCK_TAP_FANOUT = 4
 export CLOCK_LEAF_FANOUT = 8
 export CLOCK_MACRO_DEPTH = 4
 export CLOCK_MACRO_CELL = sg13g2_buf_16
@@ -89,12 +89,9 @@ export CLOCK_TRIM_PROBE = sg13g2_inv_4
 export CLOCK_LOAD_CELLS = sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1
 export CLOCK_TRIM_NS = 0.01
 export CLOCK_TRIM_ROUNDS = 6
-# fanout left free at each tap for the routed balance
-export CLOCK_TRIM_RESERVE = 2
-# the routed block's balance: taps early by more than CLOCK_BALANCE_TRIM_NS
+# the routed block's balance: taps off the mean by more than CLOCK_BALANCE_TRIM_NS
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_balance.tcl
 export CLOCK_BALANCE_TRIM_NS = 0.01
-export CLOCK_BALANCE_BELOW_NS = 0.03
 export CLOCK_BALANCE_SHARE = 0.8
 export CLOCK_BALANCE_ROUNDS = 3
 export CLOCK_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -3,10 +3,10 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# clk_core's nets above the leaf clusters, the ones under the double-width
-# rule, by the part of the tree they belong to: trunk, back-end gate, front-end
-# gate, settings gates and free registers
-set groups {clk_trunk_* 0 clk_u_gate_back_* 1 clk_u_gate_front_* 2 clk_u_gate_a* 3 clk_free_* 4 clk_pad_* 5}
+# clk_core's nets above the leaf levels, the ones under the double-width
+# rule, by the part of the tree they belong to: root and trunk, back-end
+# gate, front-end gate, settings gates and free registers
+set groups {clk_root_* 0 clk_trunk_* 0 clk_u_gate_back_* 1 clk_u_gate_front_* 2 clk_u_gate_a* 3 clk_free_* 4}
 set ::clock_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getNonDefaultRule] == "NULL" } {
