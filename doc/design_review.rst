@@ -338,7 +338,7 @@ finding.
    * - DR55
      - The planned SRAM tap, an ``sg13g2_inv_16`` on the fifth-level node, passes one inverter where the registers below that node pass four, so every ``A_CLK`` would rise on the falling edge of ``clk_core``. The read of ``u_sweep1`` then had -2.95 ns of slack at the slow corner, and equivalence would fail.
      - serious
-     - The SRAM tap is an ``sg13g2_buf_16`` or an ``sg13g2_inv_16``, chosen by the sense of its node's net, and hangs on the fourth-level node. The clock step stops on any register or SRAM pin reached on the falling edge. The SRAM pins now lead the registers by 0.26 to 0.34 ns at the slow corner, routed.
+     - The SRAM tap is an ``sg13g2_buf_16`` or an ``sg13g2_inv_16``, chosen by the sense of its node's net, and hangs on the fourth-level node. The clock step stops on any register or SRAM pin reached on the falling edge. The SRAM pins now lead the registers' mean by 0.25 to 0.36 ns at the slow corner, routed.
      - clock step of tree 7 (FLW-0966), sign-off equivalence, ``make clock-report``
    * - DR56
      - Nodes that fell inside ``u_ring`` moved to the nearest place outside, 38 um south, while all their sinks and the ring's clock pin lie north of it. Routed around the ring, three branches grew from 140 to 190 um to 700 to 910 um, the skew before trims reached 0.42 ns and the insertion delay about 1.71 ns.
@@ -348,17 +348,17 @@ finding.
    * - DR57
      - Tap loads run from one register to 151. With fixed tap and leaf cells the untrimmed taps spread by 0.25 ns at the slow corner, and twelve light taps could not reach the latest one within the fanout limit (short by up to 0.147 ns). A smaller tap cell made a light tap earlier, not later, and moved its sibling. Median halving left groups of four beside groups of eight, and the registers of one tap spread by up to 0.069 ns.
      - serious
-     - Groups of one level are split to the same size. Each level of a tap takes one inverter size, the one whose input times three lies nearest the level's mean load, so light taps drive light loads with small cells. The tap drives at most five upper leaf cells, the trims are loads alone, and each tap's delay per pF is measured by a probe. At the clock step the taps then spread by 0.065 ns at the slow corner before trims, and the registers by 0.07 ns after them.
+     - Groups of one level are split to the same size. Each level of a tap takes one inverter size, the one whose input times four lies nearest the level's mean load, so light taps drive light loads with small cells. The tap drives at most four upper leaf cells, the trims are loads alone, each tap's delay per pF is measured by a probe, and loads grow in place at the fanout limit. At the clock step the registers then spread by 0.099 ns at the slow corner after trims, within the aim of 0.12 ns.
      - ``make clock-tree-report`` on the clock step, run record "Clock tree of release 1.5"
    * - DR58
      - Moved nodes and dummies break the plan's equal wire and load: 27 template nets differ from the template by more than 5 um (0 to 493 um against 144 to 297 um), and each SRAM tap adds one input to a node's net that its siblings lack. In the reviewer's model the tap inputs of the back-end copy spread by 0.099 ns.
      - minor
-     - Not removed by construction. The trims, measured on each tap, take up these differences at the clock step, and the routed balance takes up what routing adds. Routed, the taps under the nodes moved around the keep-out still arrive up to 0.1 ns later than the clock step foresaw, and the slow-corner skew of 0.128 ns comes mostly from them.
+     - Not removed by construction. The trims, measured on each tap, take up these differences at the clock step, and the routed balance takes up what routing adds. Routed, the taps between the ring, the keep-out and ``u_sweep0`` and ``u_sweep2`` still arrive up to 0.1 ns later than the clock step foresaw. The routed balance aims at the taps' mean and takes loads off such taps, and the slow-corner skew of 0.138 ns comes mostly from them and from one early tap whose loads are at the limit.
      - run record "Clock tree of release 1.5", ``make clock-report``
    * - DR59
      - The insertion delay was budgeted before trims, although the trims raise every tap to the latest one. By the plan's own stages the tree came to about 1.63 ns with trims, against the limit of 1.6 ns.
      - minor
-     - The specification budgets the latest tap after trims. The tree measures 1.41 ns at the clock step and 1.554 ns routed, at the slow corner.
+     - The specification budgets the latest tap after trims. The tree measures 1.464 ns at the clock step and 1.580 ns routed, at the slow corner, 0.02 ns within the limit.
      - ``make clock-tree-report``, ``make clock-report``
    * - DR60
      - The copies reach 34, 21, 11, 2 and 5 leaf regions, not about 24, 16, 10 and 2 or 3, and the template nets hold about 34 mm of wire, not 20 mm. The extra wire is about 0.3 mW, most of the margin that the plan claimed.

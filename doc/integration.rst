@@ -10,6 +10,148 @@ Liberty models. The block has no hardened partition inside it, so no timing
 across partition levels is reported, and the block's own sign-off covers
 every path inside it.
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the same outline, floorplan, pins and RTL as
+releases 1.3 and 1.4 (ID 0x4D544902), so it behaves at its ports as they do.
+Only ``clk_core``'s tree is new: a trunk from the pin to a hub at the centre
+of the sinks, and from there one copy of a six-level template tree for each
+clock gate and for the free registers (specification, section "Clock
+distribution"; run record "Clock tree of release 1.5"). The figures in these
+notes are those of release 1.5 unless they name another release.
+
+**Clocks.** ``make clock-report`` on the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.5, slow, mean (skew)
+     - Release 1.5, fast, mean (skew)
+     - Release 1.4, slow
+     - Release 1.4, fast
+   * - ``clk_core``
+     - 1.580 ns (0.138 ns)
+     - 0.707 ns (0.066 ns)
+     - 1.490 ns (0.197 ns)
+     - 0.669 ns (0.121 ns)
+   * - ``pclk``
+     - 0.641 ns (0.048 ns)
+     - 0.288 ns (0.025 ns)
+     - 0.638 ns (0.045 ns)
+     - 0.287 ns (0.019 ns)
+
+The chip must take in the later ``clk_core`` arrival: the block's registers
+are now clocked 0.090 ns later at the slow corner and 0.038 ns later at the
+fast one, against the same pin. The SDC views give the arrival at their
+reference pin as 1.660 ns late and 1.501 ns early (1.564 and 1.415 ns in
+release 1.4). ``pclk`` moved by less than 0.003 ns. The SRAM clock pins
+arrive 1.216 to 1.327 ns at the slow corner, 0.25 to 0.36 ns ahead of the
+registers' mean.
+
+**Ports.** Worst port slack at each corner, setup and hold (``make
+port-slack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Release 1.5, slow
+     - Release 1.5, fast
+     - Release 1.4, slow
+     - Release 1.4, fast
+   * - echo
+     - 3.867 / 0.284 ns
+     - 4.946 / 0.094 ns
+     - 3.957 / 0.302 ns
+     - 4.984 / 0.100 ns
+   * - video
+     - 3.730 / 0.418 ns
+     - 4.350 / 0.140 ns
+     - 3.664 / 0.423 ns
+     - 4.308 / 0.156 ns
+   * - APB inputs
+     - 9.167 / 1.355 ns
+     - 9.680 / 0.095 ns
+     - 9.166 / 1.356 ns
+     - 9.679 / 0.100 ns
+   * - APB outputs
+     - 10.093 / 1.394 ns
+     - 11.974 / 0.155 ns
+     - 10.104 / 1.394 ns
+     - 11.980 / 0.155 ns
+
+At the 32 APB read data registers the worst setup slack is 7.244 ns at the
+slow corner and 10.873 ns at the fast one, and the worst hold slack 1.355 ns
+and 0.101 ns (``make read-data-slack``). Hold repair placed 1,397 delay cells
+(1,048 on ``pclk`` paths, 297 at the SRAM inputs, 51 on ``clk_core`` paths
+and 1 at an output port).
+
+**Views.** The table compares the views of both releases in ``views/``
+(release 1.4's at commit 620ef80), read at 0.1 ns edges on the clock and data
+pins and a 20 fF load over every bit of each group; a positive change is a
+later clock-to-output or a larger setup or hold constraint.
+
+.. list-table:: What moved against release 1.4
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Change, slow corner (ns)
+     - Change, fast corner (ns)
+   * - ``echo_*`` inputs
+     - setup constraint
+     - -0.115 to +0.045
+     - -0.060 to +0.018
+   * - ``echo_*`` inputs
+     - hold constraint
+     - -0.036 to +0.128
+     - -0.018 to +0.063
+   * - ``video_*`` outputs
+     - clock-to-output
+     - +0.007 to +0.121
+     - -0.018 to +0.033
+   * - ``apb_*`` inputs
+     - setup constraint
+     - -0.129 to +0.085
+     - -0.040 to +0.026
+   * - ``apb_*`` inputs
+     - hold constraint
+     - -0.052 to +0.046
+     - -0.017 to +0.015
+   * - ``apb_*`` outputs
+     - clock-to-output
+     - -0.012 to +0.017
+     - -0.002 to +0.009
+   * - ``scan_*`` and ``test_mode`` inputs
+     - setup constraint
+     - -0.244 to +0.551
+     - -0.095 to +0.204
+   * - ``scan_*`` and ``test_mode`` inputs
+     - hold constraint
+     - -0.226 to +0.231
+     - -0.084 to +0.091
+   * - ``scan_out``
+     - clock-to-output
+     - -0.393 to +0.415
+     - -0.132 to +0.145
+
+The largest changes are at ``test_mode``, whose setup constraint against
+``pclk`` rose by 0.551 ns at the slow corner, and at ``scan_out[2]``, whose
+clock-to-output rose by 0.415 ns; both are test ports, timed in the shift
+mode. The LEF keeps every pin in its place, and the keep-out stays free on
+Metal1 to Metal4. Besides the pins' antenna figures, the abstract's Metal5
+obstructions changed: three clock wires of the template tree and the
+applied-bank gate's enable, which now runs to the hub, cross the keep-out on
+Metal5, at y = 799 um and between 939 and 944 um, which the specification
+allows. A chip that reaches its process
+monitor from above must do so between them or on TopMetal1.
+
+A chip that used release 1.3 or 1.4 takes release 1.5 by swapping every
+view and timing the three interfaces again, with ``clk_core``'s later
+arrival. No route to the pins changes.
+
 Release 1.4
 -----------
 

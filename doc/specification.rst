@@ -888,10 +888,10 @@ by the distance moved, and the trims take up the rest.
 **Leaf regions and taps.** In each leaf region that holds sinks of a copy, the
 copy's sixth-level branch ends at a tap cell at the region's centre. Below
 it there are always two more levels: the registers in groups of at most
-eight, and these in groups of at most five under the tap, so that three of
-the kit's fanout of eight stay free for trims. Every group of a level is of
-about the same size, split at the longer side in proportion to the number
-of groups on each side, and its cell stands at its centroid. So every
+eight, and these in groups of at most four under the tap, so that at least
+four of the kit's fanout of eight stay free for trims. Every group of a level
+is of about the same size, split at the longer side in proportion to the
+number of groups on each side, and its cell stands at its centroid. So every
 register is reached through the same cells: root, trunk, head,
 ``sg13g2_inv_4``, six template drivers, tap and two leaf inverters.
 
@@ -899,11 +899,13 @@ A region holds from one to about 230 registers of one copy, so the leaf
 loads differ by up to a hundred times. Each level of a tap (the tap cell,
 the upper and the lower leaf cells) takes one inverter size, from
 ``sg13g2_inv_1`` to ``sg13g2_inv_16``, the one whose input capacitance times
-three lies nearest the level's mean load (pins and estimated wire). A light
+four lies nearest the level's mean load (pins and estimated wire). A light
 tap then drives a light load with a small cell, at about the same delay and
 with the same corner scaling as a heavy tap, and the cells of one tap are
-all alike, so that its registers stay within about 0.03 ns of each other.
-The leaf wire from the tap spans at most half the region, about 145 um.
+all alike, so that its registers stay within a few tens of ps of each other.
+An effort of three gave the same skew with about 0.45 mW more clock power
+(run record "Clock tree of release 1.5"). The leaf wire from the tap spans at
+most half the region, about 145 um.
 
 **SRAM clock pins.** The macros' Liberty models carry no clock-tree path, so
 the tree treats ``A_CLK`` as a plain sink, and the SRAMs' clock-to-output and
@@ -935,17 +937,19 @@ outputs open, placed beside the tap cell, in sizes from ``sg13g2_inv_1``
 (2.7 fF) to ``sg13g2_inv_16`` (42 fF). An early tap first takes one
 ``sg13g2_inv_4`` input as a probe, and its delay per pF is measured from the
 change; the rest of its deficit is then made up by loads, largest first,
-never past the deficit. On an ``sg13g2_inv_16`` tap one ``sg13g2_inv_1``
-input adds about 1 ps at the slow corner, so the step is far below a pad's
-0.1 ns. At the clock step the trims are set on legal places, with wires
-estimated from the placement, in up to six rounds, and leave two slots of
-the fanout limit free. After detailed routing the block is extracted, and
-taps still early by more than 0.01 ns against an aim 0.03 ns below the
-latest tap get more loads in free sites, with every other cell held and only
-their nets routed again (``flow/clock_balance.tcl``), in up to three rounds.
-Each routed round measures every tap's delay per pF again and fills 80% of
-the deficit. The lower aim keeps taps that routing made late from dragging
-every other tap, and the insertion delay, up with them.
+never past the deficit. Where the fanout limit is reached, loads already on
+the net grow to a larger size instead. On a tap with a delay of 1 ps per
+fF, an ``sg13g2_inv_1`` input adds about 3 ps at the slow corner, so the step
+is far below a pad's 0.1 ns. At the clock step the trims are set on legal
+places, with wires estimated from the placement, in up to six rounds.
+
+After detailed routing the block is extracted, and the register taps are
+aimed at their mean arrival. A tap off that aim by more than 0.01 ns takes
+loads, or sheds or shrinks the loads that the clock step gave it, with every
+other cell held and only its net routed again (``flow/clock_balance.tcl``), in
+up to three rounds. Each round measures every tap's delay per pF again and
+moves 80% of the way. The SRAM taps keep the clock step's trims, so that
+their pins' edges stay sharp.
 
 **Corners.** Below the hub, every register's path has the same cells driving
 the same wire at every level, and the trims are loads of the same kind. At
@@ -1006,7 +1010,9 @@ and the report reads its listed misses from there.
 Besides the targets: the SRAM pins lead their registers by 0.3 ns; no net
 drives more than the kit's fanout limit of eight pins; the nets above the
 leaf levels take twice the width and spacing and are routed on Metal4 and
-Metal5, around the keep-out and the macros; and hold is met at the fast
+Metal5, on Metal4 around the keep-out and the macros, while Metal5 may cross
+the keep-out as section "Floorplan and power grid" allows; and hold is met
+at the fast
 corner, with the hold cells counted by what each chain feeds and compared
 with release 1.4's.
 

@@ -47,3 +47,9 @@ extra_drc,bc0ea76,kit's extra DRC rules on release 1.3's GDS (862 rules; --only 
 release_1_4,76165c8,make signoff of the working copy (sign-off FAIL on the new fault dropped_reset_est_valid; every project check and simulation passed),clk_core,1.663,0,0.046,0,0,53662,778557
 release_1_4,3e055c8,sign-off --release on the working copy (SIGNOFF PASS 32),clk_core,1.663,0,0.046,0,0,53662,778557
 release_1_4,8b91ebc,make signoff from a clean checkout (byte-identical DEF and views; every simulation and proof passed),clk_core,1.663,0,0.046,0,0,53662,778557
+clock_tree_1_5,uncommitted,tree 7 run 1 routed scratch (clk_core skew 0.143 / 0.072 ns; no sign-off run),clk_core,,,,1,,,
+clock_tree_1_5,uncommitted,tree 7 run 2 routed scratch (skew 0.125 / 0.070 ns; no sign-off run),clk_core,,,,1,,,
+clock_tree_1_5,cf9852d,tree 7 run 3 signoff --record (FAIL on the power goals 66.78 / 8.93 mW; skew 0.128 / 0.059 ns),clk_core,1.835,0,0.023,1,0,52956,777958
+clock_tree_1_5,uncommitted,tree 7 run 4 routed scratch (skew 0.171 / 0.079 ns; no sign-off run),clk_core,,,,2,,,
+clock_tree_1_5,uncommitted,tree 7 run 5 routed scratch (skew 0.154 / 0.070 ns; no sign-off run),clk_core,,,,8,,,
+clock_tree_1_5,96f22a1,tree 7 run 6 released; signoff --record (SIGNOFF PASS 31; skew 0.138 / 0.066 ns),clk_core,1.569,0,0.021,8,0,53895,781023
