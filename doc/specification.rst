@@ -1308,9 +1308,10 @@ The places follow the data flow, measured on release 1.2's layout:
 
 * The echo ports stand above the ring, at the front end, where the echo
   input registers were placed (their centroid at y = 660 um). ``clk_core``
-  stands just north of them, on the clock trunk's line at 45% of the core
-  height, so that the receiver's sample clock and its data arrive side by
-  side.
+  stands just north of them, at 45% of the core height, so that the
+  receiver's sample clock and its data arrive side by side. The clock trunk
+  of releases 1.3 and 1.4 ran along this line; from release 1.5 it runs from
+  the pin to the hub.
 * The video ports stand at the canceller's output registers, whose centroid
   lay at y = 654 um.
 * ``pclk`` stands over the centroid of its 316 registers and 21 gates

@@ -10,7 +10,8 @@ distribution"), and balances it again on the routed block by
 ``clk_core`` pin, with every branch leaving the trunk at its far end.
 ``pclk`` keeps the tree builder's tree. This record gives each tree tried,
 the trees released, their figures against release 1.0 and what was not
-checked.
+checked. Release 1.5 replaces tree 6 by tree 7, a template tree from a hub
+(run record "Clock tree of release 1.5").
 
 How the figures were made
 -------------------------
