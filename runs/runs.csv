@@ -53,3 +53,5 @@ clock_tree_1_5,cf9852d,tree 7 run 3 signoff --record (FAIL on the power goals 66
 clock_tree_1_5,uncommitted,tree 7 run 4 routed scratch (skew 0.171 / 0.079 ns; no sign-off run),clk_core,,,,2,,,
 clock_tree_1_5,uncommitted,tree 7 run 5 routed scratch (skew 0.154 / 0.070 ns; no sign-off run),clk_core,,,,8,,,
 clock_tree_1_5,96f22a1,tree 7 run 6 released; signoff --record (SIGNOFF PASS 31; skew 0.138 / 0.066 ns),clk_core,1.569,0,0.021,8,0,53895,781023
+release_1_5,12ed578,sign-off --release on the working copy (SIGNOFF PASS 32; nothing pending),clk_core,1.569,0,0.021,8,0,53895,781023
+release_1_5,5b157ac,make signoff from a clean checkout (byte-identical DEF and views; every simulation and proof passed),clk_core,1.569,0,0.021,8,0,53895,781023
