@@ -91,5 +91,16 @@ folder, passed all 26 steps in 15.5 minutes, beside the extra DRC rules.
 Extra DRC rules
 ---------------
 
-``make extra-drc`` was started on release 1.5's GDS beside the clean
-checkout's run. Its result is given below once it has ended.
+``make extra-drc`` ran once on release 1.5's GDS (the file that the record
+and release runs checked), in the background beside the clean checkout's
+``make signoff`` and CI. It took 2 hours 2 minutes and found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7310 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL mti_extra (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item reads "ran 862 KLayout rules", and every job's log that counts
+its markers ends with "Number of DRC errors for maximum rule set: 0".

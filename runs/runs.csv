@@ -55,3 +55,4 @@ clock_tree_1_5,uncommitted,tree 7 run 5 routed scratch (skew 0.154 / 0.070 ns; n
 clock_tree_1_5,96f22a1,tree 7 run 6 released; signoff --record (SIGNOFF PASS 31; skew 0.138 / 0.066 ns),clk_core,1.569,0,0.021,8,0,53895,781023
 release_1_5,12ed578,sign-off --release on the working copy (SIGNOFF PASS 32; nothing pending),clk_core,1.569,0,0.021,8,0,53895,781023
 release_1_5,5b157ac,make signoff from a clean checkout (byte-identical DEF and views; every simulation and proof passed),clk_core,1.569,0,0.021,8,0,53895,781023
+extra_drc,12ed578,kit's extra DRC rules on release 1.5's GDS (862 rules; --only drc),clk_core,,,,,0,53895,
