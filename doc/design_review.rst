@@ -12,7 +12,10 @@ the interface description added DR39 and DR40. A reading of the verification
 plan of release 1.3 against the specification and the interface description
 added DR48 to DR54, each a gap in the tests. A reading of release 1.5's
 clock tree plan, which built the planned tree on the placed layout and timed
-it at both corners, added DR55 to DR62. The last column names the testbench run
+it at both corners, added DR55 to DR62. A reading of release 1.6's clock
+gating plan, which timed a trial build of it at both corners and ran the
+reset bench, scan flush and four bench runs on its routed netlist, added
+DR63 to DR77. The last column names the testbench run
 (see the verification plan), the layout run or the check that covers the
 finding.
 
@@ -375,3 +378,78 @@ finding.
      - minor
      - Counts corrected in the specification.
      - clock step log (FLW-0961), ``make clock-report``
+   * - DR63
+     - Each bank gate drove its five or six registers and up to three trim loads itself. All 807 gated registers saw clock slews of 163 to 284 ps at the typical corner (sign-off's limit is 150 ps; the others stay under 91 ps), and the trims raised the gates' delay to 0.34 to 0.44 ns at the slow corner.
+     - serious
+     - Each bank gate drives one buffer beside it, ``sg13g2_buf_1`` to ``sg13g2_buf_4`` sized to the bank like a leaf cell, and the trims go on the buffer's net.
+     - sign-off clocks (slew), ``make clock-tree-report``
+   * - DR64
+     - A third-level node took one tap of gates per group of six beside its two children: ``clk_u_gate_back_396`` drove 10 pins and ``clk_u_gate_front_203`` 9, against the fanout limit of eight. The clock step went on with a warning.
+     - serious
+     - The taps of gates hold up to eight gates and take only the node net's free inputs; where these are too few the gates leave one level deeper. The clock step stops (FLW-0973) on any net of the tree that drives more than eight pins.
+     - sign-off electrical (fanout), clock step
+   * - DR65
+     - The plan could not reach 63.5 mW: by the power record gating every bank saves 1.35 mW with the data still or 2.38 mW as the timer counts, the largest banks stayed ungated behind the crossing bounds, and the trial's taps of gates and trims cost about 0.45 and 0.2 to 0.4 mW more. The reviewer's estimate was 64.8 to 65.6 mW.
+     - serious
+     - Measured lever by lever in sign-off's workload (run record "Power of release 1.6"): bank gates with buffers, the status snapshot gated by reading the held words without their bounds in synthesis, power recovery by downsizing on paths with slack, and sized taps of gates.
+     - sign-off power goal
+   * - DR66
+     - Fast-corner hold missed by 2.7 ps from the newly gated ``u_sweep_store.write_address[2]`` into ``u_sweep2`` ``A_ADDR[2]``: the routed balance moves taps by a few tens of ps after the last hold repair.
+     - minor
+     - A hold repair on the routed block follows the balance (``flow/hold_eco.tcl``), against an extraction with the rules of each sign-off corner, every other cell held and only the touched nets routed again.
+     - sign-off slack (hold)
+   * - DR67
+     - The break-even duties rested on 4.3 uW per clock pin, the timer's figure, which the power record shows to be about twice the Liberty's data-still 2.1 uW, and left out the taps and trims.
+     - minor
+     - The specification gives both figures and the cost of the gate and its share of the tap, and the break-even by each. The power goal is judged on sign-off's figure.
+     - run record "Power of release 1.5"
+   * - DR68
+     - About 284 bits stayed ungated behind the constraints, not 118, and the status snapshot's enable is not on a crossing path: synthesis keeps the multiplexer of a register that an exception names.
+     - minor
+     - Synthesis reads the held words without their bounds, so the status snapshot gets gates; the remaining ungated enables are counted in the power record of release 1.6.
+     - synthesis log (SEQ-011), run record "Power of release 1.6"
+   * - DR69
+     - The nets of the taps of gates (179 to 730 um, 13.7 mm in all) had no double-width rule.
+     - minor
+     - They take the upper nets' rule and are routed on Metal4 and Metal5 like the template's nets.
+     - ``make check-floorplan-routed``, clock step
+   * - DR70
+     - With the aim fixed, the clock step stood at 0.125 ns of skew at the slow corner against its aim of 0.12 ns (release 1.5: 0.099 ns); the register moves left the leaf groups on places that legalization then changed.
+     - minor
+     - The placement is made legal after the moves and before any group is formed.
+     - ``make clock-tree-report``
+   * - DR71
+     - 169 of 172 gates drove eight pins, leaving no input for the routed balance's loads.
+     - minor
+     - Banks hold at most six bits and the gate drives one buffer, whose net keeps two inputs for trims.
+     - routed balance (FLW-0971)
+   * - DR72
+     - 63.5 mW stood in neither the budgets table nor ``signoff/mti.toml``, which still held 66.6 mW, so a layout of 66 mW would have passed.
+     - minor
+     - The goal and the table hold 63.5 mW.
+     - sign-off goals
+   * - DR73
+     - No estimate was given for the clock network's goal of 8.8 mW, and the clock step's figure rose from 7.73 to 8.18 mW.
+     - minor
+     - The clock network is measured in sign-off's workload for every run and given against its goal.
+     - sign-off goals, run record "Power of release 1.6"
+   * - DR74
+     - The 21 ``pclk`` gates take their enables from the APB ports, not only from flops as the plan said.
+     - minor
+     - Corrected in the specification.
+     - none needed
+   * - DR75
+     - The clock report's new hold-cell group "gate enables" mixed ``pclk`` cells and cells on ``scan_en``, so the counts could not be compared with release 1.5's.
+     - minor
+     - The report keeps release 1.5's groups: a chain into a gate counts with the registers behind it.
+     - ``make clock-report``
+   * - DR76
+     - The register moves had no cap and their largest move was not reported.
+     - minor
+     - The clock step reports the count and the largest move (FLW-0967).
+     - clock step log
+   * - DR77
+     - Several paragraphs of the specification (the section's opening, sinks, power, gates at the hub) were not updated for the bank gates.
+     - minor
+     - Updated.
+     - none needed

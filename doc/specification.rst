@@ -773,13 +773,77 @@ and the applied bank open again at the next accepted sweep start, the back
 end at its burst decision, and the arrived bank at the first arrival after
 the reset.
 
+**Bank gates (release 1.6).** Synthesis also turns the registers' own
+enables into clock gates on both clocks, as it did for ``pclk`` from the
+first release: a set of three to six register bits that load under the
+same enable shares one ``sg13g2_slgcp_1``, and its recirculating multiplexers
+go. The RTL is unchanged (ID ``0x4D544902``); the gates are the synthesized
+form of its enables, and equivalence holds the netlist to the RTL. The
+numbers behind the choice are in run record "Power of release 1.5":
+
+* A flop's clock pin takes 2.1 uW at 100 MHz at the typical corner with its
+  data still by the Liberty, and 4.3 uW as sign-off's timer counts it; a
+  gate takes 1.5 uW with its enable low and about 3.4 uW in the workload,
+  and its share of the tap of gates that feeds it in the ``clk_core`` tree
+  (section "Clock distribution") about 3 uW more. The buffer behind the gate
+  takes the place of a leaf cell. By the timer's figure a bank of six then
+  pays below a load share of about 0.75, by the Liberty's below about 0.5.
+  Synthesis forms no set under three bits, whose gate and tap cost more than
+  they stop.
+* Six bits at most leave two of the kit's fanout of eight on the bank's
+  buffer for its trims.
+* Synthesis gates every bank that qualifies, whatever its duty; the banks
+  that load most often (the estimator and canceller words of the sweep
+  store, on about half the edges their gate passes) save least. The power
+  record of release 1.6 gives what the gates saved in the workload.
+* Synthesis keeps the multiplexer of a register that a path exception names.
+  The crossing bounds name the settings transfer word and the status
+  snapshot, so synthesis reads those two words without them (below) and the
+  status snapshot, which loads on 5% of the edges, gets gates; the transfer
+  word, whose enable comes from the APB ports, keeps its multiplexer.
+* Sweep control's history, first-sweep, unaveraged and last status-count
+  flags share one enable but are placed up to 830 um apart, farther than a
+  bank's buffer should drive: they keep their multiplexers
+  (``set_clock_gating -except`` in the synthesis script).
+
+Synthesis takes no enable behind a clear that an untimed pin or a path
+exception reaches, and every register's clear passes its reset
+synchronizer's test bypass from ``rst_core_n`` or ``presetn`` and
+``test_mode``. For synthesis alone the constraints therefore time both reset
+pins and ``test_mode`` as inputs at the start of their clock's cycle, and
+time the two held words of the crossings as plain paths between the clocks
+(``SYNTH_CONSTRAINTS``). Synthesis times no hold. Layout and sign-off read
+the constraints without the variable, with the reset pins and the held words
+bounded by ``set_max_delay`` as before.
+
+A ``clk_core`` bank gate's enable is a function of core flops, so each core
+reset clears it with them: the flops behind a gate clear asynchronously
+whatever the gate does, and after the reset every enable is known before the
+first rising edge. The gate's latch takes the enable while the clock is low,
+so a bank that loads in the first cycle of its window gets that cycle's edge.
+The ``pclk`` gates take their enables from the APB ports and ``pclk`` flops.
+Each gate's enable must meet the gate's setup before the rising edge at its
+own clock pin, which the tree places about 0.3 ns before the registers'
+edge (section "Clock distribution"); the repair after the clock
+step buffers a late enable and sign-off times the gating checks at both
+corners.
+
+The bank gates need no window of the bench's gate monitor, which watches the
+four instantiated gates in the RTL: a bank gate exists only in the netlist,
+as the form of an RTL enable, so equivalence checks it (synthesized and
+routed netlists against the RTL, with the gates' latches), the bench runs on
+both netlists, and the four-state reset simulation checks every flop behind
+them after each reset.
+
 ``scan_en`` drives the test enable of every gate, so every flop is clocked
 during shift. ``test_mode`` makes both reset synchronizers pass their reset
 pin straight through, so the tester controls every reset and shift is not
 disturbed by the synchronizer stages. Every flop, including those of the
 synchronizers and of the two data registers without reset, is a scan flop.
-There are eight chains. Chain 0 holds the ``pclk`` flops and chains 1 to 7
-the ``clk_core`` flops. They are stitched by location after the first global
+The floorplan's scan step ties the test enable of the inferred gates, which
+synthesis leaves low, to ``scan_en`` as well, and the clock step stops on any
+gate whose test enable is not on ``scan_en``. There are eight chains. Chain 0
+holds the ``pclk`` flops and chains 1 to 7 the ``clk_core`` flops. They are stitched by location after the first global
 placement, and no chain ends on the first stage of a synchronizer. In the RTL
 ``scan_in`` is left open and ``scan_out`` is tied low.
 
@@ -787,14 +851,17 @@ Clock distribution
 ------------------
 
 ``clk_core`` enters on the west edge and must reach 4,519 registers, five SRAM
-clock pins and four clock gates spread over the whole 2,330 um width.
-``pclk`` reaches 316 registers and 21 inferred gates in the north-west corner
-under the APB pins and keeps a small tree of its own, built by the tree
-builder with clusters at most 80 um wide. This section is the plan of the
-``clk_core`` tree of release 1.5, tree 7 in the run record "Clock tree of
-release 1.5", which replaces the trunk, spine and pads of releases 1.2 to 1.4
-(run record "Designed clock distribution"). ``flow/clock_tree.tcl`` builds it
-and finds the pin, the gates, the macros and the sinks by query.
+clock pins and four clock gates spread over the whole 2,330 um width, and
+from release 1.6 the bank gates that synthesis infers from the registers'
+enables. ``pclk`` reaches 316 registers and its inferred gates in the
+north-west corner under the APB pins and keeps a small tree of its own,
+built by the tree builder with clusters at most 80 um wide. This section is
+the plan of the ``clk_core`` tree of release 1.5, tree 7 in the run record
+"Clock tree of release 1.5", which replaces the trunk, spine and pads of
+releases 1.2 to 1.4 (run record "Designed clock distribution"), with the bank
+gates of release 1.6 (run record "Power of release 1.6").
+``flow/clock_tree.tcl`` builds it and finds the pin, the gates, the macros
+and the sinks by query.
 
 **Sinks.** On the placed layout: behind the back-end gate 2,912 registers and
 four SRAMs, x 745 to 2,313 um, y 348 to 1,206 um (the middle band); behind the
@@ -802,7 +869,9 @@ front-end gate 1,201 registers and the ring, x 15 to 949 um, y 587 to
 1,464 um; behind the arrived-bank gate 49 registers and behind the
 applied-bank gate 49, both in the north-west; and 308 free registers, mostly
 in the north-west, a few scattered. All of them lie in the box x 15 to
-2,313 um, y 348 to 1,537 um.
+2,313 um, y 348 to 1,537 um. These are release 1.5's figures; in release
+1.6 part of each group's registers stand behind bank gates, which are sinks
+of the same copies.
 
 **What the plan removes.** The old tree missed its skew targets for three
 reasons, each removed here by construction:
@@ -921,6 +990,42 @@ clock-to-output of 7.68 ns at the slow corner. The offset gives that path
 enables have far more slack. The SRAM tap adds one input to its node's net,
 which the trims of that node's taps take up.
 
+**Bank gates.** From release 1.6 synthesis infers clock gates from the
+registers' enables (section "Clocks, gating and scan"). The tree tells such
+a bank gate from the four instantiated gates by what it drives: at most
+eight clock pins, and no gate and no SRAM behind it. A bank gate is a sink
+of its domain's copy of the template, like a register:
+
+* It stands at the centre of its bank. A register farther than 30 um from
+  that centre moves in to 30 um before the tree is built, and the placement
+  is made legal again before any group is formed. A bank spread over 830 um
+  had given a gate delay of 0.83 ns in a trial.
+* It drives one buffer beside it, ``sg13g2_buf_1`` to ``sg13g2_buf_4`` sized
+  like a leaf cell, and the buffer drives the bank: the gate's own output is
+  too weak for sharp edges at five or six registers and their trims (up to
+  284 ps at the typical corner in a trial, against sign-off's 150 ps).
+* It leaves the template at the third level. The gates of each
+  third-level box, in groups of at most eight by place, hang on taps of
+  their own, ``sg13g2_buf_8`` (the node's net there has the registers'
+  sense), at the place of the node that the box would get, so that the
+  level above sees one more input per tap and no more wire. Where the
+  node's net has too few free inputs for the taps, the gates go one level
+  deeper. The tap nets take the upper nets' rule and layers.
+* Its registers then pass root, trunk, head, ``sg13g2_inv_4``, three template
+  drivers, the tap, the gate and the buffer: 12 cells against the others'
+  15. The gated path is a little shorter than the four levels, tap and two
+  leaf stages that it skips, and the buffer's trims take up the rest.
+* Each bank buffer is trimmed like a tap, on its own output net. Its loads
+  move only in the cycles in which the bank loads. The probe is an
+  ``sg13g2_inv_1``, and a buffer moves by at most 60% of its deficit in a
+  round, since its delay grows faster than its load.
+
+The trims aim every tap and bank buffer at the latest register tap before
+any trim, which stays fixed, so that a trim that overshoots does not raise
+the others. Taps of the two smallest sizes take the ``sg13g2_inv_1`` probe
+too. The clock step stops on any net of the tree that drives more than the
+kit's fanout limit of eight pins.
+
 **Insertion delay.** From release 1.4's stages at the slow corner: root and
 three trunk stages 0.43 ns, gate 0.19 ns, head inverter 0.10 ns, the six
 levels about 0.55 ns (0.12 to 0.13 ns for the first three with their long
@@ -996,8 +1101,8 @@ step aims at the tighter figures, so that the routed extraction has room:
      - 8.8 mW
      - 8.82 mW
    * - workload power of the block, typical corner
-     - 66.6 mW
-     - 66.6 mW
+     - 63.5 mW
+     - 63.5 mW
      - 66.64 mW
 
 Release 1.0's figures are those of the same report on its rebuilt layout
@@ -1014,7 +1119,7 @@ Metal5, on Metal4 around the keep-out and the macros, while Metal5 may cross
 the keep-out as section "Floorplan and power grid" allows; and hold is met
 at the fast
 corner, with the hold cells counted by what each chain feeds and compared
-with release 1.4's.
+with the release before.
 
 **Power.** A full copy of the template holds 16.4 mm of branch wire. The
 back-end copy reaches 34 of the 64 regions, the front-end copy 21, the free
@@ -1022,19 +1127,24 @@ copy 11 and the bank copies 2 and 5, so the template nets hold about 34 mm of
 wire, against about 20 mm in the trunk, spine, ribs and hub branches of
 release 1.4, or about 2 pF more. Only the free copy runs while the gates are
 closed, and the leaf cells are smaller than release 1.4's on light taps. The
-clock power is measured, not derived: at the clock step with the default
-activity, and in sign-off's workload against the goals above.
+bank gates' registers take no edge while their bank holds, and their taps of
+gates add about 13.7 mm of wire. The clock power is measured, not derived: at
+the clock step with the default activity, and in sign-off's workload against
+the goals above.
 
 **Gates at the hub.** A gate's enable comes from core flops and must reach the
 gate before the clock's rising edge at the gate. At the hub the gate sees the
 clock 1.1 to 1.2 ns before the registers, and its enable net grows to 0.9 to
 1.4 mm, against a period of 10 ns; the enables keep about 6 ns of setup
 slack, the repair after the clock step buffers them, and sign-off times the
-gates' setup and hold (gating slack). The test enable stays on ``scan_en``,
-which the clock step checks for every gate. The netlist keeps every gate and
-register; the tree adds only buffers, inverters and open-output loads, so
-equivalence holds the routed netlist to the RTL as before, and scan flush
-and the four-state reset simulation run on the routed netlist.
+gates' setup and hold (gating slack). A bank gate sees the clock about
+0.3 ns before its registers and close to its bank, so its enable keeps
+several ns of setup slack. The test enable stays on ``scan_en``, which the
+clock step checks for every gate. The netlist keeps every gate and register;
+the tree adds only buffers, inverters and open-output loads, and moves bank
+registers by up to about 200 um, so equivalence holds the routed netlist to
+the RTL as before, and scan flush and the four-state reset simulation run on
+the routed netlist.
 
 Floorplan and power grid
 ------------------------
