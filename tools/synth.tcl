@@ -34,7 +34,10 @@ set_thread_count 4
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells sg13g2_slgcp_1
+# Enables of three to six bits become latch gates of the kit's scan type.
+# Six bits leave two of the kit's fanout of eight for the trims of the
+# buffer that drives them in the clk_core tree.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 3 -max_bits 6 -except {u_sweep_ctrl.history* u_sweep_ctrl.take_unaveraged u_sweep_ctrl.first_sweep u_sweep_ctrl.status_sweeps*}
 
 # constraints
 # The late cell derate is raised from the sign-off's 5% to 10%, which leaves

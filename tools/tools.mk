@@ -34,14 +34,14 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum tools/synth.tcl $(SYNTH_SDC) $(SYNTH_RTL); \
-	   echo "top=$(SYNTH_TOP) include=$(SYNTH_INCLUDE) stages=$(CORDIC_STAGES)"; \
+	   echo "top=$(SYNTH_TOP) include=$(SYNTH_INCLUDE) stages=$(CORDIC_STAGES) synth_constraints=1"; \
 	   gatesyn --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(SYNTH_TOP) SYNTH_RTL="$(SYNTH_RTL)" SYNTH_INCLUDE="$(SYNTH_INCLUDE)" \
-	SYNTH_SDC=$(SYNTH_SDC) CORDIC_STAGES=$(CORDIC_STAGES) \
+	SYNTH_SDC=$(SYNTH_SDC) CORDIC_STAGES=$(CORDIC_STAGES) SYNTH_CONSTRAINTS=1 \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@sed -n -e 's/^Note: \[FLOW-040\] /layout estimate: /p' -e 's/^Note: \[FLOW-046\] the /layout estimate: the /p' \
 	  $(SYNTH_DIR)/synth.log | sed 's/; report_estimate.*//' >> $(SYNTH_DIR)/cells.rpt
