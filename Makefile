@@ -30,7 +30,8 @@ PLACE_INPUTS = build/floorplan/2_floorplan.odb build/floorplan/2_floorplan.sdc f
 CTS_INPUTS = build/place/3_place.odb build/place/3_place.sdc $(FUNC_SDC) flow/config.mk tools/pnr.mk \
   $(addprefix flow/,clock_plan.tcl clock_tree.tcl clock_trim.tcl cts.tcl fastroute.tcl)
 ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc build/cts/4_clock_taps.rpt flow/config.mk tools/pnr.mk \
-  $(addprefix flow/,fastroute.tcl clock_balance.tcl clock_trim.tcl)
+  $(VIEW_DIR)/rcx_max.rules $(VIEW_DIR)/rcx_min.rules \
+  $(addprefix flow/,fastroute.tcl clock_balance.tcl clock_trim.tcl hold_eco.tcl)
 FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
 
 .PHONY: all synth floorplan place cts route final views views-commit test-views-sdc model-report signoff \

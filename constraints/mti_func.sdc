@@ -25,6 +25,10 @@ if {[info exists ::env(SCAN_INPUTS_FREE)] && $::env(SCAN_INPUTS_FREE)} {
   # static pins, set before the clocks start, so no crossing path is real
   set_false_path -from [get_clocks clk_core] -through $test_inputs -to [get_clocks pclk]
   set_false_path -from [get_clocks pclk] -through $test_inputs -to [get_clocks clk_core]
+} elseif {[info exists ::env(SYNTH_CONSTRAINTS)] && $::env(SYNTH_CONSTRAINTS)} {
+  # synthesis: test_mode timed as a static input (see the resets below)
+  set_case_analysis 0 [get_ports scan_en]
+  set_input_delay -clock clk_core 0.0 [get_ports test_mode]
 } else {
   # functional mode: no shift, resets through their synchronizers
   set_case_analysis 0 [get_ports scan_en]
@@ -75,7 +79,19 @@ set_output_delay {*}$core -min 0.0 $core_scan_out
 # Each reset enters a two-stage synchronizer: bound its arrival to one core
 # period and leave out hold, which has no meaning for an asynchronous
 # assertion.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
+# Synthesis sets SYNTH_CONSTRAINTS and times both pins, and test_mode, as
+# inputs at the start of their clock's cycle instead. Every register's clear
+# passes its synchronizer's test bypass, and synthesis turns no enable into
+# a clock gate behind a clear that an untimed pin or a path exception
+# reaches, nor that of a register that an exception names (the held words
+# below). Synthesis times no hold, and layout and sign-off read the
+# constraints without the variable.
+if {[info exists ::env(SYNTH_CONSTRAINTS)] && $::env(SYNTH_CONSTRAINTS)} {
+  set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+  set_input_delay -clock pclk 0.0 [get_ports presetn]
+} else {
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
+}
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
 
 # clock crossings
@@ -89,9 +105,12 @@ set settings_words [get_cells u_settings_cdc.transfer*]
 set status_words [get_cells u_settings_cdc.status_snapshot*]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to $first_stages
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to $first_stages
-set_max_delay 10.0 -ignore_clock_latency -from $settings_words -to [get_clocks clk_core]
-set_max_delay 10.0 -ignore_clock_latency -from $status_words -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to $first_stages
 set_false_path -hold -from [get_clocks clk_core] -to $first_stages
-set_false_path -hold -from $settings_words -to [get_clocks clk_core]
-set_false_path -hold -from $status_words -to [get_clocks pclk]
+# synthesis times the held words as plain paths between the clocks
+if {!([info exists ::env(SYNTH_CONSTRAINTS)] && $::env(SYNTH_CONSTRAINTS))} {
+  set_max_delay 10.0 -ignore_clock_latency -from $settings_words -to [get_clocks clk_core]
+  set_max_delay 10.0 -ignore_clock_latency -from $status_words -to [get_clocks pclk]
+  set_false_path -hold -from $settings_words -to [get_clocks clk_core]
+  set_false_path -hold -from $status_words -to [get_clocks pclk]
+}

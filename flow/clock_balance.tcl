@@ -93,3 +93,5 @@ for { set round 1 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) + 1 } { incr round 
   global_route -end_incremental
   detailed_route {*}$::all_args
 }
+
+source $::env(FLOW_DIR)/hold_eco.tcl

@@ -13,6 +13,7 @@ set ::ct_cells {}
 set ::ct_taps {}
 set ::ct_macro_taps {}
 set ::ct_dummies 0
+set ::ct_gate_taps {}
 
 proc ct_master { name } {
   set master [[ord::get_db] findMaster $name]
@@ -189,6 +190,28 @@ proc ct_dummy_place { x y px py } {
 }
 
 # clock gates and sinks of clk_core, by query
+proc ct_clock_pins { net } {
+  return [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+}
+
+# A bank gate drives registers alone, no more than a leaf cell does. The
+# others head a copy of the template.
+proc ct_bank_gate { inst } {
+  if { [$inst findITerm GCLK] == "NULL" } {
+    return 0
+  }
+  set bank [ct_clock_pins [[$inst findITerm GCLK] getNet]]
+  if { [llength $bank] > $::env(CLOCK_LEAF_FANOUT) } {
+    return 0
+  }
+  foreach iterm $bank {
+    if { [[$iterm getInst] findITerm GCLK] != "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 set clock_port [get_full_name [lindex [get_property [get_clocks clk_core] sources] 0]]
 set root_net [[$block findBTerm $clock_port] getNet]
 set ::ct_inverted($root_net) 0
@@ -199,7 +222,7 @@ foreach iterm [$root_net getITerms] {
     continue
   }
   set inst [$iterm getInst]
-  if { [$inst findITerm GCLK] != "NULL" } {
+  if { [$inst findITerm GCLK] != "NULL" && ![ct_bank_gate $inst] } {
     lappend gates $inst
   } else {
     lappend free $iterm
@@ -211,6 +234,58 @@ foreach gate $gates {
   lappend domains [list $gate $sinks]
 }
 lappend domains [list "" $free]
+
+# Each bank gate stands at the centre of its registers and is a sink of its
+# domain's template, which it leaves at CLOCK_GATE_DEPTH on a tap of gates.
+# The gate drives one buffer beside it, sized to the bank, which drives the
+# registers, since the gate's own output is too weak for sharp edges. A
+# register farther than CLOCK_BANK_REACH_UM from the centre moves in to that
+# distance.
+set bank_gates {}
+set bank_moves 0
+set bank_move_max 0.0
+set reach [expr { $::env(CLOCK_BANK_REACH_UM) * $dbu }]
+foreach domain $domains {
+  foreach iterm [lindex $domain 1] {
+    set inst [$iterm getInst]
+    if { [$inst findITerm GCLK] == "NULL" } {
+      continue
+    }
+    set bank_net [[$inst findITerm GCLK] getNet]
+    set ::ct_bank([$inst getName]) [ct_clock_pins $bank_net]
+    lassign [ct_centroid $::ct_bank([$inst getName])] cx cy
+    foreach pin $::ct_bank([$inst getName]) {
+      lassign [ct_sink_xy $pin] px py
+      set distance [expr { abs($px - $cx) + abs($py - $cy) }]
+      if { $distance <= $reach } {
+        continue
+      }
+      set share [expr { 1.0 - $reach / $distance }]
+      set bank_move_max [expr { max($bank_move_max, $share * $distance / $dbu) }]
+      set flop [$pin getInst]
+      lassign [$flop getLocation] fx fy
+      $flop setLocation {*}[ct_legal [expr { int($fx + $share * ($cx - $px)) }] [expr { int($fy + $share * ($cy - $py)) }]]
+      incr bank_moves
+    }
+    lassign [ct_legal $cx $cy] x y
+    $inst setLocation [expr { int($x) }] [expr { int($y) }]
+    $inst setPlacementStatus PLACED
+    $bank_net setSigType CLOCK
+    set ::ct_inverted($bank_net) 0
+    foreach pin $::ct_bank([$inst getName]) {
+      $pin disconnect
+    }
+    set buffer_net [ct_cell [lindex $::env(CLOCK_BANK_BUFFERS) end] clk_bank $x $y $bank_net]
+    set buffer [lindex $::ct_cells end]
+    foreach pin $::ct_bank([$inst getName]) {
+      $pin connect $buffer_net
+    }
+    set ::ct_bank_buffer([$inst getName]) $buffer
+    lappend bank_gates $inst
+  }
+}
+# the tree's groups are formed on legal places
+detailed_placement
 
 # the template's box: every sink, registers and SRAM pins
 set all_sinks [concat {*}[lmap domain $domains { lindex $domain 1 }]]
@@ -288,20 +363,29 @@ proc ct_load { inst loads } {
 }
 
 # one size for the cells of a level of one tap, from their mean load
-proc ct_size { cells groups } {
+proc ct_size { cells groups { sizes "" } { effort "" } } {
+  if { $sizes == "" } {
+    set sizes $::env(CLOCK_LEAF_SIZES)
+  }
+  if { $effort == "" } {
+    set effort $::env(CLOCK_LEAF_EFFORT)
+  }
   set cap [expr { [tcl::mathop::+ {*}[lmap inst $cells group $groups { ct_load $inst $group }]] / [llength $cells] }]
   set best ""
   set best_error 1e9
-  foreach size $::env(CLOCK_LEAF_SIZES) {
+  foreach size $sizes {
     set input [get_property [lindex [get_lib_pins */$size/A] 0] capacitance]
-    set error [expr { abs(log($cap / ($input * $::env(CLOCK_LEAF_EFFORT)))) }]
+    set error [expr { abs(log($cap / ($input * $effort))) }]
     if { $error < $best_error } {
       set best $size
       set best_error $error
     }
   }
   foreach inst $cells {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster [ct_master $best]
+    $inst setDoNotTouch $held
   }
 }
 
@@ -329,6 +413,7 @@ proc ct_leaf { tap net sinks prefix } {
       lappend drivers [$inst findITerm A]
     }
     ct_size $cells $groups
+    lappend ::ct_tap_levels([$tap getName]) [list $cells $groups ""]
     set items $drivers
   }
   if { [llength $items] > 8 } {
@@ -338,6 +423,7 @@ proc ct_leaf { tap net sinks prefix } {
     $item connect $net
   }
   ct_size [list $tap] [list $items]
+  lappend ::ct_tap_levels([$tap getName]) [list [list $tap] [list $items] ""]
 }
 
 # A copy of the template under one head. A node at depth d stands at its
@@ -391,6 +477,39 @@ proc ct_node { net box depth sinks prefix outer } {
       lappend registers $sink
     }
   }
+  # Bank gates leave at CLOCK_GATE_DEPTH, or deeper where the node's net has
+  # too few free inputs for their taps.
+  set banks {}
+  set rest {}
+  foreach sink $registers {
+    if { [info exists ::ct_bank([[$sink getInst] getName])] } {
+      lappend banks $sink
+    } else {
+      lappend rest $sink
+    }
+  }
+  set groups [ct_groups $banks $::env(CLOCK_GATE_FANOUT)]
+  set free [expr { 8 - [llength [ct_clock_pins $net]] - 2 }]
+  if { [llength $banks] && $depth >= $::env(CLOCK_GATE_DEPTH) && ([llength $groups] <= $free || $depth == $::ct_levels) } {
+    set cell [expr { $::ct_inverted($net) ? $::env(CLOCK_GATE_INVERTER) : [lindex $::env(CLOCK_GATE_BUFFERS) end] }]
+    foreach group $groups {
+      set tap_net [ct_cell $cell ${prefix}_gates $x $y $net]
+      lappend ::ct_ruled $tap_net
+      set tap [lindex $::ct_cells end]
+      foreach sink $group {
+        $sink connect $tap_net
+        set gate [[$sink getInst] getName]
+        lappend ::ct_taps [list $::ct_bank_buffer($gate) registers $::ct_bank($gate)]
+      }
+      if { [string match *_inv_* $cell] } {
+        ct_size [list $tap] [list $group]
+      } else {
+        ct_size [list $tap] [list $group] $::env(CLOCK_GATE_BUFFERS)
+      }
+      lappend ::ct_gate_taps $tap
+    }
+    set registers $rest
+  }
   if { ![llength $registers] } {
     return
   }
@@ -417,6 +536,13 @@ proc ct_node { net box depth sinks prefix outer } {
       incr ::ct_dummies
     }
   }
+}
+
+foreach gate $bank_gates {
+  set buffer $::ct_bank_buffer([$gate getName])
+  set level [list [list $buffer] [list $::ct_bank([$gate getName])] $::env(CLOCK_BANK_BUFFERS)]
+  ct_size {*}$level
+  set ::ct_tap_levels([$buffer getName]) [list $level]
 }
 
 # heads at the hub: the gates, moved there, and a buffer for the free
@@ -461,27 +587,29 @@ proc ct_inversions { net } {
   }
   return $inverted
 }
-foreach domain $domains {
-  foreach sink [lindex $domain 1] {
-    if { [$sink getNet] == "NULL" || [ct_inversions [$sink getNet]] != 0 } {
-      utl::error FLW 966 "[[$sink getInst] getName] left without a clock or on its falling edge"
-    }
+set all_registers [concat {*}[lmap domain $domains { lindex $domain 1 }] {*}[lmap gate $bank_gates { set ::ct_bank([$gate getName]) }]]
+foreach sink $all_registers {
+  if { [$sink getNet] == "NULL" || [ct_inversions [$sink getNet]] != 0 } {
+    utl::error FLW 966 "[[$sink getInst] getName] left without a clock or on its falling edge"
   }
 }
 utl::info FLW 961 "clk_core: [llength $gates] gates, [llength $::ct_taps] taps, [llength $::ct_macro_taps] of them at SRAMs, $::ct_dummies dummy loads"
+utl::info FLW 967 [format "clk_core: %d bank gates on %d taps of their own, %d of their registers moved in, by %.0f um at most" \
+  [llength $bank_gates] [llength $::ct_gate_taps] $bank_moves $bank_move_max]
 
 # The nets above the leaf levels take twice the width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $::ct_ruled {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-foreach inst $::ct_cells {
+foreach inst [concat $::ct_cells $bank_gates] {
   $inst setDoNotTouch 1
 }
 
-# Trims. Every tap aims at the latest register tap at the slow corner, an
-# SRAM tap CLOCK_MACRO_OFFSET earlier, by loads on the tap's output net up
-# to the fanout limit, sized from each tap's measured delay per pF.
+# Trims. Every tap aims at the latest register tap before trims at the slow
+# corner, an SRAM tap CLOCK_MACRO_OFFSET earlier, by loads on the tap's
+# output net up to the fanout limit, sized from each tap's measured delay per
+# pF.
 proc ct_arrival { pins } {
   set arrivals [lmap pin $pins { get_property [get_pins [ct_pin_name $pin]] arrival_max_rise }]
   return [expr { [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) }]
@@ -501,10 +629,15 @@ proc ct_deficits {} {
       set latest [expr { max($latest, $::ct_arrival($inst)) }]
     }
   }
+  # the aim stays where the latest tap stood before any trim, so that a
+  # trim that overshoots does not raise the others
+  if { ![info exists ::ct_aim] } {
+    set ::ct_aim $latest
+  }
   set deficits {}
   foreach tap $::ct_taps {
     lassign $tap inst kind pins
-    set aim [expr { $kind == "registers" ? $latest : $latest - $::env(CLOCK_MACRO_OFFSET) }]
+    set aim [expr { $kind == "registers" ? $::ct_aim : $::ct_aim - $::env(CLOCK_MACRO_OFFSET) }]
     dict set deficits $inst [expr { $aim - $::ct_arrival($inst) }]
   }
   return [list $latest $deficits]
@@ -531,9 +664,43 @@ for { set round 0 } { $round < 3 } { incr round } {
 }
 utl::info FLW 963 [format "clk_core heads: gates %.3f ns, free registers' head %.3f ns at the slow corner" \
   $gate_delay $::ct_arrival($free_head)]
+
+# The latest taps set the aim of all. A tap within CLOCK_FAST_LEAD of the
+# latest is sized again, its cell and both leaf levels (a bank buffer alone),
+# at the next effort of CLOCK_FAST_EFFORTS, in up to CLOCK_FAST_ROUNDS rounds.
+set ::ct_aim 0
+for { set round 1 } { $round <= $::env(CLOCK_FAST_ROUNDS) } { incr round } {
+  lassign [ct_deficits] latest deficits
+  set faster 0
+  foreach tap $::ct_taps {
+    set name [[lindex $tap 0] getName]
+    if { ![info exists ::ct_fast($name)] } {
+      set ::ct_fast($name) -1
+    }
+    set step [expr { $::ct_fast($name) + 1 }]
+    if { [lindex $tap 1] == "registers" && $::ct_arrival([lindex $tap 0]) > $latest - $::env(CLOCK_FAST_LEAD)
+         && [info exists ::ct_tap_levels($name)] && $step < [llength $::env(CLOCK_FAST_EFFORTS)] } {
+      foreach level $::ct_tap_levels($name) {
+        ct_size {*}$level [lindex $::env(CLOCK_FAST_EFFORTS) $step]
+      }
+      set ::ct_fast($name) $step
+      incr faster
+    }
+  }
+  if { !$faster } {
+    break
+  }
+  detailed_placement
+  utl::info FLW 969 [format "clk_core latest tap %.3f ns: %d taps within %.3f ns of it sized at a lower effort" \
+    $latest $faster $::env(CLOCK_FAST_LEAD)]
+}
+unset ::ct_aim
 lassign [ct_deficits] latest deficits
 utl::info FLW 962 [format "clk_core before trims: latest tap %.3f ns, taps within %.3f ns of their aim" \
   $latest [tcl::mathfunc::max {*}[lmap deficit [dict values $deficits] { expr { abs($deficit) } }]]]
+set late [lsort -real -decreasing -index 1 [lmap tap $::ct_taps { list [[lindex $tap 0] getName] $::ct_arrival([lindex $tap 0]) }]]
+utl::info FLW 968 "clk_core latest taps before trims: [join [lmap tap [lrange $late 0 4] { format {%s %.3f} {*}$tap }] {, }]"
+
 for { set round 1 } { $round <= $::env(CLOCK_TRIM_ROUNDS) } { incr round } {
   trim_taps $deficits $::env(CLOCK_TRIM_NS)
   detailed_placement
@@ -550,3 +717,12 @@ foreach tap $::ct_taps {
   puts $taps "[$inst getName] $kind $sense [lmap pin $pins { ct_pin_name $pin }]"
 }
 close $taps
+
+# no clock net of the tree drives more than the kit's fanout limit
+foreach inst [concat $::ct_cells $bank_gates] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [llength [ct_clock_pins [$iterm getNet]]] > 8 } {
+      utl::error FLW 973 "[[$iterm getNet] getName] drives [llength [ct_clock_pins [$iterm getNet]]] pins, more than 8"
+    }
+  }
+}

@@ -73,20 +73,27 @@ proc trim_load { inst cell } {
   lappend ::trim_touched [trim_output $inst]
 }
 
-# Each early tap first gets one probe load, from which its delay per pF is
+# Each early tap first gets one probe load (a bank buffer or a tap of the
+# two smallest sizes, whose output is weak, a smaller one), from which its
+# delay per pF is
 # measured in the next round; every later round measures it again from the
 # loads added in the round before. The rest is made up by loads, largest
 # first, on share of the deficit, never past it, and where the fanout limit
 # is reached by larger loads in place of smaller ones. On the routed block a
-# late tap sheds loads the same way.
+# late tap sheds loads the same way. A bank buffer behind its gate moves by
+# CLOCK_BANK_TRIM_SHARE of its deficit at most, since its delay grows faster
+# than its load.
 set ::trim_count 0
 if { ![info exists ::trim_prefix] } {
   set ::trim_prefix clk_load
 }
 proc trim_taps { deficits tolerance { share 1.0 } { lighten 0 } } {
-  set probe $::env(CLOCK_TRIM_PROBE)
   set cells $::env(CLOCK_LOAD_CELLS)
   dict for {inst deficit} $deficits {
+    set probe $::env(CLOCK_TRIM_PROBE)
+    if { [string match clk_bank_* [$inst getName]] || [regexp {_(inv|buf)_[12]$} [[$inst getMaster] getName]] } {
+      set probe $::env(CLOCK_LIGHT_TRIM_PROBE)
+    }
     if { [info exists ::trim_before($inst)] } {
       set change [expr { $::ct_arrival($inst) - $::trim_before($inst) }]
       if { abs($change) > 0.001 && $change * $::trim_probed($inst) > 0 } {
@@ -110,7 +117,11 @@ proc trim_taps { deficits tolerance { share 1.0 } { lighten 0 } } {
       }
       continue
     }
-    set need [expr { $share * $deficit / $::trim_sense($inst) }]
+    set part $share
+    if { [string match clk_bank_* [$inst getName]] } {
+      set part [expr { min($share, $::env(CLOCK_BANK_TRIM_SHARE)) }]
+    }
+    set need [expr { $part * $deficit / $::trim_sense($inst) }]
     set added 0.0
     foreach cell $cells {
       set cap [trim_cap $cell]

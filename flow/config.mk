@@ -77,6 +77,10 @@ export CLOCK_TAP_CELL = sg13g2_inv_16
 # leaf cells and taps sized to their load
 export CLOCK_LEAF_SIZES = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export CLOCK_LEAF_EFFORT = 4
+# the latest taps, which set the trims' aim, with faster leaf cells
+export CLOCK_FAST_LEAD = 0.015
+export CLOCK_FAST_EFFORTS = 3
+export CLOCK_FAST_ROUNDS = 6
 export CLOCK_WIRE_PF_PER_UM = 0.000145
 export CLOCK_TAP_FANOUT = 4
 export CLOCK_LEAF_FANOUT = 8
@@ -84,8 +88,19 @@ export CLOCK_MACRO_DEPTH = 4
 export CLOCK_MACRO_CELL = sg13g2_buf_16
 export CLOCK_MACRO_INVERTER = sg13g2_inv_16
 export CLOCK_MACRO_OFFSET = 0.3
+# bank gates, which synthesis infers from the registers' enables, on taps of
+# their own below the third level, each with a buffer for its bank that is
+# trimmed like a tap
+export CLOCK_GATE_DEPTH = 3
+export CLOCK_GATE_INVERTER = sg13g2_inv_8
+export CLOCK_GATE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_GATE_FANOUT = 8
+export CLOCK_BANK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export CLOCK_BANK_REACH_UM = 30
 # trims: loads on the tap's output net
 export CLOCK_TRIM_PROBE = sg13g2_inv_4
+export CLOCK_LIGHT_TRIM_PROBE = sg13g2_inv_1
+export CLOCK_BANK_TRIM_SHARE = 0.6
 export CLOCK_LOAD_CELLS = sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1
 export CLOCK_TRIM_NS = 0.01
 export CLOCK_TRIM_ROUNDS = 6
@@ -101,6 +116,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export FUNC_SDC_FILE = $(SDC_FILE)
 # hold into the SRAMs' data and address pins needs the wider margin
 export HOLD_SLACK_MARGIN = 0.1
+export POWER_SETUP_MARGIN = 0.1
+# hold repair on the routed block, after the clock balance, with the
+# parasitics of the sign-off corners' rules
+export ECO_HOLD_MARGIN = 0.05
+export ECO_RULES_SLOW = $(PROJECT_DIR)/build/views/rcx_max.rules
+export ECO_RULES_FAST = $(PROJECT_DIR)/build/views/rcx_min.rules
 
 # decap, in pF: each cell's capacitance at the typical corner
 export DECAP_TARGET_PF = 1000

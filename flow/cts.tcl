@@ -3,6 +3,10 @@
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 
+# Cells on paths with room to spare take smaller sizes first, for power,
+# keeping POWER_SETUP_MARGIN of setup slack; the repair then restores setup
+# and hold.
+repair_timing -recover_power 100 -setup_margin $::env(POWER_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
