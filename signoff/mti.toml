@@ -26,11 +26,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan and the first global placement"
 
-# workload power at the typical corner no higher than release 1.0's (66.64 mW,
-# of it 8.82 mW in the clock network), now that clk_core's tree is designed
+# workload power at the typical corner: release 1.6's target with the
+# registers' enables gated (release 1.5: 66.11 mW), and the clock network no
+# higher than release 1.0's 8.82 mW
 [[goal]]
 figure = "power_mw"
-max = 66.6
+max = 63.5
 
 [[goal]]
 figure = "clock_power_mw"
