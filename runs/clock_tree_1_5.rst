@@ -210,7 +210,7 @@ Release 1.4's column comes from its clean rebuild and its sign-off, release
      - 53,662
      - 53,895
 
-.. image:: clock_tree.png
+.. image:: clock_tree_1_5.png
    :width: 900
 
 The picture (``scripts/clock_picture.tcl`` on release 1.5's routed DEF)

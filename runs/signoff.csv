@@ -1,16 +1,16 @@
 name,figure,value
 mti,bench_cells_per_cycle,1
 mti,bench_latency_cycles,80
-mti,cell_area_um2,781023
+mti,cell_area_um2,762846
 mti,core_area_um2,3.53675e+06
 mti,die_area_um2,3.62046e+06
 mti,excepted_endpoints,10056
 mti,exceptions,24
-mti,hold_slack_ns,0.02058
+mti,hold_slack_ns,0.075374
 mti,max_delays_ns,10
 mti,period_ns,10
-mti,power_mw,66.1056
-mti,setup_slack_ns,1.56923
-mti,synth_cells,45694
-mti,timed_endpoints,29576
-mti,wire_length_um,2.0849e+06
+mti,power_mw,63.7095
+mti,setup_slack_ns,0.688987
+mti,synth_cells,43578
+mti,timed_endpoints,29908
+mti,wire_length_um,2.07453e+06
