@@ -10,6 +10,216 @@ Liberty models. The block has no hardened partition inside it, so no timing
 across partition levels is reported, and the block's own sign-off covers
 every path inside it.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of release 1.5's RTL (ID 0x4D544902), outline,
+floorplan and pins, so it behaves at its ports as release 1.5 does.
+Synthesis now turns the registers' own enables into clock gates, 188 on both
+clocks in place of 21 on ``pclk``, and in ``clk_core``'s tree each bank gate
+drives a buffer sized to its bank, on taps of gates below the third level
+(specification, sections "Clocks, gating and scan" and "Clock distribution";
+run record "Power of release 1.6"). The figures in this section are those of
+release 1.6, the layout of commit 052bf13, unless they name another release.
+
+**Clocks.** ``make clock-report`` on the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.6, slow, mean (skew)
+     - Release 1.6, fast, mean (skew)
+     - Release 1.5, slow
+     - Release 1.5, fast
+   * - ``clk_core``
+     - 1.561 ns (0.105 ns)
+     - 0.705 ns (0.067 ns)
+     - 1.580 ns (0.138 ns)
+     - 0.707 ns (0.066 ns)
+   * - ``pclk``
+     - 0.672 ns (0.025 ns)
+     - 0.293 ns (0.015 ns)
+     - 0.641 ns (0.048 ns)
+     - 0.288 ns (0.025 ns)
+
+The block's registers on ``clk_core`` are now clocked 0.019 ns earlier at
+the slow corner and 0.002 ns earlier at the fast one, against the same pin,
+and those on ``pclk`` 0.031 ns and 0.005 ns later. The SDC views give the
+arrival of ``clk_core`` at their reference pin as 1.639 ns late and 1.483 ns
+early (1.660 and 1.501 ns in release 1.5), and that of ``pclk`` as 0.705 and
+0.638 ns (0.673 and 0.609 ns). The SRAM clock pins arrive 1.231 to 1.278 ns
+at the slow corner, 0.28 to 0.33 ns ahead of the registers' mean (release
+1.5: 1.216 to 1.327 ns, 0.25 to 0.36 ns ahead), and 0.567 to 0.609 ns at the
+fast corner, 0.10 to 0.14 ns ahead.
+
+**Power.** Sign-off's power in the workload (back-to-back 2,048-cell sweeps)
+at the typical corner (sign-off's recording run on release 1.6, run records
+"Release 1.6" and "Power of release 1.6"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.6 (mW)
+     - Release 1.5 (mW)
+   * - clock network
+     - 8.53
+     - 8.21
+   * - registers
+     - 20.73
+     - 22.77
+   * - logic
+     - 9.55
+     - 10.24
+   * - SRAM macros
+     - 24.89
+     - 24.89
+   * - total
+     - 63.71
+     - 66.11
+
+The specification's target of 63.5 mW is missed by 0.21 mW. The miss stands
+in ``signoff/pending``, and release 1.6 is not signed off. The recording run
+passes 30 checks and ends in SIGNOFF OPEN, because its goals check fails on
+the power target alone. Its setup slack is +0.689 ns at the slow corner
+(release 1.5: +1.569 ns) and its hold slack +0.075 ns at the fast corner
+(+0.021 ns). A chip's power budget should take 63.71 mW for this block in
+this workload. The SRAM share follows the macros' typical model only and is
+an estimate. Sign-off counts a held register's clock pin at about
+twice the Liberty's figure for still data, so the registers' share errs high
+and the saving against release 1.5 may be overstated by up to half.
+
+**Ports.** Worst port slack at each corner, setup and hold
+(``scripts/port_slack.tcl``, the script of ``make port-slack``, on the routed
+DEF with each corner's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Release 1.6, slow
+     - Release 1.6, fast
+     - Release 1.5, slow
+     - Release 1.5, fast
+   * - echo
+     - 4.157 / 0.325 ns
+     - 5.058 / 0.122 ns
+     - 3.867 / 0.284 ns
+     - 4.946 / 0.094 ns
+   * - video
+     - 4.054 / 0.438 ns
+     - 4.448 / 0.146 ns
+     - 3.730 / 0.418 ns
+     - 4.350 / 0.140 ns
+   * - APB inputs
+     - 9.415 / 1.374 ns
+     - 9.778 / 0.118 ns
+     - 9.167 / 1.355 ns
+     - 9.680 / 0.095 ns
+   * - APB outputs
+     - 9.031 / 1.383 ns
+     - 11.591 / 0.155 ns
+     - 10.093 / 1.394 ns
+     - 11.974 / 0.155 ns
+
+The worst setup slack of the APB outputs at the slow corner falls by
+1.062 ns, at ``apb_pready`` in both releases. In release 1.6 its register
+reaches the port through three delay cells and a chain of seven buffers, and
+the nets along it also feed logic inside the block. At the 32 APB read data
+registers the worst setup slack is 7.394 ns at the slow corner and 10.985 ns
+at the fast one, and the worst hold slack 1.368 ns and 0.119 ns
+(``scripts/read_data_slack.tcl``, the script of ``make read-data-slack``, on
+the same files; release 1.5: 7.244, 10.873, 1.355 and 0.101 ns). Hold repair
+placed 1,585 delay cells (1,087 on ``pclk`` paths, 435 at the SRAM inputs, 62
+on ``clk_core`` paths and 1 at an output port, as ``make clock-report``
+counts them), against 1,397 in release 1.5.
+
+**Views.** The table compares the views of both releases in ``views/``
+(release 1.5's at commit 3c564dd). Each Liberty table was interpolated
+bilinearly at 0.1 ns edges on the clock and data pins and a 20 fF load. For
+every bit and clock the larger of the rising and falling figure was taken,
+from the late groups of the outputs (those without an ``sdf_cond``). A
+positive change is a later clock-to-output or a larger setup or hold
+constraint.
+
+.. list-table:: What moved against release 1.5
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Change, slow corner (ns)
+     - Change, fast corner (ns)
+   * - ``echo_*`` inputs
+     - setup constraint
+     - -0.277 to +0.142
+     - -0.113 to +0.071
+   * - ``echo_*`` inputs
+     - hold constraint
+     - -0.138 to +0.034
+     - -0.069 to +0.015
+   * - ``video_*`` outputs
+     - clock-to-output
+     - -0.104 to +0.041
+     - -0.029 to +0.018
+   * - ``apb_*`` inputs
+     - setup constraint
+     - -0.510 to +0.276
+     - -0.240 to +0.104
+   * - ``apb_*`` inputs
+     - hold constraint
+     - -0.093 to +0.368
+     - -0.039 to +0.141
+   * - ``apb_*`` outputs
+     - clock-to-output
+     - -0.050 to +1.056
+     - -0.016 to +0.374
+   * - ``scan_*`` and ``test_mode`` inputs
+     - setup constraint
+     - -1.140 to +0.570
+     - -0.439 to +0.266
+   * - ``scan_*`` and ``test_mode`` inputs
+     - hold constraint
+     - -0.307 to +1.251
+     - -0.108 to +0.521
+   * - ``scan_out``
+     - clock-to-output
+     - -0.888 to +0.469
+     - -0.289 to +0.151
+
+At the functional ports the largest change is the clock-to-output of
+``apb_pready``, which rose from 3.624 to 4.679 ns at the slow corner through
+the buffers named above. The largest changes of all are at ``test_mode``,
+whose setup constraint against ``pclk`` fell by 1.140 ns and whose hold
+constraint against ``pclk`` rose by 1.251 ns to 0.001 ns, and at
+``scan_out[6]``, whose clock-to-output fell by 0.888 ns. These are test
+ports, timed in the shift mode. Outside the groups, the setup constraint of
+``rst_core_n`` against ``clk_core`` rose from 4.376 to 6.003 ns at the slow
+corner and from 1.652 to 2.304 ns at the fast one. The Liberty models are
+written with ``test_mode`` free, so this arc is that of the path through the
+reset synchronizer's test bypass to the clears of the core registers. In the
+functional mode the pin reaches only its synchronizer, and both SDC views
+bound it to one core period.
+
+The LEF keeps every pin in its place. Its 173 pins have the same names,
+layers and rectangles as in release 1.5, and only their antenna figures
+changed. The obstructions on Metal1 to Metal4 are unchanged, and the keep-out
+stays free on those layers. On Metal5 only the keep-out changed. Nine wires
+now cross it from west to east, between y = 785 and 940 um, where release 1.5
+had four, at 799 um and between 939 and 944 um. Four of them belong to
+``clk_core``'s tree (one of the trunk and three of the template copies below
+the instantiated gates) and five are signal nets, as the routed DEF names
+them. Three more signal wires enter the southern 2 um of the keep-out from
+below. The specification allows this, since it bars only Metal1 to Metal4
+there. The widest band of the keep-out that is free on Metal5 narrows from
+140 um (y = 799.5 to 939.3 um) to 45 um (y = 864.6 to 909.2 um). A chip that
+reaches its process monitor from above must do so through such a band or on
+TopMetal1 between the block's supply straps.
+
+A chip that used release 1.5 takes release 1.6 by swapping every view and
+timing the three interfaces again with ``clk_core``'s new arrival. No route
+to the pins changes. Release 1.5 remains the signed-off release.
+
 Release 1.5
 -----------
 

@@ -274,6 +274,17 @@ the ``A_MEN``, ``A_WEN`` and ``A_REN`` pins of the five macros, just before
 the rising edge that ends each cycle. The sign-off bench does not include it
 and stays at the ports.
 
+From release 1.6 synthesis also infers bank gates from the registers'
+enables (specification, "Clocks, gating and scan"). The monitor has no
+window for them: they exist only in the netlists, and each is the form of an
+enable of the RTL. They are covered by equivalence of the synthesized and
+routed netlists to the RTL, by the sign-off bench on both netlists, by scan
+flush through every chain of the routed netlist, whose shift opens every
+gate, and by the four-state reset simulation of the routed netlist, which
+checks every flop behind them after each reset. No run checks a bank gate's
+window to the cycle, and the bench of release 1.5 is kept unchanged for
+release 1.6.
+
 The windows come from the reference model, not from the design. The
 generator writes the events of every accepted sweep into ``RUN_gates.hex``,
 and the monitor forms the windows from them by the rules of the
