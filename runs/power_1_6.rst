@@ -24,7 +24,9 @@ the figures behind it are in run record "Power of release 1.5".
   the crossing bounds of the two held words, without which synthesis gated
   no ``clk_core`` enable and not the status snapshot. Five flags of sweep
   control that share an enable but lie up to 830 um apart keep their
-  multiplexers. The RTL is unchanged; equivalence holds.
+  multiplexers, and so do 53 bits in sets of fewer than three (synthesis'
+  count) and the settings transfer word. The RTL is unchanged; equivalence
+  holds.
 * In ``clk_core``'s tree each bank gate stands at its bank's centre, with
   its registers moved in to within 30 um, and drives one buffer sized to the
   bank. The gates leave the template at the third level on taps of their

@@ -56,8 +56,12 @@ clock_tree_1_5,96f22a1,tree 7 run 6 released; signoff --record (SIGNOFF PASS 31;
 release_1_5,12ed578,sign-off --release on the working copy (SIGNOFF PASS 32; nothing pending),clk_core,1.569,0,0.021,8,0,53895,781023
 release_1_5,5b157ac,make signoff from a clean checkout (byte-identical DEF and views; every simulation and proof passed),clk_core,1.569,0,0.021,8,0,53895,781023
 extra_drc,12ed578,kit's extra DRC rules on release 1.5's GDS (862 rules; --only drc),clk_core,,,,,0,53895,
-power_1_6,uncommitted,run 5: bank gates driving their banks; --only power slack clocks electrical (slew and fanout fail),clk_core,1.538,0,-0.001,,,44091,
-power_1_6,uncommitted,run 6: a buffer behind each bank gate (64.31 mW),clk_core,1.674,0,0.012,,,44043,
-power_1_6,uncommitted,run 11: status snapshot gated (63.64 mW; hold fails),clk_core,0.796,0,-0.016,,,43583,
-power_1_6,uncommitted,run 16: latest taps sized at effort 3 (63.65 mW),clk_core,0.753,0,0.031,,,43583,
-power_1_6,uncommitted,run 18: power recovery margin 0.1 ns (63.71 mW; every check but the power goal),clk_core,0.689,0,0.075,,0,43583,762846
+power_1_6,uncommitted,run 5: bank gates driving their banks; --only power slack clocks electrical (slew and fanout fail),clk_core,1.538,0,-0.001,,,,
+power_1_6,uncommitted,run 6: a buffer behind each bank gate (64.31 mW),clk_core,1.674,0,0.012,,,,
+power_1_6,uncommitted,run 11: status snapshot gated (63.64 mW; hold fails),clk_core,0.796,0,-0.016,,,,
+power_1_6,uncommitted,run 16: latest taps sized at effort 3 (63.65 mW),clk_core,0.753,0,0.031,,,,
+power_1_6,uncommitted,run 18: power recovery margin 0.1 ns (63.71 mW; every check but the power goal),clk_core,0.689,0,0.075,,0,51312,762846
+release_1_6,5717f8b,signoff --record on the working copy (SIGNOFF OPEN 30; power goal 63.71 mW listed),clk_core,0.689,0,0.075,,0,51312,762846
+release_1_6,3c6bcb5,make signoff from a clean checkout (byte-identical DEF and views; every simulation and proof passed; SIGNOFF OPEN),clk_core,0.689,0,0.075,,0,51312,762846
+release_1_5,3c564dd,make signoff from a clean checkout again (SIGNOFF PASS 31),clk_core,1.569,0,0.021,,0,53895,781023
+release_1_5,12ed578,sign-off --release again in a working tree (SIGNOFF PASS 32),clk_core,1.569,0,0.021,,0,53895,781023
