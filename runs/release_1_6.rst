@@ -106,8 +106,18 @@ Extra DRC
 ---------
 
 ``make extra-drc`` (the kit's extra rules, ``signoff/mti_extra.toml --only
-drc``) was started on release 1.6's GDS at 00:23 and had not finished when
-this record was written; release 1.5's took 2 hours 2 minutes.
+drc``) on release 1.6's GDS, whose checksum equals that of the clean
+checkout's layout up to its time stamps and that of the recorded run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8462 s
+           note: density was not checked
+   SIGNOFF PARTIAL mti_extra (not signed off): 1 passed; not run: ...
+
+The deck ran 862 rules with no marker, in 2 hours 21 minutes beside the
+other runs of this round. The macros stay black boxes, as in every earlier
+run.
 
 What was not run
 ----------------

@@ -65,3 +65,4 @@ release_1_6,5717f8b,signoff --record on the working copy (SIGNOFF OPEN 30; power
 release_1_6,3c6bcb5,make signoff from a clean checkout (byte-identical DEF and views; every simulation and proof passed; SIGNOFF OPEN),clk_core,0.689,0,0.075,,0,51312,762846
 release_1_5,3c564dd,make signoff from a clean checkout again (SIGNOFF PASS 31),clk_core,1.569,0,0.021,,0,53895,781023
 release_1_5,12ed578,sign-off --release again in a working tree (SIGNOFF PASS 32),clk_core,1.569,0,0.021,,0,53895,781023
+extra_drc,5717f8b,kit's extra DRC rules on release 1.6's GDS (862 rules; --only drc),clk_core,,,,,0,51312,
