@@ -273,7 +273,8 @@ check-lef: $(VIEW_DIR)/mti.lef $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.v
 	$(CHECK_LEF) --lef $(VIEW_DIR)/mti.lef
 
 # the check must refuse the abstract with Metal1 to Metal4 covered over the
-# whole die and no cut-out in the outline, and one with a pin moved by a track
+# whole die and no cut-out in the outline, one with a pin moved by a track,
+# and one with TopMetal1 open over the block
 test-check-lef: $(VIEW_DIR)/mti.lef $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.v
 	@mkdir -p build/check_lef
 	$(PYTHON) tests/cases/cover_keepout.py $(VIEW_DIR)/mti.lef build/check_lef/covered.lef
@@ -285,6 +286,9 @@ test-check-lef: $(VIEW_DIR)/mti.lef $(FINAL_DIR)/mti.gds $(FINAL_DIR)/mti.v
 	if $(CHECK_LEF) --lef build/check_lef/moved_pin.lef > build/check_lef/moved_pin.log 2>&1; then exit 1; fi
 	grep "FAIL  171 signal pins .* first apb_psel north Metal2 at 264.480 um, planned north Metal2 at 264.000 um" \
 	  build/check_lef/moved_pin.log
+	$(PYTHON) tests/cases/open_topmetal1.py $(VIEW_DIR)/mti.lef build/check_lef/open_topmetal1.lef
+	if $(CHECK_LEF) --lef build/check_lef/open_topmetal1.lef > build/check_lef/open_topmetal1.log 2>&1; then exit 1; fi
+	grep "FAIL  TopMetal1 covered over the die less the keep-out" build/check_lef/open_topmetal1.log
 
 # feed points of the chip grid assumed in flow/config.mk, on the routed
 # straps; sign-off compares the committed copy with this one
@@ -649,3 +653,4 @@ test-formal-cell-order:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+

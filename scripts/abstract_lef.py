@@ -9,10 +9,11 @@ from keepout import keepout_box
 
 LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 
-# TopMetal1 holds only the supply straps, which are the pins, and stays as
-# drawn. OpenROAD's global router also takes capacity from the layer above an
-# obstruction, and over TopMetal1 that is TopMetal2, the chip's own layer.
-DRAWN = ["TopMetal1"]
+# TopMetal1 holds only the supply straps, which are the pins. The rest of
+# the layer is covered but for the keep-out, with the layer's minimum spacing
+# left round each strap, so that the chip reaches the straps from TopMetal2
+# and lays no wire of its own just above the block's Metal5 signals.
+SUPPLY_CLEARANCE = {"TopMetal1": 1.64}
 
 # Free room round each pin and on to the die edge. The minimum spacing also
 # holds beside wide metal while the parallel run stays under 1 um, and a pin
@@ -126,9 +127,9 @@ def main():
     for name, gds_layer in LAYERS.items():
         index = layout.find_layer(gds_layer, 0)
         pin_shapes = db.Region([rect for pin in pins for layer, rect in pin["rects"] if layer == name])
-        if name in DRAWN:
-            drawn = db.Region() if index is None else db.Region(top.begin_shapes_rec(index))
-            obstructions[name] = rectangles(drawn - pin_shapes)
+        if name in SUPPLY_CLEARANCE:
+            clearance = round(SUPPLY_CLEARANCE[name] * 1000)
+            obstructions[name] = rectangles(outside - pin_shapes.sized(clearance))
             continue
         drawn = db.Region() if index is None else db.Region(top.begin_shapes_rec_touching(index, keepout))
         shapes = outside | (drawn & db.Region(keepout))

@@ -198,6 +198,16 @@ def check(args):
     failures += verdict(not overlap.is_empty() and difference.is_empty(),
                         f"OVERLAP covers the die less the keep-out ({detail})")
 
+    # TopMetal1 kept from the chip but for the supply straps and their spacing
+    supply_shapes = db.Region([rect for name in SUPPLIES if name in pins
+                               for layer, rect in pins[name]["rects"] if layer == "TopMetal1"])
+    cover = obstructions.get("TopMetal1", db.Region())
+    expected = db.Region(die) - db.Region(keepout) - supply_shapes.sized(spacing["TopMetal1"])
+    amiss = (cover ^ expected).merged()
+    failures += verdict(not cover.is_empty() and amiss.is_empty(),
+                        f"TopMetal1 covered over the die less the keep-out and {spacing['TopMetal1'] / 1000} um "
+                        f"round each supply strap ({cover.count()} rectangles, {amiss.area() / 1e6:.3f} um2 amiss)")
+
     # names and directions against the netlist
     signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     missing = sorted(set(ports) - set(signals))
