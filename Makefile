@@ -654,3 +654,52 @@ test-formal-cell-order:
 ci:
 	bash scripts/ci.sh
 
+# Drop-in trial: the hand-off set placed, powered, routed, checked and timed
+# in a chip context of its own (integration notes, section "Drop-in trial").
+# It reads the committed LEF, Liberty and SDC views, and the GDS, netlist and
+# SPEF of make views, once the views just built equal the committed ones.
+TRIAL_DIR ?= build/trial
+TRIAL_ABSTRACT ?= views/mti.lef
+TRIAL_THREADS ?= 4
+TRIAL_INPUTS = tests/cases/trial_chip.v tests/cases/trial_monitor.lef tests/cases/trial_func.sdc \
+  tests/cases/trial_shift.sdc flow/trial_floorplan.tcl flow/trial_route.tcl flow/tracks.tcl flow/config.mk
+config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+TRIAL_KEEPOUT = $(shell $(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); \
+  from check_gds import flow_settings; from keepout import keepout_box; \
+  print(*(value / 1000 for value in keepout_box(flow_settings("flow/config.mk"), (0, 0, 2330400, 1553580))))')
+TRIAL_ENV = TRIAL_DIR=$(TRIAL_DIR) TRIAL_THREADS=$(TRIAL_THREADS) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  TRIAL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TRIAL_ABSTRACT) tests/cases/trial_monitor.lef" \
+  TRIAL_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib views/mti_slow.lib" \
+  TRIAL_NETLIST=tests/cases/trial_chip.v TRIAL_SDC=tests/cases/trial_func.sdc \
+  TRIAL_DIE="5160 2160" TRIAL_BLOCK_ORIGIN="201.6 302.4" TRIAL_KEEPOUT="$(TRIAL_KEEPOUT)" \
+  TRIAL_MONITOR_PINS_Y=1650.18 TRIAL_CROSS_Y=1066.0 TRIAL_CROSS_X=1500.0 \
+  CHIP_STRAP_PITCH=$(call config_value,CHIP_STRAP_PITCH) CHIP_STRAP_OFFSET=$(call config_value,CHIP_STRAP_OFFSET)
+
+.PHONY: trial trial-views trial-route trial-open-route
+trial-views: $(VIEWS)
+	@for view in $(notdir $(SMALL_VIEWS)); do \
+	  cmp -s $(VIEW_DIR)/$$view views/$$view || { echo "TRIAL FAIL: views/$$view differs from the one make views built"; exit 1; }; \
+	done
+	@echo "trial: the committed views equal those of make views"
+
+$(TRIAL_DIR)/inputs.sha256: $(TRIAL_INPUTS) $(TRIAL_ABSTRACT) views/mti_slow.lib FORCE
+	$(checksum)
+
+$(TRIAL_DIR)/4_route.def: $(TRIAL_DIR)/inputs.sha256
+	$(TRIAL_ENV) $(OPENROAD_EXE) -exit -no_init -threads $(TRIAL_THREADS) flow/trial_floorplan.tcl \
+	  > $(TRIAL_DIR)/floorplan.log 2>&1 || { tail -20 $(TRIAL_DIR)/floorplan.log; exit 1; }
+	$(TRIAL_ENV) $(OPENROAD_EXE) -exit -no_init -threads $(TRIAL_THREADS) flow/trial_route.tcl \
+	  > $(TRIAL_DIR)/route.log 2>&1 || { tail -20 $(TRIAL_DIR)/route.log; exit 1; }
+
+trial-route: $(TRIAL_DIR)/4_route.def
+
+# The first route of the trial, with TopMetal1 open over the block as the
+# abstracts up to release 1.6 left it.
+TRIAL_OPEN_DIR = build/trial_open
+
+$(TRIAL_OPEN_DIR)/mti_open.lef: views/mti.lef tests/cases/open_topmetal1.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/open_topmetal1.py $< $@
+
+trial-open-route: $(TRIAL_OPEN_DIR)/mti_open.lef
+	$(MAKE) --no-print-directory TRIAL_DIR=$(TRIAL_OPEN_DIR) TRIAL_ABSTRACT=$< trial-route
