@@ -32,7 +32,7 @@ CTS_INPUTS = build/place/3_place.odb build/place/3_place.sdc $(FUNC_SDC) flow/co
 ROUTE_INPUTS = build/cts/4_cts.odb build/cts/4_cts.sdc build/cts/4_clock_taps.rpt flow/config.mk tools/pnr.mk \
   $(VIEW_DIR)/rcx_max.rules $(VIEW_DIR)/rcx_min.rules \
   $(addprefix flow/,fastroute.tcl clock_balance.tcl clock_trim.tcl hold_eco.tcl)
-FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk
+FINAL_INPUTS = build/route/5_route.odb build/route/5_route.sdc flow/config.mk tools/pnr.mk scripts/macro_markers.py
 
 .PHONY: all synth floorplan place cts route final views views-commit test-views-sdc model-report signoff \
   check-floorplan check-floorplan-routed test-check-floorplan check-gds test-check-gds feed-points \
@@ -135,7 +135,8 @@ build/route/5_route.odb: build/route/inputs.sha256
 
 build/route/5_route.sdc: build/route/5_route.odb
 
-# final report, extraction and the GDS merged with the macros' layouts
+# final report, extraction and the GDS merged with the macros' layouts, whose
+# pin markers off the manufacturing grid are put on it
 build/final/inputs.sha256: $(FINAL_INPUTS) FORCE
 	$(checksum)
 
@@ -147,7 +148,7 @@ build/final/mti.gds: build/final/inputs.sha256
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(REPORTS)/6_finish.rpt $(LOGS)/6_*.log $(@D)/
 	cp $(RESULTS)/6_final.def $(@D)/mti.def
 	cp $(RESULTS)/6_final.v $(@D)/mti.v
-	cp $(RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) scripts/macro_markers.py --gds $(RESULTS)/6_final.gds --output $@ --macros $(MACRO_CELLS)
 
 build/final/mti.def build/final/mti.v build/final/6_final.sdc build/final/6_final.spef: build/final/mti.gds
 
