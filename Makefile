@@ -52,13 +52,14 @@ route: build/route/5_route.odb
 
 final: build/final/mti.def build/final/mti.gds build/final/mti.v
 
-VIEWS = $(addprefix $(VIEW_DIR)/,mti.gds mti.lef mti_slow.lib mti_fast.lib mti_max.spef mti_min.spef mti.v \
+VIEWS = $(addprefix $(VIEW_DIR)/,mti.gds mti.lef mti_slow.lib mti_fast.lib mti_shift_slow.lib mti_shift_fast.lib mti_max.spef mti_min.spef mti.v \
   mti_func.sdc mti_shift.sdc)
 views: $(VIEWS)
 
 # The small views are committed, and sign-off compares them with the ones
 # just built. The netlist, parasitics and GDS are not committed.
-SMALL_VIEWS = $(addprefix $(VIEW_DIR)/,mti.lef mti_slow.lib mti_fast.lib mti_func.sdc mti_shift.sdc)
+SMALL_VIEWS = $(addprefix $(VIEW_DIR)/,mti.lef mti_slow.lib mti_fast.lib mti_shift_slow.lib mti_shift_fast.lib \
+  mti_func.sdc mti_shift.sdc)
 
 views-commit: $(SMALL_VIEWS)
 	@mkdir -p views
@@ -224,26 +225,36 @@ model-report: $(VIEW_DIR)/mti_slow.lib $(VIEW_DIR)/mti_fast.lib $(VIEW_DIR)/mti_
 	done
 
 # The driving cells name the slow library, which would count into every arc
-# of the fast view, so the timing models are written without them.
-$(VIEW_DIR)/model.sdc: $(FINAL_DIR)/6_final.sdc
+# of the fast view, so the timing models are written without them. Each mode
+# has its own models, with scan_en and test_mode held as the mode holds
+# them, so that a path of the other mode, such as a reset's test bypass to
+# every register, gives no arc.
+$(VIEW_DIR)/model_func.sdc: $(FINAL_DIR)/6_final.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	{ grep -v '^set_driving_cell' $<; echo 'set_case_analysis 0 [get_ports {scan_en test_mode}]'; } > $@
+
+$(VIEW_DIR)/model_shift.sdc: $(FINAL_DIR)/6_final.sdc
+	@mkdir -p $(@D)
+	{ grep -v '^set_driving_cell' $<; echo 'set_case_analysis 1 [get_ports {scan_en test_mode}]'; } > $@
 
 # Each corner's model is written in a session of its own, since with both
 # corners loaded the fast view takes the slow corner's clock-to-output.
-$(VIEW_DIR)/raw/mti_slow.lib: $(FINAL_DIR)/mti.gds $(VIEW_DIR)/model.sdc $(SLOW_SPEF) flow/views.tcl $(SLOW_LIBS)
+model_mode = $(if $(findstring shift,$(1)),shift,func)
+$(VIEW_DIR)/raw/mti_slow.lib $(VIEW_DIR)/raw/mti_shift_slow.lib: $(VIEW_DIR)/raw/%.lib: $(FINAL_DIR)/mti.gds \
+  $(VIEW_DIR)/model_func.sdc $(VIEW_DIR)/model_shift.sdc $(SLOW_SPEF) flow/views.tcl $(SLOW_LIBS)
 	@mkdir -p $(@D)
-	CORNER=slow LIB_FILES="$(SLOW_LIBS)" DB_FILE=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEW_DIR)/model.sdc \
-	  SPEF_FILE=$(SLOW_SPEF) VIEW_LIB=$@ \
-	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/views.tcl > $(VIEW_DIR)/slow.log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/slow.log; exit 1; }
+	MODEL_NAME=$* LIB_FILES="$(SLOW_LIBS)" DB_FILE=$(FINAL_DIR)/6_final.odb \
+	  VIEW_SDC=$(VIEW_DIR)/model_$(call model_mode,$*).sdc SPEF_FILE=$(SLOW_SPEF) VIEW_LIB=$@ \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
 
-$(VIEW_DIR)/raw/mti_fast.lib: $(FINAL_DIR)/mti.gds $(VIEW_DIR)/model.sdc $(FAST_SPEF) flow/views.tcl $(FAST_LIBS)
+$(VIEW_DIR)/raw/mti_fast.lib $(VIEW_DIR)/raw/mti_shift_fast.lib: $(VIEW_DIR)/raw/%.lib: $(FINAL_DIR)/mti.gds \
+  $(VIEW_DIR)/model_func.sdc $(VIEW_DIR)/model_shift.sdc $(FAST_SPEF) flow/views.tcl $(FAST_LIBS)
 	@mkdir -p $(@D)
-	CORNER=fast LIB_FILES="$(FAST_LIBS)" DB_FILE=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEW_DIR)/model.sdc \
-	  SPEF_FILE=$(FAST_SPEF) VIEW_LIB=$@ \
-	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/views.tcl > $(VIEW_DIR)/fast.log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/fast.log; exit 1; }
+	MODEL_NAME=$* LIB_FILES="$(FAST_LIBS)" DB_FILE=$(FINAL_DIR)/6_final.odb \
+	  VIEW_SDC=$(VIEW_DIR)/model_$(call model_mode,$*).sdc SPEF_FILE=$(FAST_SPEF) VIEW_LIB=$@ \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
 
 # The router's abstract gives the pins, and the obstructions are drawn
 # again: Metal1 to Metal5 covered but for the keep-out and a clearance round
@@ -704,3 +715,4 @@ $(TRIAL_OPEN_DIR)/mti_open.lef: views/mti.lef tests/cases/open_topmetal1.py
 
 trial-open-route: $(TRIAL_OPEN_DIR)/mti_open.lef
 	$(MAKE) --no-print-directory TRIAL_DIR=$(TRIAL_OPEN_DIR) TRIAL_ABSTRACT=$< trial-route
+

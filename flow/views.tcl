@@ -8,4 +8,4 @@ set_propagated_clock [all_clocks]
 
 # the model carries the tree's own latency, and the top adds its source
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name mti_$::env(CORNER) $::env(VIEW_LIB)
+write_timing_model -library_name $::env(MODEL_NAME) $::env(VIEW_LIB)
