@@ -716,3 +716,125 @@ $(TRIAL_OPEN_DIR)/mti_open.lef: views/mti.lef tests/cases/open_topmetal1.py
 trial-open-route: $(TRIAL_OPEN_DIR)/mti_open.lef
 	$(MAKE) --no-print-directory TRIAL_DIR=$(TRIAL_OPEN_DIR) TRIAL_ABSTRACT=$< trial-route
 
+# Chip-level timing: the chip's own wires extracted at each corner, then
+# each port group timed with the block as its Liberty model and flat, with
+# its netlist and SPEF under u_block, one corner and mode a session.
+# The timer drops the block SPEF's coupling capacitors that end on a port
+# node when it reads them under a path, so the flat sessions read a copy
+# in which those capacitors go to ground, as the timer takes every other.
+TRIAL_TIMING = $(TRIAL_DIR)/timing
+trial_stdcell_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+trial_stdcell_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+trial_macros_slow = $(foreach cell,$(MACRO_CELLS),build/lib/$(cell)_slow_1p08V_125C.lib)
+trial_macros_fast = $(foreach cell,$(MACRO_CELLS),build/lib/$(cell)_fast_1p32V_m55C.lib)
+trial_rc_slow = max
+trial_rc_fast = min
+
+.PHONY: trial-timing test-trial-timing
+trial-timing: $(TRIAL_DIR)/4_route.def $(VIEWS) $(MACRO_LIBS) scripts/trial_timing.tcl scripts/trial_timing_table.py
+	@mkdir -p $(TRIAL_TIMING)
+	@for corner in slow fast; do \
+	  rc=$$([ $$corner = slow ] && echo max || echo min); \
+	  LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TRIAL_ABSTRACT) tests/cases/trial_monitor.lef" \
+	  DEF_FILE=$(TRIAL_DIR)/4_route.def RULES_FILE=$(VIEW_DIR)/rcx_$$rc.rules SPEF_FILE=$(TRIAL_TIMING)/trial_chip_$$corner.spef \
+	    openroad -exit -no_init -threads $(TRIAL_THREADS) flow/extract.tcl > $(TRIAL_TIMING)/extract_$$corner.log 2>&1 \
+	    || { tail -5 $(TRIAL_TIMING)/extract_$$corner.log; exit 1; }; \
+	done
+	@for corner in slow fast; do \
+	  rc=$$([ $$corner = slow ] && echo max || echo min); \
+	  stdcell=$$([ $$corner = slow ] && echo $(trial_stdcell_slow) || echo $(trial_stdcell_fast)); \
+	  macros="$$([ $$corner = slow ] && echo $(trial_macros_slow) || echo $(trial_macros_fast))"; \
+	  for view in model flat; do \
+	    for mode in func shift; do \
+	      model=views/mti_$$([ $$mode = shift ] && echo shift_)$$corner.lib; \
+	      libs=$$([ $$view = model ] && echo "$$stdcell $$model" || echo "$$stdcell $$macros"); \
+	      TRIAL_CORNER=$$corner TRIAL_MODE=$$mode TRIAL_VIEW=$$view LIB_FILES="$$libs" \
+	      BLOCK_NETLIST=$(VIEW_DIR)/mti.v BLOCK_SPEF=$(VIEW_DIR)/mti_$$rc.spef \
+	      BLOCK_SPEF_GROUNDED=$(TRIAL_TIMING)/mti_$${rc}_grounded.spef \
+	      CHIP_NETLIST=$(TRIAL_DIR)/trial_chip.v CHIP_SPEF=$(TRIAL_TIMING)/trial_chip_$$corner.spef \
+	      SDC_FILE=tests/cases/trial_$$mode.sdc MONITOR_LEF=tests/cases/trial_monitor.lef \
+	      MONITOR_LIB=$(TRIAL_TIMING)/trial_monitor.lib TIMING_FILE=$(TRIAL_TIMING)/$${view}_$${corner}_$$mode.txt \
+	        sta -no_init -exit scripts/trial_timing.tcl > $(TRIAL_TIMING)/$${view}_$${corner}_$$mode.log 2>&1 \
+	        || { tail -5 $(TRIAL_TIMING)/$${view}_$${corner}_$$mode.log; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	$(PYTHON) scripts/trial_timing_table.py --limit-ps 10 \
+	  $(foreach view,model flat,$(foreach corner,slow fast,$(foreach mode,func shift,$(TRIAL_TIMING)/$(view)_$(corner)_$(mode).txt))) \
+	  > $(TRIAL_TIMING)/table.txt || { cat $(TRIAL_TIMING)/table.txt; exit 1; }
+	@cat $(TRIAL_TIMING)/table.txt
+
+# the table must refuse a model whose setup at echo_i[0] is 50 ps short
+test-trial-timing: trial-timing
+	@mkdir -p $(TRIAL_TIMING)/optimistic
+	$(PYTHON) tests/cases/optimistic_model.py views/mti_slow.lib $(TRIAL_TIMING)/optimistic/mti_slow.lib
+	TRIAL_CORNER=slow TRIAL_MODE=func TRIAL_VIEW=model LIB_FILES="$(trial_stdcell_slow) $(TRIAL_TIMING)/optimistic/mti_slow.lib" \
+	CHIP_NETLIST=$(TRIAL_DIR)/trial_chip.v CHIP_SPEF=$(TRIAL_TIMING)/trial_chip_slow.spef SDC_FILE=tests/cases/trial_func.sdc \
+	MONITOR_LEF=tests/cases/trial_monitor.lef MONITOR_LIB=$(TRIAL_TIMING)/trial_monitor.lib \
+	TIMING_FILE=$(TRIAL_TIMING)/optimistic/model_slow_func.txt \
+	  sta -no_init -exit scripts/trial_timing.tcl > $(TRIAL_TIMING)/optimistic/model_slow_func.log 2>&1
+	if $(PYTHON) scripts/trial_timing_table.py --limit-ps 10 $(TRIAL_TIMING)/optimistic/model_slow_func.txt \
+	  $(TRIAL_TIMING)/model_slow_shift.txt $(TRIAL_TIMING)/model_fast_func.txt $(TRIAL_TIMING)/model_fast_shift.txt \
+	  $(foreach corner,slow fast,$(foreach mode,func shift,$(TRIAL_TIMING)/flat_$(corner)_$(mode).txt)) \
+	  > $(TRIAL_TIMING)/optimistic/table.txt; then exit 1; fi
+	grep "FAIL  slow func setup echo_i\[0\]: .* model optimistic by" $(TRIAL_TIMING)/optimistic/table.txt
+
+# The trial's GDS, with the block's GDS unchanged, the kit's DRC on it (main
+# rules), the project's TM2.bR measurement, the chip shapes inside the
+# block's outline, the landings on the block's straps against the feed
+# points, and the room left in the keep-out.
+TRIAL_GDS = $(TRIAL_DIR)/gds/trial_chip.gds
+TRIAL_DEF_CHECK = --block-lef $(TRIAL_ABSTRACT) --monitor-lef tests/cases/trial_monitor.lef
+
+.PHONY: trial-gds trial-drc trial-checks trial-pictures test-trial test-trial-layers test-trial-tm2 test-trial-landings \
+  test-keepout-room
+trial-gds: $(TRIAL_GDS)
+
+$(TRIAL_GDS): $(TRIAL_DIR)/4_route.def $(VIEW_DIR)/mti.gds $(TRIAL_ABSTRACT) tests/cases/trial_monitor.lef scripts/trial_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/trial_gds.py merge --def $< --out $@ --block-gds $(VIEW_DIR)/mti.gds --block-lef $(TRIAL_ABSTRACT)
+
+trial-drc: $(TRIAL_GDS)
+	rm -rf $(TRIAL_DIR)/gds/drc
+	$(PYTHON) scripts/trial_gds.py drc --gds $< --run-dir $(TRIAL_DIR)/gds/drc --mp 4
+	$(PYTHON) scripts/trial_gds.py markers --report $(TRIAL_DIR)/gds/drc/trial_chip_trial_chip_full.lyrdb
+
+trial-checks: $(TRIAL_GDS) $(TRIAL_DIR)/4_route.def $(FINAL_DIR)/mti.gds
+	$(PYTHON) scripts/tm2_spacing.py $(TRIAL_GDS)
+	openroad -python -exit scripts/trial_layers.py --def $(TRIAL_DIR)/4_route.def $(TRIAL_DEF_CHECK)
+	openroad -python -exit scripts/trial_landings.py --def $(TRIAL_DIR)/4_route.def $(TRIAL_DEF_CHECK)
+	$(PYTHON_EXE) scripts/keepout_room.py --gds $(FINAL_DIR)/mti.gds --config flow/config.mk
+
+trial-pictures: $(TRIAL_DIR)/4_route.def
+	TRIAL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TRIAL_ABSTRACT) tests/cases/trial_monitor.lef" \
+	DEF_FILE=$< PNG_FILE=$(TRIAL_DIR)/trial.png ZOOM_FILE=$(TRIAL_DIR)/trial_keepout.png \
+	ZOOM_BOX="$(shell echo $(TRIAL_KEEPOUT) | awk '{print $$1 + 201.6 - 20, $$2 + 302.4 - 20, $$3 + 201.6 + 20, $$4 + 302.4 + 20}')" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/trial_picture.tcl > $(TRIAL_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(TRIAL_DIR)/picture.log; exit 1; }
+
+# the layer check must refuse the first route, with TopMetal1 open over the
+# block; the TM2.bR measurement a line 3 um beside a strap; the landing count
+# a chip grid with one landing left out; the room in the keep-out a supply
+# stack larger than the keep-out's free room
+test-trial-layers: trial-open-route
+	if openroad -python -exit scripts/trial_layers.py --def $(TRIAL_OPEN_DIR)/4_route.def \
+	  --block-lef $(TRIAL_OPEN_DIR)/mti_open.lef > $(TRIAL_OPEN_DIR)/layers.log 2>&1; then exit 1; fi
+	grep "FAIL  .* chip shapes on Metal1 to TopMetal1 inside the block's outline" $(TRIAL_OPEN_DIR)/layers.log
+	grep "TopMetal1 chip wire inside the outline" $(TRIAL_OPEN_DIR)/layers.log
+
+test-trial-tm2: $(TRIAL_GDS)
+	$(PYTHON) tests/cases/tm2_beside_strap.py $(TRIAL_GDS) $(TRIAL_DIR)/gds/tm2_beside_strap.gds
+	if $(PYTHON) scripts/tm2_spacing.py $(TRIAL_DIR)/gds/tm2_beside_strap.gds > $(TRIAL_DIR)/gds/tm2_beside_strap.log 2>&1; \
+	  then exit 1; fi
+	grep "FAIL" $(TRIAL_DIR)/gds/tm2_beside_strap.log
+
+test-trial-landings: $(TRIAL_DIR)/4_route.def
+	awk '/NEW TopMetal1 .*via/ && !done { done = 1; next } { print }' $< > $(TRIAL_DIR)/one_landing_less.def
+	if openroad -python -exit scripts/trial_landings.py --def $(TRIAL_DIR)/one_landing_less.def $(TRIAL_DEF_CHECK) \
+	  > $(TRIAL_DIR)/one_landing_less.log 2>&1; then exit 1; fi
+	grep "FAIL" $(TRIAL_DIR)/one_landing_less.log
+
+test-keepout-room: $(FINAL_DIR)/mti.gds
+	if $(PYTHON_EXE) scripts/keepout_room.py --gds $(FINAL_DIR)/mti.gds --config flow/config.mk --supply "120 120" \
+	  > build/keepout_room_large.log 2>&1; then exit 1; fi
+	grep "FAIL  the monitor needs 6 signal and 2 supply stacks" build/keepout_room_large.log

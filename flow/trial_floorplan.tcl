@@ -41,6 +41,45 @@ puts "monitor at [format %.3f $monitor_x] [format %.3f $monitor_y]"
 
 cut_rows -halo_width_x 10 -halo_width_y 10
 
+# the keep-out left to the monitor
+# The abstract leaves the keep-out open, and the router would take it as a
+# short way for any net, beside the block's Metal5 wires that cross it.
+# Blockages on Metal1 to TopMetal1 keep it for the monitor, but for a window
+# over the monitor's signal pins, where their wires rise to TopMetal2.
+set window [odb::Rect]
+foreach mterm [$monitor_master getMTerms] {
+  if { [$mterm getSigType] != "SIGNAL" } {
+    continue
+  }
+  set box [$mterm getBBox]
+  set pin [odb::Rect [expr {[$box xMin] + [dbu $monitor_x]}] [expr {[$box yMin] + [dbu $monitor_y]}] \
+    [expr {[$box xMax] + [dbu $monitor_x]}] [expr {[$box yMax] + [dbu $monitor_y]}]]
+  if { [$window dx] == 0 } {
+    set window $pin
+  } else {
+    $window merge $pin
+  }
+}
+set margin [dbu 10]
+set window_x0 [expr {[$window xMin] - $margin}]
+set window_y0 [expr {[$window yMin] - $margin}]
+set window_x1 [expr {[$window xMax] + $margin}]
+set window_y1 [expr {[$window yMax] + $margin}]
+set keepout [list [dbu [expr {$block_x + $keepout_x0}]] [dbu [expr {$block_y + $keepout_y0}]] \
+  [dbu [expr {$block_x + $keepout_x1}]] [dbu [expr {$block_y + $keepout_y1}]]]
+lassign $keepout x0 y0 x1 y1
+set pieces [list \
+  [list $x0 $y0 $x1 $window_y0] [list $x0 $window_y1 $x1 $y1] \
+  [list $x0 $window_y0 $window_x0 $window_y1] [list $window_x1 $window_y0 $x1 $window_y1]]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  foreach piece $pieces {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$piece
+  }
+}
+puts "keep-out window for the monitor's wires: [format {%.2f %.2f %.2f %.2f} \
+  [ord::dbu_to_microns $window_x0] [ord::dbu_to_microns $window_y0] \
+  [ord::dbu_to_microns $window_x1] [ord::dbu_to_microns $window_y1]]"
+
 # chip pins
 # Each neighbour faces the block pin that it drives or reads, on the die
 # edge beyond it, so that the chip wire runs straight along the pin's track.
@@ -110,7 +149,7 @@ set fence [odb::dbObstruction_create $block $topmetal1 \
 
 set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set strap_pitch $::env(CHIP_STRAP_PITCH)
-set strap_start [expr {$block_y + $::env(CHIP_STRAP_OFFSET) - 5.0}]
+set strap_start [expr {$block_y + $::env(CHIP_STRAP_OFFSET)}]
 set strap_offset [expr {$strap_start - $core_y - $strap_pitch * floor(($strap_start - $core_y) / $strap_pitch)}]
 define_pdn_grid -name chip -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid chip -layer Metal1 -width 0.44 -followpins

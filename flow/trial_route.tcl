@@ -25,6 +25,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
 detailed_placement
 estimate_parasitics -placement
 repair_design
+
+# Cells of the chip stand alone in empty rows. Three free sites on each side
+# keep two cells' NWells apart by the kit's spacing (NW.b), or let them abut.
+set_placement_padding -global -left 3 -right 3
 detailed_placement
 check_placement -verbose
 report_design_area

@@ -26,18 +26,31 @@ set_load 0.020 [get_ports video_*]
 set_load 0.010 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out*}]
 
 # block budgets
-# The block's budgets count from the mean clock arrival at its registers,
-# which lies behind its clock pin by the figures of the integration notes
-# (late and early, with the block's derates). The chip's neighbours are
-# balanced to that arrival and keep the budgets at these ports, so the chip
-# wire between a port and the block's pin comes out of the block's slack.
+# The block's budgets count from the mean clock arrival at its registers:
+# the chip's own latency to the block's clock pin (this trial's flat timing)
+# and the block's insertion behind the pin (integration notes), late and
+# early with the derates. The neighbours are balanced to that arrival and
+# keep the budgets at these pins, so the chip wire between a pin and the
+# block comes out of the block's slack.
 set trial_corner slow
 if { [info exists ::env(TRIAL_CORNER)] } {
   set trial_corner $::env(TRIAL_CORNER)
 }
-set block_arrival [dict create \
-  slow {clk_core {1.638 1.482} pclk {0.705 0.638}} \
-  fast {clk_core {0.740 0.669} pclk {0.307 0.278}}]
+set block_insertion [dict create \
+  slow {clk_core {1.604 1.451} pclk {0.684 0.619}} \
+  fast {clk_core {0.719 0.651} pclk {0.290 0.262}}]
+set chip_latency [dict create \
+  slow {clk_core {0.106 0.096} pclk {0.127 0.115}} \
+  fast {clk_core {0.043 0.039} pclk {0.051 0.046}}]
+set block_arrival [dict create]
+foreach corner {slow fast} {
+  foreach clock {clk_core pclk} {
+    lassign [dict get $block_insertion $corner $clock] insertion_late insertion_early
+    lassign [dict get $chip_latency $corner $clock] latency_late latency_early
+    dict set block_arrival $corner $clock \
+      [list [expr {$insertion_late + $latency_late}] [expr {$insertion_early + $latency_early}]]
+  }
+}
 lassign [dict get $block_arrival $trial_corner clk_core] core_late core_early
 lassign [dict get $block_arrival $trial_corner pclk] apb_late apb_early
 
@@ -56,6 +69,9 @@ set_input_delay -clock pclk -min [expr {0.0 + $apb_early}] $apb_inputs
 set_output_delay -clock pclk -max [expr {10.0 - $apb_late}] $apb_outputs
 set_output_delay -clock pclk -min [expr {0.0 - $apb_early}] $apb_outputs
 
-# asynchronous resets, straight to the registers in test mode
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
+# resets, straight to the registers in test mode, a quarter of the period
+set_input_delay -clock clk_core -max [expr {10.0 + $core_late}] [get_ports rst_core_n]
+set_input_delay -clock clk_core -min [expr {0.0 + $core_early}] [get_ports rst_core_n]
+set_input_delay -clock pclk -max [expr {10.0 + $apb_late}] [get_ports presetn]
+set_input_delay -clock pclk -min [expr {0.0 + $apb_early}] [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
