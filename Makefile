@@ -698,6 +698,7 @@ $(TRIAL_DIR)/inputs.sha256: $(TRIAL_INPUTS) $(TRIAL_ABSTRACT) views/mti_slow.lib
 	$(checksum)
 
 $(TRIAL_DIR)/4_route.def: $(TRIAL_DIR)/inputs.sha256
+	rm -f $(TRIAL_DIR)/*.def $(TRIAL_DIR)/congestion.rpt $(TRIAL_DIR)/route_drc.rpt
 	$(TRIAL_ENV) $(OPENROAD_EXE) -exit -no_init -threads $(TRIAL_THREADS) flow/trial_floorplan.tcl \
 	  > $(TRIAL_DIR)/floorplan.log 2>&1 || { tail -20 $(TRIAL_DIR)/floorplan.log; exit 1; }
 	$(TRIAL_ENV) $(OPENROAD_EXE) -exit -no_init -threads $(TRIAL_THREADS) flow/trial_route.tcl \

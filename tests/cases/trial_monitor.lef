@@ -21,7 +21,7 @@ MACRO trial_monitor
     USE GROUND ;
     PORT
       LAYER Metal1 ;
-        RECT 17.84 146.53 27.84 154.53 ;
+        RECT 130 146.53 140 154.53 ;
     END
   END VSS
   PIN enable
