@@ -15,7 +15,9 @@ clock tree plan, which built the planned tree on the placed layout and timed
 it at both corners, added DR55 to DR62. A reading of release 1.6's clock
 gating plan, which timed a trial build of it at both corners and ran the
 reset bench, scan flush and four bench runs on its routed netlist, added
-DR63 to DR77. The last column names the testbench run
+DR63 to DR77. A drop-in trial of release 1.6's hand-off set in a chip
+context of its own (integration notes, section "Drop-in trial") added DR78
+onwards. The last column names the testbench run
 (see the verification plan), the layout run or the check that covers the
 finding.
 
@@ -453,3 +455,29 @@ finding.
      - minor
      - Updated.
      - none needed
+   * - DR78
+     - The abstract left TopMetal1 open between the supply straps. In the trial's first route the chip's router laid 15.6 mm of 14 nets on TopMetal1 inside the outline, just above the block's Metal5 signal wires, whose coupling to them the block's extraction never saw, and where a later ECO of the block's grid would need the room. The notes held that covering TopMetal1 would take TopMetal2's capacity over the block; it does not.
+     - serious
+     - The abstract covers TopMetal1 over the die less the keep-out, with the layer's spacing left round each strap. The trial's global routing capacity on TopMetal2 is 301,432 tracks with TopMetal1 open and with it covered, and its west to east bus crosses the block on TopMetal2 with no overflow. The notes were corrected.
+     - ``make test-check-lef``, ``make trial`` (layer check, refused on the first route)
+   * - DR79
+     - Nine Metal5 wires and five TopMetal1 straps of the block cross the keep-out, and nothing showed that a via stack from TopMetal2 down to the monitor's pins fits between them, nor how many.
+     - serious
+     - The trial connects a monitor stand-in: both supply pins through stacks of every via layer and six signal pins routed from Metal2 to TopMetal2 inside the keep-out. The notes give the room left: 1,906 signal stacks and 68 supply stacks of 10 x 8 um, 92% of the keep-out free on Metal5 and 85% on TopMetal1.
+     - ``make trial`` (room, DRC, LVS)
+   * - DR80
+     - The timing models left ``scan_en`` and ``test_mode`` free, so the reset pins' arcs held the test bypass to every register. With the resets timed as inputs of their clock, ``rst_core_n`` read -0.454 ns at the slow corner in the functional mode, where the flat block has +6.571 ns; with the block's own bound (``set_max_delay -ignore_clock_latency``) the model read 1.42 ns optimistic in shift.
+     - serious
+     - One pair of models for each mode, with both test pins held as the mode holds them. The notes tell the chip to time the resets as inputs of their clock. The trial's model and flat timing then agree within 2 ps at every port group, the resets included.
+     - ``make trial`` (timing)
+   * - DR81
+     - The notes gave the block's clock arrival only as the SDC views hold it, counted from a clock port driven by ``sg13g2_buf_2``. A chip that adds it to its own latency at the clock pin counts that drive twice, 34 ps at the slow corner, and reads its hold margin at the block's inputs up to 31 ps better than it is.
+     - minor
+     - The notes give the insertion delay behind each clock pin at both corners, late and early, measured flat in the trial.
+     - ``make trial`` (timing, clock pins)
+   * - DR82
+     - Read under a path (``read_spef -path u_block``), the block's SPEF lost in OpenSTA every coupling capacitor that ends on a port node (360 at the slow corner, up to 7.3 fF on ``apb_prdata[25]``), so flat timing was light and made the models look 29 ps optimistic in hold.
+     - minor
+     - The trial's flat timing reads a copy of the block's SPEF in which those capacitors go to ground, as the timer takes every other coupling capacitor. The notes warn the chip.
+     - ``make trial`` (timing)
+

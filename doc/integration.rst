@@ -782,9 +782,11 @@ Hand-off views
    * - ``mti.lef``
      - the abstract, with the keep-out cut out of the outline (see Abstract)
    * - ``mti_slow.lib``, ``mti_fast.lib``
-     - timing models at 1.08 V, 125 C with maximum RC and at 1.32 V, -40 C
-       with minimum RC, each written in a session with only its own corner
-       loaded
+     - timing models of the functional mode at 1.08 V, 125 C with maximum
+       RC and at 1.32 V, -40 C with minimum RC, each written in a session
+       with only its own corner loaded
+   * - ``mti_shift_slow.lib``, ``mti_shift_fast.lib``
+     - the same for scan shift
    * - ``mti.v``
      - the routed netlist, with scan
    * - ``mti_max.spef``, ``mti_min.spef``
@@ -800,11 +802,15 @@ built. The GDS, the netlist and the SPEF files stay in ``build/views`` and
 are not committed.
 
 The timing models are written from a copy of the constraints without the
-drivers at the inputs, so that the top level's own drivers count once. They
-leave ``scan_en`` and ``test_mode`` free, so they also hold the shift paths,
-and they omit the crossing exceptions that name inner pins, so a path that
-the block bounds by a crossing exception may read tighter at the top than
-inside the block. Their setup and hold arcs already hold the block's 5%
+drivers at the inputs, so that the top level's own drivers count once. Each
+mode has its own pair, with ``scan_en`` and ``test_mode`` held at 0 for the
+functional models and at 1 for the shift models, so that neither holds an
+arc of the other mode. Up to release 1.6 one pair left both pins free, and
+its reset arcs then held the test bypass to every register: in the
+functional mode they read about 7 ns tighter than the block is (section
+"Drop-in trial"). The models omit the crossing exceptions that name inner
+pins, so a path that the block bounds by a crossing exception may read
+tighter at the top than inside the block. Their setup and hold arcs already hold the block's 5%
 derates, but their clock-to-output arcs hold none, so the top level must
 apply its own cell derates to the block as to any cell. ``make
 model-report`` times each model in this way against flat timing of the
@@ -964,7 +970,7 @@ The shift view adds the same arrivals to the shift mode's budgets. The
 numbers belong to the slow corner with maximum RC. At the fast corner the
 trees are faster (``clk_core`` 0.70 ns), and the modes' budgets follow them,
 so the views are not meant for timing the block alone at the fast corner.
-There the top level times it through ``mti_fast.lib``.
+There the top level times it through the fast models.
 
 ``make views`` reads each view back alone in a fresh session and requires
 the worst setup and hold slack of the mode, and at each of the 171 ports, to
@@ -1036,7 +1042,8 @@ the obstructions are drawn again from the GDS:
      - the die less the keep-out, and inside the keep-out the block's Metal5
        shapes as drawn
    * - TopMetal1
-     - none, since the layer holds only the supply straps, which are pins
+     - the die less the keep-out and less the supply straps, which are
+       pins, with the layer's spacing of 1.64 um left round each strap
 
 A LEF macro has a rectangular size only, so the cut-out of the outline is
 given by the obstruction on the OVERLAP layer. A placer that reads it can
@@ -1053,22 +1060,26 @@ pin from outside the block along the pin's own layer. The layers above and
 below stay covered, so a pin can't be reached by a via.
 
 VDD and VSS are pins of use POWER and GROUND whose ports are the 61
-TopMetal1 straps as drawn. The chip joins them from TopMetal2 and may route
-across the block on TopMetal2 and between the straps on TopMetal1. TopMetal1
-carries no obstruction, because OpenROAD's global router also lowers the
-capacity of the layer above an obstruction, and an obstruction on TopMetal1
-would take most of TopMetal2 over the block from the chip. Note that a chip
-wire on TopMetal1 runs just above the block's Metal5 signal wires, and the
-block's own extraction did not include that coupling. The wires of the
-process monitor leave the keep-out upwards through the room on Metal5 and
-TopMetal1.
+TopMetal1 straps as drawn. The chip joins them from TopMetal2 through TopVia2
+and may route across the block on TopMetal2 alone. From release 1.7 the
+abstract covers TopMetal1 between the straps, so that no chip wire runs just
+above the block's Metal5 signal wires, whose coupling to such a wire the
+block's own extraction never saw, and no chip wire stands where a later ECO
+of the block's grid would put metal. Up to release 1.6 TopMetal1 was left
+open, on the belief that OpenROAD's global router lowers the capacity of the
+layer above an obstruction. The drop-in trial measured that it does not:
+TopMetal2 had 301,432 tracks of global routing capacity over the die with
+TopMetal1 open and the same with it covered (section "Drop-in trial"). The
+keep-out stays open on TopMetal1, so the process monitor's wires and supply
+can leave it upwards between the straps.
 
 ``make check-lef`` holds the abstract to these rules against the GDS and the
 netlist: no obstruction or pin in the keep-out on Metal1 to Metal4, the
-OVERLAP cut-out, the pins' names, directions and use, the supply pins, every
-pin on metal of the GDS, the clearance at each pin, and no metal of the GDS
-left open outside the pins, and every signal pin at its planned place.
-Release 1.3's abstract passes every one of these checks.
+OVERLAP cut-out, the TopMetal1 cover, the pins' names, directions and use,
+the supply pins, every pin on metal of the GDS, the clearance at each pin,
+and no metal of the GDS left open outside the pins, and every signal pin at
+its planned place. ``make test-check-lef`` shows it refusing an abstract with
+TopMetal1 open.
 
 Clocks and constraints
 ----------------------
@@ -1482,3 +1493,204 @@ Characteristics). The macros' internal power follows their typical model
 only, so that share is an estimate. Leakage is 0.036 mW at 25 C. Against
 release 1.0's 66.6 mW, the designed ``clk_core`` tree takes 0.9 mW less in
 the clock network.
+
+Drop-in trial
+-------------
+
+The hand-off set is tried in a chip of its own before release, as a chip
+team would use it: the block as a fixed macro from its LEF, powered from a
+TopMetal2 grid, routed to neighbours at the places its pin plan assumes,
+merged with its GDS, checked by the kit's DRC and by LVS, and timed at both
+corners in both modes, once through its Liberty models and once flat with
+its netlist and SPEF. The chip context below is an assumption made for the
+trial, not a chip design. ``make trial`` builds it from the committed LEF,
+Liberty and SDC views and from the GDS, netlist and SPEF of ``make views``,
+once those views equal the committed ones. Its own inputs are in
+``tests/cases`` (``trial_chip.v``, ``trial_monitor.lef``, ``trial_func.sdc``
+and ``trial_shift.sdc``).
+
+.. list-table:: Chip context of the trial
+   :header-rows: 1
+
+   * - Item
+     - Assumed
+   * - die
+     - 5,160 x 2,160 um; the block in its own orientation (R0) with its
+       origin at (201.6, 302.4) um, on both signal grids, so that its pins
+       lie on the chip's tracks; rows cut 10 um round it
+   * - echo source
+     - chip pins on the die's west edge level with the echo pins, 202 um
+       from them, standing for the adjoining front end
+   * - plot extractor
+     - chip pins on the die's east edge level with the video pins, 2,628 um
+       east of the block
+   * - APB master
+     - chip pins on the die's north edge above the APB pins, 304 um away
+   * - tester
+     - scan pins on the die's edges beyond the block's scan pins (west,
+       east, south); the clock pins beyond the block's clock pins
+   * - chip grid
+     - TopMetal2 straps 10 um wide across the die, VDD 50 um above the
+       block's south edge and every 200 um, VSS 100 um above each, with
+       TopVia2 onto the block's TopMetal1 straps where the nets match;
+       Metal1 rails in the chip's rows and TopMetal1 straps 2.2 um wide at
+       75.6 um outside the block
+   * - process monitor
+     - an abstract of 160 x 160 um centred in the keep-out, VDD and VSS on
+       Metal1, six signal pins on Metal2, reached from TopMetal2; its pins
+       go to chip pins on the die's west edge. The real monitor's pins are
+       not known.
+   * - buses across the block
+     - eight wires from the west edge to the east edge on TopMetal2, and
+       eight from the north edge to the south edge, each with a buffer at
+       its input pin
+   * - constraints
+     - the block's clocks, uncertainties and derates; the neighbours keep
+       the block's budgets at the chip pins, counted from the block's mean
+       clock arrival (below), so that the chip wire between a chip pin and
+       the block's pin comes out of the block's slack
+
+Over the block the chip routes on TopMetal2 alone, and outside it on any
+layer. The chip's own TopMetal2 wires keep 5 um from each strap, which the
+kit's rule TM2.bR asks beside a line wider than 5 um and which the router's
+technology LEF does not hold, by a blockage 3 um wide along each strap.
+
+**Layers over the block.** The chip may cross the block on TopMetal2 only.
+The abstract covers Metal1 to TopMetal1 over the whole die less the keep-out,
+and TopMetal1 but for the supply straps and 1.64 um round each. With the
+abstract of release 1.6, which left TopMetal1 open, the trial's router laid
+15.6 mm of 14 nets on TopMetal1 over the block. With the cover, the eight
+bus wires from the west to the east edge cross the block on TopMetal2, the
+eight from north to south go round its east side, and no chip shape stands
+on Metal1 to TopMetal1 inside the outline but the TopVia2 landings and the
+monitor's wires in the keep-out. Covering TopMetal1 takes nothing from
+TopMetal2: the global router gives TopMetal2 301,432 tracks over the die
+either way. The chip's metal fill is the one exception that must reach
+TopMetal1 over the block, for the kit's density rules, at the kit's fill
+spacing from the straps.
+
+**Buses across the block.** The block is 2,330 um wide and takes no chip
+cell, so a bus that crosses it must be buffered at its edges. A repair that
+spaces repeaters by a maximum wire length shorter than the block (600 um in
+a first trial run) puts them round the block and routes the bus round with
+them. The trial repairs by slew and capacitance alone, and its eight
+TopMetal2 wires cross the block unbuffered.
+
+**Chip grid and landings.** The block is fed only through its TopMetal1
+straps. In the trial each TopMetal2 strap lands on every block strap of its
+net that it crosses, with TopVia2 arrays of five cuts: 240 landings on VDD
+and 217 on VSS, one at each feed point that the block's drop analysis
+assumed (``signoff/mti.feed.toml``), none missing. A chip grid of another
+pitch must keep a landing at least as near to each of these points, or
+judge the block's drop again with its own feed points. The chip's TopMetal2
+keeps 5 um beside its straps (TM2.bR).
+
+**Process monitor.** The keep-out is open on every layer in the abstract
+but for the block's Metal5 wires and TopMetal1 straps that cross it. The
+room that they leave, at the kit's wide-metal spacing from them
+(``scripts/keepout_room.py`` on the block's GDS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Room in the keep-out
+   * - Metal5
+     - 29,966 um2 free of 32,400 (92%), 12 block shapes
+   * - TopMetal1
+     - 27,468 um2 free (85%), 5 supply straps
+   * - stacks from Metal5 to TopMetal2 for one signal (0.62 um of Metal5,
+       1.9 um of TopMetal1), side by side at 3.54 um
+     - 1,906
+   * - supply stacks of 10 x 8 um on every layer
+     - 68
+
+The trial's stand-in takes two supply stacks of 10 x 8 um, with cut arrays
+on every via layer, VDD under the chip's VDD strap that crosses the keep-out
+and VSS under a 4 um TopMetal2 branch from the VSS strap north of it, and
+routes its six signal pins from Metal2 up to TopMetal2 and west over the
+block to the die's edge. The chip keeps the keep-out for its monitor with
+routing blockages on Metal1 to TopMetal1 and a window over the monitor's
+signal pins, because the router otherwise takes the open keep-out as a
+short way for other nets, beside the block's Metal5 wires. A supply branch
+must not stand across the monitor's signal wires on TopMetal2, since over
+the block they can't step round it on a lower layer.
+
+**Video and scan wires.** The plot extractor's pins stand 2,628 um east of
+the block. The router's repair buffers each video wire for slew and
+capacitance with two ``sg13g2_buf_2`` on the worst path, and the wire takes
+1.672 ns at the slow corner and 0.578 ns at the fast one (``video_q[12]``),
+within the 2.0 ns that the specification's video budget gives 3 mm of wire.
+The scan pins on the die's east edge take up to 1.422 ns
+(``scan_in[7]``), within a quarter of the shift period.
+
+**Timing through the models.** The chip balances its neighbours to the
+block's mean register arrival, which lies behind each clock pin by the
+insertion below (flat timing of the routed netlist with its SPEF in the
+trial, with the block's derates). The SDC views' arrivals count from a clock
+port driven by ``sg13g2_buf_2`` and are 34 ps larger at the slow corner, so
+they must not be added to the chip's own latency at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner, late / early (ns)
+     - Fast corner, late / early (ns)
+   * - ``clk_core``
+     - 1.604 / 1.451
+     - 0.719 / 0.651
+   * - ``pclk``
+     - 0.683 / 0.618
+     - 0.290 / 0.262
+
+Time the reset pins as inputs of their clock, with a quarter of the period,
+and leave out hold. The block's own bound (``set_max_delay
+-ignore_clock_latency``) can't be carried over to the models, whose recovery
+arcs hold the block's clock insertion. Use the functional models
+(``mti_slow.lib``, ``mti_fast.lib``) in the functional mode and the shift
+models in scan shift.
+
+In the trial, at both corners and in both modes, every port group timed
+through the models came within 5 ps of flat timing with the block's netlist
+and SPEF, and no model was optimistic by more than 2 ps, against the
+specification's bounds of 10 ps optimistic and 50 ps pessimistic (section
+"Port budgets and timing models"). The worst chip-level slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow, functional (ns)
+     - Hold, fast, functional (ns)
+   * - echo in
+     - 4.026
+     - 0.144
+   * - video out
+     - 4.421
+     - 0.426
+   * - APB in
+     - 7.246
+     - 0.152
+   * - APB out
+     - 8.821
+     - 0.214
+   * - scan in
+     - 4.654
+     - 0.126
+   * - scan out
+     - 3.969
+     - 0.165
+   * - resets
+     - 6.548
+     - not timed
+
+The figures are the model's, from ``make trial`` (table in
+``build/trial/timing/table.txt``). OpenSTA, when it reads the block's SPEF
+under the instance's path (``read_spef -path``), drops every coupling
+capacitor that ends on a port node of the block, 360 at the slow corner and
+up to 7.3 fF on ``apb_prdata[25]``, and flat timing then reads light: in the
+trial it made the models look 29 ps optimistic in hold. The trial's flat
+timing reads a copy of the SPEF in which those capacitors go to ground, as
+the timer takes every other coupling capacitor. A chip that times flat must
+do the same or check that its timer keeps them.

@@ -1441,3 +1441,46 @@ The places follow the data flow, measured on release 1.2's layout:
   that corner. On the south edge, chain 0's first register had lain 1.2 mm
   from its port, and the flow's estimate of that wire missed sign-off's
   extraction by enough to fail hold at the fast corner.
+
+Port budgets and timing models
+------------------------------
+
+The port budgets count from the mean clock arrival at the block's
+registers, so that a chip that balances its own registers to that arrival
+keeps them as given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block, each way
+     - What the chip must fit into it
+   * - ``echo_*``
+     - 4.0 ns
+     - the adjoining front end's output register and a short wire
+   * - ``video_*``
+     - 5.0 ns
+     - up to 3 mm of buffered wire across the die, 2.0 ns at the slow
+       corner, and 3.0 ns for the plot extractor's input register, the skew
+       of the chip's clock between the block and the extractor, and margin
+   * - APB
+     - 11 ns of the 25 ns period
+     - the APB master's logic and its wires
+   * - others, and every port in scan shift
+     - a quarter of the period
+     - the tester's pins and their wires
+
+The Liberty models of the hand-off set give each port's setup and hold
+constraint and clock-to-output delay against the block's clock pin, with
+the block's trees inside. They may differ from flat timing of the routed
+netlist with its SPEF, at the same corner and with the same chip wires, by
+at most 10 ps on the optimistic side and 50 ps on the pessimistic side, at
+every port and check. The optimistic bound is a fifth of the 50 ps hold
+uncertainty that the block's own sign-off takes, so a model at the bound
+still leaves the chip 40 ps of that allowance for its own clock skew, and
+it is about the interpolation error of a table of a few slews and loads
+over the range that a chip wire gives at the pin. The pessimistic bound is
+a sixth of the 0.3 ns setup uncertainty, the most margin that the chip
+should lose to the model. A model that is optimistic beyond the bound is a
+fault of the views. The drop-in trial measures both (integration notes,
+section "Drop-in trial").
