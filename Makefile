@@ -52,7 +52,7 @@ route: build/route/5_route.odb
 
 final: build/final/mti.def build/final/mti.gds build/final/mti.v
 
-VIEWS = $(addprefix $(VIEW_DIR)/,mti.gds mti.lef mti_slow.lib mti_fast.lib mti_shift_slow.lib mti_shift_fast.lib mti_max.spef mti_min.spef mti.v \
+VIEWS = $(addprefix $(VIEW_DIR)/,mti.gds mti.def mti.lef mti_slow.lib mti_fast.lib mti_shift_slow.lib mti_shift_fast.lib mti_max.spef mti_min.spef mti.v \
   mti_func.sdc mti_shift.sdc)
 views: $(VIEWS)
 
@@ -157,7 +157,7 @@ build/final/mti.def build/final/mti.v build/final/6_final.sdc build/final/6_fina
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(MACRO_LIBS))
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(MACRO_LIBS))
 
-$(VIEW_DIR)/mti.gds $(VIEW_DIR)/mti.v: $(VIEW_DIR)/%: $(FINAL_DIR)/%
+$(VIEW_DIR)/mti.gds $(VIEW_DIR)/mti.def $(VIEW_DIR)/mti.v: $(VIEW_DIR)/%: $(FINAL_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -839,3 +839,26 @@ test-keepout-room: $(FINAL_DIR)/mti.gds
 	if $(PYTHON_EXE) scripts/keepout_room.py --gds $(FINAL_DIR)/mti.gds --config flow/config.mk --supply "120 120" \
 	  > build/keepout_room_large.log 2>&1; then exit 1; fi
 	grep "FAIL  the monitor needs 6 signal and 2 supply stacks" build/keepout_room_large.log
+
+# LVS of the trial's GDS against the trial's netlist with the block's netlist
+# inside, by the kit's deck; the SRAMs and the monitor stand-in are compared
+# at their pins. The block's netlist holds no decap cells, which have
+# devices, so they come from the block's DEF, which the views hold for it.
+.PHONY: trial-lvs test-trial-lvs
+trial-lvs: $(TRIAL_GDS) $(VIEW_DIR)/mti.v $(VIEW_DIR)/mti.def scripts/trial_lvs.py scripts/trial_lvs_netlist.py
+	$(PYTHON) scripts/trial_lvs.py --gds $(TRIAL_GDS) --chip $(TRIAL_DIR)/trial_chip.v --block $(VIEW_DIR)/mti.v \
+	  --block-def $(VIEW_DIR)/mti.def --monitor-lef tests/cases/trial_monitor.lef --work $(TRIAL_DIR)/lvs
+
+# LVS must refuse the trial's GDS with two block pins shorted at the edge
+test-trial-lvs: $(TRIAL_GDS) $(VIEW_DIR)/mti.v $(VIEW_DIR)/mti.def
+	$(PYTHON) tests/cases/short_block_pin.py $(TRIAL_GDS) $(TRIAL_DIR)/gds/short_block_pin.gds
+	if $(PYTHON) scripts/trial_lvs.py --gds $(TRIAL_DIR)/gds/short_block_pin.gds --chip $(TRIAL_DIR)/trial_chip.v \
+	  --block $(VIEW_DIR)/mti.v --block-def $(VIEW_DIR)/mti.def --monitor-lef tests/cases/trial_monitor.lef \
+	  --work $(TRIAL_DIR)/lvs_short > $(TRIAL_DIR)/lvs_short.log 2>&1; then exit 1; fi
+	grep "LVS FAIL: trial_chip differs from its schematic" $(TRIAL_DIR)/lvs_short.log
+
+# the whole trial, and the refusals of its checks
+.PHONY: trial test-trial
+trial: trial-views trial-route trial-checks trial-timing trial-drc trial-lvs trial-pictures
+
+test-trial: test-trial-layers test-trial-tm2 test-trial-landings test-keepout-room test-trial-timing test-trial-lvs
