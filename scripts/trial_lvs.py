@@ -156,6 +156,9 @@ def main():
     # extraction and compare
     deck = os.path.join(args.work, args.top + ".lvs")
     write_deck(deck, black_boxes, passive, args.threads)
+    # The deck is given absolute paths: with a relative run folder it wrote
+    # no report where the caller looks for it.
+    args.work = os.path.abspath(args.work)
     report = os.path.join(args.work, args.top + ".lvsdb")
     log = os.path.join(args.work, args.top + ".log")
     settings = {"input": os.path.abspath(args.gds), "topcell": args.top, "schematic": os.path.abspath(args.output),
