@@ -862,3 +862,10 @@ test-trial-lvs: $(TRIAL_GDS) $(VIEW_DIR)/mti.v $(VIEW_DIR)/mti.def
 trial: trial-views trial-route trial-checks trial-timing trial-drc trial-lvs trial-pictures
 
 test-trial: test-trial-layers test-trial-tm2 test-trial-landings test-keepout-room test-trial-timing test-trial-lvs
+
+# the same comparison by Magic's extraction and Netgen, with the block
+# dissolved one level into the chip, as a cross-check outside make trial
+.PHONY: trial-lvs-netgen
+trial-lvs-netgen: $(TRIAL_GDS) $(VIEW_DIR)/mti.v $(VIEW_DIR)/mti.def scripts/trial_lvs_netgen.py scripts/trial_lvs_netlist.py
+	$(PYTHON) scripts/trial_lvs_netgen.py --gds $(TRIAL_GDS) --chip $(TRIAL_DIR)/trial_chip.v --block $(VIEW_DIR)/mti.v \
+	  --block-def $(VIEW_DIR)/mti.def --monitor-lef tests/cases/trial_monitor.lef --work $(TRIAL_DIR)/lvs_netgen
