@@ -456,9 +456,9 @@ finding.
      - Updated.
      - none needed
    * - DR78
-     - The abstract left TopMetal1 open between the supply straps. In the trial's first route the chip's router laid 15.6 mm of 14 nets on TopMetal1 inside the outline, just above the block's Metal5 signal wires, whose coupling to them the block's extraction never saw, and where a later ECO of the block's grid would need the room. The notes held that covering TopMetal1 would take TopMetal2's capacity over the block; it does not.
+     - The abstract left TopMetal1 open between the supply straps. In the trial's first route the chip's router laid 15.6 mm of 13 nets on TopMetal1 inside the outline, just above the block's Metal5 signal wires, whose coupling to them the block's extraction never saw, and where a later ECO of the block's grid would need the room. The notes held that covering TopMetal1 would take TopMetal2's capacity over the block; it does not.
      - serious
-     - The abstract covers TopMetal1 over the die less the keep-out, with the layer's spacing left round each strap. The trial's global routing capacity on TopMetal2 is 301,432 tracks with TopMetal1 open and with it covered, and its west to east bus crosses the block on TopMetal2 with no overflow. The notes were corrected.
+     - The abstract covers TopMetal1 over the die less the keep-out, with the layer's spacing left round each strap. The trial's global routing capacity on TopMetal2 is 301,426 tracks with TopMetal1 open and with it covered, and its west to east bus crosses the block on TopMetal2 with no overflow. The notes were corrected.
      - ``make test-check-lef``, ``make trial`` (layer check, refused on the first route)
    * - DR79
      - Nine Metal5 wires and five TopMetal1 straps of the block cross the keep-out, and nothing showed that a via stack from TopMetal2 down to the monitor's pins fits between them, nor how many.
@@ -480,4 +480,14 @@ finding.
      - minor
      - The trial's flat timing reads a copy of the block's SPEF in which those capacitors go to ground, as the timer takes every other coupling capacitor. The notes warn the chip.
      - ``make trial`` (timing)
+   * - DR83
+     - The kit's SRAM layouts carry eight Metal1 pin markers and labels 1 nm off the 5 nm manufacturing grid. The block's own DRC leaves the SRAMs out, but the kit's DRC of the trial's merged GDS found 5,120 off-grid markers in the block.
+     - serious
+     - The block's GDS step puts those markers on the grid (shapes shrink to the grid inside them, labels move to the nearest point); the drawn layers are unchanged and the block's DRC and LVS pass again.
+     - ``make trial`` (DRC: 590 rules, 0 markers), sign-off drc and lvs
+   * - DR84
+     - The hand-off netlist leaves out the 29,593 decap cells, which have transistors, so LVS of a chip against it fails on their devices.
+     - serious
+     - The views hold the routed DEF as well, from which a chip's LVS takes the decap cells; the notes say so.
+     - ``make trial`` (LVS)
 

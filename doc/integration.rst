@@ -10,6 +10,34 @@ Liberty models. The block has no hardened partition inside it, so no timing
 across partition levels is reported, and the block's own sign-off covers
 every path inside it.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's layout (commit 052bf13) with its hand-off set
+mended where a drop-in trial in a chip of its own showed faults (section
+"Drop-in trial"). The netlist, the SPEF files and the SDC views are those of
+release 1.6. A chip that used release 1.6 takes these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.7 against release 1.6
+   * - ``mti.lef``
+     - TopMetal1 covered over the die less the keep-out, but for the supply
+       straps and 1.64 um round each; pins, outline and the other layers
+       unchanged
+   * - ``mti_slow.lib``, ``mti_fast.lib``
+     - the functional mode alone, with ``scan_en`` and ``test_mode`` at 0:
+       the reset pins keep only their synchronizers' arcs
+   * - ``mti_shift_slow.lib``, ``mti_shift_fast.lib``
+     - new, the scan shift mode
+   * - ``mti.gds``
+     - eight pin markers of the kit's SRAM layouts put on the 5 nm grid;
+       drawn layers unchanged
+   * - ``mti.def``
+     - new in the set, the routed layout, for the decap cells in LVS
+
 Release 1.6
 -----------
 
@@ -789,6 +817,9 @@ Hand-off views
      - the same for scan shift
    * - ``mti.v``
      - the routed netlist, with scan
+   * - ``mti.def``
+     - the routed layout, for the 29,593 decap cells that the netlist leaves
+       out and that LVS of a chip holding the block needs
    * - ``mti_max.spef``, ``mti_min.spef``
      - parasitics of the routed layout at maximum and minimum RC
    * - ``mti_func.sdc``, ``mti_shift.sdc``
@@ -1068,7 +1099,7 @@ block's own extraction never saw, and no chip wire stands where a later ECO
 of the block's grid would put metal. Up to release 1.6 TopMetal1 was left
 open, on the belief that OpenROAD's global router lowers the capacity of the
 layer above an obstruction. The drop-in trial measured that it does not:
-TopMetal2 had 301,432 tracks of global routing capacity over the die with
+TopMetal2 had 301,426 tracks of global routing capacity over the die with
 TopMetal1 open and the same with it covered (section "Drop-in trial"). The
 keep-out stays open on TopMetal1, so the process monitor's wires and supply
 can leave it upwards between the straps.
@@ -1559,12 +1590,12 @@ technology LEF does not hold, by a blockage 3 um wide along each strap.
 The abstract covers Metal1 to TopMetal1 over the whole die less the keep-out,
 and TopMetal1 but for the supply straps and 1.64 um round each. With the
 abstract of release 1.6, which left TopMetal1 open, the trial's router laid
-15.6 mm of 14 nets on TopMetal1 over the block. With the cover, the eight
+15.6 mm of 13 nets on TopMetal1 over the block. With the cover, the eight
 bus wires from the west to the east edge cross the block on TopMetal2, the
 eight from north to south go round its east side, and no chip shape stands
 on Metal1 to TopMetal1 inside the outline but the TopVia2 landings and the
 monitor's wires in the keep-out. Covering TopMetal1 takes nothing from
-TopMetal2: the global router gives TopMetal2 301,432 tracks over the die
+TopMetal2: the global router gives TopMetal2 301,426 tracks over the die
 either way. The chip's metal fill is the one exception that must reach
 TopMetal1 over the block, for the kit's density rules, at the kit's fill
 spacing from the straps.
@@ -1694,3 +1725,19 @@ trial it made the models look 29 ps optimistic in hold. The trial's flat
 timing reads a copy of the SPEF in which those capacitors go to ground, as
 the timer takes every other coupling capacitor. A chip that times flat must
 do the same or check that its timer keeps them.
+
+**Merged checks.** The trial's GDS holds the block's GDS unchanged, which
+the merge checks by a digest of every shape of the block's cells. The kit's
+DRC (main rules, without density) finds no marker in it, and the project's
+own measurement of TM2.bR finds the chip's TopMetal2 lines at least 7.6 um
+apart where one is wide. The kit's LVS deck matches it against the trial's
+netlist with the block's hand-off netlist inside, the SRAMs and the monitor
+stand-in compared at their pins, since the kit's SRAM layouts do not match
+their own netlists inside. The block's netlist holds no decap cells, which
+have devices, so a chip's LVS must take them from ``mti.def``. The SRAM
+layouts of the kit carry eight pin markers 1 nm off the 5 nm grid, which
+the kit's DRC flagged 5,120 times in the first merged GDS; from release 1.7
+the block's GDS has them on the grid. Eighteen APB inputs have no load in the
+block (``apb_penable``, ``apb_paddr[1:0]``, ``apb_pwdata[31:17]``), so LVS
+checks no more of them than their pins.
+

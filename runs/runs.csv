@@ -66,3 +66,6 @@ release_1_6,3c6bcb5,make signoff from a clean checkout (byte-identical DEF and v
 release_1_5,3c564dd,make signoff from a clean checkout again (SIGNOFF PASS 31),clk_core,1.569,0,0.021,,0,53895,781023
 release_1_5,12ed578,sign-off --release again in a working tree (SIGNOFF PASS 32),clk_core,1.569,0,0.021,,0,53895,781023
 extra_drc,5717f8b,kit's extra DRC rules on release 1.6's GDS (862 rules; --only drc),clk_core,,,,,0,51312,
+drop_in_trial,afb5b57,first trial route of the working copy before this commit with release 1.6's abstract (TopMetal1 open; 15.6 mm of chip wire on TopMetal1 over the block),clk_core,,,,0,0,,
+drop_in_trial,593c66e,trial route with the covered abstract and the monitor's VSS pin moved (no overflow; layer check passes),clk_core,3.969,0,0.126,0,0,,
+release_1_7,cbff23a,make signoff from a clean checkout (SIGNOFF OPEN 31; power goal listed; every simulation and proof passed),clk_core,0.689,0,0.075,,0,51312,762846
