@@ -70,7 +70,8 @@
       "+case=dr_reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+case=dr_reset_apb +verilator+rand+reset+2 +verilator+seed+12 +pclk_phase_ns=1.7",
       "+case=dr_reset_both +verilator+rand+reset+2 +verilator+seed+13 +pclk_phase_ns=19.1",
-      "+case=dr_reset_status +verilator+rand+reset+2 +verilator+seed+14"
+      "+case=dr_reset_status +verilator+rand+reset+2 +verilator+seed+14",
+      "+case=dr_burst_clutter"
     ],
     "timescale": "1ns/1ps"
   },

@@ -83,9 +83,10 @@ set_output_delay {*}$core -min 0.0 $core_scan_out
 # inputs at the start of their clock's cycle instead. Every register's clear
 # passes its synchronizer's test bypass, and synthesis turns no enable into
 # a clock gate behind a clear that an untimed pin or a path exception
-# reaches, nor that of a register that an exception names (the held words
-# below). Synthesis times no hold, and layout and sign-off read the
-# constraints without the variable.
+# reaches. In that form no exception names the held words below, so
+# synthesis may gate their enables as it gates any other register's (the
+# status snapshot gets gates). Synthesis times no hold, and layout and
+# sign-off read the constraints without the variable.
 if {[info exists ::env(SYNTH_CONSTRAINTS)] && $::env(SYNTH_CONSTRAINTS)} {
   set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
   set_input_delay -clock pclk 0.0 [get_ports presetn]

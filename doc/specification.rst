@@ -283,7 +283,9 @@ n - 2. Word w holds cells 2w (bits 31:0) and 2w + 1 (bits 63:32), with I in
 the low 16 bits of each cell. The sweep being written takes a write every
 other cycle, and each prior buffer takes one estimator read and one canceller
 read, on alternate cycles. Every macro read is captured in a register at the
-macro's pins, and the bank multiplexer follows in the next cycle.
+macro's pins, and the bank multiplexer follows in the next cycle. Each buffer
+keeps, in a register beside it, the range zero e of the sweep that it holds,
+taken with the sweep's writes.
 
 The history count h is 0, 1 or 2, the number of valid stored sweeps.
 
@@ -309,17 +311,32 @@ with p1 = a_(n-1)[r] and p2 = a_(n-2)[r]:
 c_Q = p1_Q p2_I - p1_I p2_Q, kept exactly. The magnitude of c is at most
 28,963^2 < 2^30, so each component fits 32 bits signed.
 
-**Range recursion.** With the 8-bit smoothing coefficient k (0 to 255):
+**Range recursion.** With the 8-bit smoothing coefficient k (0 to 255) and
 
-  s_0 = c_0
+  R = 33 - min(e_n, e_(n-1), e_(n-2)),
 
-  s_r = RNE((k s_(r-1) + (256 - k) c_r) / 2^8) for r >= 1
+where e_n is the current sweep's range zero and e_(n-1) and e_(n-2) are those
+of the two stored sweeps:
+
+  s_r = c_r for r <= R
+
+  s_r = RNE((k s_(r-1) + (256 - k) c_r) / 2^8) for r > R
+
+Cell r takes the samples e + r - 1 to e + r + 2 (section "Aligner"), so cell
+33 - e is the first whose taps all lie past the transmit leakage burst in
+samples 0 to 31, and R is that cell for the sweep of the three whose range
+zero is earliest. After derotation the burst is the same in every sweep, so
+its lag-one correlation has phase 0 and may be many times the clutter's. The
+recursion starts again at every cell up to R, and no part of the burst's
+correlation reaches a cell past the burst zone of any of the three sweeps. R
+lies from 17 to 33.
 
 The term (256 - k) c_r is formed outside the loop, so the loop holds one 8-bit
 multiply, one carry-propagate add and the rounding. RNE is formed as adding
 128, shifting by 8 and clearing the LSB when the eight discarded bits of the
-sum are all zero. No register is added to the loop. Each component of s fits
-32 bits signed.
+sum are all zero. No register is added to the loop. A cell at which the
+recursion starts again enters it with k = 0 and the term 256 c_r, both
+registered before the loop. Each component of s fits 32 bits signed.
 
 **Cross-sweep average.** ``u_average`` holds one value v per cell, two cells a
 word, in block floating point: two 13-bit signed mantissas M_I and M_Q (-4,096
@@ -539,31 +556,35 @@ arrived bank until an accepted sweep start applies it.
 **Crossings.** Both directions use a four-phase handshake. Only the request
 and acknowledge levels pass through two-stage synchronizers. The data, that
 is the 50-bit transfer register in one direction and the 117-bit status
-snapshot in the other, is loaded in the cycle in which the request rises and
-does not change until the sender has seen the acknowledge fall, while the
-receiver samples it only in the cycle in which it first sees the request. Both data registers
-therefore have no reset, and every other flop of the crossings has one.
+snapshot in the other, is loaded at the edge at which the request rises and
+does not change until the sender has seen the acknowledge. The receiver
+raises the acknowledge in the cycle after the one in which it first sees the
+request, and samples the data only in the next cycle, if it still sees the
+sender out of reset. Both data registers therefore have no reset, and every
+other flop of the crossings has one.
 
-On the ``pclk`` side, a pending snapshot is copied into the transfer register
-and the request is raised when the request and the synchronized acknowledge
-are both low and the core is seen out of reset. The pending mark is cleared
-in the same cycle unless a new commit arrives in it. The core signals the
-arrival in the cycle in which it first sees the request, loads the arrived
-bank from the transfer register and raises the acknowledge. The request falls
-when the acknowledge has been seen, and the acknowledge falls when the
-request has been seen low. Each synchronized level is seen at most three
-cycles of the receiving clock after it changes, and the crossing paths are
-bounded at D = 10 ns, so one round trip takes at most
+On the ``pclk`` side, a pending snapshot is taken and the request is raised
+when the request and the synchronized acknowledge are both low and the core
+is seen out of reset. The pending mark is cleared in the same cycle unless a
+new commit arrives in it. The transfer register follows the commit snapshot
+in every cycle from the one after the acknowledge is seen to the take, so the
+take's edge loads it with the set taken, and holds from that edge until the
+acknowledge is seen. The core signals the arrival and loads the arrived bank
+from the transfer register in the cycle after its acknowledge rises. The
+request falls when the acknowledge has been seen, and the acknowledge falls
+when the request has been seen low. Each synchronized level is seen at most
+three cycles of the receiving clock after it changes, and the crossing paths
+are bounded at D = 10 ns, so one round trip takes at most
 
   8 T_core + 8 T_pclk + 4 D = 80 ns + 200 ns + 40 ns = 320 ns.
 
 A commit waits at most one round trip and then reaches the core within
-D + 3 T_core, 360 ns in all, which is inside the 400 ns that the interface
+D + 4 T_core, 370 ns in all, which is inside the 400 ns that the interface
 description gives.
 
 The restart bit of the commit snapshot is ORed into a new commit while the
-snapshot is still pending, and it is cleared only when the snapshot is copied
-into the transfer register. In the core it is held, and ORed with the restart
+snapshot is still pending, and it is cleared only when the snapshot is taken.
+In the core it is held, and ORed with the restart
 bit of any later set, until an accepted sweep start uses it.
 
 **Application in the core.** The first arrival after a core reset marks the
@@ -581,9 +602,12 @@ a restart is held. The flag is cleared at the next accepted sweep start after
 a sweep that ran with priors and had a validated burst, because only such a
 sweep writes every cell of the average.
 
-**Status.** The core loads the status snapshot whenever the status handshake
-is idle, so the register file follows the core within one round trip and one
-transfer, at most 500 ns.
+**Status.** The core takes the status snapshot whenever the status handshake
+is idle: a flop is set in the first idle cycle, and the next edge loads the
+snapshot and raises the request. The round trip is one core cycle longer than
+the settings', 330 ns, and the register file loads the snapshot at most
+D + 5 T_pclk = 135 ns after the request rises, so it follows the core within
+465 ns.
 
 .. list-table::
    :header-rows: 1
@@ -695,11 +719,27 @@ minimum length.
 **Registers without reset.** Every flop of the design has an asynchronous
 reset, except the two data registers of the crossings listed below. A reset
 of one side must not change such a register while the other side may be
-sampling it, and neither needs a start value, because each is loaded in the
-cycle in which its request rises and read only in the cycle in which the
-receiver first sees that request. Every other flop is known when its domain
-leaves reset, and every flop outside the reset synchronizers still holds its
-reset value then.
+sampling it. Each is therefore loaded through an enable that is one flop of
+its own side whose reset value means no load (``transfer_open`` and
+``status_take``): an enable formed of several flops that the reset drives
+different ways could pulse while the reset reaches them one after another,
+and reload the word from values that the reset is clearing. A reset that
+asserts at the very edge at which the request rises may leave the word partly
+loaded and the request as a pulse of a flop's clock-to-output time, which the
+receiver's synchronizer may catch. The receiver samples the word only in the
+cycle after its acknowledge rises, and only if it then still sees the sender
+running; by then the sender's reset level, which changed with the pulse, has
+passed its own synchronizer, so such a word is never taken. Neither register
+needs a start value, because each is loaded at the edge at which its request
+rises, before the receiver reads it. Every other flop is known when its
+domain leaves reset, and every flop outside the reset synchronizers still
+holds its reset value then.
+
+The enables of the five SRAMs are formed of core flops alone, so a ``pclk``
+reset reaches them only through a synchronizer. A core reset may pulse them,
+which is harmless: no SRAM content is used across a core reset (the ring is
+written before it is read in every sweep, the history restarts, and the
+take-unaveraged flag keeps the average from being read).
 
 .. list-table::
    :header-rows: 1
@@ -711,15 +751,17 @@ reset value then.
    * - ``u_settings_cdc.transfer``
      - ``mti_settings_cdc``, ``pclk``
      - 50
-     - It is loaded from the commit snapshot when the settings request rises.
-       The core copies it into the arrived bank only when it sees that
-       request, and no request is raised before the ``pclk`` side has seen
-       the core running, so the first load always precedes the first read.
+     - It follows the commit snapshot while ``transfer_open`` is high, up to
+       the edge at which the settings request rises. The core copies it into
+       the arrived bank only in the cycle after it acknowledges that request,
+       and no request is raised before the ``pclk`` side has seen the core
+       running, so the first load always precedes the first read.
    * - ``u_settings_cdc.status_snapshot``
      - ``mti_settings_cdc``, ``clk_core``
      - 117
-     - It is loaded from the live status when the status request rises, and
-       the register file copies it only when it sees that request. The core
+     - It is loaded from the live status while ``status_take`` is high, at the
+       edge at which the status request rises, and the register file copies
+       it only in the cycle after it acknowledges that request. The core
        raises no request before it has seen the ``pclk`` side running, and
        the live status is built from flops that the core reset clears, so the
        first load is known and precedes the first read.
@@ -799,8 +841,8 @@ numbers behind the choice are in run record "Power of release 1.5":
 * Synthesis keeps the multiplexer of a register that a path exception names.
   The crossing bounds name the settings transfer word and the status
   snapshot, so synthesis reads those two words without them (below) and the
-  status snapshot, which loads on 5% of the edges, gets gates; the transfer
-  word, whose enable comes from the APB ports, keeps its multiplexer.
+  status snapshot, which loads on 5% of the edges, gets gates on the enable
+  ``status_take``; the transfer word keeps its multiplexer.
 * Sweep control's history, first-sweep, unaveraged and last status-count
   flags share one enable but are placed up to 830 um apart, farther than a
   bank's buffer should drive: they keep their multiplexers
@@ -819,7 +861,9 @@ bounded by ``set_max_delay`` as before.
 A ``clk_core`` bank gate's enable is a function of core flops, so each core
 reset clears it with them: the flops behind a gate clear asynchronously
 whatever the gate does, and after the reset every enable is known before the
-first rising edge. The gate's latch takes the enable while the clock is low,
+first rising edge. The status snapshot, which has no reset, stands behind
+gates whose enable is the one flop ``status_take``, which the reset only
+clears (paragraph "Registers without reset"). The gate's latch takes the enable while the clock is low,
 so a bank that loads in the first cycle of its window gets that cycle's edge.
 The ``pclk`` gates take their enables from the APB ports and ``pclk`` flops.
 Each gate's enable must meet the gate's setup before the rising edge at its

@@ -185,7 +185,7 @@ module cell_order_proof #(
     .cell_i       (cell_i),
     .cell_q       (cell_q),
     .est_valid    (est_valid),
-    .est_first    (),
+    .est_restart  (),
     .est_odd      (est_odd),
     .est_p1_i     (),
     .est_p1_q     (),

@@ -36,6 +36,8 @@ POWER_UP = 8
 RESET_SWEEP_OFFSETS = 28
 RESET_SWEEP_ANCHOR = 60
 RESET_SWEEP_SETTLE = 120
+RESET_RELEASE_FIRST = 3
+RESET_RELEASE_LAST = 15
 DRIFT_PCLK_PS = 25010
 DRIFT_STEP_PS = 100
 DRIFT_WINDOW = 60
@@ -59,6 +61,10 @@ KIND_WRITE, KIND_READ, KIND_SWEEP, KIND_HEADER = 1, 2, 3, 15
 FLAG_FIGURES, FLAG_BRANCHES, FLAG_TIMED = 1, 2, 4
 FLAG_RACE_COMMIT, FLAG_RACE_STICKY, FLAG_DRIFT = 8, 16, 32
 FLAG_COVER_CORE, FLAG_COVER_APB, FLAG_COVER_BOTH, FLAG_RELEASE_READS, FLAG_EVERY_STEP = 64, 128, 256, 512, 1024
+
+# a band of cells whose clutter cancellation the bench measures from the video alone
+KIND_BAND = 4
+FLAG_CANCELLATION = 2048
 
 # records of RUN_gates.hex, and the flags of a sweep record
 GATE_SWEEP, GATE_RESET, GATE_BRANCH_REGION, GATE_ARRIVAL, GATE_HEADER = 1, 2, 3, 4, 15
@@ -179,8 +185,8 @@ def status_transfers(core_low, apb_low, cycles, clock=None):
     events += [(CORE_PS * (start + 1), "apb_reset", 0) for start, _ in apb_low]
 
     # two reset stages, two synchronizer stages for each level taken from the other side
-    core = dict.fromkeys(("reset1", "running", "pclk1", "pclk_running", "ack1", "ack_seen", "req"), 0)
-    apb = dict.fromkeys(("reset1", "running", "core1", "core_running", "req1", "req_seen", "ack"), 0)
+    core = dict.fromkeys(("reset1", "running", "pclk1", "pclk_running", "ack1", "ack_seen", "take", "req"), 0)
+    apb = dict.fromkeys(("reset1", "running", "core1", "core_running", "req1", "req_seen", "ack", "acked"), 0)
     captures = []
     loads = []
     for time, kind, cycle in sorted(events):
@@ -192,11 +198,12 @@ def status_transfers(core_low, apb_low, cycles, clock=None):
             new = dict.fromkeys(core, 0)
             new["reset1"], new["running"] = 1, core["reset1"]
             if core["running"]:
-                idle = not core["req"] and not core["ack_seen"] and core["pclk_running"]
-                if idle:
+                if core["take"]:
                     captures.append(cycle)
+                new["take"] = int(not core["take"] and not core["req"] and not core["ack_seen"]
+                                  and core["pclk_running"])
                 if core["pclk_running"]:
-                    new["req"] = int(idle or (core["req"] and not core["ack_seen"]))
+                    new["req"] = int(core["take"] or (core["req"] and not core["ack_seen"]))
                 new["pclk1"], new["pclk_running"] = apb["running"], core["pclk1"]
                 new["ack1"], new["ack_seen"] = apb["ack"], core["ack1"]
             core = new
@@ -204,9 +211,10 @@ def status_transfers(core_low, apb_low, cycles, clock=None):
             new = dict.fromkeys(apb, 0)
             new["reset1"], new["running"] = 1, apb["reset1"]
             if apb["running"]:
-                if apb["req_seen"] and not apb["ack"] and apb["core_running"]:
+                if apb["ack"] and not apb["acked"] and apb["core_running"]:
                     loads.append((time, captures[-1]))
                 new["ack"] = int(apb["req_seen"] and apb["core_running"])
+                new["acked"] = apb["ack"]
                 new["core1"], new["core_running"] = core["running"], apb["core1"]
                 new["req1"], new["req_seen"] = core["req"], apb["req1"]
             apb = new
@@ -419,6 +427,7 @@ class Case:
         self.notes = ""
         self.clock = Pclk()
         self.settle_cycles = SETTLE
+        self.bands = []
 
     @property
     def now(self):
@@ -830,6 +839,11 @@ class Case:
             entries.append((op.stamp, op.kind, flags, op.address, op.data, expect & 0xFFFFFFFF, mask))
         for sweep in self.measured_sweeps():
             entries.append((sweep.first_video, KIND_SWEEP, 0, 0, sweep.start, sweep.burst.e, sweep.settings.ncells))
+
+        # band, video sweeps counted from 0, cells, and the clutter's aligned power in 64 bits
+        for band, first_sweep, last_sweep, first_cell, last_cell, power in self.bands:
+            entries.append((0, KIND_BAND, band, (first_sweep << 8) | last_sweep, (first_cell << 16) | last_cell,
+                            power >> 32, power & 0xFFFFFFFF))
         entries.sort(key=lambda e: (e[0], e[1] == KIND_SWEEP))
         if len(entries) + 1 >= MAX_OPS:
             raise AssertionError(f"{self.name}: too many script entries")
@@ -1071,13 +1085,9 @@ def tie_cells(stages, count):
 
 def negative_smoothed(sweep):
     """Cells whose smoothed I correlation is negative."""
-    smoothed = None
-    count = 0
-    for r in range(sweep.settings.ncells):
-        corr = mti_model.correlate(sweep.priors[0][r], sweep.priors[1][r])
-        smoothed = corr if r == 0 else mti_model.smooth_step(smoothed, corr, sweep.settings.smooth)
-        count += smoothed[0] < 0
-    return count
+    smoothed = mti_model.smooth_cells(sweep.priors[0], sweep.priors[1], sweep.settings.smooth,
+                                      sweep.restart_last)
+    return sum(1 for value in smoothed if value[0] < 0)
 
 
 def expect_edges(case, sweeps, wanted, what):
@@ -1197,8 +1207,9 @@ def run_dr_align(stages):
     saturated = sum(1 for s in sweeps if s.priors for c in s.video for v in c if v in (32767, -32768))
     if peak < 28900 or saturated < 100:
         raise AssertionError(f"dr_align: peak {peak}, {saturated} saturated values")
+    # cell 0 of each of the two e = 0 sweeps with priors, whose recursion starts again past it
     changed = case.differences(BEFORE_SWEEP=(3000, -3000))
-    if changed < 10:
+    if changed < 2:
         raise AssertionError(f"dr_align: only {changed} cycles depend on the samples before sample 0")
     case.notes = (f"largest aligned component {peak}, {saturated} saturated outputs, "
                   f"{changed} video cycles change when sample -1 is not zero")
@@ -1215,7 +1226,7 @@ def count_ties(sweeps):
         for r in range(sweep.settings.ncells):
             p1, p2 = sweep.priors[0][r], sweep.priors[1][r]
             corr = (p1[0] * p2[0] + p1[1] * p2[1], p1[1] * p2[0] - p1[0] * p2[1])
-            if smoothed is None:
+            if r <= sweep.restart_last:
                 smoothed = corr
                 continue
             sums = [k * a + (256 - k) * b for a, b in zip(smoothed, corr)]
@@ -1450,6 +1461,126 @@ def run_dr_worst(stages):
     sweeps = case.model.sweeps
     if [s.burst.found for s in sweeps] != plan or any(s.burst.e != 0 for s in sweeps):
         raise AssertionError(f"dr_worst: {[(s.burst.found, s.burst.e) for s in sweeps]}")
+    return case
+
+
+# clutter behind the leakage burst
+
+BURST_CLUTTER_SWEEPS = 8
+BURST_CLUTTER_MEASURED = (3, 7)
+
+# near and far band, cells past the burst zone (None: to the last cell)
+BURST_CLUTTER_BANDS = ((8, 40), (150, None))
+
+# aligned cell against input sample at mu = 0 and |P| = 2047
+ALIGNED_GAIN = 16 * mti_model.PHASOR_ONE / 2 ** 16
+
+
+def range_clutter(rng, length, rms, correlation=0.9):
+    """Complex clutter along range, rms in each component, with the given correlation from cell to cell."""
+    drive = rms * math.sqrt(1.0 - correlation ** 2)
+    values = [complex(rng.gauss(0, rms), rng.gauss(0, rms))]
+    while len(values) < length:
+        values.append(correlation * values[-1] + complex(rng.gauss(0, drive), rng.gauss(0, drive)))
+    return values
+
+
+def leakage_clutter_sweep(ncells, edge, threshold, tx_phase, clutter, clutter_phase):
+    """Leakage burst at the transmit phase that crosses the threshold at mu = 0 between samples
+    edge - 1 and edge, so e = edge - 1, and from sample 32 on the clutter at range cell j - e."""
+    length = max(ncells + EXTRA_SAMPLES + 2, 40)
+    carrier = cmath.exp(1j * tx_phase)
+    unit = (to_int16(30000 * carrier.real), to_int16(30000 * carrier.imag))
+    samples = []
+    for j in range(BURST_SAMPLES):
+        if j < edge - 1:
+            level = 7000 * (j + 1) // edge
+        elif j == edge - 1:
+            level = threshold - 1
+        elif j == edge:
+            level = 20800
+        else:
+            level = 30000
+        samples.append(set_magnitude(unit, level))
+    turn = cmath.exp(1j * clutter_phase)
+    for j in range(BURST_SAMPLES, length):
+        value = clutter[j - edge + 1] * turn
+        samples.append((to_int16(value.real), to_int16(value.imag)))
+    return samples
+
+
+def burst_clutter_case(name, seed, stages, edge, turn, smooth=224, rms=4000.0, bands=BURST_CLUTTER_BANDS):
+    """Eight sweeps at the least spacing, each with the leakage burst at a random transmit phase and
+    the same clutter behind it, turning by turn radians a sweep."""
+    case = Case(name, seed, stages, FLAG_CANCELLATION)
+    settings = Settings(ncells=256, threshold=8000, validate=8, fallback=0, smooth=smooth, shift=2)
+    case.power_up(settings)
+    clutter = range_clutter(case.rng, settings.ncells + EXTRA_SAMPLES + 2, rms)
+    written = []
+    for index in range(BURST_CLUTTER_SWEEPS):
+        tx_phase = case.rng.uniform(-math.pi, math.pi)
+        samples = leakage_clutter_sweep(settings.ncells, edge, settings.threshold, tx_phase, clutter,
+                                        tx_phase + index * turn)
+        written.append(samples)
+        case.sweep(samples, settings.ncells + GUARD)
+    case.idle(SETTLE)
+    case.finish()
+
+    e = edge - 1
+    sweeps = case.model.sweeps
+    first_sweep, last_sweep = BURST_CLUTTER_MEASURED
+    bursts = [(s.burst.found, s.burst.e, s.burst.mu) for s in sweeps]
+    if bursts != [(True, e, 0)] * BURST_CLUTTER_SWEEPS:
+        raise AssertionError(f"{name}: bursts {bursts}")
+    if any(s.priors is None for s in sweeps[first_sweep:last_sweep + 1]):
+        raise AssertionError(f"{name}: a measured sweep has no two priors")
+
+    # clutter power of the input samples that the cells take at mu = 0
+    zone_end = BURST_SAMPLES - e
+    for band, (first_past, last_past) in enumerate(bands):
+        first_cell = zone_end + first_past
+        last_cell = settings.ncells - 1 if last_past is None else zone_end + last_past
+        power = sum(i * i + q * q for samples in written[first_sweep:last_sweep + 1]
+                    for i, q in samples[e + first_cell:e + last_cell + 1])
+        case.bands.append((band, first_sweep, last_sweep, first_cell, last_cell, round(power * ALIGNED_GAIN ** 2)))
+    return case
+
+
+def band_cancellation(case, last_restart=None):
+    """Cancellation in dB of each band, the clutter's aligned power against the power of the model's
+    video. With last_restart the range recursion starts again at every cell up to that one instead of
+    up to the sweep's own last restart cell."""
+    average = None
+    videos = {}
+    for index, sweep in enumerate(case.model.sweeps):
+        if sweep.priors is None:
+            continue
+        restart = sweep.restart_last if last_restart is None else last_restart
+        video, average = mti_model.estimate_and_cancel(sweep.cells, sweep.priors[0], sweep.priors[1], average,
+                                                       sweep.settings, sweep.unaveraged, case.stages, restart)
+        if last_restart is None and video != sweep.video:
+            raise AssertionError(f"{case.name}: the estimate of sweep {index} does not repeat the model's")
+        videos[index] = video
+    figures = []
+    for band, first_sweep, last_sweep, first_cell, last_cell, clutter in case.bands:
+        residual = sum(i * i + q * q for index in range(first_sweep, last_sweep + 1)
+                       for i, q in videos[index][first_cell:last_cell + 1])
+        if residual == 0 or clutter == 0:
+            raise AssertionError(f"{case.name}: band {band} has clutter power {clutter} and residual {residual}")
+        figures.append(10 * math.log10(clutter / residual))
+    return figures
+
+
+def run_dr_burst_clutter(stages):
+    # e = 5, clutter turning by 1.2 rad a sweep
+    case = burst_clutter_case("dr_burst_clutter", 1201, stages, edge=6, turn=1.2)
+    near, far = band_cancellation(case)
+    near_first, far_first = band_cancellation(case, last_restart=0)
+    if near < far - 3.0 or near_first > far_first - 30.0:
+        raise AssertionError(f"dr_burst_clutter: near {near:.1f} dB, far {far:.1f} dB, and {near_first:.1f} dB "
+                             f"and {far_first:.1f} dB with the recursion from cell 0 only")
+    case.notes = (f"cancellation near the burst {near:.1f} dB, far {far:.1f} dB; {near_first:.1f} dB and "
+                  f"{far_first:.1f} dB with the recursion started at cell 0 only")
     return case
 
 
@@ -1877,6 +2008,22 @@ def run_reset_cdc(stages, which, seed):
             for t, k, m in ((5000, 120, 2), (7000, 230, 3), (6000, 60, 0), (5500, 180, 1))]
     index = 0
     turn = 0
+
+    def reset(reset_at, target):
+        if which == "core":
+            case.core_reset(CORE_RESET_MIN, at=reset_at)
+            return
+        apb_at = reset_at
+
+        # both pins fall in either order, the second up to 6 cycles after the first
+        if which == "both":
+            lag = turn % 7
+            core_at, apb_at = (reset_at, reset_at + lag) if turn % 2 else (reset_at + lag, reset_at)
+            case.core_reset(CORE_RESET_MIN, at=core_at)
+        release = case.apb_reset(APB_RESET_MIN, at=apb_at)
+        case.idle_until(release)
+        case.configure(target)
+
     for place in range(5):
         for offset in range(RESET_SWEEP_OFFSETS):
             target = sets[turn % len(sets)]
@@ -1896,19 +2043,7 @@ def run_reset_cdc(stages, which, seed):
 
             reset_at = commit + offset
             case.idle_until(reset_at)
-            if which == "core":
-                case.core_reset(CORE_RESET_MIN, at=reset_at)
-            else:
-                apb_at = reset_at
-
-                # both pins fall in either order, the second up to 6 cycles after the first
-                if which == "both":
-                    lag = turn % 7
-                    core_at, apb_at = (reset_at, reset_at + lag) if turn % 2 else (reset_at + lag, reset_at)
-                    case.core_reset(CORE_RESET_MIN, at=core_at)
-                release = case.apb_reset(APB_RESET_MIN, at=apb_at)
-                case.idle_until(release)
-                case.configure(target)
+            reset(reset_at, target)
             turn += 1
 
             # the set committed last, as the video of three sweeps, STATUS and the master copy show it
@@ -1920,11 +2055,28 @@ def run_reset_cdc(stages, which, seed):
                 start = case.sweep(realistic_sweep(case, scene, index, 16, interference=[]), spacing)
                 index += 1
             case.idle_until(start + 16 + GUARD)
+
+    # The first status request after a core reset may wait a cycle longer than the later ones, at
+    # some places of the release, so more resets fall in every cycle of that request. A reset less
+    # than 3 cycles after the release would join the reset event before it.
+    swept = turn
+    for place in range(5):
+        for offset in range(RESET_RELEASE_FIRST, RESET_RELEASE_LAST + 1):
+            anchor = case.now + (place - case.now) % 5
+            release = case.core_reset(CORE_RESET_MIN, at=anchor)
+            case.idle_until(release + offset)
+            reset(release + offset, target)
+            turn += 1
+            case.settle()
+            case.read_status()
+            case.read("THRESHOLD")
+            case.drain()
     case.idle(SETTLE)
     case.read_counter("SWEEPS")
     case.finish()
-    case.notes = (f"{turn} resets, from {RESET_SWEEP_OFFSETS - 1} cycles after the commit back to it, "
-                  f"each offset after a core reset at each of five places")
+    case.notes = (f"{turn} resets, {swept} from {RESET_SWEEP_OFFSETS - 1} cycles after the commit back to it "
+                  f"and {turn - swept} from {RESET_RELEASE_FIRST} to {RESET_RELEASE_LAST} cycles after the "
+                  f"release of a core reset, each offset after a core reset at each of five places")
     return case
 
 
@@ -2094,10 +2246,12 @@ def crossings(core_low, apb_low, commits, cycles, phase_ps, period_ps=PCLK_PS):
 
     core_windows = windows(core_low)
     apb_windows = windows(apb_low)
-    core_reset = dict.fromkeys(("reset1", "running", "pclk1", "pclk_running", "req1", "req_seen", "ack",
-                                "status_ack1", "status_ack_seen", "status_req", "ready", "ready_held"), 0)
-    apb_reset = dict(reset1=0, running=0, core1=0, core_running=0, ack1=0, ack_seen=0, req=0, pending=1,
-                     snapshot=RESET_SETTINGS, status_req1=0, status_req_seen=0, status_ack=0, ready=0)
+    core_reset = dict.fromkeys(("reset1", "running", "pclk1", "pclk_running", "req1", "req_seen", "ack", "acked",
+                                "status_ack1", "status_ack_seen", "status_take", "status_req", "ready",
+                                "ready_held"), 0)
+    apb_reset = dict(reset1=0, running=0, core1=0, core_running=0, ack1=0, ack_seen=0, req=0, open=0, pending=1,
+                     snapshot=RESET_SETTINGS, status_req1=0, status_req_seen=0, status_ack=0, status_acked=0,
+                     ready=0)
     core = dict(core_reset)
     apb = dict(apb_reset)
     transfer = RESET_SETTINGS
@@ -2113,18 +2267,21 @@ def crossings(core_low, apb_low, commits, cycles, phase_ps, period_ps=PCLK_PS):
             new = dict(core_reset, ready_held=core["ready_held"])
             new["reset1"], new["running"] = 1, core["reset1"]
             if core["running"]:
-                arrive = core["req_seen"] and not core["ack"] and core["pclk_running"]
+                arrive = core["ack"] and not core["acked"] and core["pclk_running"]
                 if arrive:
                     result.arrivals.append((cycle - 2, transfer))
                 new["ready"] = int(core["ready"] or arrive)
                 new["ack"] = int(core["req_seen"] and core["pclk_running"])
+                new["acked"] = core["ack"]
                 new["req1"], new["req_seen"] = apb["req"], core["req1"]
-                idle = not core["status_req"] and not core["status_ack_seen"] and core["pclk_running"]
-                if idle:
+                if core["status_take"]:
                     result.captures.append(cycle)
                     new["ready_held"] = core["ready"]
+                new["status_take"] = int(not core["status_take"] and not core["status_req"]
+                                         and not core["status_ack_seen"] and core["pclk_running"])
                 if core["pclk_running"]:
-                    new["status_req"] = int(idle or (core["status_req"] and not core["status_ack_seen"]))
+                    new["status_req"] = int(core["status_take"] or (core["status_req"] and
+                                                                    not core["status_ack_seen"]))
                 new["status_ack1"], new["status_ack_seen"] = apb["status_ack"], core["status_ack1"]
                 new["pclk1"], new["pclk_running"] = apb["running"], core["pclk1"]
             core = new
@@ -2137,8 +2294,9 @@ def crossings(core_low, apb_low, commits, cycles, phase_ps, period_ps=PCLK_PS):
                 running = apb["core_running"]
                 snapshot = apb["snapshot"]
                 take = apb["pending"] and not apb["req"] and not apb["ack_seen"] and running
-                if take:
+                if apb["open"]:
                     transfer = snapshot
+                if take:
                     result.takes.append((time, snapshot))
                 if time in commits:
                     unused.discard(time)
@@ -2148,12 +2306,14 @@ def crossings(core_low, apb_low, commits, cycles, phase_ps, period_ps=PCLK_PS):
                     new["snapshot"] = snapshot.with_(restart=False) if take else snapshot
                 new["pending"] = int(time in commits or not running or (apb["pending"] and not take))
                 new["req"] = int(running and (take or (apb["req"] and not apb["ack_seen"])))
+                new["open"] = int(not take and not (apb["req"] and not apb["ack_seen"]))
                 new["ack1"], new["ack_seen"] = core["ack"], apb["ack1"]
                 new["ready"] = 0 if not running else apb["ready"]
-                if apb["status_req_seen"] and not apb["status_ack"] and running:
+                if apb["status_ack"] and not apb["status_acked"] and running:
                     result.loads.append((time, result.captures[-1]))
                     new["ready"] = core["ready_held"]
                 new["status_ack"] = int(apb["status_req_seen"] and running)
+                new["status_acked"] = apb["status_ack"]
                 new["status_req1"], new["status_req_seen"] = core["status_req"], apb["status_req1"]
                 new["core1"], new["core_running"] = core["running"], apb["core1"]
             apb = new
@@ -2694,6 +2854,7 @@ RUNS = {
     "dr_recursion": run_dr_recursion,
     "dr_missed": run_dr_missed,
     "dr_worst": run_dr_worst,
+    "dr_burst_clutter": run_dr_burst_clutter,
     "dr_settings": run_dr_settings,
     "apb": run_apb,
     "dr_reset": run_dr_reset,

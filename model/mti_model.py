@@ -201,6 +201,23 @@ def smooth_step(previous, current, k):
             rne_shift(k * previous[1] + (256 - k) * current[1], 8))
 
 
+def restart_last(e_now, e_prior1, e_prior2):
+    """Last cell at which the range recursion starts again: the first cell whose four taps, samples
+    e + r - 1 to e + r + 2, lie past the burst zone in the current sweep and in both priors."""
+    return BURST_SAMPLES + 1 - min(e_now, e_prior1, e_prior2)
+
+
+def smooth_cells(prior1, prior2, k, last_restart):
+    """The range recursion over the cells' lag-one correlations."""
+    smoothed = None
+    out = []
+    for r, (p1, p2) in enumerate(zip(prior1, prior2)):
+        corr = correlate(p1, p2)
+        smoothed = corr if r <= last_restart else smooth_step(smoothed, corr, k)
+        out.append(smoothed)
+    return out
+
+
 def normalize(v_i, v_q):
     for exponent in range(64):
         m_i = rne_shift(v_i, exponent)
@@ -258,17 +275,15 @@ def residual(direct, rotated1, rotated2):
     return tuple(out)
 
 
-def estimate_and_cancel(current, prior1, prior2, average, settings, unaveraged, stages):
+def estimate_and_cancel(current, prior1, prior2, average, settings, unaveraged, stages, last_restart=0):
     """Returns the video cells and the new average contents."""
-    k = settings.smooth
-    smoothed = None
+    smoothed_cells = smooth_cells(prior1, prior2, settings.smooth, last_restart)
     new_average = []
     video = []
     for r, a in enumerate(current):
         p1 = prior1[r]
         p2 = prior2[r]
-        corr = correlate(p1, p2)
-        smoothed = corr if r == 0 else smooth_step(smoothed, corr, k)
+        smoothed = smoothed_cells[r]
         stored = None if unaveraged else average[r]
         m_i, m_q, exponent = average_step(stored, smoothed, settings.shift, unaveraged)
         new_average.append((m_i, m_q, exponent))
@@ -292,6 +307,7 @@ class Sweep:
     cells: list = None
     video: list = None
     priors: tuple = None
+    restart_last: int = None
     aborted: bool = False
     applies: bool = False
     banks: tuple = None
@@ -349,6 +365,7 @@ class Core:
         first_after_reset = True
         history = 0
         priors = [None, None]
+        prior_e = [0, 0]
         average = None
         unaveraged = True
         active = None
@@ -360,6 +377,7 @@ class Core:
             nonlocal history, priors, average, unaveraged
             if sweep.burst.found:
                 priors = [sweep.cells, priors[0]]
+                prior_e[:] = [sweep.burst.e, prior_e[0]]
                 history = min(history + 1, 2)
             else:
                 history = 0
@@ -451,8 +469,10 @@ class Core:
                       (burst.phasor[0] & 0xFFF) | ((burst.phasor[1] & 0xFFF) << 16))
                 if history == 2 and burst.found:
                     sweep.priors = (priors[0], priors[1])
+                    sweep.restart_last = restart_last(burst.e, prior_e[0], prior_e[1])
                     sweep.video, average = estimate_and_cancel(
-                        sweep.cells, priors[0], priors[1], average, settings, unaveraged, self.stages)
+                        sweep.cells, priors[0], priors[1], average, settings, unaveraged, self.stages,
+                        sweep.restart_last)
                 else:
                     sweep.video = [(0, 0)] * settings.ncells
                 for r, cell in enumerate(sweep.video):

@@ -80,7 +80,7 @@ module mti #(
   logic [15:0] cell_q;
 
   logic        est_valid;
-  logic        est_first;
+  logic        est_restart;
   logic        est_odd;
   logic [15:0] est_p1_i;
   logic [15:0] est_p1_q;
@@ -248,7 +248,7 @@ module mti #(
     .cell_i       (cell_i),
     .cell_q       (cell_q),
     .est_valid    (est_valid),
-    .est_first    (est_first),
+    .est_restart  (est_restart),
     .est_odd      (est_odd),
     .est_p1_i     (est_p1_i),
     .est_p1_q     (est_p1_q),
@@ -270,7 +270,7 @@ module mti #(
     .clk             (clk_back),
     .rst_n           (rst_n),
     .est_valid       (est_valid),
-    .est_first       (est_first),
+    .est_restart     (est_restart),
     .est_odd         (est_odd),
     .est_p1_i        (est_p1_i),
     .est_p1_q        (est_p1_q),

@@ -4,7 +4,7 @@ module mti_estimate #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               est_valid,
-  input  logic               est_first,
+  input  logic               est_restart,
   input  logic               est_odd,
   input  logic signed [15:0] est_p1_i,
   input  logic signed [15:0] est_p1_q,
@@ -29,7 +29,7 @@ module mti_estimate #(
 
   logic        [8:1]  valid;
   logic        [8:1]  odd;
-  logic        [2:1]  first;
+  logic        [2:1]  restart;
 
   logic signed [31:0] product_ii;
   logic signed [31:0] product_qq;
@@ -89,7 +89,7 @@ module mti_estimate #(
       weight <= '0;
     end else begin
       shift  <= use_average ? cfg_avg_shift : 2'd0;
-      weight <= first[1] ? 9'd256 : 9'd256 - {1'b0, cfg_smooth_k};
+      weight <= restart[1] ? 9'd256 : 9'd256 - {1'b0, cfg_smooth_k};
     end
   end
 
@@ -97,11 +97,11 @@ module mti_estimate #(
     if (!rst_n) begin
       valid <= '0;
       odd   <= '0;
-      first <= '0;
+      restart <= '0;
     end else begin
       valid <= {valid[7:1], est_valid};
       odd   <= {odd[7:1], est_odd};
-      first <= {first[1], est_first};
+      restart <= {restart[1], est_restart};
     end
   end
 
@@ -131,7 +131,8 @@ module mti_estimate #(
   end
 
   // input term of the range recursion
-  // Cell 0 takes weight 256 and k = 0, which makes the loop load s_0 = c_0 exactly.
+  // A cell that starts the recursion again takes weight 256 and k = 0, which makes the loop load
+  // s_r = c_r exactly.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term_i <= '0;
@@ -140,7 +141,7 @@ module mti_estimate #(
     end else begin
       term_i <= 42'(correlation_i) * 42'($signed({1'b0, weight}));
       term_q <= 42'(correlation_q) * 42'($signed({1'b0, weight}));
-      loop_k <= first[2] ? 8'd0 : cfg_smooth_k;
+      loop_k <= restart[2] ? 8'd0 : cfg_smooth_k;
     end
   end
 

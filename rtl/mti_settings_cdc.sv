@@ -32,14 +32,18 @@ module mti_settings_cdc #(
   logic                      settings_req;
   logic                      settings_req_seen;
   logic                      settings_ack;
+  logic                      settings_acked;
   logic                      settings_ack_seen;
+  logic                      transfer_open;
   logic [SETTINGS_WIDTH-1:0] transfer;
 
   logic                      status_req;
   logic                      status_req_seen;
   logic                      status_ack;
+  logic                      status_acked;
   logic                      status_ack_seen;
   logic                      status_idle;
+  logic                      status_take;
   logic [STATUS_WIDTH-1:0]   status_snapshot;
 
   // each reset level as seen from the other clock
@@ -84,10 +88,21 @@ module mti_settings_cdc #(
     end
   end
 
-  // the transfer register has no reset. It changes only while the handshake is idle, and a reset
-  // of either side must not disturb it while the core may be sampling it.
+  // The transfer register has no reset, and a reset of either side must not disturb it while the
+  // core may be sampling it. It follows the commit snapshot while transfer_open is high, which is
+  // from the cycle after the acknowledge is seen to the cycle of the take, and holds from the take
+  // until the acknowledge is seen. Its load enable is that one flop, which the pclk reset clears:
+  // an enable formed of flops that the reset drives different ways could pulse while it asserts.
+  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      transfer_open <= 1'b0;
+    end else begin
+      transfer_open <= ~settings_take & ~(settings_req & ~settings_ack_seen);
+    end
+  end
+
   always_ff @(posedge pclk) begin
-    if (settings_take) begin
+    if (transfer_open) begin
       transfer <= snap_settings;
     end
   end
@@ -100,19 +115,34 @@ module mti_settings_cdc #(
     .q     (settings_req_seen)
   );
 
-  assign set_arrive   = settings_req_seen & ~settings_ack & pclk_running;
+  // The set arrives in the cycle after the acknowledge rises, and only if the pclk side is still
+  // seen running then. A request cut short by a pclk reset at the edge that raised it reaches the
+  // acknowledge at most, because the reset level has reached pclk_running a cycle later.
+  assign set_arrive   = settings_ack & ~settings_acked & pclk_running;
   assign set_settings = transfer;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      settings_ack <= 1'b0;
+      settings_ack   <= 1'b0;
+      settings_acked <= 1'b0;
     end else begin
-      settings_ack <= settings_req_seen & pclk_running;
+      settings_ack   <= settings_req_seen & pclk_running;
+      settings_acked <= settings_ack;
     end
   end
 
   // status request, core side
-  assign status_idle = ~status_req & ~status_ack_seen & pclk_running;
+  // The snapshot's load enable is the one flop status_take, which the core reset clears, and the
+  // request rises in the cycle of the load.
+  assign status_idle = ~status_take & ~status_req & ~status_ack_seen & pclk_running;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_take <= 1'b0;
+    end else begin
+      status_take <= status_idle;
+    end
+  end
 
   mti_sync u_status_ack_sync (
     .clk   (clk_core),
@@ -126,7 +156,7 @@ module mti_settings_cdc #(
       status_req <= 1'b0;
     end else if (!pclk_running) begin
       status_req <= 1'b0;
-    end else if (status_idle) begin
+    end else if (status_take) begin
       status_req <= 1'b1;
     end else if (status_ack_seen) begin
       status_req <= 1'b0;
@@ -135,7 +165,7 @@ module mti_settings_cdc #(
 
   // no reset, held steady by the handshake like the transfer register
   always_ff @(posedge clk_core) begin
-    if (status_idle) begin
+    if (status_take) begin
       status_snapshot <= status_live;
     end
   end
@@ -148,14 +178,18 @@ module mti_settings_cdc #(
     .q     (status_req_seen)
   );
 
-  assign status_load = status_req_seen & ~status_ack & core_running;
+  // The register file loads the snapshot in the cycle after the acknowledge rises, and only if the
+  // core is still seen running then, as for the settings.
+  assign status_load = status_ack & ~status_acked & core_running;
   assign status_held = status_snapshot;
 
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
-      status_ack <= 1'b0;
+      status_ack   <= 1'b0;
+      status_acked <= 1'b0;
     end else begin
-      status_ack <= status_req_seen & core_running;
+      status_ack   <= status_req_seen & core_running;
+      status_acked <= status_ack;
     end
   end
 

@@ -16,7 +16,7 @@ module mti_sweep_store #(
   input  logic signed [15:0] cell_i,
   input  logic signed [15:0] cell_q,
   output logic               est_valid,
-  output logic               est_first,
+  output logic               est_restart,
   output logic               est_odd,
   output logic signed [15:0] est_p1_i,
   output logic signed [15:0] est_p1_q,
@@ -51,7 +51,12 @@ module mti_sweep_store #(
   logic        estimate_read;
   logic [2:0]  estimate_valid_pipe;
   logic [2:0]  estimate_odd_pipe;
-  logic [2:0]  estimate_first_pipe;
+  logic [2:0]  estimate_restart_pipe;
+  logic [4:0]  bank_e [3];
+  logic [4:0]  prior1_e;
+  logic [4:0]  prior2_e;
+  logic [4:0]  least_e;
+  logic [5:0]  restart_last;
   logic [63:0] estimate_word_p1;
   logic [63:0] estimate_word_p2;
 
@@ -107,15 +112,35 @@ module mti_sweep_store #(
     end
   end
 
+  // The range recursion starts again at every cell up to the first one whose four taps lie past
+  // sample 31 in the current sweep and in both priors, cell 33 - e with the least of their three
+  // e, so that the leakage burst's correlation reaches no cell past the burst zone.
+  always_comb begin
+    prior1_e = bank_prior1 == 2'd0 ? bank_e[0] : bank_prior1 == 2'd1 ? bank_e[1] : bank_e[2];
+    prior2_e = bank_prior2 == 2'd0 ? bank_e[0] : bank_prior2 == 2'd1 ? bank_e[1] : bank_e[2];
+    least_e  = burst_e;
+    if (prior1_e < least_e) least_e = prior1_e;
+    if (prior2_e < least_e) least_e = prior2_e;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      estimate_valid_pipe <= '0;
-      estimate_odd_pipe   <= '0;
-      estimate_first_pipe <= '0;
+      restart_last <= '0;
+    end else if (estimate_start) begin
+      restart_last <= 6'd33 - {1'b0, least_e};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_valid_pipe   <= '0;
+      estimate_odd_pipe     <= '0;
+      estimate_restart_pipe <= '0;
     end else begin
-      estimate_valid_pipe <= {estimate_valid_pipe[1:0], estimate_active};
-      estimate_odd_pipe   <= {estimate_odd_pipe[1:0], estimate_step[0]};
-      estimate_first_pipe <= {estimate_first_pipe[1:0], estimate_active & estimate_step == 11'd0};
+      estimate_valid_pipe   <= {estimate_valid_pipe[1:0], estimate_active};
+      estimate_odd_pipe     <= {estimate_odd_pipe[1:0], estimate_step[0]};
+      estimate_restart_pipe <= {estimate_restart_pipe[1:0],
+                                estimate_active & estimate_step <= {5'd0, restart_last}};
     end
   end
 
@@ -204,6 +229,15 @@ module mti_sweep_store #(
     assign prior           = bank_prior1 == BANK || bank_prior2 == BANK;
     assign bank_en[b]      = bank_writer[b] ? pair_write & store : prior & read & run;
     assign bank_address[b] = bank_writer[b] ? write_address : read_address;
+
+    // range zero of the sweep that the buffer holds, taken with its writes
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_e[b] <= '0;
+      end else if (bank_writer[b] & pair_write & store) begin
+        bank_e[b] <= burst_e;
+      end
+    end
   end
 
   mti_sram_1024x64 u_sweep0 (
@@ -280,21 +314,21 @@ module mti_sweep_store #(
   // one cell a cycle from each word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_valid <= 1'b0;
-      est_first <= 1'b0;
-      est_odd   <= 1'b0;
-      est_p1_i  <= '0;
-      est_p1_q  <= '0;
-      est_p2_i  <= '0;
-      est_p2_q  <= '0;
+      est_valid   <= 1'b0;
+      est_restart <= 1'b0;
+      est_odd     <= 1'b0;
+      est_p1_i    <= '0;
+      est_p1_q    <= '0;
+      est_p2_i    <= '0;
+      est_p2_q    <= '0;
     end else begin
-      est_valid <= estimate_valid_pipe[2];
-      est_first <= estimate_first_pipe[2];
-      est_odd   <= estimate_odd_pipe[2];
-      est_p1_i  <= estimate_odd_pipe[2] ? estimate_word_p1[47:32] : estimate_word_p1[15:0];
-      est_p1_q  <= estimate_odd_pipe[2] ? estimate_word_p1[63:48] : estimate_word_p1[31:16];
-      est_p2_i  <= estimate_odd_pipe[2] ? estimate_word_p2[47:32] : estimate_word_p2[15:0];
-      est_p2_q  <= estimate_odd_pipe[2] ? estimate_word_p2[63:48] : estimate_word_p2[31:16];
+      est_valid   <= estimate_valid_pipe[2];
+      est_restart <= estimate_restart_pipe[2];
+      est_odd     <= estimate_odd_pipe[2];
+      est_p1_i    <= estimate_odd_pipe[2] ? estimate_word_p1[47:32] : estimate_word_p1[15:0];
+      est_p1_q    <= estimate_odd_pipe[2] ? estimate_word_p1[63:48] : estimate_word_p1[31:16];
+      est_p2_i    <= estimate_odd_pipe[2] ? estimate_word_p2[47:32] : estimate_word_p2[15:0];
+      est_p2_q    <= estimate_odd_pipe[2] ? estimate_word_p2[63:48] : estimate_word_p2[31:16];
     end
   end
 
