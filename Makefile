@@ -510,9 +510,11 @@ build/signoff/mti/report.json: build/signoff/inputs.sha256
 # missing fails the sign-off all the same. Besides the scan chains and the
 # reset, they hold every run of the bench with its monitors, the other CORDIC
 # stage counts, the counter wrap and the proofs of the estimator's address, of
-# the cell order that it assumes and of the settings crossing.
+# the cell order that it assumes and of the settings crossing, and the check of
+# the crossing's load enables against every order in which a reset reaches
+# their flops.
 SIMULATIONS = scan-sim reset-sim bench-sim stage-sim wrap-sim formal-write-address formal-cell-order \
-  formal-settings-cdc
+  formal-settings-cdc reset-order
 
 # The sign-off and the project's checks on the routed layout. The scan and
 # reset simulations run the routed netlist, with scan stitched.
@@ -578,9 +580,9 @@ test-formal-write-address:
 	  || { echo "TEST FAIL: the address inverted at the pin was not refused, see build/formal/write_address_pin.log"; exit 1; }
 	@echo "TEST PASS: the address inverted at the pin was refused with a counterexample"
 
-# Proof of the settings crossing: the core receives whole commit snapshots, and the last commit
-# reaches it within the bound. The cover task shows the races and resets that the proof assumes
-# reachable. The refusal runs each proof on a copy with a fault that it must find.
+# Proof of the settings crossing: the core receives every commit snapshot whole and once, and the
+# last commit reaches it within the bound. The cover task shows the races and resets that the proof
+# assumes reachable. The refusal runs each proof on a copy with a fault that it must find.
 .PHONY: formal-settings-cdc test-formal-settings-cdc
 
 SETTINGS_CDC_FAULT = build/formal/settings_cdc_fault
@@ -609,22 +611,68 @@ formal-settings-cdc:
 	if [ -n "$$failed" ]; then \
 	  echo "FORMAL FAIL: no proof or cover for$$failed, see build/formal/settings_cdc_*.log"; exit 1; \
 	fi; \
-	echo "FORMAL PASS: every set that reaches the core is one whole commit snapshot, and the last commit arrives"
+	echo "FORMAL PASS: every set that reaches the core is one whole commit snapshot, taken once, and the last commit arrives"
+
+# sby task $(1) must fail on one of the assertions $(2), or fault $(3) is listed as missed
+define settings_cdc_refused
+	@log=build/formal/settings_cdc_$(1).log; \
+	failed=$$(sed -n "s/.*failed assertion settings_cdc_proof\.\([a-z_]*\) .*/\1/p" $$log | sort -u | tr "\n" " "); \
+	grep "Elapsed clock time" $$log | sed "s/.*\[H:MM:SS (secs)\]: /$(1): /"; \
+	hit=""; for name in $(2); do case " $$failed" in *" $$name "*) hit=$$name;; esac; done; \
+	if grep -q "DONE (FAIL, rc=2)" $$log && [ -n "$$hit" ]; then \
+	  echo "$(1): refused on $${failed% }"; \
+	else \
+	  echo "TEST FAIL: $(3) was not refused on $(2), see $$log"; touch $(SETTINGS_CDC_FAULT)/missed; \
+	fi
+endef
 
 test-formal-settings-cdc:
-	@mkdir -p $(SETTINGS_CDC_FAULT)
-	@$(PYTHON) tests/cases/replace_once.py rtl/mti_settings_cdc.sv "    if (settings_take) begin" \
-	  "    if (settings_req && !settings_ack_seen) begin" $(SETTINGS_CDC_FAULT)/mti_settings_cdc.sv
+	@mkdir -p $(SETTINGS_CDC_FAULT)/late_load $(SETTINGS_CDC_FAULT)/double_arrival
+	@rm -f $(SETTINGS_CDC_FAULT)/missed
+	@$(PYTHON) tests/cases/replace_once.py rtl/mti_settings_cdc.sv \
+	  "transfer_open <= ~settings_take & ~(settings_req & ~settings_ack_seen);" \
+	  "transfer_open <= ~settings_take;" $(SETTINGS_CDC_FAULT)/late_load/mti_settings_cdc.sv
+	@$(PYTHON) tests/cases/replace_once.py rtl/mti_settings_cdc.sv \
+	  "assign set_arrive   = settings_ack & ~settings_acked & pclk_running;" \
+	  "assign set_arrive   = settings_ack & pclk_running;" $(SETTINGS_CDC_FAULT)/double_arrival/mti_settings_cdc.sv
 	@$(PYTHON) tests/cases/replace_once.py rtl/mti_regs.sv "snap_pending <= commit | core_in_reset" \
 	  "snap_pending <= (commit & ~settings_take) | core_in_reset" $(SETTINGS_CDC_FAULT)/mti_regs.sv
-	$(call settings_cdc_tasks,late_load lost_commit)
-	@grep -q "DONE (FAIL, rc=2)" build/formal/settings_cdc_late_load.log \
-	  && grep -q "failed assertion settings_cdc_proof.arrival_\(whole\|steady\)" build/formal/settings_cdc_late_load.log \
-	  || { echo "TEST FAIL: a transfer register loaded after the take was not refused, see build/formal/settings_cdc_late_load.log"; exit 1; }
-	@grep -q "DONE (FAIL, rc=2)" build/formal/settings_cdc_lost_commit.log \
-	  && grep -q "failed assertion settings_cdc_proof.last_taken" build/formal/settings_cdc_lost_commit.log \
-	  || { echo "TEST FAIL: a commit lost in the take cycle was not refused, see build/formal/settings_cdc_lost_commit.log"; exit 1; }
-	@echo "TEST PASS: the late transfer load and the commit lost in the take cycle were refused with counterexamples"
+	$(call settings_cdc_tasks,late_load double_arrival lost_commit)
+	$(call settings_cdc_refused,late_load,arrival_whole arrival_steady,the transfer register open while the request waits)
+	$(call settings_cdc_refused,double_arrival,arrival_once,a set arriving in every cycle of the acknowledge)
+	$(call settings_cdc_refused,lost_commit,last_taken,a commit in the take cycle not marked pending)
+	@[ ! -e $(SETTINGS_CDC_FAULT)/missed ]
+	@echo "TEST PASS: the transfer register open while the request waits, the double arrival and the commit lost in the take cycle were refused with counterexamples"
+
+# Check that no order in which a reset reaches its flops can raise the load enable of a register
+# without reset, with the flops and resets behind every SRAM enable. The refusal runs it on the
+# previous release's crossing, whose load enables are ANDs of flops that the reset drives different
+# ways, and must fail on both words with an order that raises the enable.
+RESET_ORDER_DIR = build/reset_order
+RESET_ORDER_COMB = tests/cases/settings_cdc_comb_enable.sv
+
+.PHONY: reset-order test-reset-order
+
+reset-order:
+	@$(PYTHON) scripts/reset_order.py $(SYNTH_RTL) --top $(SYNTH_TOP) --out $(RESET_ORDER_DIR)/design
+
+test-reset-order:
+	@mkdir -p $(RESET_ORDER_DIR)
+	@case " $(SYNTH_RTL) " in *" rtl/mti_settings_cdc.sv "*) ;; \
+	  *) echo "TEST FAIL: rtl/mti_settings_cdc.sv is not among the RTL files"; exit 1;; esac
+	@$(PYTHON) scripts/reset_order.py $(patsubst rtl/mti_settings_cdc.sv,$(RESET_ORDER_COMB),$(SYNTH_RTL)) \
+	  --top $(SYNTH_TOP) --out $(RESET_ORDER_DIR)/comb_enable > $(RESET_ORDER_DIR)/comb_enable.log 2>&1; \
+	  echo $$? > $(RESET_ORDER_DIR)/comb_enable.log.status
+	@log=$(RESET_ORDER_DIR)/comb_enable.log; missed=""; \
+	grep "^u_settings_cdc\.\(transfer\|status_snapshot\):" $$log; grep "^RESET ORDER" $$log; \
+	[ "$$(cat $$log.status)" = 1 ] || missed="$$missed exit-status"; \
+	grep -q "^RESET ORDER FAIL: u_settings_cdc.transfer, u_settings_cdc.status_snapshot$$" $$log || missed="$$missed summary"; \
+	grep -q "^u_settings_cdc\.transfer: FAIL, pclk, .*enable rises when the presetn reset reaches .* before [a-z]" $$log \
+	  || missed="$$missed transfer"; \
+	grep -q "^u_settings_cdc\.status_snapshot: FAIL, clk_core, .*enable rises when the rst_core_n reset reaches .* before [a-z]" $$log \
+	  || missed="$$missed status_snapshot"; \
+	if [ -n "$$missed" ]; then echo "TEST FAIL: the crossing with combinational load enables was not refused as required ($$missed), see $$log"; exit 1; fi
+	@echo "TEST PASS: the crossing with combinational load enables was refused on both words, with an order of the reset that raises each enable"
 
 # Proof that the sweep store sends the estimator's cells in runs that start even and alternate, at
 # every CORDIC_STAGES from 10 to 14. The refusal feeds the odd pipe from bit 1 of the step and must

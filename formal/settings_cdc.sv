@@ -16,8 +16,9 @@ module settings_cdc_proof #(
   localparam int HOLD   = 3;
   localparam int PERIOD = 2 * HOLD;
 
-  // the specification's bound for a commit, 11 core and 8 pclk cycles, all at the longest period
-  localparam int QUIET = 19 * PERIOD;
+  // The specification's bound for a commit, one round trip of 8 core and 8 pclk cycles and then
+  // 4 core cycles to the arrival, all at the longest period. The crossing delay D is zero here.
+  localparam int QUIET = (8 + 8 + 4) * PERIOD;
 
   localparam int SETS     = 0;
   localparam int DELIVERY = 1;
@@ -314,10 +315,11 @@ module settings_cdc_proof #(
       // the commit snapshot is the master copy of the last commit, with every restart not yet taken
       snapshot_committed: assert (snap_settings == {committed_now, owed_now});
 
-      // the core takes the whole set of the last take, held since its previous edge, and keeps it
+      // the core takes the whole set of the last take, held since its previous edge, once, and keeps it
       if (arrival) begin
         arrival_whole: assert (settings_before == taken);
         arrival_steady: assert (settings_before == sampled);
+        arrival_once: assert (!arrival_fresh);
       end
       arrived_kept: assert (arrived == received_now[49:1]);
     end else if (PART == DELIVERY && quiet_now == QUIET) begin

@@ -29,9 +29,10 @@ step reset-monitor-refuses make test-reset-monitor
 step reset-bound-refuses make test-core-reset-bound
 step order-monitor-refuses make test-cell-order-monitor
 step pslverr-refuses make test-pslverr-held
+step recursion-refuses make test-burst-recursion
 
 # counter wrap, the proof of the estimator's write address mutant and of the cell order that it
-# assumes, each with its refusal
+# assumes, the crossing's proof and its load enables under every reset order, each with its refusal
 step wrap make wrap-sim
 step wrap-refuses make test-wrap-sim
 step write-address-proof make formal-write-address
@@ -40,6 +41,8 @@ step settings-crossing-proof make formal-settings-cdc
 step settings-crossing-proof-refuses make test-formal-settings-cdc
 step cell-order-proof make formal-cell-order
 step cell-order-proof-refuses make test-formal-cell-order
+step reset-order make reset-order
+step reset-order-refuses make test-reset-order
 
 # flow through placement, its netlist against the RTL, constraints on the placed layout
 step place make place
