@@ -257,11 +257,13 @@ snapshot and marks the snapshot pending. The settings crossing takes a pending
 snapshot whenever it is idle and carries it to ``clk_core``. A commit made
 while the previous snapshot is still pending replaces it, so the last commit
 wins and an earlier one can be skipped. A RESTART of a skipped snapshot is
-ORed into the one that replaces it, so a restart is never lost. No write
+ORed into the one that replaces it, so a later commit never drops it. A
+``pclk`` reset drops a pending RESTART with the rest of the snapshot. No write
 waits for the crossing. RESTART stays set in the master copy until software
 clears it, and every commit made while it is set restarts the history.
 
-A commit reaches the core at most 400 ns after its setup phase. The core
+A commit reaches the core at most 400 ns after the ``pclk`` edge that ends its
+setup phase. The core
 applies the set at the first accepted sweep start after it has arrived, and a
 running sweep keeps the settings it started with.
 
@@ -282,7 +284,9 @@ running sweep keeps the settings it started with.
    * - 1
      - COMMIT_BUSY
      - A snapshot is pending or in transfer. It reads 1 while CORE_RESET is
-       1, because the last snapshot is sent again after a core reset.
+       1, because the last snapshot is sent again after a core reset. While
+       neither reset is active it reads 0 at most 640 ns after the last
+       commit.
    * - 2
      - READY
      - The core has received a set since its last reset. It is carried back
@@ -307,8 +311,9 @@ STATUS bits are ignored.
 
 **Counters and last sweep.** The core counts in 16 bits with wrap-around and
 sends its counts, the last range zero, the last phasor and READY to ``pclk``
-in one status snapshot. The registers 0x01C to 0x034 show the core's state
-from at most 500 ns earlier.
+in one status snapshot. Each of the registers 0x01C to 0x034 shows an event
+at most 500 ns after the cycle of its sample at the ports, or after cycle 36
+(RANGE_ZERO, MISSED_COUNT) or cycle 60 (PHASOR) of its sweep.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +341,10 @@ from at most 500 ns earlier.
 The core reset clears the counts and the last sweep. While CORE_RESET is 1 the
 registers 0x01C to 0x034 read zero, from the first cycle in which it reads 1,
 so the restart of the core's counts sets no sticky bit. Release 1.0 returns
-the old values of READY and of 0x01C to 0x034 in that first cycle. After a ``pclk`` reset alone they read zero until the first
-status update, which sets the sticky bit of every count that is not zero.
+the old values of READY and of 0x01C to 0x034 in that first cycle. After a
+``pclk`` reset alone they read zero until the first status update, which
+comes at most 500 ns after ``presetn`` rises and sets the sticky bit of every
+count that is not zero.
 
 Resets
 ------

@@ -583,7 +583,8 @@ D + 4 T_core, 370 ns in all, which is inside the 400 ns that the interface
 description gives.
 
 The restart bit of the commit snapshot is ORed into a new commit while the
-snapshot is still pending, and it is cleared only when the snapshot is taken.
+snapshot is still pending, and it is cleared when the snapshot is taken or by
+a ``pclk`` reset.
 In the core it is held, and ORed with the restart
 bit of any later set, until an accepted sweep start uses it.
 
@@ -661,19 +662,23 @@ it sees the core in reset, clears READY and the status registers, and sends
 the last commit snapshot (not the master copy, which may be half written)
 when the core is running again. The core accepts no sweep start until that
 set has arrived, at most 180 ns (18 core cycles) after ``rst_core_n``
-rises.
+rises. The first echo cycle that the core registers is the one that begins
+at the second rising edge of ``clk_core`` after ``rst_core_n`` rises; a sweep
+start before it is neither accepted nor counted.
 
 **pclk reset alone.** The register file returns to its reset values, PREADY
 is low and the commit snapshot holds the reset values, marked pending. A set
 already in transfer may still reach the core. The core keeps running with the
 set it has applied, and the snapshot with the reset values is sent once the
 ``pclk`` side sees the core running, to be applied at the next accepted sweep
-start.
+start. The set with the reset values reaches the core at most 200 ns after
+``presetn`` rises.
 
 **Both resets.** With any overlap, each domain waits until it sees the other
 out of reset. The set with the reset values (or a commit made after
 ``presetn`` rose) is then sent, and the core accepts no sweep start until it
-has arrived.
+has arrived. It arrives at most 180 ns after ``rst_core_n`` rises and at most
+200 ns after ``presetn`` rises, whichever is later.
 
 **Minimum lengths.** A reset must be seen by the synchronizer of the other
 domain, and it must last until the other domain has cleared its half of every
