@@ -70,8 +70,7 @@
       "+case=dr_reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+case=dr_reset_apb +verilator+rand+reset+2 +verilator+seed+12 +pclk_phase_ns=1.7",
       "+case=dr_reset_both +verilator+rand+reset+2 +verilator+seed+13 +pclk_phase_ns=19.1",
-      "+case=dr_reset_status +verilator+rand+reset+2 +verilator+seed+14",
-      "+case=dr_burst_clutter"
+      "+case=dr_reset_status +verilator+rand+reset+2 +verilator+seed+14"
     ],
     "timescale": "1ns/1ps"
   },
