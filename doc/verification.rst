@@ -13,7 +13,7 @@ as its last line only when nothing differed.
 The sign-off runs the bench's twelve runs of ``design.json`` on the RTL and
 on both netlists, and its mutation check uses them. The bench looks only at
 the ports there. ``make bench-sim`` runs every run of ``tb/runs.txt``, those
-twelve and fourteen more, in the simulator in four states, with four
+twelve and fifteen more, in the simulator in four states, with four
 monitors bound into the design: the clock gate and SRAM enable windows, the
 race cycles of the crossings, the reset coverage of the crossings and the
 flagged reads around a core reset, and the order of the estimator's cells.
@@ -34,13 +34,13 @@ and spacing, gap samples, the burst search and validation, the interpolated
 crossing, the burst sum and the unit phasor CORDIC, the four-tap window with
 negative sample indices read as zero, the Catmull-Rom Farrow interpolator,
 derotation, the sweep buffers and history, the lag-one correlation, the range
-recursion with round to nearest even, the block floating-point average with
-its take-unaveraged flag, the vectoring and rotation CORDICs at
-``CORDIC_STAGES``, gain correction, the residual, rounding, saturation and
-blanking. For the enable monitor it also gives the cycle of every burst
-decision, the buffer roles and whether an accepted sweep start applies a new
-set. The register file on the ``pclk`` side (master copy, commit snapshot and
-the PSLVERR rules) is modelled in the generator.
+recursion with its restart over the burst zone and round to nearest even, the
+block floating-point average with its take-unaveraged flag, the vectoring and
+rotation CORDICs at ``CORDIC_STAGES``, gain correction, the residual,
+rounding, saturation and blanking. For the enable monitor it also gives the
+cycle of every burst decision, the buffer roles and whether an accepted sweep
+start applies a new set. The register file on the ``pclk`` side (master
+copy, commit snapshot and the PSLVERR rules) is modelled in the generator.
 
 Running the model as a script performs its self-test:
 
@@ -116,16 +116,17 @@ file may lag the core. The runs that need a phase-dependent outcome use the
 float and branch checks below.
 
 The generator also holds a model of the status handshake without delays,
-with two-stage synchronizers in both directions, a snapshot taken whenever the
-handshake is idle and a load in the ``pclk`` cycle in which the request is
-first seen. It runs from the reset windows of a case with the clocks placed as
-the bench drives them (``clk_core`` rising at 5 ns plus multiples of 10 ns,
-``pclk`` rising at the phase plus half a period plus multiples of the
-period). The ``apb`` run uses it to place status reads to the ``pclk`` cycle,
-and ``dr_reset_status`` and ``dr_reset_drift`` place the reads around a core
-reset with the same clocks. The script header of such a case records the
-phase and the period that the reads assume (3.3 ns, and 25 ns or 25.01 ns),
-and the bench refuses the case at any other phase or period.
+with two-stage synchronizers in both directions, a snapshot taken one core
+cycle after the handshake is found idle and a load in the ``pclk`` cycle after
+the one in which the acknowledge rises. It runs from the reset windows of a
+case with the clocks placed as the bench drives them (``clk_core`` rising at
+5 ns plus multiples of 10 ns, ``pclk`` rising at the phase plus half a period
+plus multiples of the period). The ``apb`` run uses it to place status reads
+to the ``pclk`` cycle, and ``dr_reset_status`` and ``dr_reset_drift`` place
+the reads around a core reset with the same clocks. The script header of
+such a case records the phase and the period that the reads assume (3.3 ns,
+and 25 ns or 25.01 ns), and the bench refuses the case at any other phase or
+period.
 
 The race runs use a fuller model of the same kind, which steps both
 handshakes of the settings crossing edge by edge from the reset windows and
@@ -184,8 +185,11 @@ saying that the generator wrote it and that it must not be edited.
        and expected PSLVERR, whether the access is chained to the one before
        it, whether its setup phase must fall in the ``pclk`` reset and whether
        it is meant for the first cycle in which CORE_RESET reads 1 or the
-       first in which it reads 0 again, and one record per sweep (first video
-       cycle, start cycle, e, ncells) for the figures
+       first in which it reads 0 again, one record per sweep (first video
+       cycle, start cycle, e, ncells) for the figures, and in a case that
+       measures cancellation one record per band (its video sweeps and cells,
+       and the aligned power of the clutter in them, taken from the case's
+       own input samples)
    * - ``RUN_gates.hex``
      - record
      - for the enable monitor, a header (run length, stage count, first
@@ -242,6 +246,13 @@ Checks
        1 was checked
    * - sweep lengths
      - every measured sweep leaves exactly its ncells cells
+   * - cancellation
+     - in a case with band records, the power of ``video_i`` and ``video_q``
+       is summed over each band's cells and sweeps and compared with the
+       band's clutter power. Every cell of a band must be seen and known, a
+       band whose video is all zero fails, and the near band's cancellation
+       must not be more than 10 dB below the far band's. The bench prints
+       both figures
    * - CORE_RESET
      - STATUS bit 0 of a read decoded more than 4 ``pclk`` cycles after
        ``rst_core_n`` fell and before the core left reset, or in the first
@@ -330,23 +341,23 @@ bench-sim``, and ``make stage-sim`` runs it at 11 to 14 stages.
    :header-rows: 1
 
    * - Enable
-     - Windows checked in the 26 runs of ``tb/runs.txt``
+     - Windows checked in the 27 runs of ``tb/runs.txt``
    * - front-end gate
-     - 5,270
+     - 5,278
    * - back-end gate
-     - 5,270
+     - 5,278
    * - arrived bank gate
-     - 1,960 groups of arrival windows
+     - 2,546 groups of arrival windows
    * - applied bank gate
-     - 1,828
+     - 1,829
    * - ``u_ring``
-     - 10,540 (280,025 accesses)
+     - 10,556 (282,203 accesses)
    * - ``u_sweep0``, ``u_sweep1``, ``u_sweep2``
-     - 5,207, 5,020 and 2,381 (277,506 accesses)
+     - 5,218, 5,031 and 2,391 (281,602 accesses)
    * - ``u_average``
-     - 2,273 (69,614 accesses)
+     - 2,284 (71,022 accesses)
 
-All 26 runs pass at 10 stages, and all 104 of ``make stage-sim`` at 11 to 14.
+All 27 runs pass at 10 stages, and all 108 of ``make stage-sim`` at 11 to 14.
 ``make test-gate-monitor`` ties the front-end gate's enable
 (``sweep_start | front_open`` in ``mti_sweep_ctrl``) to 1 in a copy of the
 RTL (``tests/cases/stick_enable.py``) and passes only when every run fails
@@ -381,11 +392,11 @@ Runs
        crossing rounds up to e = 16. Full-scale input in pairs of equal sign
        at mu = 32 behind bursts at +45 and -45 degrees reaches the largest
        aligned component, 28,950, and sign changes between sweeps saturate
-       1,187 outputs, with k of 0, 77, 128, 200 and 255 and levels from
+       1,180 outputs, with k of 0, 77, 128, 200 and 255 and levels from
        16,384 to full scale. Four bursts of alternating sign sum to zero and
        take the phasor (2047, 0). The generator refuses the case unless a
-       nonzero sample before sample 0 would change the video (13 cycles
-       change).
+       nonzero sample before sample 0 would change at least 2 video cycles,
+       which are cell 0 of the two sweeps at e = 0 that run with priors.
    * - ``+case=dr_recursion``
      - DR3
      - 512-cell sweeps with k = 128, 0, 1, 224 and 255 and every average
@@ -395,9 +406,9 @@ Runs
        rounding tie of the normalization, with both signs in I and in Q.
        Then strong and faint echo in turn at k = 128 without averaging,
        which keeps the correlation under 4,096, so that the last bit of the
-       recursion reaches the clutter phase. 4,543 rounding ties, and the
+       recursion reaches the clutter phase. 4,262 rounding ties, and the
        generator refuses the case unless rounding ties up would change at
-       least 100 video cycles (736 change). Then an exact sweep with 60 cells
+       least 100 video cycles (734 change). Then an exact sweep with 60 cells
        for each component and sign whose new average normalizes onto a tie at
        exponent 11, chosen so that the phase depends on the way the tie is
        rounded. The generator refuses the case unless rounding any one of
@@ -479,8 +490,8 @@ Runs
        6,292 video cycles.
    * - ``+case=dr_reset_core +verilator+rand+reset+2 +verilator+seed+11``
      - DR6
-     - 140 iterations from a random start state, 94,107 cycles. Each
-       iteration applies a core reset at one of the five places of the
+     - 205 iterations from a random start state, 106,010 cycles. Each of
+       the first 140 applies a core reset at one of the five places of the
        clocks' pattern of five core cycles, so that the status transfer
        starts again in step with the commit that follows 60 cycles later.
        It then commits a new set and applies ``rst_core_n`` for its minimum
@@ -488,18 +499,22 @@ Runs
        at each of the five places. The offsets span the settings transfer on
        both sides and a whole status round trip of 20 cycles. STATUS and the
        master copy are read, and three sweeps check the applied set. The
-       header asks the reset monitor for every cycle of both transfers hit by
-       a core reset alone.
+       first status request after a core reset waits a cycle longer at one
+       of the five places, so each of the last 65 iterations applies a core
+       reset at one of the places and then ``rst_core_n`` from 3 to 15
+       cycles after its release, each offset once at each place, and reads
+       STATUS and the master copy. The header asks the reset monitor for
+       every cycle of both transfers hit by a core reset alone.
    * - ``+case=dr_reset_apb +verilator+rand+reset+2 +verilator+seed+12 +pclk_phase_ns=1.7``
      - DR6
-     - The same with ``presetn`` at its minimum of 50 ns after the commit,
-       followed by a new commit of the set, 104,330 cycles. The monitor must
-       see every cycle hit by a ``pclk`` reset alone.
+     - The same with ``presetn`` at its minimum of 50 ns after the commit
+       or the release, followed by a new commit of the set, 120,963 cycles.
+       The monitor must see every cycle hit by a ``pclk`` reset alone.
    * - ``+case=dr_reset_both +verilator+rand+reset+2 +verilator+seed+13 +pclk_phase_ns=19.1``
      - DR6
      - The same with both resets at their minimum lengths, one pin falling
        at the offset and the other 0 to 6 cycles later, in either order,
-       104,531 cycles. Where ``presetn`` falls after PREADY rose for the
+       121,263 cycles. Where ``presetn`` falls after PREADY rose for the
        commit and before the edge that would end it, the bench holds the
        commit and the slave serves it again after the reset. The monitor
        must see every cycle hit by both resets.
@@ -522,21 +537,30 @@ Runs
        sweep's video or a status update comes before a read of the second
        chain.
 
-The twelve runs of the sign-off bench take about 592,000 core cycles, and
-2.5 s in Verilator. ``tb/runs.txt`` lists them with the runs below, which run
-in the simulator alone (``make bench-sim``) with the monitors bound into the
-design, because the sign-off bench may not look inside the design or set
-``pclk`` to another period than 25 ns.
+The twelve runs of the sign-off bench take about 637,000 core cycles, and
+2.6 s in Verilator, one after another from the build under Running.
+``tb/runs.txt`` lists them with the runs below, which run in the simulator
+alone (``make bench-sim``) with the monitors bound into the design, because
+the sign-off bench may not look inside the design, set ``pclk`` to another
+period than 25 ns or hold more than twelve runs.
 
-The twelve runs of the sign-off bench check PSLVERR held at 229,653 ``pclk``
-edges at 0 and at 69 edges at 1, and at 0 in 698 edges of a ``pclk`` reset
-(519,311, 69 and 1,893 over the 26 runs). The edges at 1 follow the refused
+The twelve runs of the sign-off bench check PSLVERR held at 246,461 ``pclk``
+edges at 0 and at 69 edges at 1, and at 0 in 958 edges of a ``pclk`` reset
+(571,161, 69 and 2,679 over the 27 runs). The edges at 1 follow the refused
 transfers of the ``apb`` run, and 32 of them end idle cycles with PSEL low.
 
 ``make test-pslverr-held`` runs the ``apb`` run on a copy of the register
 file whose PSLVERR falls in the cycle after the access phase
 (``tests/cases/release_pslverr.py``) and passes only when that run fails on
 the held PSLVERR. It fails first at cycle 453, with 70 errors in all.
+
+``make test-burst-recursion`` runs ``dr_burst_clutter`` on a copy of the
+sweep store whose range recursion starts again at cell 0 only, once with the
+whole bench and once with the video comparison skipped, and passes only when
+both runs fail on the near band's cancellation and the second on nothing
+else. The near band then reads 5.9 dB against 60.6 dB for the far band, and
+the whole bench also fails on the video, first at cycle 1198 in cell 27
+(377 errors).
 
 .. list-table::
    :header-rows: 1
@@ -545,6 +569,27 @@ the held PSLVERR. It fails first at cycle 453, with 70 errors in all.
    * - Plusargs
      - Covers
      - Content
+   * - ``+case=dr_burst_clutter``
+     - range recursion past the burst zone
+     - Eight sweeps of 256 cells at the minimum spacing with k = 224, N = 8,
+       fallback 0 and average shift 2. Each starts with a transmit leakage
+       burst at a random phase that crosses the threshold just after sample
+       5 (e = 5, mu = 0, so R = 28) and holds 30,000 counts from sample 7
+       through sample 31. Behind it lies the same clutter in every sweep,
+       4,000 counts rms in each component and correlated 0.9 from cell to
+       cell, advancing by 1.2 rad a sweep after derotation. Over video sweeps
+       3 to 7, counted from 0, the bench sums the video power of the near
+       band, cells 35 to 67 (8 to 40 past the burst zone), and of the far
+       band, cells 177 to 255, and fails when the near band is cancelled more
+       than 10 dB less than the far band. The run gives 60.2 dB near and
+       60.6 dB far. The margin covers the spread of the near band, whose 33
+       cells hold few independent clutter patches (section "Cancellation past
+       the burst zone"), and a recursion that carries the burst's
+       correlation past the zone leaves the near band at least 19 dB below
+       the far band in each of 200 random scenes of this kind. The generator
+       refuses the case unless the near band lies within 3 dB of the far band
+       and the recursion from cell 0 only leaves it at least 30 dB below.
+       3,590 cycles.
    * - ``+case=race_commit_a +pclk_phase_ns=3.3``, and ``race_commit_b`` at
        7.9 ns and ``race_commit_c`` at 11.7 ns
      - concurrent requests, commit in the take cycle
@@ -560,7 +605,7 @@ the held PSLVERR. It fails first at cycle 453, with 70 errors in all.
        CONTROL is read back. The generator refuses the case unless its model
        of the crossing gives the outcome of the interface description in
        every iteration and the third commit falls in the take cycle at least
-       twice. 10,844 cycles.
+       twice. 10,843 to 10,845 cycles.
    * - ``+case=race_sticky_a +pclk_phase_ns=3.3``, and ``race_sticky_b`` at
        7.9 ns and ``race_sticky_c`` at 11.7 ns
      - concurrent requests, write of 1 in the update cycle
@@ -572,7 +617,7 @@ the held PSLVERR. It fails first at cycle 453, with 70 errors in all.
        before the load that carries the second change to 3 after it. The
        first change sets the bit beforehand. STATUS is read after the load,
        and the bit must read 1 for a write before the load or in its cycle
-       and 0 for a write after it. 14,000 cycles.
+       and 0 for a write after it. 14,003 to 14,005 cycles.
    * - ``+case=drift +pclk_period_ns=25.004 +pclk_phase_ns=3.301``
      - DR16
      - 80 sweeps of 48 to 96 cells, 280 cycles apart, while the ``pclk``
@@ -609,6 +654,67 @@ the held PSLVERR. It fails first at cycle 453, with 70 errors in all.
        that first samples it, modulo 10 ns. The generator adds resets until
        every one of the 100 steps has a read in the first cycle of CORE_RESET
        and the release at every step has chains from both cycles.
+
+Cancellation past the burst zone
+--------------------------------
+
+Cells are counted past the burst zone from cell 32 - e, the first whose
+sample e + r lies past sample 31. ``scripts/burst_cancellation.py`` builds
+scenes of the kind of ``dr_burst_clutter`` in the model, which the bench
+shows bit-exact with the RTL, each with clutter and transmit phases of its
+own, e from 0 to 15 and a phase advance of 0.3 to 2.3 rad a sweep. It gives
+the cancellation of the run's near and far bands with the recursion as
+specified and with the recursion from cell 0 only. At 10 stages
+``python3 scripts/burst_cancellation.py`` (seed 1, 16 scenes) and
+``python3 scripts/burst_cancellation.py --runs 200 --seed 1`` give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenes
+     - Clutter (counts rms)
+     - k
+     - Near band
+     - Far band
+     - Near band, recursion from cell 0 only
+   * - 16
+     - 4,000
+     - 224
+     - 53.3 to 68.0 dB
+     - 53.4 to 64.5 dB
+     - -4.1 to 26.7 dB
+   * - 16
+     - 4,000
+     - 250
+     - 53.3 to 68.0 dB
+     - 53.4 to 64.5 dB
+     - -9.5 to 19.2 dB, with the far band at 20.4 to 44.2 dB
+   * - 16
+     - 300
+     - 224
+     - 40.1 to 46.4 dB
+     - 40.8 to 46.3 dB
+     - -9.8 to 18.6 dB
+   * - 200
+     - 4,000
+     - 224
+     - 48.1 to 68.0 dB
+     - 47.9 to 65.2 dB
+     - -5.7 to 34.9 dB
+
+Over the 200 scenes the near band lies from 5.2 dB below to 4.7 dB above the
+far band. The mean cancellation is 57.8 dB over cells 0 and 1 past the zone,
+where the recursion starts again, 58.1 to 58.5 dB over cells 2 to 23, where
+it is still short, and 58.6 dB from cell 150 on. The cancellation just past
+the burst zone is therefore limited by the same floor as far out. For weak
+clutter that floor is the rounding of the chain, a residual of about 2 LSB^2
+a cell. For strong clutter the residual grows with the clutter's power and
+falls with more CORDIC stages, so at 10 stages the angle resolution of the
+vectoring and rotation CORDICs sets most of it. With ``--stages 14`` the far
+band of the 16 scenes lies at 59.1 to 63.8 dB for clutter of 4,000 counts rms
+and at 39.2 to 45.9 dB for 300 counts. Every cell of these scenes has the
+same phase advance, which is why the restarted cells and the cells of a short
+recursion lose nothing.
 
 Race monitor
 ------------
@@ -656,30 +762,31 @@ and 98 empty bins.
    * - ``race_sticky_a``
      - 3.3 ns
      - 0
-     - 2
-     - 3, 3
+     - 3
+     - 2, 2
    * - ``race_sticky_b``
      - 7.9 ns
      - 0
-     - 2
-     - 3, 3
+     - 3
+     - 2, 2
    * - ``race_sticky_c``
      - 11.7 ns
      - 0
-     - 3
-     - 2, 2
-   * - the twelve runs of the sign-off bench and ``drift``
+     - 2
+     - 3, 3
+   * - the other 21 runs of ``tb/runs.txt``
      -
      - 0
      - 0
      -
 
-None of the earlier runs reaches either race to the cycle, including the
-quick commits of ``dr_settings``. In ``drift`` every bin holds 87 to 100
-``pclk`` edges, and each fixed-phase run fills two bins 5 ns apart.
+No other run reaches either race to the cycle, including the quick commits
+of ``dr_settings``. In ``drift`` every bin holds 87 to 100 ``pclk`` edges,
+and each fixed-phase run fills two bins 5 ns apart.
 
 Each race run fails on a copy of the register file with one fault at the race
-cycle, while the twelve runs of the sign-off bench pass on all three.
+cycle, while the twelve runs of the sign-off bench, ``dr_burst_clutter`` and
+``drift`` pass on all three.
 
 .. list-table::
    :header-rows: 1
@@ -687,20 +794,21 @@ cycle, while the twelve runs of the sign-off bench pass on all three.
    * - Fault in ``mti_regs``
      - First failure
    * - a clear of a sticky bit wins over a set in the same cycle
-     - ``race_sticky_a``, STATUS reads 0x004 where 0x104 is expected
+     - ``race_sticky_a`` to ``race_sticky_c``, STATUS reads 0x004 where
+       0x104 is expected
    * - a commit decoded in the take cycle is not marked pending
-     - ``race_commit_a`` and ``race_commit_c``, STATUS reads 0x004 where
+     - ``race_commit_a`` to ``race_commit_c``, STATUS reads 0x004 where
        COMMIT_BUSY must be 1 (0x006)
    * - the RESTART of a commit decoded in the take cycle is dropped
-     - ``race_commit_a`` and ``race_commit_c``, the video of the sweep after
+     - ``race_commit_a`` to ``race_commit_c``, the video of the sweep after
        the last arrival is cancelled where a restart blanks it
 
 Proof of the settings crossing
 ------------------------------
 
 ``make formal-settings-cdc`` proves with SymbiYosys, from reset and with
-both clocks free, that the core receives every set whole and that the last
-commit reaches it. The model contains the register file, both reset
+both clocks free, that the core receives every set whole and once, and that
+the last commit reaches it. The model contains the register file, both reset
 synchronizers, the settings crossing and sweep control as they are in
 ``rtl/``, with ``test_mode`` and ``scan_en`` low. The status inputs of the
 register file are tied low and the status half of the crossing, which nothing
@@ -740,23 +848,29 @@ changed since the core's previous edge when the core samples it.
      - At that edge the transfer register holds the value that it had at the
        core's previous edge.
    * - ``sets``
+     - ``arrival_once``
+     - No other such edge has fallen since the last take and the last core
+       reset, so a set and its RESTART reach the arrived bank once.
+   * - ``sets``
      - ``arrived_kept``
      - The arrived bank holds the last set so loaded, or the reset values
        after a core reset.
    * - ``delivery``
      - ``last_taken``, ``last_arrived``, ``none_pending``
-     - After 114 steps without a commit and with both domains out of reset,
+     - After 120 steps without a commit and with both domains out of reset,
        a take has followed the last commit, the core has loaded the arrived
        bank since that take and since its last reset, and no snapshot is
        pending.
 
-The 114 steps are the 11 core cycles and 8 ``pclk`` cycles of the bound in
-the specification's section "Settings and status", all at the longest period
-of 6 steps. By the ``sets`` task every load of the arrived bank carries
-the snapshot of the last take, so after these steps the arrived bank holds
-the last commit. With the bound lowered to 90 steps the ``delivery`` task
-still passes, and with 89 it fails. The longest case is a commit in the take
-cycle, which waits for a full round trip with both clocks at their slowest.
+The 120 steps are the bound of the specification's section "Settings and
+status", one round trip of 8 core and 8 ``pclk`` cycles and then 4 core
+cycles to the arrival, all at the longest period of 6 steps and with the
+crossing delay D taken as zero. By the ``sets`` task every load of the
+arrived bank carries the snapshot of the last take, so after these steps the
+arrived bank holds the last commit. With the bound lowered to 96 steps the
+``delivery`` task still passes, and with 95 it fails on ``last_arrived``.
+The longest case is a commit in the take cycle, which waits for a full round
+trip.
 
 .. list-table::
    :header-rows: 1
@@ -784,12 +898,14 @@ transfer. It runs on Yices, because Z3 had reached only step 43 of 80 after
 two minutes, and the model holds no wide sum. A missed cover fails the
 target like a failed proof.
 
-``make test-formal-settings-cdc`` writes two faulty copies with
+``make test-formal-settings-cdc`` writes three faulty copies with
 ``tests/cases/replace_once.py`` and passes only when each proof fails with a
-counterexample on an assertion named below. In the first copy the transfer
-register is loaded while the request waits for the acknowledge instead of in
-the take cycle. In the second a commit decoded in the take cycle does not
-mark the snapshot pending.
+counterexample on an assertion named below. In the first copy
+``transfer_open`` stays high while the request waits for the acknowledge, so
+the transfer register follows the commit snapshot after the take. In the
+second the set arrives in every core cycle in which the acknowledge is high.
+In the third a commit decoded in the take cycle does not mark the snapshot
+pending.
 
 .. list-table::
    :header-rows: 1
@@ -798,27 +914,53 @@ mark the snapshot pending.
      - Time
      - Result
    * - ``sets``
-     - 36 to 47 s
+     - 54 to 86 s
      - PASS
    * - ``delivery``
-     - 62 to 98 s
+     - 158 to 174 s
      - PASS
    * - ``reach``, depth 80
-     - 10 s
-     - all five covers reached, at steps 36 to 67
-   * - ``late_load``, the transfer register loaded late
-     - 8 to 9 s
-     - FAIL as required, ``arrival_steady`` (with ``arrival_whole`` in one
-       of two runs) at step 40 or 46
+     - 13 to 18 s
+     - all five covers reached, at steps 38 to 69
+   * - ``late_load``, ``transfer_open`` high while the request waits
+     - 11 to 23 s
+     - FAIL as required, ``arrival_whole`` at step 43 to 49
+   * - ``double_arrival``, an arrival in every cycle of the acknowledge
+     - 19 to 26 s
+     - FAIL as required, ``arrival_once`` at step 43 to 49 (with
+       ``arrival_whole`` and ``arrival_steady`` in one of three runs)
    * - ``lost_commit``, the pending mark lost in the take cycle
-     - 4 to 7 s
-     - FAIL as required, ``last_taken`` at step 145 or 149
+     - 15 to 26 s
+     - FAIL as required, ``last_taken`` at step 152 or 156
 
-The make target runs the three tasks side by side and takes 64 to 100 s, and
-the refusal about 10 s. The proof does not cover a synchronizer that resolves
-late, except as a different order of edges, nor the status crossing, scan
-mode, the kit's own clock gate cell, or the applied bank and the held RESTART
-after the arrived bank.
+The make target runs the three tasks side by side and takes 159 to 176 s,
+and the refusal 25 to 28 s. The proof does not cover a synchronizer that
+resolves late, except as a different order of edges, nor the status crossing,
+scan mode, the kit's own clock gate cell, or the applied bank and the held
+RESTART after the arrived bank.
+
+Reset order of the load enables
+-------------------------------
+
+``make reset-order`` (``scripts/reset_order.py``) elaborates ``mti`` with
+yosys from the RTL files of ``design.json``, the kit's cells as blackboxes,
+and fails unless the flops without reset are exactly the registers of the
+specification's paragraph "Registers without reset". For each of them it takes
+the load enable and the reset net and value of every flop in the enable's
+combinational cone, and evaluates the enable over every value of those flops
+and every set of them that the register's own reset has reached. It fails
+where the enable is 1 after some arrivals and 0 before them, and where the
+other domain's clock or reset reaches the cone other than through a
+synchronizer. For the chip and write enables of the five SRAM macros it fails
+on a flop of the ``pclk`` reset and reports whether a core reset can pulse the
+pin, which that paragraph allows (all ten can). The check is structural and
+zero-delay per flop. It assumes that the reset reaches every flop at some time
+and that the enable is evaluated at every state in between, so it covers every
+order of arrival but no glitch of the gates behind the enable, and its flop
+values include states that the design never reaches. ``make test-reset-order``
+runs it with the previous release's crossing
+(``tests/cases/settings_cdc_comb_enable.sv``) and passes only when both words
+fail with an order that raises the enable. Each target takes about 50 s.
 
 Reset monitor
 -------------
@@ -829,17 +971,19 @@ of the register file, and the script entry that the bench has in transfer,
 so the bench itself stays at the ports. A failure prints ``RESET MONITOR
 FAIL`` with the run and the reason, and the run ends with ``$error``.
 
-**Cycles of the transfers.** Each side of each crossing has a state of three
-bits, its own request or acknowledge and the two stages that synchronize the
-level from the other side. A cycle of a transfer is such a state with the
-number of the side's clock edges since the state was entered, and the idle
-state counts as one cycle. The monitor collects every cycle that occurs
-while both domains run. A reset event opens when either pin falls and closes
-when both pins and both internal resets are high again. It is a core reset
-alone, a ``pclk`` reset alone or both resets by the pins that fell inside it,
-and it hits the cycle that each side is in at its first fall. For every kind
-that the case header asks for, the run fails on each collected cycle that no
-reset of that kind hit.
+**Cycles of the transfers.** Each side of each crossing has a state of four
+bits: its own request or acknowledge, the two stages that synchronize the
+level from the other side, and the flop that the side adds to the handshake
+(``transfer_open``, ``settings_acked``, ``status_take`` and
+``status_acked``). A cycle of a transfer is such a state with the number of
+the side's clock edges since the state was entered, and the idle state, in
+which only ``transfer_open`` may be high, counts as one cycle. The monitor
+collects every cycle that occurs while both domains run. A reset event opens
+when either pin falls and closes when both pins and both internal resets are
+high again. It is a core reset alone, a ``pclk`` reset alone or both resets
+by the pins that fell inside it, and it hits the cycle that each side is in
+at its first fall. For every kind that the case header asks for, the run
+fails on each collected cycle that no reset of that kind hit.
 
 .. list-table::
    :header-rows: 1
@@ -848,25 +992,32 @@ reset of that kind hit.
      - State
      - Cycles
    * - settings, ``pclk``
-     - ``settings_req``, acknowledge stage 1, ``settings_ack_seen``
+     - ``transfer_open``, ``settings_req``, acknowledge stage 1,
+       ``settings_ack_seen``
      - 8
    * - settings, ``clk_core``
-     - request stage 1, ``settings_req_seen``, ``settings_ack``
-     - 13
+     - request stage 1, ``settings_req_seen``, ``settings_ack``,
+       ``settings_acked``
+     - 14
    * - status, ``clk_core``
-     - ``status_req``, acknowledge stage 1, ``status_ack_seen``
-     - 20
+     - ``status_take``, ``status_req``, acknowledge stage 1,
+       ``status_ack_seen``
+     - 21
    * - status, ``pclk``
-     - request stage 1, ``status_req_seen``, ``status_ack``
-     - 7
+     - request stage 1, ``status_req_seen``, ``status_ack``,
+       ``status_acked``
+     - 8
 
-The status round trip takes 20 core cycles at every phase, and its request
-waits 8 cycles for the acknowledge and 8 for it to fall. A settings transfer
-starts from idle, so its waits depend on the ``pclk`` edge at which the
-request rises. The core side waits 6 or 8 cycles for the request to fall,
-and the ``pclk`` side 1 or 2 cycles in two of its states. Only some of the
-five places of a commit give the longer waits, which is why the resets
-follow a commit at each place.
+The status round trip takes 20 core cycles at every phase. ``status_take``
+is high for one cycle, and the request waits 7 cycles for the acknowledge
+and 8 for it to fall. The first request after a core reset waits 8 cycles
+for the acknowledge at one of the five places of the release, and that round
+trip takes 21 cycles. A settings transfer starts from idle, so its waits
+depend on the ``pclk`` edge at which the request rises. The core side waits
+6 or 8 cycles for the request to fall, the first of them with
+``settings_acked`` low, and the ``pclk`` side 1 or 2 cycles in two of its
+states. Only some of the five places of a commit give the longer waits,
+which is why the resets follow a commit at each place.
 
 .. list-table::
    :header-rows: 1
@@ -874,21 +1025,24 @@ follow a commit at each place.
    * - Case
      - Phases (ns)
      - Resets
-     - Cycles hit of 48
+     - Cycles hit of 51
    * - ``dr_reset_core``
      - 3.3, 9.1, 16.7
-     - 280 core alone
-     - 48 by a core reset alone
+     - 410 core alone
+     - 51 by a core reset alone
    * - ``dr_reset_apb``
      - 1.7, 5.3, 23.4
-     - 140 ``pclk`` alone, 140 core alone
-     - 48 by a ``pclk`` reset alone, 16 by a core reset alone
+     - 205 ``pclk`` alone, 205 core alone
+     - 51 by a ``pclk`` reset alone, 27 by a core reset alone (26 at
+       5.3 ns)
    * - ``dr_reset_both``
      - 19.1, 11.4, 0.6
-     - 140 both, 140 core alone
-     - 48 by both resets, 27 by a core reset alone
+     - 205 both, 205 core alone
+     - 51 by both resets, 30 by a core reset alone
 
-The counts are the same at each of the three phases. The core resets alone in
+The counts are the same at each of the three phases unless noted. The
+eighth cycle of the longer first request is hit once in each run, by one of
+the resets from 3 to 15 cycles after a release. The core resets alone in
 ``dr_reset_apb`` and ``dr_reset_both`` are those that start each iteration
 in step, and they are not asked for there.
 
@@ -923,7 +1077,7 @@ period. A case can ask that every step have a read in each of these cycles.
 ``make test-reset-monitor`` shows that the monitor refuses bad input. A copy
 of ``dr_reset_apb`` whose header also asks for every cycle hit by a core reset
 alone fails on the first cycle left unhit (settings transfer, ``pclk`` side,
-state 001). A copy of the crossings whose CORE_RESET passes through one more
+state 0100). A copy of the crossings whose CORE_RESET passes through one more
 flop (``tests/cases/delay_core_reset.py``) fails ``dr_reset_status`` on the
 first flagged read, decoded with CORE_RESET 0. ``make test-core-reset-bound``
 delays CORE_RESET by three cycles, past the bound of the interface
@@ -939,8 +1093,8 @@ in every run the order in which the estimator receives its cells: from the
 first reset on, each run of ``est_valid`` starts with an even cell
 (``est_odd`` 0) and alternates. The proof of the ``write_address`` mutant
 under Mutants assumes this order, and ``make formal-cell-order`` proves it. A cell out of order prints an ``ORDER FAIL``
-line, and a run without any estimator cell fails too. Over the 26 runs it
-saw 200,595 cells, none out of order. ``make test-cell-order-monitor`` feeds
+line, and a run without any estimator cell fails too. Over the 27 runs it
+saw 202,643 cells, none out of order. ``make test-cell-order-monitor`` feeds
 the odd flag from bit 1 of the step counter in a copy of the sweep store and
 passes only when the ``workload`` run fails on the order.
 
@@ -964,9 +1118,9 @@ cell order), by::
 
     make bench-sim
 
-The 26 runs take about 12 s, the longest 2.2 s. A run whose start column is a
-number starts the design from a random state of that seed, and the others
-start it from unknown values.
+The 27 runs take 11 to 15 s, the longest about 4 s. A run whose start column
+is a number starts the design from a random state of that seed, and the
+others start it from unknown values.
 
 ``tb/mti_tb.f`` names the kit's behavioural SRAM models with ``FUNCTIONAL``
 defined and the kit's standard-cell models with their primitives, which
@@ -995,27 +1149,32 @@ the gate monitor takes the count's own windows. ``make stage-sim-short`` runs
      - Runs passed
      - Latency
      - Cells a cycle over 2,048-cell sweeps
+     - ``dr_burst_clutter``, near and far band
    * - 11
-     - 26 of 26
+     - 27 of 27
      - 80 cycles
      - 1.000
+     - 61.2 and 61.8 dB
    * - 12
-     - 26 of 26
+     - 27 of 27
      - 80 cycles
      - 1.000
+     - 61.9 and 62.7 dB
    * - 13
-     - 26 of 26
+     - 27 of 27
      - 80 cycles
      - 1.000
+     - 61.3 and 62.0 dB
    * - 14
-     - 26 of 26
+     - 27 of 27
      - 80 cycles
      - 1.000
+     - 61.1 and 61.6 dB
 
 Every run compares the video with the model at the same count, bit for bit,
 and ``dr_worst`` holds the worst-case lead of review row DR8 (N = 16,
-fallback 0, a burst decided last) at every count. The 104 runs took 2 minutes
-with the generator, four at a time. No count failed.
+fallback 0, a burst decided last) at every count. The 108 runs took
+3.6 minutes with the generator, four at a time. No count failed.
 
 Not covered
 -----------
@@ -1035,8 +1194,16 @@ Not covered
 * The exact cycle in which a set reaches the core, which the enable monitor
   bounds by windows, and the SRAM addresses and data, which only the video
   shows.
-* The monitors and the checks of the flagged reads run on the RTL alone. The
-  sign-off runs the bench without them on both netlists.
+* The monitors, the checks of the flagged reads and ``dr_burst_clutter`` run
+  on the RTL alone. The sign-off runs its twelve runs of the bench on both
+  netlists, without the monitors.
+* Clutter whose phase advance varies along range near the burst zone. The
+  scenes of ``dr_burst_clutter`` and ``scripts/burst_cancellation.py`` give
+  every cell the same advance, so the smoothing of the restarted cells and of
+  a short recursion is not tested against such clutter.
+* Glitches of the gates behind the load enables of the crossing words, and
+  the time at which a reset reaches each flop. The reset-order check is
+  structural and zero-delay.
 * The runs in ``tb/runs.txt`` beyond the twelve of the sign-off bench, the
   monitors, the reset, wrap and scan simulations and the proofs are not part
   of the sign-off's mutation check, which runs the sign-off bench alone.
@@ -1133,8 +1300,9 @@ specification lists under Registers without reset are left out, and the
 script stops if one of them is missing from the RTL or has a reset there.
 The list is written into the run folder as a module of checks
 (``rtl_flops.sv`` or ``netlist_flops.sv``), which the testbench calls at the
-end of every reset. On the current RTL it holds 4,680 flops in 328 registers,
-and 4,668 on the netlists, after 167 flops in the two listed registers.
+end of every reset. On the current RTL it holds 4,705 flops in 336 registers,
+and 4,693 on its synthesized netlist, after 167 flops in the two listed
+registers.
 
 The resets below are applied in this order. After both resets every register
 from 0x000 to 0x034 is read, NCELLS is set to 64 and committed, and four
@@ -1262,16 +1430,18 @@ the sticky STATUS bits in the register file and needs a failure on
      - PASS, 8 chains, 4,835 flops, 1,946 shifts
    * - ``make reset-sim``, RTL and the synthesized netlist of the current
        RTL
-     - 1.5 s and 2.8 s
-     - PASS on both, 3,164 ``clk_core`` and 1,265 ``pclk`` cycles checked,
+     - 1.4 s and 3.8 s
+     - PASS on both, 3,194 ``clk_core`` and 1,277 ``pclk`` cycles checked,
        14 sweep starts, 662 cells (384 not zero), 24 reads of the trains from
        the third ``pclk`` edge after the fall, flops checked at the end of 6
-       core and 2 ``pclk`` resets (27,016 flop bits on the RTL, 26,944 on
+       core and 2 ``pclk`` resets (27,158 flop bits on the RTL, 27,086 on
        the netlist)
    * - ``make reset-sim``, RTL and the routed netlist of release 1.3, with
        scan
      - 1.5 s and 2.9 s
-     - PASS on both, the same cycles, cells, reads and flop bits as above
+     - PASS on both, 3,164 ``clk_core`` and 1,265 ``pclk`` cycles checked,
+       the same sweep starts, cells and reads as above, and 27,016 and
+       26,944 flop bits
    * - ``make test-reset-flops``
      - 2.2 s
      - fails at the end of the first core reset only: ``end of core reset 1:
@@ -1386,7 +1556,7 @@ show.
 
    * - Run
      - RTL of release 1.0
-     - RTL of release 1.1, now in ``rtl/``
+     - RTL of release 1.1
    * - bench, 12 runs
      - ``dr_reset_status`` fails on every word of 0x018 to 0x034 read in the
        first cycle of CORE_RESET; ``apb`` and ``dr_reset`` fail on ID
@@ -1398,7 +1568,7 @@ show.
        netlist
 
 The failing lines are kept in the run record "Functional ECO for the reset
-window". Reads now fall in each of the first three cycles after CORE_RESET
+window". Reads fall in each of the first three cycles after CORE_RESET
 falls. ``dr_reset_status`` reads in the first and third cycle at five places
 and in the second at five more, and ``dr_reset_drift`` reads in the first
 cycle of CORE_RESET and in each of the three cycles after it at every step of
@@ -1425,7 +1595,7 @@ of the 30 mutants of its draw and 18 of the 20 in control logic, as on release
 1.3's bench, with four mutants proved equivalent and two set aside by its
 rule (``--only lock,design,bench,mutants,coverage``, 199 s). The three
 survivors are the ones below, which no sequence at the ports can show, so the
-port-only bench cannot catch them. Each is now caught by a check of the
+port-only bench cannot catch them. Each is caught by a check of the
 project's own, or proved to change no pin of the design.
 
 .. list-table::
