@@ -510,11 +510,11 @@ build/signoff/mti/report.json: build/signoff/inputs.sha256
 # missing fails the sign-off all the same. Besides the scan chains and the
 # reset, they hold every run of the bench with its monitors, the other CORDIC
 # stage counts, the counter wrap and the proofs of the estimator's address, of
-# the cell order that it assumes and of the settings crossing, and the check of
-# the crossing's load enables against every order in which a reset reaches
-# their flops.
+# the cell order that it assumes, of the aligner's window_first mutant and of
+# the settings crossing, and the check of the crossing's load enables against
+# every order in which a reset reaches their flops.
 SIMULATIONS = scan-sim reset-sim bench-sim stage-sim wrap-sim formal-write-address formal-cell-order \
-  formal-settings-cdc reset-order
+  formal-settings-cdc formal-window-first reset-order
 
 # The sign-off and the project's checks on the routed layout. The scan and
 # reset simulations run the routed netlist, with scan stitched.
@@ -579,6 +579,41 @@ test-formal-write-address:
 	@grep -q "DONE (FAIL, rc=2)" build/formal/write_address_pin.log \
 	  || { echo "TEST FAIL: the address inverted at the pin was not refused, see build/formal/write_address_pin.log"; exit 1; }
 	@echo "TEST PASS: the address inverted at the pin was refused with a counterexample"
+
+# Proof that window_first cleared in every cycle without a sweep or window start, instead of only
+# while window_valid, changes no output of the aligner and no pin of its ring or datapath units.
+# The Farrow and derotation units are kept as boxes with shared, free outputs and compared at their
+# inputs, because the mutant touches control only and the full datapath gives no proof within
+# 900 s. The fault task loads window_first with 1 while window_valid and must fail.
+.PHONY: formal-window-first test-formal-window-first
+
+# sby task $(1), mutant option $(2)
+define window_first_proof
+	@mkdir -p build/formal/window_first_mutants/$(1)
+	@$(PYTHON) formal/make_window_mutant.py rtl/mti_align.sv build/formal/window_first_mutants/$(1)/mti_align_mutant.sv $(2)
+	@rm -rf build/formal/window_first_$(1) build/formal/window_first_$(1).log build/formal/window_first_$(1).log.status
+	@cd formal && timeout $(FORMAL_TIMEOUT) sby -f window_first.sby $(1) -d ../build/formal/window_first_$(1) \
+	  > ../build/formal/window_first_$(1).log 2>&1; echo $$? > ../build/formal/window_first_$(1).log.status
+endef
+
+formal-window-first:
+	$(call window_first_proof,proof,)
+	@status=$$(cat build/formal/window_first_proof.log.status); \
+	if [ "$$status" = 0 ] && grep -q "DONE (PASS, rc=0)" build/formal/window_first_proof.log; then \
+	  echo "FORMAL PASS: the window_first mutant drives every output and every pin of the ring and datapath units as the original does"; \
+	else \
+	  grep "summary\|ERROR" build/formal/window_first_proof.log | tail -5; \
+	  echo "FORMAL FAIL: no proof (status $$status), see build/formal/window_first_proof.log"; exit 1; \
+	fi
+
+test-formal-window-first:
+	$(call window_first_proof,fault,--fault)
+	@status=$$(cat build/formal/window_first_fault.log.status); \
+	if [ "$$status" = 2 ] && grep -q "DONE (FAIL, rc=2)" build/formal/window_first_fault.log; then \
+	  echo "TEST PASS: window_first loaded with 1 while window_valid was refused with a counterexample"; \
+	else \
+	  echo "TEST FAIL: window_first loaded with 1 while window_valid was not refused (status $$status), see build/formal/window_first_fault.log"; exit 1; \
+	fi
 
 # Proof of the settings crossing: the core receives every commit snapshot whole and once, and the
 # last commit reaches it within the bound. The cover task shows the races and resets that the proof

@@ -1590,13 +1590,13 @@ Mutants
 -------
 
 The sign-off's mutation check runs the twelve runs of the sign-off bench on
-the RTL with one fault at a time. On the bench of release 1.4 it catches 29
-of the 30 mutants of its draw and 18 of the 20 in control logic, as on release
-1.3's bench, with four mutants proved equivalent and two set aside by its
-rule (``--only lock,design,bench,mutants,coverage``, 199 s). The three
-survivors are the ones below, which no sequence at the ports can show, so the
-port-only bench cannot catch them. Each is caught by a check of the
-project's own, or proved to change no pin of the design.
+the RTL with one fault at a time. It catches 28 of the 30 mutants of its
+draw over all modules and 18 of the 20 of its draw in control logic (2,057 s
+in the recorded sign-off run). It also proves one further mutant of the first
+draw and two of the second equivalent, and sets two of the first aside by its
+rule. The four survivors are the ones below, which no sequence at the ports
+can show, so the port-only bench cannot catch them. Each is caught by a check
+of the project's own, or proved to change no pin of the design.
 
 .. list-table::
    :header-rows: 1
@@ -1607,6 +1607,11 @@ project's own, or proved to change no pin of the design.
      - the flop check of the reset simulation, at the end of the power-up
        reset (``make test-reset-flops``, and the sign-off's fault
        ``dropped_reset_est_valid``)
+   * - ``window_first`` in ``mti_align`` with the condition of its clearing
+       branch stuck at 1
+     - ``make formal-window-first``: every output of the aligner and every
+       pin of its ring and of its Farrow and derotation units are those of
+       the original in every cycle from reset, for every input sequence
    * - the enable of the front-end clock gate stuck at 1
      - the enable monitor, in every run (``make test-gate-monitor``)
    * - bit 5 of ``write_address`` in ``mti_estimate`` inverted
@@ -1625,6 +1630,39 @@ that take the value are all loaded again before the next sweep. The bench
 cannot show it, but the flop check of the four-state reset simulation can.
 Without this reset the flop is still unknown when the core leaves its first
 reset, and ``make test-reset-flops`` fails the run on it by name.
+
+The aligner sets ``window_first`` with ``window_valid`` at the window start
+and clears it in the next cycle, in the branch that is taken while
+``window_valid`` is high. With that branch's condition stuck at 1 for
+``window_first`` alone, the flop is also cleared in the cycles without a
+sweep start, a window start or a valid window, where the original holds it.
+``window_first`` is high only in the cycle after a window start, in which
+``window_valid`` is high too, so the value held in those cycles is already 0.
+``make formal-window-first`` proves this from reset with ABC's PDR on a miter
+of ``rtl/mti_align.sv`` and a copy written by
+``formal/make_window_mutant.py``, which gives ``window_first`` a block of its
+own with the same branches and only the last condition changed, and fails when
+the text that it changes is not found. Both copies get the same inputs, and
+the ring's wrapper and the Farrow and derotation units are cut out, so that
+their outputs are free inputs common to both and their input pins are
+compared with the aligner's outputs in every cycle. The datapath units are cut
+because the mutant touches control only and the proof with them in place did
+not finish within 900 s. ``make test-formal-window-first`` loads
+``window_first`` with 1 while ``window_valid`` is high, which makes every cell
+a first cell, and must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Result
+   * - ``make formal-window-first``
+     - 5.2 s
+     - PASS, proved in frame 10 (3.0 s of PDR)
+   * - ``make test-formal-window-first``
+     - 5.0 s
+     - FAIL as required, counterexample at step 12
 
 With the enable of the front-end clock gate stuck at 1, either ``front_open``
 in ``sweep_start | front_open`` or the test enable of ``u_gate_front``, the
@@ -1747,6 +1785,9 @@ find a counterexample to the order itself.
    * - ``make test-formal-cell-order``
      - 15 s
      - FAIL as required, counterexample at step 109
+
+The check's draw follows the RTL's text. Four mutants that it drew from
+earlier forms of the RTL, and did not prove equivalent, change nothing:
 
 Bit 22 of ``fit_i`` stuck at 1 in the exponent choice matters only for a
 value that needs an exponent above 22. The smoothed correlation is below 2^31

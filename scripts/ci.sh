@@ -41,6 +41,8 @@ step settings-crossing-proof make formal-settings-cdc
 step settings-crossing-proof-refuses make test-formal-settings-cdc
 step cell-order-proof make formal-cell-order
 step cell-order-proof-refuses make test-formal-cell-order
+step window-first-proof make formal-window-first
+step window-first-proof-refuses make test-formal-window-first
 step reset-order make reset-order
 step reset-order-refuses make test-reset-order
 
