@@ -10,6 +10,68 @@ Liberty models. The block has no hardened partition inside it, so no timing
 across partition levels is reported, and the block's own sign-off covers
 every path inside it.
 
+Release 1.8
+-----------
+
+Release 1.8 is a new layout of mended RTL on release 1.6's outline,
+floorplan, pins and clock tree (run record "Release 1.8"). The register
+behaviour's ID stays 0x4D544902. At the ports it differs from release 1.7 in
+two ways:
+
+* The video of the cells just past the transmit leakage burst: the range
+  recursion starts again at every cell up to R = 33 - min(e_n, e_(n-1),
+  e_(n-2)), so the burst no longer reaches their clutter estimate
+  (specification, section "Weight estimator"). The model gives the video bit
+  for bit.
+* The crossings' cycles: a commit reaches the core one core cycle later,
+  within 370 ns of the ``pclk`` edge that ends its setup phase, and a status
+  update reaches the register file one core and one ``pclk`` cycle later,
+  within the 500 ns that the interface description gives (specification,
+  section "Settings and status").
+
+Every view is rebuilt. Pins, outline, the abstract's form and the supply
+straps are those of release 1.7; the abstract's obstructions and antenna
+figures, the Liberty arcs, the SDC views' port budgets, the netlist and the
+SPEF follow the new route. The figures of the sections below name their
+release; those of release 1.8 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.8
+     - Release 1.7
+   * - ``clk_core`` mean insertion (skew), slow
+     - 1.564 ns (0.104 ns)
+     - 1.561 ns (0.105 ns)
+   * - ``clk_core`` mean insertion (skew), fast
+     - 0.703 ns (0.075 ns)
+     - 0.705 ns (0.067 ns)
+   * - ``pclk`` mean insertion (skew), slow
+     - 0.653 ns (0.023 ns)
+     - 0.672 ns (0.025 ns)
+   * - ``pclk`` mean insertion (skew), fast
+     - 0.290 ns (0.009 ns)
+     - 0.293 ns (0.015 ns)
+   * - SRAM clock pins, slow / fast
+     - 1.227 to 1.273 ns / 0.560 to 0.597 ns
+     - 1.231 to 1.278 ns / 0.567 to 0.609 ns
+   * - setup slack, slow / hold slack, fast
+     - +0.519 ns / +0.045 ns
+     - +0.689 ns / +0.075 ns
+   * - read data registers, hold, fast
+     - +0.132 ns
+     - +0.119 ns
+   * - workload power, typical corner
+     - 63.64 mW (clock 8.51, registers 20.67, logic 9.57, SRAM 24.89)
+     - 63.71 mW
+   * - static IR drop, VDD / VSS
+     - 0.073% / 0.075%
+     - 0.098% / 0.091%
+
+A chip's power budget should take 63.64 mW for this block in the workload;
+the target of 63.5 mW is missed and stands in ``signoff/pending``.
+
 Release 1.7
 -----------
 
