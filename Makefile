@@ -713,8 +713,8 @@ test-reset-order:
 # every CORDIC_STAGES from 10 to 14. The refusal feeds the odd pipe from bit 1 of the step and must
 # fail on the order assertion itself.
 CELL_ORDER_STAGES = 10 11 12 13 14
-CELL_ORDER_LINE = estimate_odd_pipe   <= {estimate_odd_pipe[1:0], estimate_step[0]};
-CELL_ORDER_FAULT = estimate_odd_pipe   <= {estimate_odd_pipe[1:0], estimate_step[1]};
+CELL_ORDER_LINE = estimate_odd_pipe     <= {estimate_odd_pipe[1:0], estimate_step[0]};
+CELL_ORDER_FAULT = estimate_odd_pipe     <= {estimate_odd_pipe[1:0], estimate_step[1]};
 
 .PHONY: formal-cell-order test-formal-cell-order
 
