@@ -69,3 +69,6 @@ extra_drc,5717f8b,kit's extra DRC rules on release 1.6's GDS (862 rules; --only 
 drop_in_trial,afb5b57,first trial route of the working copy before this commit with release 1.6's abstract (TopMetal1 open; 15.6 mm of chip wire on TopMetal1 over the block),clk_core,,,,0,0,,
 drop_in_trial,593c66e,trial route with the covered abstract and the monitor's VSS pin moved (no overflow; layer check passes),clk_core,3.969,0,0.126,0,0,,
 release_1_7,cbff23a,make signoff from a clean checkout (SIGNOFF OPEN 31; power goal listed; every simulation and proof passed),clk_core,0.689,0,0.075,,0,51312,762846
+release_1_8,37019d7,make final from the RTL of ce2eb5b and sign-off's recording run on the working tree (29 passed; power goal open; rebuilt without feed points in that direct run),clk_core,0.519,0,0.045,1,0,51417,765931
+release_1_8,1032f82,make signoff from a clean checkout (SIGNOFF OPEN 31; power goal listed; every simulation and proof passed; layout byte-identical),clk_core,0.519,0,0.045,1,0,51417,765931
+drop_in_trial,37019d7,trial on release 1.8's views (route no overflow and 0 router DRC; DRC main rules 0 markers; LVS match; models within 6 ps of flat),clk_core,3.827,0,0.117,0,0,,
