@@ -491,3 +491,13 @@ finding.
      - The views hold the routed DEF as well, from which a chip's LVS takes the decap cells; the notes say so.
      - ``make trial`` (LVS)
 
+   * - DR85
+     - The range recursion started only at cell 0, so the transmit leakage burst's lag-one correlation, the same in every sweep after derotation and about 56 times the clutter's in a burst held through sample 31, reached the estimate of the cells past the burst zone with weight (K/256)^n. Cells 8 to 40 past the zone were cancelled by -4.1 to 26.7 dB against 53.4 to 64.5 dB far out; the video equalled the model, so the fault was in the specified estimator.
+     - serious
+     - The recursion starts again at every cell up to R = 33 - min(e_n, e_(n-1), e_(n-2)), the first cell whose taps lie past sample 31 in the current sweep and both priors, in the specification, the model and the RTL; each sweep buffer keeps its sweep's e. The near cells are then cancelled as the far ones (53.3 to 68.0 dB).
+     - ``dr_burst_clutter`` in ``make bench-sim``, ``make test-burst-recursion``
+   * - DR86
+     - The load enables of the crossing's two words without reset were ANDs of flops that the sending side's own reset drives different ways, so while a reset reached them one after another the enable could pulse and reload the word from values that the reset was clearing: a status snapshot of cleared counts that set sticky bits, or a set that was never committed. No zero-delay simulation or proof could show it, and timing sign-off times neither a reset's assertion nor a glitch.
+     - serious
+     - Each word loads through one flop whose reset value means no load, and the receiver takes it in the cycle after its acknowledge rises and only if it still sees the sender running. The constraints' comment says that synthesis may gate the held words' enables.
+     - ``make reset-order``, ``make test-reset-order``, ``make formal-settings-cdc``

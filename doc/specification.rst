@@ -584,9 +584,8 @@ description gives.
 
 The restart bit of the commit snapshot is ORed into a new commit while the
 snapshot is still pending, and it is cleared when the snapshot is taken or by
-a ``pclk`` reset.
-In the core it is held, and ORed with the restart
-bit of any later set, until an accepted sweep start uses it.
+a ``pclk`` reset. In the core it is held, and ORed with the restart bit of any
+later set, until an accepted sweep start uses it.
 
 **Application in the core.** The first arrival after a core reset marks the
 core ready, and no sweep start is accepted before it. An accepted sweep start
