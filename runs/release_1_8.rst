@@ -183,7 +183,8 @@ In the same checkout ``make test-current-density`` refused the scaled
 currents. ``scripts/ci.sh`` in a clean clone of commit 1032f82 with an empty
 home folder passed 30 of its 31 steps; the cell-order proof's refusal failed
 there because its pattern no longer matched the sweep store's realigned
-line, which commit a177713 mends (the refusal then passes). In the working
+line, which commit a177713 mends. ``scripts/ci.sh`` in a clean clone of
+commit 1e92fc9 with an empty home folder then passed all 31 steps. In the working
 tree ``make test-check-lef test-check-gds test-clock-report
 test-clock-tree-report test-views-sdc test-check-floorplan`` each refused its
 bad input.
