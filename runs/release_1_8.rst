@@ -138,6 +138,9 @@ not make ``build/final/feed.toml``, which ``make signoff`` makes.
    * - DRC (main rules, 590), LVS
      - 0 markers, clean
      - 0 markers, clean
+   * - DRC, the kit's extra rules (862)
+     - 0 markers (run record "Extra DRC rules")
+     - not run on release 1.7's files; 0 markers on release 1.6's
 
 The latency stays 80 cycles and the throughput one cell a cycle (sign-off's
 bench figures), and the recursion closes in one cycle with no register in
