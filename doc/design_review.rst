@@ -499,5 +499,5 @@ finding.
    * - DR86
      - The load enables of the crossing's two words without reset were ANDs of flops that the sending side's own reset drives different ways, so while a reset reached them one after another the enable could pulse and reload the word from values that the reset was clearing: a status snapshot of cleared counts that set sticky bits, or a set that was never committed. No zero-delay simulation or proof could show it, and timing sign-off times neither a reset's assertion nor a glitch.
      - serious
-     - Each word loads through one flop whose reset value means no load, and the receiver takes it in the cycle after its acknowledge rises and only if it still sees the sender running. The constraints' comment says that synthesis may gate the held words' enables.
+     - Each word loads through one flop whose reset value means no load, and the receiver takes it in the first cycle of its acknowledge and only if it still sees the sender running. The constraints' comment says that synthesis may gate the held words' enables.
      - ``make reset-order``, ``make test-reset-order``, ``make formal-settings-cdc``

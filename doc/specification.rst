@@ -558,10 +558,10 @@ and acknowledge levels pass through two-stage synchronizers. The data, that
 is the 50-bit transfer register in one direction and the 117-bit status
 snapshot in the other, is loaded at the edge at which the request rises and
 does not change until the sender has seen the acknowledge. The receiver
-raises the acknowledge in the cycle after the one in which it first sees the
-request, and samples the data only in the next cycle, if it still sees the
-sender out of reset. Both data registers therefore have no reset, and every
-other flop of the crossings has one.
+raises the acknowledge at the end of the first cycle in which it sees the
+request, and samples the data only in the first cycle of the acknowledge, if
+it then still sees the sender out of reset. Both data registers therefore
+have no reset, and every other flop of the crossings has one.
 
 On the ``pclk`` side, a pending snapshot is taken and the request is raised
 when the request and the synchronized acknowledge are both low and the core
@@ -570,7 +570,7 @@ new commit arrives in it. The transfer register follows the commit snapshot
 in every cycle from the one after the acknowledge is seen to the take, so the
 take's edge loads it with the set taken, and holds from that edge until the
 acknowledge is seen. The core signals the arrival and loads the arrived bank
-from the transfer register in the cycle after its acknowledge rises. The
+from the transfer register in the first cycle of its acknowledge. The
 request falls when the acknowledge has been seen, and the acknowledge falls
 when the request has been seen low. Each synchronized level is seen at most
 three cycles of the receiving clock after it changes, and the crossing paths
@@ -731,19 +731,13 @@ and reload the word from values that the reset is clearing. A reset that
 asserts at the very edge at which the request rises may leave the word partly
 loaded and the request as a pulse of a flop's clock-to-output time, which the
 receiver's synchronizer may catch. The receiver samples the word only in the
-cycle after its acknowledge rises, and only if it then still sees the sender
+first cycle of its acknowledge, and only if it then still sees the sender
 running; by then the sender's reset level, which changed with the pulse, has
 passed its own synchronizer, so such a word is never taken. Neither register
 needs a start value, because each is loaded at the edge at which its request
 rises, before the receiver reads it. Every other flop is known when its
 domain leaves reset, and every flop outside the reset synchronizers still
 holds its reset value then.
-
-The enables of the five SRAMs are formed of core flops alone, so a ``pclk``
-reset reaches them only through a synchronizer. A core reset may pulse them,
-which is harmless: no SRAM content is used across a core reset (the ring is
-written before it is read in every sweep, the history restarts, and the
-take-unaveraged flag keeps the average from being read).
 
 .. list-table::
    :header-rows: 1
@@ -757,18 +751,24 @@ take-unaveraged flag keeps the average from being read).
      - 50
      - It follows the commit snapshot while ``transfer_open`` is high, up to
        the edge at which the settings request rises. The core copies it into
-       the arrived bank only in the cycle after it acknowledges that request,
-       and no request is raised before the ``pclk`` side has seen the core
-       running, so the first load always precedes the first read.
+       the arrived bank only in the first cycle of its acknowledge, and no
+       request is raised before the ``pclk`` side has seen the core running,
+       so the first load always precedes the first read.
    * - ``u_settings_cdc.status_snapshot``
      - ``mti_settings_cdc``, ``clk_core``
      - 117
      - It is loaded from the live status while ``status_take`` is high, at the
        edge at which the status request rises, and the register file copies
-       it only in the cycle after it acknowledges that request. The core
-       raises no request before it has seen the ``pclk`` side running, and
+       it only in the first cycle of its acknowledge. The core raises no
+       request before it has seen the ``pclk`` side running, and
        the live status is built from flops that the core reset clears, so the
        first load is known and precedes the first read.
+
+The enables of the five SRAMs are formed of core flops alone, so a ``pclk``
+reset reaches them only through a synchronizer. A core reset may pulse them,
+which is harmless: no SRAM content is used across a core reset (the ring is
+written before it is read in every sweep, the history restarts, and the
+take-unaveraged flag keeps the average from being read).
 
 Clocks, gating and scan
 -----------------------

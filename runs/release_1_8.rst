@@ -38,8 +38,8 @@ skew, and a clock edge in that pulse reloaded the word from values that the
 reset was clearing: a snapshot of cleared counts that set the sticky bits of
 every count that was not zero, or a set that was never committed. Each word
 now loads through one flop whose reset value means no load (``status_take``,
-``transfer_open``), and the receiver takes the word in the cycle after its
-acknowledge rises and only if it still sees the sender running, so a request
+``transfer_open``), and the receiver takes the word in the first cycle of its
+acknowledge and only if it still sees the sender running, so a request
 that a reset cuts to a pulse at its own edge is never taken (specification,
 section "Resets", paragraph "Registers without reset").
 
