@@ -327,9 +327,10 @@ Cell r takes the samples e + r - 1 to e + r + 2 (section "Aligner"), so cell
 samples 0 to 31, and R is that cell for the sweep of the three whose range
 zero is earliest. After derotation the burst is the same in every sweep, so
 its lag-one correlation has phase 0 and may be many times the clutter's. The
-recursion starts again at every cell up to R, and no part of the burst's
-correlation reaches a cell past the burst zone of any of the three sweeps. R
-lies from 17 to 33.
+recursion starts again at every cell up to R, and the average takes the
+unaveraged value there (section "Cross-sweep average"), so no part of the
+burst's correlation reaches a cell past the burst zone of any of the three
+sweeps. R lies from 17 to 33.
 
 The term (256 - k) c_r is formed outside the loop, so the loop holds one 8-bit
 multiply, one carry-propagate add and the rounding. RNE is formed as adding
@@ -348,8 +349,16 @@ For a sweep that runs with priors, the new value is taken at full width from
 the decoded stored value v and the smoothed correlation s, with the average
 shift m (0 to 3):
 
-* if the take-unaveraged flag is set, or m = 0: v' = s;
+* if the take-unaveraged flag is set, or m = 0, or r <= max(R, R_w):
+  v' = s;
 * otherwise v' = v + RNE((s - v) / 2^m).
+
+R_w is the R of the last sweep that wrote the average. That sweep took
+s_r = c_r at every cell up to its R, so the values it left below that cell may
+hold the burst's correlation, and range zero can move from sweep to sweep. A
+cell past both R and R_w holds only correlations from past the burst zone. R_w
+is taken when the sweep's estimate starts, and reset to 0, at which value the
+take-unaveraged flag keeps it from mattering.
 
 v' is then normalized: E' is the smallest exponent from 0 to 63 for which
 RNE(v'_I / 2^E') and RNE(v'_Q / 2^E') both lie from -4,096 to 4,095, and the

@@ -186,6 +186,7 @@ module cell_order_proof #(
     .cell_q       (cell_q),
     .est_valid    (est_valid),
     .est_restart  (),
+    .est_unaveraged (),
     .est_odd      (est_odd),
     .est_p1_i     (),
     .est_p1_q     (),

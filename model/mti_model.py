@@ -275,7 +275,15 @@ def residual(direct, rotated1, rotated2):
     return tuple(out)
 
 
-def estimate_and_cancel(current, prior1, prior2, average, settings, unaveraged, stages, last_restart=0):
+def unaveraged_last(last_restart, written_restart):
+    """Last cell that takes the unaveraged value: up to the sweep's own last restart cell, and up to
+    that of the last sweep that wrote the average, whose cells below it may hold the burst's
+    correlation."""
+    return max(last_restart, written_restart)
+
+
+def estimate_and_cancel(current, prior1, prior2, average, settings, unaveraged, stages, last_restart=0,
+                        last_unaveraged=-1):
     """Returns the video cells and the new average contents."""
     smoothed_cells = smooth_cells(prior1, prior2, settings.smooth, last_restart)
     new_average = []
@@ -284,8 +292,9 @@ def estimate_and_cancel(current, prior1, prior2, average, settings, unaveraged, 
         p1 = prior1[r]
         p2 = prior2[r]
         smoothed = smoothed_cells[r]
-        stored = None if unaveraged else average[r]
-        m_i, m_q, exponent = average_step(stored, smoothed, settings.shift, unaveraged)
+        fresh = unaveraged or r <= last_unaveraged
+        stored = None if fresh else average[r]
+        m_i, m_q, exponent = average_step(stored, smoothed, settings.shift, fresh)
         new_average.append((m_i, m_q, exponent))
         phi = vector_angle(m_i, m_q, stages)
         rotated1 = rotate(p1, phi, stages)
@@ -308,6 +317,7 @@ class Sweep:
     video: list = None
     priors: tuple = None
     restart_last: int = None
+    unaveraged_last: int = None
     aborted: bool = False
     applies: bool = False
     banks: tuple = None
@@ -372,6 +382,7 @@ class Core:
         fresh = False
         banks = RESET_BANKS
         stored_last = False
+        written_restart = 0
 
         def finish(sweep):
             nonlocal history, priors, average, unaveraged
@@ -420,6 +431,7 @@ class Core:
                 fresh = False
                 banks = RESET_BANKS
                 stored_last = False
+                written_restart = 0
                 continue
             if not live:
                 live = True
@@ -470,9 +482,11 @@ class Core:
                 if history == 2 and burst.found:
                     sweep.priors = (priors[0], priors[1])
                     sweep.restart_last = restart_last(burst.e, prior_e[0], prior_e[1])
+                    sweep.unaveraged_last = unaveraged_last(sweep.restart_last, written_restart)
+                    written_restart = sweep.restart_last
                     sweep.video, average = estimate_and_cancel(
                         sweep.cells, priors[0], priors[1], average, settings, unaveraged, self.stages,
-                        sweep.restart_last)
+                        sweep.restart_last, sweep.unaveraged_last)
                 else:
                     sweep.video = [(0, 0)] * settings.ncells
                 for r, cell in enumerate(sweep.video):

@@ -81,6 +81,7 @@ module mti #(
 
   logic        est_valid;
   logic        est_restart;
+  logic        est_unaveraged;
   logic        est_odd;
   logic [15:0] est_p1_i;
   logic [15:0] est_p1_q;
@@ -249,6 +250,7 @@ module mti #(
     .cell_q       (cell_q),
     .est_valid    (est_valid),
     .est_restart  (est_restart),
+    .est_unaveraged (est_unaveraged),
     .est_odd      (est_odd),
     .est_p1_i     (est_p1_i),
     .est_p1_q     (est_p1_q),
@@ -271,6 +273,7 @@ module mti #(
     .rst_n           (rst_n),
     .est_valid       (est_valid),
     .est_restart     (est_restart),
+    .est_unaveraged  (est_unaveraged),
     .est_odd         (est_odd),
     .est_p1_i        (est_p1_i),
     .est_p1_q        (est_p1_q),

@@ -5,6 +5,7 @@ module mti_estimate #(
   input  logic               rst_n,
   input  logic               est_valid,
   input  logic               est_restart,
+  input  logic               est_unaveraged,
   input  logic               est_odd,
   input  logic signed [15:0] est_p1_i,
   input  logic signed [15:0] est_p1_q,
@@ -30,6 +31,8 @@ module mti_estimate #(
   logic        [8:1]  valid;
   logic        [8:1]  odd;
   logic        [2:1]  restart;
+  logic        [3:1]  unaveraged;
+  logic               averaged;
 
   logic signed [31:0] product_ii;
   logic signed [31:0] product_qq;
@@ -82,13 +85,16 @@ module mti_estimate #(
   assign run         = history_ok & ~burst_missed;
   assign use_average = run & ~take_unaveraged & cfg_avg_shift != 2'd0;
 
+  // A cell that takes the unaveraged value reads the stored value as zero with shift 0, so v' = s.
+  assign averaged = use_average & ~unaveraged[3];
+
   // weight and shift, registered off the multiply and rounding paths
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift  <= '0;
       weight <= '0;
     end else begin
-      shift  <= use_average ? cfg_avg_shift : 2'd0;
+      shift  <= averaged ? cfg_avg_shift : 2'd0;
       weight <= restart[1] ? 9'd256 : 9'd256 - {1'b0, cfg_smooth_k};
     end
   end
@@ -98,10 +104,12 @@ module mti_estimate #(
       valid <= '0;
       odd   <= '0;
       restart <= '0;
+      unaveraged <= '0;
     end else begin
       valid <= {valid[7:1], est_valid};
       odd   <= {odd[7:1], est_odd};
       restart <= {restart[1], est_restart};
+      unaveraged <= {unaveraged[2:1], est_unaveraged};
     end
   end
 
@@ -208,7 +216,7 @@ module mti_estimate #(
     if (!rst_n) begin
       average_i <= '0;
       average_q <= '0;
-    end else if (use_average) begin
+    end else if (averaged) begin
       average_i <= 36'($signed(stored[12:0])) <<< stored[31:26];
       average_q <= 36'($signed(stored[25:13])) <<< stored[31:26];
     end else begin

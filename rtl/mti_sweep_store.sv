@@ -17,6 +17,7 @@ module mti_sweep_store #(
   input  logic signed [15:0] cell_q,
   output logic               est_valid,
   output logic               est_restart,
+  output logic               est_unaveraged,
   output logic               est_odd,
   output logic signed [15:0] est_p1_i,
   output logic signed [15:0] est_p1_q,
@@ -52,11 +53,15 @@ module mti_sweep_store #(
   logic [2:0]  estimate_valid_pipe;
   logic [2:0]  estimate_odd_pipe;
   logic [2:0]  estimate_restart_pipe;
+  logic [2:0]  estimate_unaveraged_pipe;
   logic [4:0]  bank_e [3];
   logic [4:0]  prior1_e;
   logic [4:0]  prior2_e;
   logic [4:0]  least_e;
   logic [5:0]  restart_last;
+  logic [5:0]  restart_cell;
+  logic [5:0]  written_restart;
+  logic [5:0]  unaveraged_last;
   logic [63:0] estimate_word_p1;
   logic [63:0] estimate_word_p2;
 
@@ -121,13 +126,22 @@ module mti_sweep_store #(
     least_e  = burst_e;
     if (prior1_e < least_e) least_e = prior1_e;
     if (prior2_e < least_e) least_e = prior2_e;
+    restart_cell = 6'd33 - {1'b0, least_e};
   end
 
+  // The average's cells below the restart cell of the sweep that last wrote it may hold the burst's
+  // correlation, so every cell up to that one too takes the unaveraged value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      restart_last <= '0;
+      restart_last    <= '0;
+      unaveraged_last <= '0;
+      written_restart <= '0;
     end else if (estimate_start) begin
-      restart_last <= 6'd33 - {1'b0, least_e};
+      restart_last    <= restart_cell;
+      unaveraged_last <= restart_cell > written_restart ? restart_cell : written_restart;
+      if (run) begin
+        written_restart <= restart_cell;
+      end
     end
   end
 
@@ -136,11 +150,14 @@ module mti_sweep_store #(
       estimate_valid_pipe   <= '0;
       estimate_odd_pipe     <= '0;
       estimate_restart_pipe <= '0;
+      estimate_unaveraged_pipe <= '0;
     end else begin
       estimate_valid_pipe   <= {estimate_valid_pipe[1:0], estimate_active};
       estimate_odd_pipe     <= {estimate_odd_pipe[1:0], estimate_step[0]};
       estimate_restart_pipe <= {estimate_restart_pipe[1:0],
                                 estimate_active & estimate_step <= {5'd0, restart_last}};
+      estimate_unaveraged_pipe <= {estimate_unaveraged_pipe[1:0],
+                                   estimate_active & estimate_step <= {5'd0, unaveraged_last}};
     end
   end
 
@@ -316,6 +333,7 @@ module mti_sweep_store #(
     if (!rst_n) begin
       est_valid   <= 1'b0;
       est_restart <= 1'b0;
+      est_unaveraged <= 1'b0;
       est_odd     <= 1'b0;
       est_p1_i    <= '0;
       est_p1_q    <= '0;
@@ -324,6 +342,7 @@ module mti_sweep_store #(
     end else begin
       est_valid   <= estimate_valid_pipe[2];
       est_restart <= estimate_restart_pipe[2];
+      est_unaveraged <= estimate_unaveraged_pipe[2];
       est_odd     <= estimate_odd_pipe[2];
       est_p1_i    <= estimate_odd_pipe[2] ? estimate_word_p1[47:32] : estimate_word_p1[15:0];
       est_p1_q    <= estimate_odd_pipe[2] ? estimate_word_p1[63:48] : estimate_word_p1[31:16];
