@@ -373,6 +373,17 @@ Normalizing before the CORDIC keeps the phase resolution independent of the
 clutter's strength: the larger mantissa of a nonzero value is at least 2,048
 unless E' = 0, so the phase step is below 1/2,048 rad.
 
+Past the burst zone the cancellation is limited by the same floor as far out:
+the rounding of the chain, about 2 LSB^2 of residual a cell, and for strong
+clutter the angle resolution of the CORDICs at the chosen stage count. After
+range zero moves to a later sample, a cell that lay in the old burst zone
+takes the unaveraged value until R and R_w both lie below it, and its average
+starts again from there, so for some sweeps its estimate rests on fewer sweeps
+than a far cell's. Over 200 random scenes of such a step the mean cancellation
+of those cells is 58.2 dB against 58.8 dB far out for clutter of 4,000 counts
+rms, and 42.1 dB against 43.5 dB for 300 counts, at 10 stages (verification
+plan, section "Cancellation past the burst zone").
+
 **Vectoring CORDIC.** The clutter phase phi is a 16-bit binary angle (2^16 is
 one turn), computed from (M'_I, M'_Q) with G = CORDIC_STAGES iterations:
 

@@ -35,7 +35,8 @@ crossing, the burst sum and the unit phasor CORDIC, the four-tap window with
 negative sample indices read as zero, the Catmull-Rom Farrow interpolator,
 derotation, the sweep buffers and history, the lag-one correlation, the range
 recursion with its restart over the burst zone and round to nearest even, the
-block floating-point average with its take-unaveraged flag, the vectoring and
+block floating-point average with its take-unaveraged flag and the cells up
+to max(R, R_w) that take the unaveraged value, the vectoring and
 rotation CORDICs at ``CORDIC_STAGES``, gain correction, the residual,
 rounding, saturation and blanking. For the enable monitor it also gives the
 cycle of every burst decision, the buffer roles and whether an accepted sweep
@@ -562,6 +563,14 @@ else. The near band then reads 5.9 dB against 60.6 dB for the far band, and
 the whole bench also fails on the video, first at cycle 1198 in cell 27
 (377 errors).
 
+``make test-range-step`` runs ``dr_range_step`` on a copy of the estimator
+that takes the average at every cell, as release 1.8 did, because its
+unaveraged pipe is fed 0. It runs once with the whole bench and once with the
+video comparison skipped, and passes only when both runs fail on the near
+band's cancellation and the second on nothing else. The near band then reads
+7.1 dB against 58.1 dB for the far band, and the whole bench also fails on
+the video, first at cycle 2318 in cell 0 of sweep 6 (255 errors).
+
 .. list-table::
    :header-rows: 1
    :widths: 18 14 68
@@ -590,6 +599,22 @@ the whole bench also fails on the video, first at cycle 1198 in cell 27
        refuses the case unless the near band lies within 3 dB of the far band
        and the recursion from cell 0 only leaves it at least 30 dB below.
        3,590 cycles.
+   * - ``+case=dr_range_step``
+     - cross-sweep average after a step of range zero
+     - 18 sweeps with the settings, burst and clutter of ``dr_burst_clutter``,
+       the clutter advancing by 0.9 rad a sweep. The burst crosses the
+       threshold just after sample 0 in sweeps 0 to 5 (e = 0) and just after
+       sample 14 in sweeps 6 to 17 (e = 14), so sweeps 6 and 7 still write
+       the average with R = 33, and from sweep 8 on R = 19. Over video sweeps
+       8 to 17 the near band is cells 27 to 32, which lay in the burst zone
+       of sweeps 0 to 5 and lie 8 to 13 cells past the new R, and the far
+       band cells 150 to 255. The bench applies the rule of
+       ``dr_burst_clutter``. The run gives 57.5 dB near and 58.1 dB far, and
+       at 11 to 14 stages 62.5 and 64.7, 61.7 and 63.2, 62.1 and 64.5, and
+       62.5 and 64.8 dB. The generator refuses the case unless the near band
+       lies within 3 dB of the far band and the average taken at every cell,
+       as in release 1.8, leaves it at least 30 dB below, where the model
+       gives 7.1 dB. 7,430 cycles.
    * - ``+case=race_commit_a +pclk_phase_ns=3.3``, and ``race_commit_b`` at
        7.9 ns and ``race_commit_c`` at 11.7 ns
      - concurrent requests, commit in the take cycle
@@ -715,6 +740,56 @@ band of the 16 scenes lies at 59.1 to 63.8 dB for clutter of 4,000 counts rms
 and at 39.2 to 45.9 dB for 300 counts. Every cell of these scenes has the
 same phase advance, which is why the restarted cells and the cells of a short
 recursion lose nothing.
+
+With ``--scene range-step`` each scene has six sweeps at an old range zero and
+twelve at a new, later one, with the clutter and the bands of
+``dr_range_step``, a seed of its own and a phase advance of 0.3 to 2.3 rad a
+sweep. The scenes take the steps of e from 0 to 14, 0 to 15 and 1 to 14 and a
+random step in turn. A random step rises by 10 to 15 from an old e of 0 to 5,
+so that the near band holds a cell that took a burst sample in the old
+sweeps. The near band runs from 8 cells past the new R to cell 32 - e of the
+old sweeps, 2 to 7 cells. The cancellation is given with the average as
+specified and with the average taken at every cell, as in release 1.8. At 10
+stages ``python3 scripts/burst_cancellation.py --scene range-step --runs 200
+--seed 1`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clutter (counts rms)
+     - k
+     - Near band
+     - Far band
+     - Near band less far band
+     - Near band, average at every cell
+   * - 4,000
+     - 224
+     - 51.9 to 65.6 dB
+     - 53.1 to 64.3 dB
+     - -5.8 to 3.2 dB
+     - -8.7 to 23.8 dB
+   * - 4,000
+     - 250
+     - 51.9 to 65.6 dB
+     - 53.1 to 64.3 dB
+     - -5.8 to 3.2 dB
+     - -8.9 to 24.1 dB
+   * - 300
+     - 224
+     - 31.6 to 50.4 dB
+     - 38.6 to 47.0 dB
+     - -12.3 to 7.5 dB
+     - -10.1 to 23.1 dB
+
+After the step the near band is limited by the same floor as far out. For
+clutter of 4,000 counts rms its mean is 58.2 dB against 58.8 dB for the far
+band, and for 300 counts 42.1 dB against 43.5 dB. Its spread is wider than
+that of ``dr_burst_clutter``'s near band, because its few cells hold fewer
+independent clutter patches against the same residual floor, and widest for
+weak clutter, whose floor is the rounding of the chain. With the average
+taken at every cell the near band stays at least 30.1 dB below the far band
+for clutter of 4,000 counts rms and 20.2 dB for 300 counts. The 200 scenes
+took 5.8 minutes.
 
 Race monitor
 ------------
@@ -1194,13 +1269,16 @@ Not covered
 * The exact cycle in which a set reaches the core, which the enable monitor
   bounds by windows, and the SRAM addresses and data, which only the video
   shows.
-* The monitors, the checks of the flagged reads and ``dr_burst_clutter`` run
-  on the RTL alone. The sign-off runs its twelve runs of the bench on both
-  netlists, without the monitors.
+* The monitors, the checks of the flagged reads, ``dr_burst_clutter`` and
+  ``dr_range_step`` run on the RTL alone. The sign-off runs its twelve runs
+  of the bench on both netlists, without the monitors.
 * Clutter whose phase advance varies along range near the burst zone. The
-  scenes of ``dr_burst_clutter`` and ``scripts/burst_cancellation.py`` give
-  every cell the same advance, so the smoothing of the restarted cells and of
-  a short recursion is not tested against such clutter.
+  scenes of ``dr_burst_clutter``, ``dr_range_step`` and
+  ``scripts/burst_cancellation.py`` give every cell the same advance, so the
+  smoothing of the restarted cells and of a short recursion is not tested
+  against such clutter.
+* A step of range zero to an earlier e, and a step to e = 16, which the
+  scenes' crossing at mu = 0 does not reach.
 * Glitches of the gates behind the load enables of the crossing words, and
   the time at which a reset reaches each flop. The reset-order check is
   structural and zero-delay.

@@ -1472,6 +1472,18 @@ BURST_CLUTTER_MEASURED = (3, 7)
 # near and far band, cells past the burst zone (None: to the last cell)
 BURST_CLUTTER_BANDS = ((8, 40), (150, None))
 
+
+def range_step_edges(old_e, new_e):
+    """Six sweeps at range zero old_e, then twelve at new_e."""
+    return (old_e + 1,) * 6 + (new_e + 1,) * 12
+
+
+# range zero from 0 to 14 at sweep 6, so from sweep 8 on R = 19 and cells 27 to 32 lay in the burst
+# zone of sweeps 0 to 5
+RANGE_STEP_EDGES = range_step_edges(0, 14)
+RANGE_STEP_MEASURED = (8, 17)
+RANGE_STEP_BANDS = ((27, 32), (150, None))
+
 # aligned cell against input sample at mu = 0 and |P| = 2047
 ALIGNED_GAIN = 16 * mti_model.PHASOR_ONE / 2 ** 16
 
@@ -1509,15 +1521,17 @@ def leakage_clutter_sweep(ncells, edge, threshold, tx_phase, clutter, clutter_ph
     return samples
 
 
-def burst_clutter_case(name, seed, stages, edge, turn, smooth=224, rms=4000.0, bands=BURST_CLUTTER_BANDS):
-    """Eight sweeps at the least spacing, each with the leakage burst at a random transmit phase and
-    the same clutter behind it, turning by turn radians a sweep."""
+def burst_clutter_case(name, seed, stages, edges, turn, smooth=224, rms=4000.0, bands=BURST_CLUTTER_BANDS,
+                       measured=BURST_CLUTTER_MEASURED, origin="zone"):
+    """Sweeps at the least spacing, one for each edge (e = edge - 1), each with the leakage burst at a
+    random transmit phase and the same clutter behind it, turning by turn radians a sweep. The bands
+    count cells past the burst zone of the measured sweeps (origin "zone") or from cell 0 ("cell")."""
     case = Case(name, seed, stages, FLAG_CANCELLATION)
     settings = Settings(ncells=256, threshold=8000, validate=8, fallback=0, smooth=smooth, shift=2)
     case.power_up(settings)
     clutter = range_clutter(case.rng, settings.ncells + EXTRA_SAMPLES + 2, rms)
     written = []
-    for index in range(BURST_CLUTTER_SWEEPS):
+    for index, edge in enumerate(edges):
         tx_phase = case.rng.uniform(-math.pi, math.pi)
         samples = leakage_clutter_sweep(settings.ncells, edge, settings.threshold, tx_phase, clutter,
                                         tx_phase + index * turn)
@@ -1526,39 +1540,52 @@ def burst_clutter_case(name, seed, stages, edge, turn, smooth=224, rms=4000.0, b
     case.idle(SETTLE)
     case.finish()
 
-    e = edge - 1
+    range_zeros = [edge - 1 for edge in edges]
     sweeps = case.model.sweeps
-    first_sweep, last_sweep = BURST_CLUTTER_MEASURED
+    first_sweep, last_sweep = measured
     bursts = [(s.burst.found, s.burst.e, s.burst.mu) for s in sweeps]
-    if bursts != [(True, e, 0)] * BURST_CLUTTER_SWEEPS:
+    if bursts != [(True, e, 0) for e in range_zeros]:
         raise AssertionError(f"{name}: bursts {bursts}")
     if any(s.priors is None for s in sweeps[first_sweep:last_sweep + 1]):
         raise AssertionError(f"{name}: a measured sweep has no two priors")
 
-    # clutter power of the input samples that the cells take at mu = 0
-    zone_end = BURST_SAMPLES - e
+    if origin == "cell":
+        band_origin = 0
+    elif len(set(range_zeros[first_sweep:last_sweep + 1])) == 1:
+        band_origin = BURST_SAMPLES - range_zeros[first_sweep]
+    else:
+        raise AssertionError(f"{name}: the measured sweeps have no common burst zone")
+
+    # clutter power of the input samples that the cells take at mu = 0, each sweep at its own e
     for band, (first_past, last_past) in enumerate(bands):
-        first_cell = zone_end + first_past
-        last_cell = settings.ncells - 1 if last_past is None else zone_end + last_past
-        power = sum(i * i + q * q for samples in written[first_sweep:last_sweep + 1]
-                    for i, q in samples[e + first_cell:e + last_cell + 1])
+        first_cell = band_origin + first_past
+        last_cell = settings.ncells - 1 if last_past is None else band_origin + last_past
+        power = 0
+        for index in range(first_sweep, last_sweep + 1):
+            e = range_zeros[index]
+            power += sum(i * i + q * q for i, q in written[index][e + first_cell:e + last_cell + 1])
         case.bands.append((band, first_sweep, last_sweep, first_cell, last_cell, round(power * ALIGNED_GAIN ** 2)))
     return case
 
 
-def band_cancellation(case, last_restart=None):
+def band_cancellation(case, last_restart=None, every_cell_averaged=False):
     """Cancellation in dB of each band, the clutter's aligned power against the power of the model's
     video. With last_restart the range recursion starts again at every cell up to that one instead of
-    up to the sweep's own last restart cell."""
+    up to the sweep's own last restart cell, and the average is taken at every cell. With
+    every_cell_averaged the recursion is the model's and the average is taken at every cell, as in
+    release 1.8."""
     average = None
     videos = {}
     for index, sweep in enumerate(case.model.sweeps):
         if sweep.priors is None:
             continue
+        modelled = last_restart is None and not every_cell_averaged
         restart = sweep.restart_last if last_restart is None else last_restart
+        unaveraged = sweep.unaveraged_last if modelled else -1
         video, average = mti_model.estimate_and_cancel(sweep.cells, sweep.priors[0], sweep.priors[1], average,
-                                                       sweep.settings, sweep.unaveraged, case.stages, restart)
-        if last_restart is None and video != sweep.video:
+                                                       sweep.settings, sweep.unaveraged, case.stages, restart,
+                                                       unaveraged)
+        if modelled and video != sweep.video:
             raise AssertionError(f"{case.name}: the estimate of sweep {index} does not repeat the model's")
         videos[index] = video
     figures = []
@@ -1573,7 +1600,7 @@ def band_cancellation(case, last_restart=None):
 
 def run_dr_burst_clutter(stages):
     # e = 5, clutter turning by 1.2 rad a sweep
-    case = burst_clutter_case("dr_burst_clutter", 1201, stages, edge=6, turn=1.2)
+    case = burst_clutter_case("dr_burst_clutter", 1201, stages, [6] * BURST_CLUTTER_SWEEPS, turn=1.2)
     near, far = band_cancellation(case)
     near_first, far_first = band_cancellation(case, last_restart=0)
     if near < far - 3.0 or near_first > far_first - 30.0:
@@ -1581,6 +1608,20 @@ def run_dr_burst_clutter(stages):
                              f"and {far_first:.1f} dB with the recursion from cell 0 only")
     case.notes = (f"cancellation near the burst {near:.1f} dB, far {far:.1f} dB; {near_first:.1f} dB and "
                   f"{far_first:.1f} dB with the recursion started at cell 0 only")
+    return case
+
+
+def run_dr_range_step(stages):
+    # e from 0 to 14 between sweeps 5 and 6, clutter turning by 0.9 rad a sweep
+    case = burst_clutter_case("dr_range_step", 1202, stages, RANGE_STEP_EDGES, 0.9, bands=RANGE_STEP_BANDS,
+                              measured=RANGE_STEP_MEASURED, origin="cell")
+    near, far = band_cancellation(case)
+    near_averaged, far_averaged = band_cancellation(case, every_cell_averaged=True)
+    if near < far - 3.0 or near_averaged > far_averaged - 30.0:
+        raise AssertionError(f"dr_range_step: near {near:.1f} dB, far {far:.1f} dB, and {near_averaged:.1f} dB "
+                             f"and {far_averaged:.1f} dB with the average taken at every cell")
+    case.notes = (f"cancellation in the old burst zone {near:.1f} dB, far {far:.1f} dB; {near_averaged:.1f} dB "
+                  f"and {far_averaged:.1f} dB with the average taken at every cell")
     return case
 
 
@@ -2855,6 +2896,7 @@ RUNS = {
     "dr_missed": run_dr_missed,
     "dr_worst": run_dr_worst,
     "dr_burst_clutter": run_dr_burst_clutter,
+    "dr_range_step": run_dr_range_step,
     "dr_settings": run_dr_settings,
     "apb": run_apb,
     "dr_reset": run_dr_reset,
