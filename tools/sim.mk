@@ -1,5 +1,7 @@
 # scan shift and four-state reset simulations in Poppy, included by the top Makefile
 
+comma := ,
+
 SIM_DIR ?= build/sim
 SIM_TIMEOUT ?= 600
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -126,36 +128,42 @@ test-pslverr-held:
 	  $(SIM_DIR)/pslverr_released/apb.log || { echo "TEST FAIL: the run failed, but not on the held PSLVERR"; exit 1; }
 	@echo "TEST PASS: the dropped PSLVERR was found"
 
-# Must refuse the sweep store whose range recursion starts again at cell 0 only, on the cancellation
-# check of the burst clutter run: once with the whole bench, and once with the video comparison
-# skipped, so that only the cancellation check judges.
-BURST_RECURSION_DIR ?= $(SIM_DIR)/burst_recursion
-BURST_RECURSION_RTL = $(filter-out rtl/mti_sweep_store.sv,$(BENCH_RTL)) $(BURST_RECURSION_DIR)/mti_sweep_store.sv
-BURST_RECURSION_FAIL = ^BENCH FAIL dr_burst_clutter: near-band cancellation .* dB, far band .* dB, more than .* dB below it
-
-.PHONY: test-burst-recursion
-
-test-burst-recursion:
-	@rm -rf $(BURST_RECURSION_DIR); mkdir -p $(BURST_RECURSION_DIR)/skip/tb $(BURST_RECURSION_DIR)/skip/tests/cases
-	@$(PYTHON) tests/cases/replace_once.py rtl/mti_sweep_store.sv "estimate_active & estimate_step <= {5'd0, restart_last}" \
-	  "estimate_active & estimate_step == 11'd0" $(BURST_RECURSION_DIR)/mti_sweep_store.sv
-	@if $(MAKE) --no-print-directory bench-sim BENCH_ONLY=dr_burst_clutter BENCH_SIM_DIR=$(BURST_RECURSION_DIR)/bench \
-	  BENCH_RTL="$(BURST_RECURSION_RTL)"; then \
-	  echo "TEST FAIL: the sweep store whose recursion starts at cell 0 only passed"; exit 1; fi
-	@grep -q "$(BURST_RECURSION_FAIL)" $(BURST_RECURSION_DIR)/bench/dr_burst_clutter.log \
+# Must refuse a copy of RTL file $(2) with line $(3) replaced by $(4), on the cancellation check of
+# run $(1): once with the whole bench, and once with the video comparison skipped, so that only the
+# cancellation check judges. Folder $(5), and the fault's description $(6).
+define cancellation_refusal
+	@rm -rf $(5); mkdir -p $(5)/skip/tb $(5)/skip/tests/cases
+	@$(PYTHON) tests/cases/replace_once.py $(2) "$(3)" "$(4)" $(5)/$(notdir $(2))
+	@if $(MAKE) --no-print-directory bench-sim BENCH_ONLY=$(1) BENCH_SIM_DIR=$(5)/bench \
+	  BENCH_RTL="$(filter-out $(2),$(BENCH_RTL)) $(5)/$(notdir $(2))"; then \
+	  echo "TEST FAIL: $(6) passed"; exit 1; fi
+	@grep -q "$(CANCELLATION_FAIL)" $(5)/bench/$(1).log \
 	  || { echo "TEST FAIL: the run failed, but not on the near-band cancellation"; exit 1; }
-	@cp tb/mti_tb.sv $(BURST_RECURSION_DIR)/skip/tb/
-	@cp tests/cases/dr_burst_clutter_*.hex $(BURST_RECURSION_DIR)/skip/tests/cases/
-	@sed -i 's/^[0-9a-f]\([0-9a-f]\{9\}\)$$/1\1/' $(BURST_RECURSION_DIR)/skip/tests/cases/dr_burst_clutter_video.hex
-	@if $(PYTHON) tools/bench_sim.py --runs $(BENCH_RUNS) --jobs 1 --timeout $(SIM_TIMEOUT) --out $(BURST_RECURSION_DIR)/skip/runs \
-	  --only dr_burst_clutter -- $(KIT_SIM_FILES) $(BURST_RECURSION_RTL) $(BURST_RECURSION_DIR)/skip/tb/mti_tb.sv; then \
-	  echo "TEST FAIL: the recursion from cell 0 only passed with the video comparison skipped"; exit 1; fi
-	@log=$(BURST_RECURSION_DIR)/skip/runs/dr_burst_clutter.log; \
-	  grep -q "$(BURST_RECURSION_FAIL)" $$log || { echo "TEST FAIL: no near-band cancellation failure in $$log"; exit 1; }; \
-	  other=$$(grep "FAIL" $$log | grep -v "$(BURST_RECURSION_FAIL)" | grep -v "^BENCH FAIL dr_burst_clutter: 1 errors$$"); \
+	@cp tb/mti_tb.sv $(5)/skip/tb/
+	@cp tests/cases/$(1)_*.hex $(5)/skip/tests/cases/
+	@sed -i 's/^[0-9a-f]\([0-9a-f]\{9\}\)$$/1\1/' $(5)/skip/tests/cases/$(1)_video.hex
+	@if $(PYTHON) tools/bench_sim.py --runs $(BENCH_RUNS) --jobs 1 --timeout $(SIM_TIMEOUT) --out $(5)/skip/runs \
+	  --only $(1) -- $(KIT_SIM_FILES) $(filter-out $(2),$(BENCH_RTL)) $(5)/$(notdir $(2)) $(5)/skip/tb/mti_tb.sv; then \
+	  echo "TEST FAIL: $(6) passed with the video comparison skipped"; exit 1; fi
+	@log=$(5)/skip/runs/$(1).log; \
+	  grep -q "$(CANCELLATION_FAIL)" $$log || { echo "TEST FAIL: no near-band cancellation failure in $$log"; exit 1; }; \
+	  other=$$(grep "FAIL" $$log | grep -v "$(CANCELLATION_FAIL)" | grep -v "^BENCH FAIL $(1): 1 errors$$"); \
 	  if [ -n "$$other" ]; then echo "TEST FAIL: with the video comparison skipped the run also failed on: $$other"; exit 1; fi
-	@grep -h "^cancellation over" $(BURST_RECURSION_DIR)/bench/dr_burst_clutter.log
-	@echo "TEST PASS: the recursion from cell 0 only was found by the cancellation check, with and without the video comparison"
+	@grep -h "^cancellation over" $(5)/bench/$(1).log
+	@echo "TEST PASS: $(6) was found by the cancellation check, with and without the video comparison"
+endef
+
+CANCELLATION_FAIL = ^BENCH FAIL [a-z_]*: near-band cancellation .* dB, far band .* dB, more than .* dB below it
+
+.PHONY: test-burst-recursion test-range-step
+
+# the range recursion started again at cell 0 only
+test-burst-recursion:
+	$(call cancellation_refusal,dr_burst_clutter,rtl/mti_sweep_store.sv,estimate_active & estimate_step <= {5'd0$(comma) restart_last},estimate_active & estimate_step == 11'd0,$(SIM_DIR)/burst_recursion,the recursion from cell 0 only)
+
+# the average taken at every cell
+test-range-step:
+	$(call cancellation_refusal,dr_range_step,rtl/mti_estimate.sv,      unaveraged <= {unaveraged[2:1]$(comma) est_unaveraged};,      unaveraged <= {unaveraged[2:1]$(comma) 1'b0};,$(SIM_DIR)/range_step,the average at every cell)
 
 # Every CORDIC stage count that the specification allows besides the default.
 # Each count gets its own cases from the generator and a copy of the bench
