@@ -501,3 +501,8 @@ finding.
      - serious
      - Each word loads through one flop whose reset value means no load, and the receiver takes it in the first cycle of its acknowledge and only if it still sees the sender running. The constraints' comment says that synthesis may gate the held words' enables.
      - ``make reset-order``, ``make test-reset-order``, ``make formal-settings-cdc``
+   * - DR87
+     - The cross-sweep average was taken at every cell of a sweep, so when range zero moved to a later sample between sweeps, the burst's correlation that sweeps with a larger R had written into the average at their cells up to R stayed in the clutter phase of the cells past the new R, shrinking by only a quarter a sweep at an average shift of 2. With e stepping from 0 to 14 (``dr_range_step``), cells 27 to 32 were cancelled by 7.1 dB over ten sweeps against 58.1 dB far out, and the model gave the same, so the fault was in the specified estimator.
+     - serious
+     - Every cell up to max(R, R_w), where R_w is the R of the last sweep that wrote the average, takes the unaveraged value, in the specification, the model and the RTL. A flag beside the restart flag clears the stored value and the shift for that cell, outside the recursion's loop. The cells past the new R are then cancelled as the far ones (57.5 against 58.1 dB).
+     - ``dr_range_step`` in ``make bench-sim``, ``make test-range-step``
