@@ -8,379 +8,378 @@ set_propagated_clock [get_clocks {clk_core}]
 create_clock -name pclk -period 40.0000 [get_ports {pclk}]
 set_clock_uncertainty 0.7500 pclk
 set_propagated_clock [get_clocks {pclk}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[0]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[0]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[10]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[10]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[11]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[11]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[1]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[1]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[2]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[2]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[3]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[3]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[4]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[4]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[5]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[5]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[6]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[6]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[7]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[7]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[8]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[8]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[9]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[9]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_penable}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_penable}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_psel}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_psel}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[0]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[0]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[10]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[10]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[11]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[11]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[12]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[12]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[13]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[13]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[14]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[14]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[15]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[15]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[16]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[16]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[17]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[17]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[18]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[18]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[19]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[19]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[1]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[1]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[20]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[20]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[21]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[21]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[22]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[22]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[23]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[23]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[24]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[24]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[25]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[25]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[26]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[26]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[27]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[27]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[28]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[28]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[29]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[29]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[2]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[2]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[30]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[30]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[31]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[31]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[3]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[3]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[4]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[4]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[5]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[5]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[6]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[6]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[7]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[7]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[8]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[8]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[9]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[9]}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwrite}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwrite}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[0]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[0]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[10]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[10]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[11]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[11]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[12]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[12]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[13]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[13]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[14]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[14]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[15]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[15]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[1]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[1]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[2]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[2]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[3]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[3]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[4]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[4]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[5]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[5]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[6]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[6]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[7]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[7]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[8]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[8]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[9]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[9]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[0]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[0]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[10]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[10]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[11]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[11]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[12]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[12]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[13]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[13]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[14]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[14]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[15]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[15]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[1]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[1]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[2]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[2]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[3]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[3]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[4]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[4]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[5]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[5]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[6]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[6]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[7]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[7]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[8]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[8]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[9]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[9]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_sweep}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_sweep}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_valid}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_valid}]
-set_input_delay 0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {scan_in[0]}]
-set_input_delay 10.6858 -clock [get_clocks {pclk}] -max -add_delay [get_ports {scan_in[0]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[1]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[1]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[2]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[2]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[3]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[3]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[4]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[4]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[5]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[5]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[6]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[6]}]
-set_input_delay 1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[7]}]
-set_input_delay 11.6422 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[7]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[0]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[0]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[10]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[10]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[11]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[11]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[12]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[12]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[13]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[13]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[14]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[14]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[15]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[15]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[16]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[16]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[17]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[17]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[18]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[18]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[19]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[19]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[1]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[1]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[20]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[20]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[21]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[21]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[22]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[22]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[23]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[23]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[24]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[24]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[25]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[25]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[26]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[26]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[27]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[27]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[28]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[28]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[29]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[29]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[2]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[2]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[30]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[30]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[31]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[31]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[3]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[3]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[4]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[4]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[5]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[5]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[6]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[6]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[7]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[7]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[8]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[8]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[9]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[9]}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pready}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pready}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pslverr}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pslverr}]
-set_output_delay -0.6205 -clock [get_clocks {pclk}] -min -add_delay [get_ports {scan_out[0]}]
-set_output_delay 9.3142 -clock [get_clocks {pclk}] -max -add_delay [get_ports {scan_out[0]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[1]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[1]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[2]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[2]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[3]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[3]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[4]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[4]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[5]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[5]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[6]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[6]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[7]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[7]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[0]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[0]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[10]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[10]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[11]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[11]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[12]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[12]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[13]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[13]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[14]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[14]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[15]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[15]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[1]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[1]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[2]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[2]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[3]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[3]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[4]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[4]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[5]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[5]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[6]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[6]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[7]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[7]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[8]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[8]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[9]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[9]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[0]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[0]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[10]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[10]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[11]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[11]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[12]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[12]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[13]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[13]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[14]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[14]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[15]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[15]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[1]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[1]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[2]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[2]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[3]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[3]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[4]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[4]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[5]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[5]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[6]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[6]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[7]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[7]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[8]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[8]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[9]}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[9]}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_sweep}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_sweep}]
-set_output_delay -1.4858 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_valid}]
-set_output_delay 8.3578 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_valid}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[0]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[0]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[10]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[10]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[11]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[11]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[1]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[1]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[2]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[2]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[3]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[3]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[4]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[4]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[5]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[5]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[6]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[6]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[7]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[7]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[8]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[8]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_paddr[9]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[9]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_penable}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_penable}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_psel}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_psel}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[0]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[0]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[10]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[10]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[11]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[11]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[12]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[12]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[13]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[13]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[14]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[14]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[15]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[15]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[16]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[16]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[17]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[17]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[18]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[18]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[19]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[19]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[1]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[1]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[20]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[20]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[21]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[21]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[22]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[22]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[23]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[23]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[24]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[24]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[25]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[25]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[26]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[26]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[27]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[27]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[28]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[28]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[29]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[29]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[2]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[2]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[30]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[30]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[31]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[31]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[3]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[3]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[4]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[4]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[5]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[5]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[6]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[6]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[7]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[7]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[8]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[8]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwdata[9]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwdata[9]}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pwrite}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pwrite}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[0]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[0]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[10]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[10]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[11]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[11]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[12]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[12]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[13]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[13]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[14]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[14]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[15]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[15]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[1]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[1]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[2]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[2]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[3]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[3]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[4]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[4]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[5]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[5]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[6]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[6]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[7]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[7]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[8]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[8]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_i[9]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_i[9]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[0]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[0]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[10]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[10]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[11]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[11]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[12]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[12]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[13]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[13]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[14]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[14]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[15]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[15]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[1]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[1]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[2]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[2]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[3]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[3]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[4]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[4]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[5]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[5]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[6]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[6]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[7]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[7]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[8]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[8]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_q[9]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_q[9]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_sweep}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_sweep}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {echo_valid}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {echo_valid}]
+set_input_delay 0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {scan_in[0]}]
+set_input_delay 10.7130 -clock [get_clocks {pclk}] -max -add_delay [get_ports {scan_in[0]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[1]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[1]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[2]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[2]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[3]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[3]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[4]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[4]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[5]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[5]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[6]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[6]}]
+set_input_delay 1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[7]}]
+set_input_delay 11.6471 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_in[7]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[0]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[0]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[10]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[10]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[11]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[11]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[12]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[12]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[13]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[13]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[14]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[14]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[15]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[15]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[16]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[16]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[17]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[17]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[18]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[18]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[19]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[19]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[1]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[1]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[20]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[20]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[21]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[21]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[22]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[22]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[23]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[23]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[24]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[24]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[25]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[25]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[26]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[26]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[27]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[27]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[28]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[28]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[29]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[29]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[2]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[2]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[30]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[30]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[31]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[31]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[3]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[3]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[4]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[4]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[5]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[5]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[6]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[6]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[7]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[7]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[8]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[8]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_prdata[9]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_prdata[9]}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pready}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pready}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {apb_pslverr}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_pslverr}]
+set_output_delay -0.6451 -clock [get_clocks {pclk}] -min -add_delay [get_ports {scan_out[0]}]
+set_output_delay 9.2870 -clock [get_clocks {pclk}] -max -add_delay [get_ports {scan_out[0]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[1]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[1]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[2]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[2]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[3]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[3]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[4]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[4]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[5]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[5]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[6]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[6]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_out[7]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[7]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[0]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[0]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[10]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[10]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[11]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[11]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[12]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[12]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[13]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[13]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[14]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[14]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[15]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[15]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[1]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[1]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[2]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[2]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[3]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[3]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[4]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[4]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[5]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[5]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[6]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[6]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[7]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[7]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[8]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[8]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_i[9]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_i[9]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[0]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[0]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[10]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[10]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[11]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[11]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[12]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[12]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[13]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[13]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[14]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[14]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[15]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[15]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[1]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[1]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[2]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[2]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[3]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[3]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[4]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[4]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[5]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[5]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[6]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[6]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[7]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[7]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[8]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[8]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_q[9]}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_q[9]}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_sweep}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_sweep}]
+set_output_delay -1.4902 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {video_valid}]
+set_output_delay 8.3529 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {video_valid}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_settings_cdc.transfer[0]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[10]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[11]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[11]$_DFFE_PP__1202}]\
            [get_cells {u_settings_cdc.transfer[12]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[13]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[14]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[15]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[16]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[17]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[17]$_DFFE_PP__1210}]\
            [get_cells {u_settings_cdc.transfer[18]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[18]$_DFFE_PP__1209}]\
            [get_cells {u_settings_cdc.transfer[19]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[19]$_DFFE_PP__1212}]\
            [get_cells {u_settings_cdc.transfer[1]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[1]$_DFFE_PP__1211}]\
            [get_cells {u_settings_cdc.transfer[20]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[21]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[22]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[22]$_DFFE_PP__1216}]\
            [get_cells {u_settings_cdc.transfer[23]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[24]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[25]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[26]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[27]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[28]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[28]$_DFFE_PP__1220}]\
+           [get_cells {u_settings_cdc.transfer[28]$_DFFE_PP__1222}]\
            [get_cells {u_settings_cdc.transfer[29]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[2]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[30]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[30]$_DFFE_PP__1223}]\
            [get_cells {u_settings_cdc.transfer[31]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[32]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[33]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[34]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[35]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[35]$_DFFE_PP__1228}]\
+           [get_cells {u_settings_cdc.transfer[35]$_DFFE_PP__1230}]\
            [get_cells {u_settings_cdc.transfer[36]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[37]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[38]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[39]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[3]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[3]$_DFFE_PP__1233}]\
            [get_cells {u_settings_cdc.transfer[40]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[40]$_DFFE_PP__1236}]\
            [get_cells {u_settings_cdc.transfer[41]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[42]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[43]$_DFFE_PP_}]\
@@ -388,100 +387,104 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_settings_cdc.transfer[45]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[46]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[47]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[47]$_DFFE_PP__1241}]\
+           [get_cells {u_settings_cdc.transfer[47]$_DFFE_PP__1243}]\
            [get_cells {u_settings_cdc.transfer[48]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[49]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[4]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[5]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[6]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[7]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[7]$_DFFE_PP__1249}]\
            [get_cells {u_settings_cdc.transfer[8]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[9]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[9]$_DFFE_PP__1251}]\
            [get_cells {u_settings_cdc.transfer_open$_DFF_PP0_}]]\
     -to [get_clocks {clk_core}] 10.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_settings_cdc.status_snapshot[0]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[100]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[100]$_DFFE_PP__1084}]\
            [get_cells {u_settings_cdc.status_snapshot[101]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[101]$_DFFE_PP__1085}]\
+           [get_cells {u_settings_cdc.status_snapshot[101]$_DFFE_PP__1087}]\
            [get_cells {u_settings_cdc.status_snapshot[102]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[103]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[104]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[105]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[105]$_DFFE_PP__1089}]\
            [get_cells {u_settings_cdc.status_snapshot[106]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[106]$_DFFE_PP__1092}]\
            [get_cells {u_settings_cdc.status_snapshot[107]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[108]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[109]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[10]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[10]$_DFFE_PP__1096}]\
            [get_cells {u_settings_cdc.status_snapshot[110]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[111]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[112]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[113]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[113]$_DFFE_PP__1100}]\
            [get_cells {u_settings_cdc.status_snapshot[114]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[115]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[115]$_DFFE_PP__1100}]\
            [get_cells {u_settings_cdc.status_snapshot[116]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[11]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[12]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[13]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[13]$_DFFE_PP__1104}]\
            [get_cells {u_settings_cdc.status_snapshot[14]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[15]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[16]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[16]$_DFFE_PP__1109}]\
            [get_cells {u_settings_cdc.status_snapshot[17]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[18]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[18]$_DFFE_PP__1109}]\
            [get_cells {u_settings_cdc.status_snapshot[19]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[19]$_DFFE_PP__1112}]\
            [get_cells {u_settings_cdc.status_snapshot[1]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[20]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[21]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[21]$_DFFE_PP__1115}]\
            [get_cells {u_settings_cdc.status_snapshot[22]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[23]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[24]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[25]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[25]$_DFFE_PP__1119}]\
            [get_cells {u_settings_cdc.status_snapshot[26]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[26]$_DFFE_PP__1118}]\
            [get_cells {u_settings_cdc.status_snapshot[27]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[28]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[29]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[2]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[30]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[30]$_DFFE_PP__1125}]\
            [get_cells {u_settings_cdc.status_snapshot[31]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[32]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[33]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[33]$_DFFE_PP__1126}]\
            [get_cells {u_settings_cdc.status_snapshot[34]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[34]$_DFFE_PP__1129}]\
            [get_cells {u_settings_cdc.status_snapshot[35]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[36]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[36]$_DFFE_PP__1129}]\
            [get_cells {u_settings_cdc.status_snapshot[37]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[38]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[38]$_DFFE_PP__1133}]\
            [get_cells {u_settings_cdc.status_snapshot[39]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[3]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[3]$_DFFE_PP__1135}]\
            [get_cells {u_settings_cdc.status_snapshot[40]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[41]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[41]$_DFFE_PP__1135}]\
            [get_cells {u_settings_cdc.status_snapshot[42]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[43]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[44]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[45]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[45]$_DFFE_PP__1139}]\
            [get_cells {u_settings_cdc.status_snapshot[46]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[47]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[48]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[48]$_DFFE_PP__1144}]\
            [get_cells {u_settings_cdc.status_snapshot[49]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[49]$_DFFE_PP__1145}]\
            [get_cells {u_settings_cdc.status_snapshot[4]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[50]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[50]$_DFFE_PP__1147}]\
            [get_cells {u_settings_cdc.status_snapshot[51]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[52]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[52]$_DFFE_PP__1147}]\
            [get_cells {u_settings_cdc.status_snapshot[53]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[53]$_DFFE_PP__1148}]\
+           [get_cells {u_settings_cdc.status_snapshot[53]$_DFFE_PP__1150}]\
            [get_cells {u_settings_cdc.status_snapshot[54]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[55]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[55]$_DFFE_PP__1150}]\
            [get_cells {u_settings_cdc.status_snapshot[56]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[57]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[58]$_DFFE_PP_}]\
@@ -490,23 +493,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_settings_cdc.status_snapshot[60]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[61]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[62]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[62]$_DFFE_PP__1160}]\
            [get_cells {u_settings_cdc.status_snapshot[63]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[63]$_DFFE_PP__1159}]\
            [get_cells {u_settings_cdc.status_snapshot[64]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[65]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[66]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[67]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[67]$_DFFE_PP__1165}]\
            [get_cells {u_settings_cdc.status_snapshot[68]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[68]$_DFFE_PP__1164}]\
            [get_cells {u_settings_cdc.status_snapshot[69]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[6]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[70]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[70]$_DFFE_PP__1167}]\
            [get_cells {u_settings_cdc.status_snapshot[71]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[72]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[73]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[74]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[74]$_DFFE_PP__1171}]\
+           [get_cells {u_settings_cdc.status_snapshot[74]$_DFFE_PP__1173}]\
            [get_cells {u_settings_cdc.status_snapshot[75]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[76]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[77]$_DFFE_PP_}]\
@@ -515,11 +517,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_settings_cdc.status_snapshot[7]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[80]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[81]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[81]$_DFFE_PP__1181}]\
            [get_cells {u_settings_cdc.status_snapshot[82]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[82]$_DFFE_PP__1180}]\
            [get_cells {u_settings_cdc.status_snapshot[83]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[84]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[85]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[85]$_DFFE_PP__1185}]\
            [get_cells {u_settings_cdc.status_snapshot[86]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[87]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[88]$_DFFE_PP_}]\
@@ -528,8 +531,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_settings_cdc.status_snapshot[90]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[91]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[92]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[92]$_DFFE_PP__1191}]\
            [get_cells {u_settings_cdc.status_snapshot[93]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[93]$_DFFE_PP__1194}]\
            [get_cells {u_settings_cdc.status_snapshot[94]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[95]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[96]$_DFFE_PP_}]\
@@ -565,45 +568,44 @@ set_false_path -hold\
     -from [list [get_cells {u_settings_cdc.transfer[0]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[10]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[11]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[11]$_DFFE_PP__1202}]\
            [get_cells {u_settings_cdc.transfer[12]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[13]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[14]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[15]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[16]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[17]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[17]$_DFFE_PP__1210}]\
            [get_cells {u_settings_cdc.transfer[18]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[18]$_DFFE_PP__1209}]\
            [get_cells {u_settings_cdc.transfer[19]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[19]$_DFFE_PP__1212}]\
            [get_cells {u_settings_cdc.transfer[1]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[1]$_DFFE_PP__1211}]\
            [get_cells {u_settings_cdc.transfer[20]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[21]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[22]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[22]$_DFFE_PP__1216}]\
            [get_cells {u_settings_cdc.transfer[23]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[24]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[25]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[26]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[27]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[28]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[28]$_DFFE_PP__1220}]\
+           [get_cells {u_settings_cdc.transfer[28]$_DFFE_PP__1222}]\
            [get_cells {u_settings_cdc.transfer[29]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[2]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[30]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[30]$_DFFE_PP__1223}]\
            [get_cells {u_settings_cdc.transfer[31]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[32]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[33]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[34]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[35]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[35]$_DFFE_PP__1228}]\
+           [get_cells {u_settings_cdc.transfer[35]$_DFFE_PP__1230}]\
            [get_cells {u_settings_cdc.transfer[36]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[37]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[38]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[39]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[3]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[3]$_DFFE_PP__1233}]\
            [get_cells {u_settings_cdc.transfer[40]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[40]$_DFFE_PP__1236}]\
            [get_cells {u_settings_cdc.transfer[41]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[42]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[43]$_DFFE_PP_}]\
@@ -611,100 +613,104 @@ set_false_path -hold\
            [get_cells {u_settings_cdc.transfer[45]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[46]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[47]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.transfer[47]$_DFFE_PP__1241}]\
+           [get_cells {u_settings_cdc.transfer[47]$_DFFE_PP__1243}]\
            [get_cells {u_settings_cdc.transfer[48]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[49]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[4]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[5]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[6]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[7]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[7]$_DFFE_PP__1249}]\
            [get_cells {u_settings_cdc.transfer[8]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.transfer[9]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.transfer[9]$_DFFE_PP__1251}]\
            [get_cells {u_settings_cdc.transfer_open$_DFF_PP0_}]]\
     -to [get_clocks {clk_core}]
 set_false_path -hold\
     -from [list [get_cells {u_settings_cdc.status_snapshot[0]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[100]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[100]$_DFFE_PP__1084}]\
            [get_cells {u_settings_cdc.status_snapshot[101]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[101]$_DFFE_PP__1085}]\
+           [get_cells {u_settings_cdc.status_snapshot[101]$_DFFE_PP__1087}]\
            [get_cells {u_settings_cdc.status_snapshot[102]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[103]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[104]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[105]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[105]$_DFFE_PP__1089}]\
            [get_cells {u_settings_cdc.status_snapshot[106]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[106]$_DFFE_PP__1092}]\
            [get_cells {u_settings_cdc.status_snapshot[107]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[108]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[109]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[10]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[10]$_DFFE_PP__1096}]\
            [get_cells {u_settings_cdc.status_snapshot[110]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[111]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[112]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[113]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[113]$_DFFE_PP__1100}]\
            [get_cells {u_settings_cdc.status_snapshot[114]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[115]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[115]$_DFFE_PP__1100}]\
            [get_cells {u_settings_cdc.status_snapshot[116]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[11]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[12]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[13]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[13]$_DFFE_PP__1104}]\
            [get_cells {u_settings_cdc.status_snapshot[14]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[15]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[16]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[16]$_DFFE_PP__1109}]\
            [get_cells {u_settings_cdc.status_snapshot[17]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[18]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[18]$_DFFE_PP__1109}]\
            [get_cells {u_settings_cdc.status_snapshot[19]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[19]$_DFFE_PP__1112}]\
            [get_cells {u_settings_cdc.status_snapshot[1]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[20]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[21]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[21]$_DFFE_PP__1115}]\
            [get_cells {u_settings_cdc.status_snapshot[22]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[23]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[24]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[25]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[25]$_DFFE_PP__1119}]\
            [get_cells {u_settings_cdc.status_snapshot[26]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[26]$_DFFE_PP__1118}]\
            [get_cells {u_settings_cdc.status_snapshot[27]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[28]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[29]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[2]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[30]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[30]$_DFFE_PP__1125}]\
            [get_cells {u_settings_cdc.status_snapshot[31]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[32]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[33]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[33]$_DFFE_PP__1126}]\
            [get_cells {u_settings_cdc.status_snapshot[34]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[34]$_DFFE_PP__1129}]\
            [get_cells {u_settings_cdc.status_snapshot[35]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[36]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[36]$_DFFE_PP__1129}]\
            [get_cells {u_settings_cdc.status_snapshot[37]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[38]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[38]$_DFFE_PP__1133}]\
            [get_cells {u_settings_cdc.status_snapshot[39]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[3]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[3]$_DFFE_PP__1135}]\
            [get_cells {u_settings_cdc.status_snapshot[40]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[41]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[41]$_DFFE_PP__1135}]\
            [get_cells {u_settings_cdc.status_snapshot[42]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[43]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[44]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[45]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[45]$_DFFE_PP__1139}]\
            [get_cells {u_settings_cdc.status_snapshot[46]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[47]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[48]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[48]$_DFFE_PP__1144}]\
            [get_cells {u_settings_cdc.status_snapshot[49]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[49]$_DFFE_PP__1145}]\
            [get_cells {u_settings_cdc.status_snapshot[4]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[50]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[50]$_DFFE_PP__1147}]\
            [get_cells {u_settings_cdc.status_snapshot[51]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[52]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[52]$_DFFE_PP__1147}]\
            [get_cells {u_settings_cdc.status_snapshot[53]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[53]$_DFFE_PP__1148}]\
+           [get_cells {u_settings_cdc.status_snapshot[53]$_DFFE_PP__1150}]\
            [get_cells {u_settings_cdc.status_snapshot[54]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[55]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[55]$_DFFE_PP__1150}]\
            [get_cells {u_settings_cdc.status_snapshot[56]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[57]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[58]$_DFFE_PP_}]\
@@ -713,23 +719,22 @@ set_false_path -hold\
            [get_cells {u_settings_cdc.status_snapshot[60]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[61]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[62]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[62]$_DFFE_PP__1160}]\
            [get_cells {u_settings_cdc.status_snapshot[63]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[63]$_DFFE_PP__1159}]\
            [get_cells {u_settings_cdc.status_snapshot[64]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[65]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[66]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[67]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[67]$_DFFE_PP__1165}]\
            [get_cells {u_settings_cdc.status_snapshot[68]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[68]$_DFFE_PP__1164}]\
            [get_cells {u_settings_cdc.status_snapshot[69]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[6]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[70]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[70]$_DFFE_PP__1167}]\
            [get_cells {u_settings_cdc.status_snapshot[71]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[72]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[73]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[74]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[74]$_DFFE_PP__1171}]\
+           [get_cells {u_settings_cdc.status_snapshot[74]$_DFFE_PP__1173}]\
            [get_cells {u_settings_cdc.status_snapshot[75]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[76]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[77]$_DFFE_PP_}]\
@@ -738,11 +743,12 @@ set_false_path -hold\
            [get_cells {u_settings_cdc.status_snapshot[7]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[80]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[81]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[81]$_DFFE_PP__1181}]\
            [get_cells {u_settings_cdc.status_snapshot[82]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[82]$_DFFE_PP__1180}]\
            [get_cells {u_settings_cdc.status_snapshot[83]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[84]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[85]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[85]$_DFFE_PP__1185}]\
            [get_cells {u_settings_cdc.status_snapshot[86]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[87]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[88]$_DFFE_PP_}]\
@@ -751,8 +757,8 @@ set_false_path -hold\
            [get_cells {u_settings_cdc.status_snapshot[90]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[91]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[92]$_DFFE_PP_}]\
-           [get_cells {u_settings_cdc.status_snapshot[92]$_DFFE_PP__1191}]\
            [get_cells {u_settings_cdc.status_snapshot[93]$_DFFE_PP_}]\
+           [get_cells {u_settings_cdc.status_snapshot[93]$_DFFE_PP__1194}]\
            [get_cells {u_settings_cdc.status_snapshot[94]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[95]$_DFFE_PP_}]\
            [get_cells {u_settings_cdc.status_snapshot[96]$_DFFE_PP_}]\
