@@ -10,6 +10,63 @@ Liberty models. The block has no hardened partition inside it, so no timing
 across partition levels is reported, and the block's own sign-off covers
 every path inside it.
 
+Release 1.9
+-----------
+
+Release 1.9 is a new layout of mended RTL on release 1.6's outline,
+floorplan, pins and clock tree (run record "Release 1.9"). The register
+behaviour's ID stays 0x4D544902. At the ports it differs from release 1.8
+only in the video of the cells past the transmit leakage burst after range
+zero has moved to a later sample: every cell up to max(R, R_w) takes the
+unaveraged value of the cross-sweep average, R_w being the R of the last
+sweep that wrote it, so the burst's correlation that the average held no
+longer reaches the clutter estimate past the new R (specification, section
+"Weight estimator", paragraph "Cross-sweep average"). The model gives the
+video bit for bit.
+
+Every view is rebuilt. Pins, outline, the abstract's form and the supply
+straps are those of release 1.8; the abstract's obstructions and antenna
+figures, the Liberty arcs, the SDC views' port budgets, the netlist and the
+SPEF follow the new route. The figures of the sections below name their
+release; those of release 1.9 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.9
+     - Release 1.8
+   * - ``clk_core`` mean insertion (skew), slow
+     - 1.569 ns (0.105 ns)
+     - 1.564 ns (0.104 ns)
+   * - ``clk_core`` mean insertion (skew), fast
+     - 0.711 ns (0.050 ns)
+     - 0.703 ns (0.075 ns)
+   * - ``pclk`` mean insertion (skew), slow
+     - 0.679 ns (0.046 ns)
+     - 0.653 ns (0.023 ns)
+   * - ``pclk`` mean insertion (skew), fast
+     - 0.285 ns (0.020 ns)
+     - 0.290 ns (0.009 ns)
+   * - SRAM clock pins, slow / fast
+     - 1.220 to 1.283 ns / 0.571 to 0.606 ns
+     - 1.227 to 1.273 ns / 0.560 to 0.597 ns
+   * - setup slack, slow / hold slack, fast
+     - +0.621 ns / +0.052 ns
+     - +0.519 ns / +0.045 ns
+   * - read data registers, hold, fast
+     - +0.133 ns
+     - +0.132 ns
+   * - workload power, typical corner
+     - 63.69 mW (clock 8.61, registers 20.68, logic 9.51, SRAM 24.89)
+     - 63.64 mW
+   * - static IR drop, VDD / VSS
+     - 0.074% / 0.081%
+     - 0.073% / 0.075%
+
+A chip's power budget should take 63.69 mW for this block in the workload;
+the target of 63.5 mW is missed and stands in ``signoff/pending``.
+
 Release 1.8
 -----------
 
@@ -68,9 +125,6 @@ release; those of release 1.8 are:
    * - static IR drop, VDD / VSS
      - 0.073% / 0.075%
      - 0.098% / 0.091%
-
-A chip's power budget should take 63.64 mW for this block in the workload;
-the target of 63.5 mW is missed and stands in ``signoff/pending``.
 
 Release 1.7
 -----------

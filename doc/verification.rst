@@ -342,23 +342,23 @@ bench-sim``, and ``make stage-sim`` runs it at 11 to 14 stages.
    :header-rows: 1
 
    * - Enable
-     - Windows checked in the 27 runs of ``tb/runs.txt``
+     - Windows checked in the 28 runs of ``tb/runs.txt``
    * - front-end gate
-     - 5,278
+     - 5,296
    * - back-end gate
-     - 5,278
+     - 5,296
    * - arrived bank gate
-     - 2,546 groups of arrival windows
+     - 2,547 groups of arrival windows
    * - applied bank gate
-     - 1,829
+     - 1,830
    * - ``u_ring``
-     - 10,556 (282,203 accesses)
+     - 10,592 (287,093 accesses)
    * - ``u_sweep0``, ``u_sweep1``, ``u_sweep2``
-     - 5,218, 5,031 and 2,391 (281,602 accesses)
+     - 5,246, 5,059 and 2,417 (292,098 accesses)
    * - ``u_average``
-     - 2,284 (71,022 accesses)
+     - 2,315 (74,990 accesses)
 
-All 27 runs pass at 10 stages, and all 108 of ``make stage-sim`` at 11 to 14.
+All 28 runs pass at 10 stages, and all 112 of ``make stage-sim`` at 11 to 14.
 ``make test-gate-monitor`` ties the front-end gate's enable
 (``sweep_start | front_open`` in ``mti_sweep_ctrl``) to 1 in a copy of the
 RTL (``tests/cases/stick_enable.py``) and passes only when every run fails
@@ -547,7 +547,7 @@ period than 25 ns or hold more than twelve runs.
 
 The twelve runs of the sign-off bench check PSLVERR held at 246,461 ``pclk``
 edges at 0 and at 69 edges at 1, and at 0 in 958 edges of a ``pclk`` reset
-(571,161, 69 and 2,679 over the 27 runs). The edges at 1 follow the refused
+(574,119, 69 and 2,685 over the 28 runs). The edges at 1 follow the refused
 transfers of the ``apb`` run, and 32 of them end idle cycles with PSEL low.
 
 ``make test-pslverr-held`` runs the ``apb`` run on a copy of the register
@@ -1168,8 +1168,8 @@ in every run the order in which the estimator receives its cells: from the
 first reset on, each run of ``est_valid`` starts with an even cell
 (``est_odd`` 0) and alternates. The proof of the ``write_address`` mutant
 under Mutants assumes this order, and ``make formal-cell-order`` proves it. A cell out of order prints an ``ORDER FAIL``
-line, and a run without any estimator cell fails too. Over the 27 runs it
-saw 202,643 cells, none out of order. ``make test-cell-order-monitor`` feeds
+line, and a run without any estimator cell fails too. Over the 28 runs it
+saw 207,251 cells, none out of order. ``make test-cell-order-monitor`` feeds
 the odd flag from bit 1 of the step counter in a copy of the sweep store and
 passes only when the ``workload`` run fails on the order.
 
@@ -1193,7 +1193,7 @@ cell order), by::
 
     make bench-sim
 
-The 27 runs take 11 to 15 s, the longest about 4 s. A run whose start column
+The 28 runs take 15 to 20 s, the longest about 6 s. A run whose start column
 is a number starts the design from a random state of that seed, and the
 others start it from unknown values.
 
@@ -1225,31 +1225,36 @@ the gate monitor takes the count's own windows. ``make stage-sim-short`` runs
      - Latency
      - Cells a cycle over 2,048-cell sweeps
      - ``dr_burst_clutter``, near and far band
+     - ``dr_range_step``, near and far band
    * - 11
-     - 27 of 27
+     - 28 of 28
      - 80 cycles
      - 1.000
      - 61.2 and 61.8 dB
+     - 62.5 and 64.7 dB
    * - 12
-     - 27 of 27
+     - 28 of 28
      - 80 cycles
      - 1.000
      - 61.9 and 62.7 dB
+     - 61.7 and 63.2 dB
    * - 13
-     - 27 of 27
+     - 28 of 28
      - 80 cycles
      - 1.000
      - 61.3 and 62.0 dB
+     - 62.1 and 64.5 dB
    * - 14
-     - 27 of 27
+     - 28 of 28
      - 80 cycles
      - 1.000
      - 61.1 and 61.6 dB
+     - 62.5 and 64.8 dB
 
 Every run compares the video with the model at the same count, bit for bit,
 and ``dr_worst`` holds the worst-case lead of review row DR8 (N = 16,
-fallback 0, a burst decided last) at every count. The 108 runs took
-3.6 minutes with the generator, four at a time. No count failed.
+fallback 0, a burst decided last) at every count. The 112 runs took
+3.2 minutes with the generator, four at a time. No count failed.
 
 Not covered
 -----------
