@@ -75,17 +75,7 @@ def main():
             print(f"{run:>3} {seed:>10} {edge - 1:>2} {turn:>5.2f}  {restarted[0]:>5.1f} {restarted[1]:>5.1f}  "
                   f"{first[0]:>5.1f} {first[1]:>5.1f}")
 
-    print()
-    print("summary, min to max in dB over the runs")
-    print(f"{'variant':<24} {'recursion':<28} {'near':>13} {'far':>13} {'near - far':>13}")
-    for variant, _, _ in VARIANTS:
-        for recursion, _ in RECURSIONS:
-            values = [figures[variant, recursion, run] for run in range(args.runs)]
-            near = [value[0] for value in values]
-            far = [value[1] for value in values]
-            apart = [a - b for a, b in zip(near, far)]
-            print(f"{variant:<24} {recursion:<28} " + " ".join(
-                f"{min(column):>6.1f} {max(column):>6.1f}" for column in (near, far, apart)))
+    print_summary(figures, "recursion", [recursion for recursion, _ in RECURSIONS], 28, args.runs)
 
     print()
     print("by cells past the burst zone, mean and min in dB over the runs")
@@ -148,18 +138,22 @@ def range_step(runs, seed, stages):
             print(f"{run:>3} {scene_seed:>10} {old_e:>3} {new_e:>3} {turn:>5.2f} {cells:>7}  "
                   f"{specified[0]:>5.1f} {specified[1]:>5.1f}  {averaged[0]:>5.1f} {averaged[1]:>5.1f}")
 
+    print_summary(figures, "average", [average for average, _ in AVERAGES], 20, runs)
+    return 0
+
+
+def print_summary(figures, kind, names, width, runs):
     print()
     print("summary, min to max in dB over the runs")
-    print(f"{'variant':<24} {'average':<20} {'near':>13} {'far':>13} {'near - far':>13}")
+    print(f"{'variant':<24} {kind:<{width}} {'near':>13} {'far':>13} {'near - far':>13}")
     for variant, _, _ in VARIANTS:
-        for average, _ in AVERAGES:
-            values = [figures[variant, average, run] for run in range(runs)]
+        for name in names:
+            values = [figures[variant, name, run] for run in range(runs)]
             near = [value[0] for value in values]
             far = [value[1] for value in values]
             apart = [a - b for a, b in zip(near, far)]
-            print(f"{variant:<24} {average:<20} " + " ".join(
+            print(f"{variant:<24} {name:<{width}} " + " ".join(
                 f"{min(column):>6.1f} {max(column):>6.1f}" for column in (near, far, apart)))
-    return 0
 
 
 if __name__ == "__main__":
