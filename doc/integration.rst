@@ -1743,14 +1743,14 @@ room that they leave, at the kit's wide-metal spacing from them
    * - Item
      - Room in the keep-out
    * - Metal5
-     - 29,966 um2 free of 32,400 (92%), 12 block shapes
+     - 30,953 um2 free of 32,400 (96%), 6 block shapes
    * - TopMetal1
      - 27,468 um2 free (85%), 5 supply straps
    * - stacks from Metal5 to TopMetal2 for one signal (0.62 um of Metal5,
        1.9 um of TopMetal1), side by side at 3.54 um
-     - 1,906
+     - 1,930
    * - supply stacks of 10 x 8 um on every layer
-     - 68
+     - 108
 
 The trial's stand-in takes two supply stacks of 10 x 8 um, with cut arrays
 on every via layer, VDD under the chip's VDD strap that crosses the keep-out
@@ -1766,9 +1766,9 @@ the block they can't step round it on a lower layer.
 **Video and scan wires.** The plot extractor's pins stand 2,628 um east of
 the block. The router's repair buffers each video wire for slew and
 capacitance with two ``sg13g2_buf_2`` on the worst path, and the wire takes
-1.672 ns at the slow corner and 0.578 ns at the fast one (``video_q[12]``),
+1.661 ns at the slow corner and 0.620 ns at the fast one (``video_q[12]``),
 within the 2.0 ns that the specification's video budget gives 3 mm of wire.
-The scan pins on the die's east edge take up to 1.422 ns
+The scan pins on the die's east edge take up to 1.329 ns
 (``scan_in[7]``), within a quarter of the shift period.
 
 **Timing through the models.** The chip balances its neighbours to the
@@ -1785,11 +1785,11 @@ they must not be added to the chip's own latency at the pin.
      - Slow corner, late / early (ns)
      - Fast corner, late / early (ns)
    * - ``clk_core``
-     - 1.604 / 1.451
-     - 0.719 / 0.651
+     - 1.613 / 1.459
+     - 0.726 / 0.657
    * - ``pclk``
-     - 0.683 / 0.618
-     - 0.290 / 0.262
+     - 0.684 / 0.619
+     - 0.281 / 0.254
 
 Time the reset pins as inputs of their clock, with a quarter of the period,
 and leave out hold. The block's own bound (``set_max_delay
@@ -1798,9 +1798,10 @@ arcs hold the block's clock insertion. Use the functional models
 (``mti_slow.lib``, ``mti_fast.lib``) in the functional mode and the shift
 models in scan shift.
 
-In the trial, at both corners and in both modes, every port group timed
-through the models came within 5 ps of flat timing with the block's netlist
-and SPEF, and no model was optimistic by more than 2 ps, against the
+In the trial of release 1.9's views, at both corners and in both modes,
+every port group timed through the models came within 2 ps of flat timing
+with the block's netlist and SPEF, and no model was optimistic by more than
+2 ps, against the
 specification's bounds of 10 ps optimistic and 50 ps pessimistic (section
 "Port budgets and timing models"). The worst chip-level slacks:
 
@@ -1811,25 +1812,25 @@ specification's bounds of 10 ps optimistic and 50 ps pessimistic (section
      - Setup, slow, functional (ns)
      - Hold, fast, functional (ns)
    * - echo in
-     - 4.026
-     - 0.144
+     - 3.458
+     - 0.131
    * - video out
-     - 4.421
-     - 0.426
+     - 4.131
+     - 0.457
    * - APB in
-     - 7.246
-     - 0.152
+     - 6.953
+     - 0.153
    * - APB out
-     - 8.821
-     - 0.214
+     - 10.442
+     - 0.196
    * - scan in
-     - 4.654
-     - 0.126
+     - 4.668
+     - 0.127
    * - scan out
-     - 3.969
-     - 0.165
+     - 4.126
+     - 0.198
    * - resets
-     - 6.548
+     - 6.586
      - not timed
 
 The figures are the model's, from ``make trial`` (table in

@@ -164,3 +164,33 @@ changes (excerpt):
    STAGES PASS: 11 12 13 14
    FORMAL PASS: every set that reaches the core is one whole commit snapshot, taken once, and the last commit arrives
    RESET ORDER PASS: no order of its own reset raises the load enable of u_settings_cdc.transfer or u_settings_cdc.status_snapshot, and no SRAM enable pin of 5 macros takes a flop of the other reset (10 of 10 can pulse in their own reset)
+
+Drop-in trial
+-------------
+
+``make -j2 trial`` in the working tree on the views of commit 069df35 (the
+committed views equal those just built), in the chip context of run record
+"Drop-in trial", took 57 minutes, side by side with other runs. Every check
+passed (excerpt):
+
+.. code-block:: text
+
+   pass  mti is unchanged; wrote build/trial/gds/trial_chip.gds in 84 s
+   pass  TM2.bR: every pair at least 5 um apart
+   TopMetal1 chip wire inside the outline: 35.3 um on 6 nets
+   pass  no chip shape on Metal1 to TopMetal1 inside the block's outline but landings, pin access and the monitor's own
+   pass  every one of 457 feed points has its landing
+   signal stacks from Metal5 to TopMetal2 that fit side by side at a 3.54 um pitch: 1930 (Metal5 alone allows 2493, TopMetal1 alone 2091)
+   supply stacks of 10 x 8 um that fit side by side: 108
+   pass  room for the monitor's 6 signal and 2 supply stacks
+   model within 10 ps of flat at every port, 8 sessions
+   58 circuits compared, 0 mismatches listed, top circuit Match
+   LVS PASS: trial_chip matches its schematic
+   build/trial/gds/drc/trial_chip_trial_chip_full.lyrdb: 590 rules, 0 markers
+   pass  no DRC marker
+
+The chip's global route ends with no overflow in its final congestion report
+and detailed route with 0 violations. Through the models every port group
+came within 2 ps of flat timing at both corners in both modes, and every
+path met; the integration notes give the worst slacks and the clock
+insertion behind each pin.
