@@ -11,6 +11,26 @@ off as well. Included configuration files cannot override one another, so
 ``signoff/mti.toml`` and keeps the extra rules. It must be run without
 ``--release``.
 
+Release 1.9
+-----------
+
+``make extra-drc`` ran once on release 1.9's GDS in the working tree (the
+layout of the RTL of commit 5e56ab4; the file equals the clean checkout's of
+commit 405b926 in every record but the BGNLIB and BGNSTR time stamps), in
+the background beside that checkout's ``make signoff``, the drop-in trial
+and CI. It took 2 hours 33 minutes and found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9192 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL mti_extra (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item reads "ran 862 KLayout rules". Each of the six jobs of the
+extra set ends with "Number of DRC errors for maximum rule set: 0", and none
+of the nine report files holds an item.
+
 Release 1.8
 -----------
 

@@ -122,6 +122,9 @@ of overflow on two gcell edges, detailed route 0 violations.
    * - DRC (main rules, 590), LVS
      - 0 markers, clean
      - 0 markers, clean
+   * - DRC, the kit's extra rules (862)
+     - 0 markers (run record "Extra DRC rules")
+     - 0 markers
 
 The latency stays 80 cycles and the throughput one cell a cycle (sign-off's
 bench figures), and the recursion closes in one cycle with no register in
