@@ -1083,6 +1083,71 @@ def tie_cells(stages, count):
     return cells
 
 
+def normalize_limit(component, negative, level, offset):
+    """Normalization whose exponent choice has one bound moved by offset, a known fault. A value fits
+    exponent 0 when its magnitude (v, or -v - 1 below zero) is at most 4,095, and fits exponent
+    E >= 1 when its magnitude shifted right by E - 1 is at most 8,190 (v >= 0) or 8,192 (v < 0); this
+    is the specification's choice. The fault moves the bound of one component and sign, at exponent 0
+    (level 0) or at every exponent from 1 (level 1), and the mantissas keep 13 bits."""
+    def fits(value, which, exponent):
+        magnitude = -value - 1 if value < 0 else value
+        moved = offset if which == component and (value < 0) == negative and (exponent > 0) == (level > 0) else 0
+        if exponent == 0:
+            return magnitude <= 4095 + moved
+        return magnitude >> (exponent - 1) <= (8192 if value < 0 else 8190) + moved
+
+    def wrap13(value):
+        value &= 0x1FFF
+        return value - 0x2000 if value & 0x1000 else value
+
+    def normalize(v_i, v_q):
+        for exponent in range(64):
+            if fits(v_i, 0, exponent) and fits(v_q, 1, exponent):
+                return wrap13(rne_shift(v_i, exponent)), wrap13(rne_shift(v_q, exponent)), exponent
+        raise ValueError("average out of range")
+
+    return normalize
+
+
+# the value of the component with the moved bound, by level, sign and offset, at exponent 0 or 1
+LIMIT_VALUES = {(0, True, -1): -4096, (0, True, 1): -4097, (0, False, -1): 4095, (0, False, 1): 4096,
+                (1, True, -1): -8193, (1, True, 1): -8194, (1, False, -1): 8190, (1, False, 1): 8191}
+
+
+def limit_faults():
+    return [(component, negative, level, offset) for component in (0, 1) for negative in (True, False)
+            for level in (0, 1) for offset in (-1, 1)]
+
+
+def limit_cells(stages, count):
+    """Aligned cells whose correlation with (1, 0), the cell itself, lies on a bound of the exponent
+    choice, count for each component, sign, level and offset of normalize_limit, chosen so that the
+    fault changes the cell's video in a sweep whose direct cell is (1, 0)."""
+    def video(cell, normalize):
+        m_i, m_q, _ = normalize(*cell)
+        phi = mti_model.vector_angle(m_i, m_q, stages)
+        return mti_model.residual((1, 0), mti_model.rotate(cell, phi, stages),
+                                  mti_model.rotate((1, 0), (2 * phi) & 0xFFFF, stages))
+
+    cells = []
+    for component, negative, level, offset in limit_faults():
+        fault = normalize_limit(component, negative, level, offset)
+        bound = LIMIT_VALUES[(level, negative, offset)]
+        span = 4095 if level == 0 else 8189
+        found = []
+        step = 0
+        while len(found) < count:
+            step += 1
+            if step > 2 * span:
+                raise AssertionError(f"limit_cells: only {len(found)} cells for {component, negative, level, offset}")
+            other = (step * 2731) % (2 * span + 1) - span
+            cell = (bound, other) if component == 0 else (other, bound)
+            if video(cell, mti_model.normalize) != video(cell, fault):
+                found.append(cell)
+        cells += found
+    return cells
+
+
 def negative_smoothed(sweep):
     """Cells whose smoothed I correlation is negative."""
     smoothed = mti_model.smooth_cells(sweep.priors[0], sweep.priors[1], sweep.settings.smooth,
@@ -1285,6 +1350,15 @@ def run_dr_recursion(stages):
         for _ in range(3 if turn == 0 else 2):
             case.sweep(realistic_sweep(case, turning, index, 256), 256 + GUARD)
             index += 1
+
+    # correlations with (1, 0) on each bound of the exponent choice, each component and sign, at
+    # exponent 0 and from exponent 1, where the exponent decides the phase
+    case.configure(exact, restart=True)
+    case.settle()
+    limits_start = case.now
+    one = [(0, 0)] * 16 + [(1, 0)] * 240
+    for sweep_cells in (one, [(0, 0)] * 16 + limit_cells(stages, 15), one):
+        case.sweep(exact_sweep(256, sweep_cells), 256 + GUARD)
     case.finish()
 
     ties = count_ties([s for s in case.model.sweeps if s.settings.smooth == 128])
@@ -1311,14 +1385,25 @@ def run_dr_recursion(stages):
             normalized.append(case.differences(normalize=normalize_ties_up(component, negative)))
     if min(normalized) < 20:
         raise AssertionError(f"dr_recursion: normalization ties up change only {normalized} cycles")
-    turning_sweeps = [s for s in case.model.sweeps if s.start >= turning_start and s.priors]
+    turning_sweeps = [s for s in case.model.sweeps if turning_start <= s.start < limits_start and s.priors]
     negative = [negative_smoothed(s) for s in turning_sweeps]
     if len({s.settings.smooth for s in turning_sweeps}) != 5 or min(negative) < 100:
         raise AssertionError(f"dr_recursion: negative smoothed I correlation in {negative} cells")
+    limit_sweeps = [s for s in case.model.sweeps if s.start >= limits_start]
+    if len(limit_sweeps) != 3 or any((s.burst.found, s.burst.e, s.burst.mu, s.burst.phasor) != (True, 4, 0, (2047, 0))
+                                     for s in limit_sweeps) or not limit_sweeps[2].priors:
+        raise AssertionError("dr_recursion: the cells on the bounds of the exponent choice are not aligned exactly")
+    if limit_sweeps[2].priors[0][16:] != limit_cells(stages, 15) or limit_sweeps[2].priors[1][16:] != [(1, 0)] * 240:
+        raise AssertionError("dr_recursion: the priors of the sweep on the bounds of the exponent choice are not exact")
+    bounds = [case.differences(normalize=normalize_limit(*fault)) for fault in limit_faults()]
+    if min(bounds) < 15:
+        raise AssertionError(f"dr_recursion: a bound of the exponent choice moved by one changes only {bounds} cycles")
     case.notes = (f"{ties} rounding ties at k = 128, {changed} video cycles change when ties round up, "
                   f"{len(exact_cells)} sweeps on the mantissa limits, {min(normalized)} or more change when "
                   f"normalization ties of one component and sign round up, {min(negative)} or more cells "
-                  f"with a negative smoothed I correlation at each k of the turning clutter")
+                  f"with a negative smoothed I correlation at each k of the turning clutter, "
+                  f"{min(bounds)} or more change when one of the {len(bounds)} bounds of the exponent choice "
+                  f"moves by one")
     return case
 
 
