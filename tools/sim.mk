@@ -165,6 +165,35 @@ test-burst-recursion:
 test-range-step:
 	$(call cancellation_refusal,dr_range_step,rtl/mti_estimate.sv,      unaveraged <= {unaveraged[2:1]$(comma) est_unaveraged};,      unaveraged <= {unaveraged[2:1]$(comma) 1'b0};,$(SIM_DIR)/range_step,the average at every cell)
 
+# Must refuse each copy of the estimator with one bound of the exponent choice moved by one, in
+# dr_recursion, on the video.
+BOUND_FILE = rtl/mti_estimate.sv
+BOUND_DIR = $(SIM_DIR)/bounds
+BOUND_FAIL = ^BENCH FAIL dr_recursion: cycle [0-9]* sweep [0-9]* cell [0-9]*: expected valid .*, seen valid
+
+.PHONY: test-exponent-bounds
+
+test-exponent-bounds:
+	@rm -rf $(BOUND_DIR); mkdir -p $(BOUND_DIR)
+	@$(PYTHON) tests/cases/bound_mutants.py $(BOUND_FILE) $(BOUND_DIR) > $(BOUND_DIR)/mutants.txt \
+	  || { echo "TEST FAIL: no copies of $(BOUND_FILE)"; exit 1; }
+	@failed=""; count=0; \
+	for name in $$(cat $(BOUND_DIR)/mutants.txt); do \
+	  count=$$((count + 1)); \
+	  if $(MAKE) --no-print-directory bench-sim BENCH_ONLY=dr_recursion BENCH_SIM_DIR=$(BOUND_DIR)/$$name/bench \
+	    BENCH_RTL="$(filter-out $(BOUND_FILE),$(BENCH_RTL)) $(BOUND_DIR)/$$name/$(notdir $(BOUND_FILE))" \
+	    > $(BOUND_DIR)/$$name/make.log 2>&1; then \
+	    echo "$$name: passed"; failed="$$failed $$name"; \
+	  elif ! grep -q "$(BOUND_FAIL)" $(BOUND_DIR)/$$name/bench/dr_recursion.log; then \
+	    echo "$$name: failed, but not on the video"; failed="$$failed $$name"; \
+	  else \
+	    echo "$$name: $$(sed -n 's/^BENCH FAIL dr_recursion: \([0-9]*\) errors$$/\1/p' $(BOUND_DIR)/$$name/bench/dr_recursion.log) errors, first at $$(grep -m1 "$(BOUND_FAIL)" $(BOUND_DIR)/$$name/bench/dr_recursion.log | sed 's/^BENCH FAIL dr_recursion: \(cycle [0-9]* sweep [0-9]* cell [0-9]*\):.*/\1/')"; \
+	  fi; \
+	done; \
+	if [ "$$count" -ne 12 ]; then echo "TEST FAIL: $$count copies, 12 expected"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "TEST FAIL: not refused on the video:$$failed"; exit 1; fi; \
+	echo "TEST PASS: each of the 12 bounds of the exponent choice moved by one was found on the video"
+
 # Every CORDIC stage count that the specification allows besides the default.
 # Each count gets its own cases from the generator and a copy of the bench
 # whose instance takes the count, since the sign-off bench may not set a
