@@ -344,19 +344,19 @@ bench-sim``, and ``make stage-sim`` runs it at 11 to 14 stages.
    * - Enable
      - Windows checked in the 28 runs of ``tb/runs.txt``
    * - front-end gate
-     - 5,296
+     - 5,299
    * - back-end gate
-     - 5,296
+     - 5,299
    * - arrived bank gate
-     - 2,547 groups of arrival windows
+     - 2,548 groups of arrival windows
    * - applied bank gate
-     - 1,830
+     - 1,831
    * - ``u_ring``
-     - 10,592 (287,093 accesses)
+     - 10,598 (287,900 accesses)
    * - ``u_sweep0``, ``u_sweep1``, ``u_sweep2``
-     - 5,246, 5,059 and 2,417 (292,098 accesses)
+     - 5,247, 5,062 and 2,420 (292,994 accesses)
    * - ``u_average``
-     - 2,315 (74,990 accesses)
+     - 2,316 (75,118 accesses)
 
 All 28 runs pass at 10 stages, and all 112 of ``make stage-sim`` at 11 to 14.
 ``make test-gate-monitor`` ties the front-end gate's enable
@@ -413,12 +413,20 @@ Runs
        for each component and sign whose new average normalizes onto a tie at
        exponent 11, chosen so that the phase depends on the way the tie is
        rounded. The generator refuses the case unless rounding any one of
-       these four kinds of tie up would change at least 20 video cycles (65 or
+       these four kinds of tie up would change at least 20 video cycles (68 or
        more change).
-       Last, clutter that turns by half a turn a sweep at k = 9, 18, 36, 73
+       Then clutter that turns by half a turn a sweep at k = 9, 18, 36, 73
        and 146, one bit in each group of three partial products of the loop,
        with the smoothed I correlation negative in at least 100 cells of
        every sweep (223 or more).
+       Last, an exact sweep that correlates 240 cells with (1, 0), so that
+       the new average is the cell itself: 15 cells for each component, sign
+       and bound of the exponent choice moved one step in or one step out,
+       at exponent 0 (components of 4,095, 4,096, -4,096 and -4,097) and
+       from exponent 1 (8,190, 8,191, -8,193 and -8,194), with the other
+       component chosen so that the moved bound changes the cell's video.
+       The generator refuses the case unless each of these 16 faults would
+       change at least 15 video cycles (15 or more change).
    * - ``+case=dr_missed``
      - DR7, DR20, DR22
      - Sweeps without a validated burst in mid-run (no burst, a pulse from
@@ -538,16 +546,16 @@ Runs
        sweep's video or a status update comes before a read of the second
        chain.
 
-The twelve runs of the sign-off bench take about 637,000 core cycles, and
+The twelve runs of the sign-off bench take about 638,000 core cycles, and
 2.6 s in Verilator, one after another from the build under Running.
 ``tb/runs.txt`` lists them with the runs below, which run in the simulator
 alone (``make bench-sim``) with the monitors bound into the design, because
 the sign-off bench may not look inside the design, set ``pclk`` to another
 period than 25 ns or hold more than twelve runs.
 
-The twelve runs of the sign-off bench check PSLVERR held at 246,461 ``pclk``
+The twelve runs of the sign-off bench check PSLVERR held at 247,025 ``pclk``
 edges at 0 and at 69 edges at 1, and at 0 in 958 edges of a ``pclk`` reset
-(574,119, 69 and 2,685 over the 28 runs). The edges at 1 follow the refused
+(574,683, 69 and 2,685 over the 28 runs). The edges at 1 follow the refused
 transfers of the ``apb`` run, and 32 of them end idle cycles with PSEL low.
 
 ``make test-pslverr-held`` runs the ``apb`` run on a copy of the register
@@ -1169,7 +1177,7 @@ first reset on, each run of ``est_valid`` starts with an even cell
 (``est_odd`` 0) and alternates. The proof of the ``write_address`` mutant
 under Mutants assumes this order, and ``make formal-cell-order`` proves it. A cell out of order prints an ``ORDER FAIL``
 line, and a run without any estimator cell fails too. Over the 28 runs it
-saw 207,251 cells, none out of order. ``make test-cell-order-monitor`` feeds
+saw 208,019 cells, none out of order. ``make test-cell-order-monitor`` feeds
 the odd flag from bit 1 of the step counter in a copy of the sweep store and
 passes only when the ``workload`` run fails on the order.
 
@@ -1254,7 +1262,7 @@ the gate monitor takes the count's own windows. ``make stage-sim-short`` runs
 Every run compares the video with the model at the same count, bit for bit,
 and ``dr_worst`` holds the worst-case lead of review row DR8 (N = 16,
 fallback 0, a burst decided last) at every count. The 112 runs took
-3.2 minutes with the generator, four at a time. No count failed.
+2.7 minutes with the generator, four at a time. No count failed.
 
 Not covered
 -----------
@@ -1292,6 +1300,10 @@ Not covered
   of the sign-off's mutation check, which runs the sign-off bench alone.
 * Stage counts other than 10 are simulated on the RTL only. No netlist or
   layout is built at another count.
+* The bounds of the exponent choice are aimed at exactly at exponents 0 and
+  1 (the last sweep of ``dr_recursion``) and 11 (its mantissa-limit cells).
+  A fault of the comparison at one other exponent alone, which no one-line
+  change of the RTL makes, is found only if a scene happens to hit it.
 
 Weaknesses found
 ----------------
@@ -1868,6 +1880,30 @@ find a counterexample to the order itself.
    * - ``make test-formal-cell-order``
      - 15 s
      - FAIL as required, counterexample at step 109
+
+A bound of the exponent choice moved one step inward, such as 8,192 to 8,191
+for Q below zero at the exponents from 1, takes a value whose component
+rounds onto the mantissa limit as not fitting. The value then takes the next
+exponent: the decoded component on the limit is the same, and only the other
+component loses its last bit. The value's angle moves by about one step of
+the 16-bit phase, so the video changes only for values at which a decision
+of the vectoring CORDIC turns, and a random scene hardly ever holds one. A
+bound of exponent 0 moved by one acts alike, and a bound moved outward lets a
+mantissa wrap. The last exact sweep of ``dr_recursion`` holds 15 cells for each
+component, sign and one-step move of a bound at exponents 0 and 1, each
+chosen by the model so that its video changes.
+
+``make test-exponent-bounds`` runs ``dr_recursion`` on twelve copies of the
+estimator (``tests/cases/bound_mutants.py``), each with one bound of the
+exponent choice moved by one: 4,095 of exponent 0 to 4,094 or 4,096, and
+8,192 (negative) to 8,191 or 8,193 and 8,190 (positive) to 8,189 or 8,191 of
+the exponents from 1, in I and in Q. It passes only when every copy fails on
+the video. Each copy fails with 15 to 42 errors. The eight that move a
+bound inward, or that of exponent 0 outward, fail first in the last sweep's
+cells on the bounds (cycle 33,666 to 33,876); the four that move a bound of
+the exponents from 1 outward fail earlier, on the mantissa-limit cells
+(cycle 18,472 to 18,517) or, for I above zero, on the clutter of the first
+sweeps (cycle 6,512). The twelve take 19 s.
 
 The check's draw follows the RTL's text. Four mutants that it drew from
 earlier forms of the RTL, and did not prove equivalent, change nothing:

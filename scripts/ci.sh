@@ -31,6 +31,7 @@ step order-monitor-refuses make test-cell-order-monitor
 step pslverr-refuses make test-pslverr-held
 step recursion-refuses make test-burst-recursion
 step range-step-refuses make test-range-step
+step exponent-bounds-refuse make test-exponent-bounds
 
 # counter wrap, the proof of the estimator's write address mutant and of the cell order that it
 # assumes, the crossing's proof and its load enables under every reset order, each with its refusal
