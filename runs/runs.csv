@@ -75,3 +75,4 @@ drop_in_trial,37019d7,trial on release 1.8's views (route no overflow and 0 rout
 release_1_9,069df35,make final from the RTL of 5e56ab4 and sign-off's recording run on the working tree (30 passed; power goal open),clk_core,0.621,0,0.052,2,0,51391,766237
 drop_in_trial,069df35,trial on release 1.9's views (route no overflow and 0 router DRC; DRC main rules 0 markers; LVS match; models within 2 ps of flat),clk_core,3.458,0,0.127,0,0,,
 release_1_9,405b926,make signoff from a clean checkout (SIGNOFF OPEN 30; power goal listed; every simulation and proof passed; layout byte-identical),clk_core,0.621,0,0.052,2,0,51391,766237
+exponent_bounds,ee3e2c1,make signoff from a clean checkout with the bound cells in dr_recursion (SIGNOFF OPEN 30; power goal listed; every simulation and proof passed; views as committed),clk_core,0.621,0,0.052,2,0,51391,766237
