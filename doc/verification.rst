@@ -1884,8 +1884,9 @@ find a counterexample to the order itself.
 A bound of the exponent choice moved one step inward, such as 8,192 to 8,191
 for Q below zero at the exponents from 1, takes a value whose component
 rounds onto the mantissa limit as not fitting. The value then takes the next
-exponent: the decoded component on the limit is the same, and only the other
-component loses its last bit. The value's angle moves by about one step of
+exponent: the decoded component on the limit stays the same below zero and
+moves by one unit of the old exponent above it, and the other component
+loses its last bit. The value's angle moves by about one step of
 the 16-bit phase, so the video changes only for values at which a decision
 of the vectoring CORDIC turns, and a random scene hardly ever holds one. A
 bound of exponent 0 moved by one acts alike, and a bound moved outward lets a

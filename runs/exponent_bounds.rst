@@ -20,7 +20,8 @@ The faults
 8,191 at the exponents from 1, in I and in Q. A bound moved inward takes a
 value whose component rounds onto the mantissa limit as not fitting, so the
 value takes the next exponent. The component on the limit decodes to the same
-value, and only the other component loses its last bit; the angle moves by
+value below zero and to one unit of the old exponent more above it, and the
+other component loses its last bit; the angle moves by
 about one step of the 16-bit phase, and the video changes only where a
 decision of the vectoring CORDIC turns. A bound moved outward lets a mantissa
 wrap.
